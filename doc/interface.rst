@@ -1,0 +1,416 @@
+Spikenard-CFR interface
+=======================
+
+This page gives everything that is seen at the ports of ``cfr_top`` and in its
+registers, so that the block can be verified from it. The data path and the
+arithmetic are in the plan (``doc/plan.rst``). All times are counted in cycles
+of the clock of the port concerned. "Sampled at an edge" means the value that a
+flip-flop clocked by that edge captures.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 119.07 MHz (8.398 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``frm_valid``
+     - in
+     - 1
+     - core
+     - framer point valid
+   * - ``frm_ready``
+     - out
+     - 1
+     - core
+     - loader accepts a point
+   * - ``frm_data``
+     - in
+     - 32
+     - core
+     - constellation point {I[15:0], Q[15:0]}, two's complement
+   * - ``frm_last``
+     - in
+     - 1
+     - core
+     - marks point 255, the last of a symbol
+   * - ``sym_strobe``
+     - in
+     - 1
+     - core
+     - symbol strobe, one cycle high every 691,200 cycles
+   * - ``mod_valid``
+     - out
+     - 1
+     - core
+     - output sample valid, one cycle in 320
+   * - ``mod_env``
+     - out
+     - 16
+     - core
+     - envelope, unsigned
+   * - ``mod_phase``
+     - out
+     - 16
+     - core
+     - phase, 65,536 units to a full turn
+   * - ``mod_first``
+     - out
+     - 1
+     - core
+     - first sample of a symbol's stream
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - reg
+     - write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - [7:2]
+     - reg
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - read data, valid while ``reg_ack`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - acknowledge
+   * - ``reg_err``
+     - out
+     - 1
+     - reg
+     - the access was refused, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test: bypasses the reset synchronizers, holds the clock gates open
+       and disables every SRAM
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - scan chain inputs; bits 0 to 7 on ``core_clk``, bit 8 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - scan chain outputs, low in the RTL until the chains are stitched
+
+In functional use ``test_mode`` and ``scan_en`` are low. Every output is driven
+from a register, apart from ``scan_out`` after stitching.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. Each must be held low for at least 80 ns,
+which is four ``reg_clk`` cycles and ten ``core_clk`` cycles, alone or
+together, and in any order. After release the domain is ready once its
+synchronizer has released, two of its own clock edges later.
+
+A core reset clears the loop, the loader, the output stage, the register file
+(to the reset values below) and the table address. The contents of every SRAM,
+the twiddle table included, are undefined after a core reset or a scan test,
+so software loads both tables again before it sets ``CTRL.run``. The tone-class
+table resets to "unused".
+
+A register-port reset clears only the ``reg_clk`` side of the port. It does not
+touch any register or table.
+
+Framer stream
+-------------
+
+A point moves on every rising ``core_clk`` edge at which ``frm_valid`` and
+``frm_ready`` are both high. ``frm_valid`` may fall and rise at any time, and
+``frm_ready`` may be low for any number of cycles. A symbol is exactly 256
+points, tone 0 first, with ``frm_last`` high on point 255 and low elsewhere.
+Tone ``i`` is the standard's grid bin ``i - 128``.
+
+The loader keeps two halves of the tone store. Each is empty, being filled,
+full (a complete symbol waiting for a strobe) or in use by the loop. Halves are
+filled and taken in turn, so they form a queue of two symbols.
+
+* ``frm_ready`` is high when the half being filled is empty or being filled and
+  the loop does not own the tone store's port that cycle. The loop owns it for
+  the whole load pass and the whole last stage of every forward transform.
+* After a core reset, and after a long symbol, the loader drops points up to and
+  including the next point with ``frm_last`` high. ``frm_ready`` is high while it
+  drops.
+* A short symbol (``frm_last`` on a point before point 255) is discarded and
+  ``STATUS.frame_err`` is set. The next point starts a new symbol in the same
+  half.
+* A long symbol (no ``frm_last`` on point 255) is discarded,
+  ``STATUS.frame_err`` is set, and the loader drops points up to the next
+  ``frm_last``.
+
+So the first symbol after a core reset is dropped unless a point with
+``frm_last`` high comes ahead of it.
+
+Symbol strobe and schedule
+--------------------------
+
+The strobe is the only time base. Let a strobe be sampled high at edge ``S``.
+Two things happen at that edge.
+
+Output. If a symbol is ready that has not been streamed, the output stage
+streams it (below). Otherwise the output is muted until the next strobe. A
+stream in progress is cut off by any strobe. Every finished symbol is streamed
+exactly once.
+
+Loop. If a symbol is being computed and is not ready, it is abandoned,
+``STATUS.overrun`` is set, and its tone half is freed. Then, if ``CTRL.run`` is
+1 and a full tone half waits, a new symbol starts from it, with ``ITERATIONS``
+latched and saturated at ``ITER_MAX``. If ``CTRL.run`` is 1 and no full half
+waits, ``STATUS.underrun`` is set and the period is skipped. If ``CTRL.run`` is
+0 nothing starts.
+
+A symbol is **ready** once its final inverse transform is done and its polar
+pass has written samples 0 to 1936. The polar pass then writes the rest within
+about 120 cycles, long before the stream needs them.
+
+A new symbol's load pass waits until the previous symbol's polar pass has
+finished. Its polar pass writes sample ``k`` only after the output stage has
+read sample ``k`` of the symbol that it is streaming for the last time (stream
+position ``112 + k``), or once a strobe or the end of that stream has come.
+With strobes 691,200 cycles apart the polar pass trails the reader and ends a
+few hundred cycles before the next strobe. A strobe that comes before the
+reader has passed stream position 2048 of the previous symbol (655,360 cycles
+after its strobe) therefore finds the new symbol not ready.
+
+Clearing ``CTRL.run`` stops no symbol. The one being computed finishes,
+including its polar pass, and the sequencer then goes idle
+(``STATUS.idle``). A missing strobe leaves the output idle after its 2,160
+samples, and the finished symbol waits for the next strobe.
+
+Modulator stream
+----------------
+
+A stream is 2,160 samples: the 112-sample cyclic prefix (body samples 1936 to
+2047), then the body (samples 0 to 2047). Stream sample ``j`` is body sample
+``1936 + j`` for ``j < 112`` and ``j - 112`` otherwise. For a strobe sampled at
+edge ``S``, ``mod_valid`` is sampled high at edges ``S + 64 + 320 j`` for
+``j = 0 .. 2159`` and low at every other edge. ``mod_first`` is high with
+sample 0 only. The 64 cycles before the first sample let the reader take the
+polar store from a polar pass that is still finishing. While ``mod_valid`` is low, ``mod_env``, ``mod_phase`` and
+``mod_first`` are 0. There is no back-pressure.
+
+Phase steps. For each stream sample ``j >= 1`` the output stage forms the
+difference of its phase and the phase of sample ``j - 1``, modulo 65,536, as a
+signed 16-bit number ``d``. If ``|d|`` (0 to 32,768) is greater than
+``PHASE_LIMIT``, ``PHASE_STEPS`` counts one. The first sample of a stream is not
+compared with the previous stream.
+
+Register port
+-------------
+
+The port is a four-phase request/acknowledge handshake on ``reg_clk``.
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable, and holds them until it sees ``reg_ack``.
+2. The block raises ``reg_ack``. ``reg_rdata`` and ``reg_err`` are valid and
+   stable while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``, and a new request may rise at the next edge.
+
+``reg_rdata`` and ``reg_err`` are 0 while ``reg_ack`` is low. A refused access
+(``reg_err`` high) changes nothing. A typical access takes about eight
+``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x43465231
+     - identification
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] run; [1] clear_steps, write 1 to clear ``PHASE_STEPS``, reads 0;
+       [2] clear_stats, write 1 to clear ``ITER_CYCLES``, reads 0
+   * - 0x08
+     - ``STATUS``
+     - R, W1C
+     - 0x1
+     - [0] idle (R); [1] overrun; [2] underrun; [3] frame_err (sticky, write
+       1 to clear); [4] streaming (R); [5] symbol waiting, a full tone half (R)
+   * - 0x0C
+     - ``ITERATIONS``
+     - RW
+     - 64
+     - [7:0] iterations per symbol, latched at the strobe
+   * - 0x10
+     - ``ITER_MAX``
+     - R
+     - constant
+     - [7:0] the saturation limit of ``ITERATIONS``
+   * - 0x14
+     - ``ITER_COUNT``
+     - R
+     - 0
+     - [7:0] iterations completed by the last symbol that became ready
+   * - 0x18
+     - ``ITER_CYCLES``
+     - R
+     - 0
+     - [15:0] longest iteration since reset or clear_stats, in cycles
+   * - 0x1C
+     - ``CLIP_PEAK``
+     - RW
+     - 0xFFFF
+     - [15:0] peak bound on the envelope
+   * - 0x20
+     - ``CLIP_FLOOR``
+     - RW
+     - 0
+     - [15:0] floor on the envelope
+   * - 0x24
+     - ``PHASE_LIMIT``
+     - RW
+     - 0x2000
+     - [15:0] mask limit on one phase step
+   * - 0x28
+     - ``PHASE_STEPS``
+     - R
+     - 0
+     - [31:0] phase steps over the limit, saturating
+   * - 0x2C
+     - ``TABLE_ADDR``
+     - RW
+     - 0
+     - [9:0] table entry; 0 to 511 twiddle, 512 to 767 tone class
+   * - 0x30
+     - ``TABLE_DATA``
+     - RW
+     - none
+     - the entry at ``TABLE_ADDR`` (below)
+   * - 0x34
+     - ``CONFIG``
+     - R
+     - constant
+     - [3:0] clipper lanes
+
+Unused bits read 0 and ignore writes. An access to any other address, and a
+write to a read-only register (``ID``, ``ITER_MAX``, ``ITER_COUNT``,
+``ITER_CYCLES``, ``PHASE_STEPS``, ``CONFIG``), ends with ``reg_err``. A write
+to ``STATUS`` clears the sticky bits written as 1 and ends without an error.
+
+Tables. A ``TABLE_DATA`` write to entry ``a < 512`` writes {cos[15:0],
+sin[15:0]} to entry ``a`` of all three twiddle copies. A write to entry
+``512 <= a < 768`` writes bits [1:0] to the class of tone ``a - 512``: 0 unused,
+1 data, 2 reserved, 3 unused. After each accepted write ``TABLE_ADDR``
+increments by one. A ``TABLE_DATA`` read returns the entry at ``TABLE_ADDR``
+(twiddle copy 0, or the class in bits [1:0]) and does not increment. A
+``TABLE_DATA`` access ends with ``reg_err``, changes nothing and does not
+increment when
+
+* ``CTRL.run`` is 1 or ``STATUS.idle`` is 0, so the loop never meets a table
+  write,
+* ``TABLE_ADDR`` is 768 or more, or
+* it is a write that follows a register-port reset before any ``TABLE_ADDR``
+  write has completed (below).
+
+``CTRL.run`` may be cleared at any time; software then polls ``STATUS.idle``
+before it writes a table.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - table write against the running loop
+     - refused with ``reg_err`` unless ``CTRL.run`` is 0 and the sequencer is
+       idle, so the two never meet
+   * - loader write against loop read of the tone store
+     - the loop has priority; ``frm_ready`` is low for the whole load pass and
+       every last forward stage, so no point is ever stalled inside the block
+   * - polar pass against the output reader
+     - the reader has priority on a polar macro; the polar pass waits that
+       cycle
+   * - ``PHASE_STEPS`` read while counting
+     - returns the count at the cycle the core serves the read; a step in the
+       same cycle is counted after it
+   * - clear_steps against a step in the same cycle
+     - the clear wins and that step is not counted
+   * - ``CTRL.run`` cleared during a symbol
+     - the symbol finishes, then the sequencer goes idle
+   * - ``ITERATIONS`` written during a symbol
+     - takes effect at the next strobe
+   * - strobe during an unfinished symbol
+     - overrun, see "Symbol strobe and schedule"
+
+Resets during a transfer
+------------------------
+
+Neither reset alone repeats or loses a register access.
+
+* The core's reset state is carried into ``reg_clk`` by a reset synchronizer
+  that asserts at once. While it is asserted, a pending or new request ends
+  with ``reg_err`` and reaches no register.
+* The core serves only a request that rose after its own reset ended. A
+  transfer that a core reset cuts ends with ``reg_err``, whether or not the core
+  had served it. Software repeats it after reading ``TABLE_ADDR`` back.
+* Read data and the error flag cross the clock boundary from response
+  registers in the core that take no reset and change only when a new request
+  is served, so a core reset after the core has answered cannot change the
+  answer.
+* A register-port reset drops the request to the core. The port then waits for
+  the core's acknowledge to fall before it forwards another request.
+* After a register-port reset, ``TABLE_DATA`` writes end with ``reg_err`` until
+  a ``TABLE_ADDR`` write has completed. A write cut by that reset may or may not
+  have reached the table, so the requester must set the address again before
+  it repeats the write.

@@ -1,0 +1,344 @@
+Spikenard-CFR plan
+==================
+
+Spikenard-CFR is the tone-reservation crest limiter of an all-digital AM IBOC
+exciter. It is one flat hardened block, ``cfr_top``, on IHP SG13G2 at
+119.07 MHz. For each OFDM symbol it takes the 256 constellation points of the
+standard's grid from the layer-1 framer, places them on a 2,048-bin grid (8x
+oversampled) and repeats one iteration: an inverse FFT, a clip of the envelope
+to a peak bound and a nonzero floor, a forward FFT, and a projection that puts
+the data tones back, keeps the reserved tones' new values and zeroes every
+other bin. After the last iteration a final inverse FFT and a polar conversion
+give 16-bit envelope and phase, which the output stage streams to the
+modulator at 8x the sample rate. The requirements are in "Spikenard-CFR:
+implementation requirements". The ports and registers are specified in
+``doc/interface.rst``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - register port
+     - ``cfr_reg_port``
+     - ``reg_clk`` side of the handshake
+   * - register file and table loader
+     - ``cfr_reg_file``
+     - registers, tone-class table, auto-incrementing table writes
+   * - spectrum loader
+     - ``cfr_loader``
+     - framer stream into the free half of the tone store
+   * - FFT engine
+     - ``cfr_fft_engine``
+     - address generation, bank crossbars, radix-4 butterfly, three complex
+       multipliers, twiddle fetch; also runs the load, clip and polar passes
+       over the banks
+   * - clipper
+     - ``cfr_clipper`` (``CLIP_LANES`` lanes)
+     - CORDIC vectoring, clamp, CORDIC rotation; envelope and phase in the
+       polar pass
+   * - projection
+     - ``cfr_projection``
+     - write-back select in the last forward stage
+   * - output stage
+     - ``cfr_output``
+     - polar store reader, stream timing, phase-step count
+   * - sequencer
+     - ``cfr_sequencer``
+     - strobe handling, symbol and iteration control, clock-gate enables,
+       status
+
+Memories are behind ``cfr_bank_mem``, ``cfr_table_mem`` and ``cfr_polar_mem``,
+which hold each macro's pin registers. Clock gates are behind
+``cfr_clock_gate`` and synchronizers behind ``cfr_sync`` and
+``cfr_reset_sync``.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_bank0`` .. ``u_bank3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2,048 working samples {I, Q}; port A reads, port B writes
+   * - ``u_polar0``, ``u_polar1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - finished symbol, {envelope, phase} of two samples a word
+   * - ``u_tone``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - two halves of 256 tones
+   * - ``u_twiddle0`` .. ``u_twiddle2``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - quarter-wave twiddle table, one copy for each multiplier
+
+Number formats
+--------------
+
+Every sample is a complex pair of 16-bit two's complement numbers, stored as
+{I[31:16], Q[15:0]}, in banks, tone store and framer stream alike. ``sat16``
+clamps to -32,768 .. 32,767. ``rshift_round(v, s)`` is
+``(v + 2^(s-1)) >> s`` with an arithmetic shift for ``s > 0`` and ``v`` for
+``s = 0``. All shifts below are arithmetic.
+
+Twiddle table. Entry ``r`` (0 to 511) holds ``{c, s}`` with
+``c = min(32767, floor(32768 cos(2 pi r / 2048) + 0.5))`` and the same for
+``s`` with sine. Entry 0 is {0x7FFF, 0x0000}: Q1.15 cannot hold 1.0, and
+0x8000 would be -1. For an exponent ``e`` (0 to 2047) write ``e = 512 Q + r``;
+the twiddle ``W^e = exp(-j 2 pi e / 2048)`` is then
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - forward (wr, wi)
+     - inverse (wr, wi)
+   * - 0
+     - (c, -s)
+     - (c, s)
+   * - 1
+     - (-s, -c)
+     - (-s, c)
+   * - 2
+     - (-c, s)
+     - (-c, -s)
+   * - 3
+     - (s, c)
+     - (s, -c)
+
+Complex multiply. ``(a + jb)(wr + j wi)`` gives
+``sat16(rshift_round(a wr - b wi, 15))`` and
+``sat16(rshift_round(a wi + b wr, 15))`` from exact 33-bit products. An
+exponent of 0 is still multiplied by {0x7FFF, 0}, which is exact for
+``|x| < 16384`` and takes at most one LSB off larger values.
+
+Transforms
+----------
+
+Both transforms run in place over positions ``p`` = 0 to 2047 as five radix-4
+stages and one radix-2 stage. In each stage a butterfly at position ``base``
+with span ``h`` and radix ``R`` takes its legs from ``base + j + q h``,
+``q = 0 .. R-1``, and writes output ``q`` back to the same place. Leg 0 is never
+multiplied. Legs 1 to R-1 are multiplied by ``W^(q e)`` (inverse: ``W^(-q e)``)
+before the adds. The radix-4 outputs are
+
+::
+
+    forward                            inverse
+    z0 = y0 + y1 + y2 + y3             z0 = y0 + y1 + y2 + y3
+    z1 = y0 - j y1 - y2 + j y3         z1 = y0 + j y1 - y2 - j y3
+    z2 = y0 - y1 + y2 - y3             z2 = y0 - y1 + y2 - y3
+    z3 = y0 + j y1 - y2 - j y3         z3 = y0 - j y1 - y2 + j y3
+
+and radix 2 gives ``z0 = y0 + y1`` and ``z1 = y0 - y1``. Each output part is
+``sat16(rshift_round(sum, shift))`` with the stage's shift.
+
+The inverse transform takes natural order (position = bin) and leaves time
+sample ``D(p)`` at position ``p``, where ``D`` reads the position's fields as
+mixed-radix digits, least significant first:
+
+::
+
+    D(p) = p[10:9] + 4 p[8:7] + 16 p[6:5] + 64 p[4:3] + 256 p[2:1] + 1024 p[0]
+
+The forward transform takes that order and leaves bin ``k`` at position ``k``.
+The clip pass works on each sample alone, so it needs no reordering, and the
+polar pass reads sample ``k`` from position ``D^-1(k)``.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - transform
+     - stage
+     - radix, span
+     - exponent ``e`` of a butterfly
+     - shift
+   * - inverse
+     - 0 .. 4
+     - 4, 512 / 4^s
+     - ``h rev_s(K)``
+     - 1
+   * - inverse
+     - 5
+     - 2, 1
+     - ``rev_5(K)``
+     - 1
+   * - forward
+     - 0
+     - 2, 1
+     - 0
+     - 0
+   * - forward
+     - 1 .. 5
+     - 4, 2 x 4^(s-1)
+     - ``j 512 / h``
+     - 1
+
+``K = p div (R h)`` is the butterfly's problem index and ``j = p mod h``.
+``rev_s(K)`` reverses the ``s`` base-4 digits of ``K`` (``rev_0`` is 0).
+Exponents stay below 1,536, so twiddle quadrant 3 is never used. The inverse
+is scaled by 1/64 and the forward by 1/32, so a round trip has unit gain. With
+constellation points near 8,192 the time samples have an RMS near 2,500.
+
+Bank mapping. Position ``p`` lives in bank
+``(p[10:9] + p[8:7] + p[6:5] + p[4:3] + p[2:1] + 2 p[0]) mod 4`` at word
+``p[10:2]``. The four legs of any radix-4 butterfly differ in one 2-bit field,
+so they fall in four different banks. A radix-2 cycle takes positions
+``p, p+1, p+2, p+3`` (``p`` a multiple of 4) as two butterflies, again one
+position from each bank.
+
+Order of butterflies. A stage issues its 512 butterflies in increasing order
+of leg 0's position with the span's bits removed. The pipeline drains between
+stages, so each stage takes 512 + 9 cycles. Results do not depend on the order.
+
+Load pass
+---------
+
+At a symbol's start the load pass writes all 2,048 positions in 512 cycles,
+one position from each bank a cycle: cycle ``c`` writes ``c``, ``c + 512``,
+``c + 1024`` and ``c + 1536``. Tone ``i`` goes to bin ``(i + 1920) mod 2048``,
+so tones 128 to 255 are bins 0 to 127 and tones 0 to 127 are bins 1920 to 2047.
+A data tone's bin takes its point. Every other bin, reserved tones included,
+starts at zero. No cycle holds more than one tone bin, so the single-port tone
+store gives one read a cycle.
+
+Clip pass
+---------
+
+The clip pass reads every position once, one sample a cycle for each lane
+(lane ``l`` of ``L`` takes the positions with ``p mod L = l`` in increasing
+order), and writes back only the samples that it changes. A sample that is not
+clipped keeps its place in the bank untouched.
+
+Vectoring. With ``x = 4 I``, ``y = 4 Q`` (20-bit) and ``z = 0`` (16-bit,
+modulo 65,536); if ``I < 0``, then ``x = -4 I``, ``y = -4 Q``, ``z = 0x8000``.
+For ``i = 0 .. 15``, with ``a_i = floor(atan(2^-i) 65536 / (2 pi) + 0.5)``:
+if ``y >= 0``, ``x += y >> i``, ``y -= x_old >> i``, ``z += a_i``; else
+``x -= y >> i``, ``y += x_old >> i``, ``z -= a_i``. The angle is ``theta = z``.
+
+Magnitude. ``m = (x 39797 + 2^17) >> 18``, where 39,797 is
+``floor(65536 / K + 0.5)`` for the CORDIC gain ``K``.
+
+Clamp. If ``m > CLIP_PEAK`` the target is ``t = CLIP_PEAK``; else if
+``m < CLIP_FLOOR`` it is ``t = CLIP_FLOOR``; otherwise the sample is left as it
+is. Both comparisons are unsigned.
+
+Rotation. ``x = (t 39797 + 2^13) >> 14``, ``y = 0``. If ``theta[15:14]`` is 01
+or 10, ``z = theta - 0x8000`` and ``x = -x``; else ``z = theta``. ``z`` is then
+read as a signed number (18 bits). For ``i = 0 .. 15``: if ``z >= 0``,
+``x -= y >> i``, ``y += x_old >> i``, ``z -= a_i``; else ``x += y >> i``,
+``y -= x_old >> i``, ``z += a_i``. The new sample is
+``I = sat16((x + 2) >> 2)``, ``Q = sat16((y + 2) >> 2)``.
+
+The lane is a pipeline of one CORDIC step a stage, so it takes one sample a
+cycle.
+
+Projection
+----------
+
+The forward transform's last stage has span 512, so a butterfly writes bins
+``j``, ``j + 512``, ``j + 1024`` and ``j + 1536``, and at most one of them is a
+tone bin. The projection unit replaces each output before write-back: a data
+tone's bin takes the point from the tone store, a reserved tone's bin keeps the
+transform's value, and an unused tone's bin and every bin from 128 to 1919
+become zero.
+
+Polar pass and output
+---------------------
+
+After the final inverse transform, the polar pass reads sample ``k`` = 0 to
+2047 in order from position ``D^-1(k)`` through lane 0's vectoring stages, and
+writes ``{m[15:0], theta}`` (``m`` never exceeds 46,341) to polar macro
+``k[10]``, word ``k[9:1]``, bits [31:0] for even ``k`` and [63:32] for odd
+``k``. The output stage reads one sample every 320 cycles as specified in
+``doc/interface.rst``.
+
+Schedule and throughput
+-----------------------
+
+A butterfly takes 9 cycles from its read address to its write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - -1
+     - address generation, request to the bank's pin registers
+   * - 0
+     - read address in the pin register at port A; the macro samples it at
+       the end of the cycle
+   * - 1
+     - macro read; data captured in the pin register
+   * - 2
+     - read crossbar (bank to leg)
+   * - 3, 4
+     - complex multiply
+   * - 5, 6
+     - adds, rounding and saturation
+   * - 7
+     - projection select, write crossbar (leg to bank), request to the bank's
+       write pin registers
+   * - 8
+     - pin registers drive port B; the macro writes at the end of the cycle
+
+Twiddle addresses are known ahead, so each twiddle read is issued early enough
+to meet its leg in cycle 3.
+
+One iteration with one lane is two transforms of 6 x (512 + 9) = 3,126 cycles,
+a clip pass of 2,048 cycles plus the lane's latency, and a few cycles of
+control, about 8,350 cycles against the 9,000 allowed. The sustained workload
+measures it (``ITER_CYCLES``). A symbol then needs the load pass (about 520
+cycles), the iterations, the final inverse transform (3,126) and the polar
+pass up to sample 1936.
+
+Largest iteration count. A symbol must be ready by its next strobe. The
+polar pass can reach sample 1936 no sooner than 1,937 cycles after the final
+transform, so ``ITER_MAX = floor((691,200 - 520 - 3,126 - 1,937 - 50) / T)``
+for an iteration of ``T`` cycles, with 50 cycles of margin. With ``T`` near
+8,350 that is 81. The RTL sets ``ITER_MAX`` from its measured ``T``.
+
+Floorplan
+---------
+
+The outline is a 1.3:1 rectangle, long side east-west, at 52% utilization,
+counted as standard-cell plus macro area over the core less the 200 x 200 um
+keep-out in the northeast corner. The keep-out takes no cells, pins, wires or
+straps. No macro is turned, so every Metal4 supply stripe of a macro runs
+north-south under the east-west Metal5 straps.
+
+* North row (R0, pins facing south): ``u_bank0``, ``u_twiddle0``, ``u_bank1``.
+* South row (MX, pins facing north): ``u_bank2``, ``u_twiddle1``, ``u_bank3``.
+* West pair: ``u_tone`` (MX) below ``u_twiddle2`` (R0) across a 160 um channel
+  at mid-height, which takes the framer, strobe, clock and reset pins and
+  holds the loader.
+* East pair: ``u_polar0`` (MX) below ``u_polar1`` (R0) across a 160 um channel,
+  which holds the output stage and opens onto the modulator pins.
+
+The butterfly, multipliers and crossbars sit between the two rows, the
+clipper between the centre and the polar pair, and the register port in the
+southeast corner by its pins. Soft blockages keep general logic out of the
+first 100 um in front of each row's pin edge, apart from the pin registers;
+the channels are not blocked.
+
+Clocks
+------
+
+``core_clk`` enters mid-west. Its trunk, every clock net above the leaf
+buffers, runs on Metal4 and Metal5 only, at twice minimum width and spacing,
+and never over a macro. The SRAM clock pins are about 0.3 ns ahead of the
+register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
+(``sg13g2_slgcp_1``) cut the clock to the FFT data path, each clipper lane, the
+output stage and the loader when they are idle; their test enable is
+``scan_en``, and ``test_mode`` forces their enable.
+
+Test
+----
+
+Full scan with muxed-D flip-flops: 8 chains on ``core_clk`` and 1 on
+``reg_clk``, stitched by placement. No chain crosses a domain or ends on a
+synchronizer's first stage. The SRAMs are not in the chains.

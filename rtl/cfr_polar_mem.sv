@@ -1,0 +1,74 @@
+// Polar store half: single-port 512x64 macro with its pin registers
+module cfr_polar_mem (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        req,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic        en_q;
+  logic        we_q;
+  logic [8:0]  addr_q;
+  logic [63:0] wdata_q;
+  logic [63:0] wmask_q;
+  logic        rd_pending_q;
+  logic [63:0] dout;
+  logic        men;
+
+  // Pin registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_q <= 1'b0;
+      rd_pending_q <= 1'b0;
+    end else begin
+      en_q <= req;
+      rd_pending_q <= en_q & ~we_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    we_q <= we;
+    addr_q <= addr;
+    wdata_q <= wdata;
+    wmask_q <= wmask;
+  end
+
+  // Read capture
+  always_ff @(posedge clk) begin
+    if (rd_pending_q) begin
+      rdata <= dout;
+    end
+  end
+
+  // Scan shift must not write or read the array
+  assign men = en_q & ~test_mode;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(we_q),
+    .A_REN(~we_q),
+    .A_ADDR(addr_q),
+    .A_DIN(wdata_q),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM(wmask_q),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+  // No macro access during scan shift
+  assert property (@(posedge clk) test_mode |-> !men);
+
+endmodule
