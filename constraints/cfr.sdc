@@ -1,0 +1,131 @@
+# cfr_top constraints for the functional and scan shift modes
+
+# Mode and corner role
+set mode func
+if {[info exists ::sdc_mode]} {
+    set mode $::sdc_mode
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set role slow
+if {[info exists ::sdc_role]} {
+    set role $::sdc_role
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set role $::env(SIGNOFF_ROLE)
+}
+
+# Clocks
+if {$mode eq "shift"} {
+    set core_period 40.0
+    set reg_period 40.0
+} else {
+    set core_period 8.398
+    set reg_period 20.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+if {$mode eq "shift"} {
+    # The tester holds test_mode and scan_en high for the whole shift, which bypasses the reset synchronizers and opens every clock gate.
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+} else {
+    # Both test inputs are tied low in the exciter, so functional timing sees no scan or bypass path.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Design rules
+set_max_transition 0.8 [current_design]
+set_max_transition -clock_path 0.4 [all_clocks]
+
+# On-chip variation
+set late_cell_derate 1.05
+if {$role eq "slow"} {
+    # End-of-life aging adds 6% to every cell delay at the slow corner, on top of the 5% OCV (1.05 x 1.06).
+    set late_cell_derate 1.113
+}
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay $late_cell_derate
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+if {$mode eq "shift"} {
+    set framer_ns [expr {0.3 * $core_period}]
+    set strobe_ns $framer_ns
+    set modulator_ns $framer_ns
+    set register_ns [expr {0.3 * $reg_period}]
+    set core_test_ns $framer_ns
+    set reg_test_ns $register_ns
+} else {
+    set framer_ns 3.8
+    set strobe_ns 3.0
+    set modulator_ns 4.6
+    set register_ns 8.0
+    set core_test_ns [expr {0.5 * $core_period}]
+    set reg_test_ns [expr {0.5 * $reg_period}]
+}
+
+proc port_input {outside budget ports args} {
+    set_input_delay {*}$outside -max $budget {*}$args $ports
+    set_input_delay {*}$outside -min 0.0 {*}$args $ports
+}
+
+proc port_output {outside budget ports} {
+    set_output_delay {*}$outside -max $budget $ports
+    set_output_delay {*}$outside -min 0.0 $ports
+}
+
+# Framer stream and symbol strobe, west edge
+port_input $core_outside $framer_ns [get_ports {frm_valid frm_data[*] frm_last}]
+port_output $core_outside $framer_ns [get_ports frm_ready]
+port_input $core_outside $strobe_ns [get_ports sym_strobe]
+
+# Modulator stream, east edge
+port_output $core_outside $modulator_ns [get_ports {mod_valid mod_env[*] mod_phase[*] mod_first}]
+
+# Register port, south edge
+port_input $reg_outside $register_ns [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+port_output $reg_outside $register_ns [get_ports {reg_rdata[*] reg_ack reg_err}]
+
+# Scan chains, eight on core_clk and one on reg_clk
+port_input $core_outside $core_test_ns [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+port_output $core_outside $core_test_ns [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+port_input $reg_outside $reg_test_ns [get_ports {scan_in[8]}]
+port_output $reg_outside $reg_test_ns [get_ports {scan_out[8]}]
+
+# Test controls reach both domains
+port_input $core_outside $core_test_ns [get_ports {test_mode scan_en}]
+port_input $reg_outside $reg_test_ns [get_ports {test_mode scan_en}] -add_delay
+
+# Asynchronous resets
+# Both resets assert asynchronously and release through a synchronizer in each domain they reach, so their pins have no clock. Bound every path from them instead, and keep the budget well inside one core_clk period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# A synchronizer needs no hold check on its asynchronous reset, and the pin has no clock to check it against.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# Crossings between reg_clk and core_clk
+# The clocks are asynchronous. Every reg_clk to core_clk path is the request level into a synchronizer or a request field that holds still while the request is high. Bound them below one core_clk period so a field settles before the synchronized request can be seen.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Every core_clk to reg_clk path is the acknowledge level into a synchronizer, or response data and error flag that hold still while the acknowledge is high. The same bound keeps them well inside one reg_clk period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Hold between unrelated clocks has no fixed edge to check against. The synchronizers and the held fields cover it instead.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The acknowledge synchronizer and the held response cover hold in this direction, as no edge relation exists.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
