@@ -1,0 +1,95 @@
+# gatesyn script: cfr_top at the slow corner
+# Run from the repository root: gatesyn tools/synth.tcl OUT_DIR [DESIGN_JSON | RTL files..]
+
+set out_dir [lindex $argv 0]
+set sources [lrange $argv 1 end]
+file mkdir $out_dir
+
+# RTL file list
+set design_json design.json
+if {[llength $sources] == 1 && [string match *.json [lindex $sources 0]]} {
+    set design_json [lindex $sources 0]
+    set sources {}
+}
+set include_dirs {}
+if {![llength $sources]} {
+    set channel [open $design_json]
+    set text [read $channel]
+    close $channel
+    # The first "files" and "inc" keys are the design's own; the bench's come later.
+    regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> files_text
+    regexp {"inc"\s*:\s*\[([^\]]*)\]} $text -> inc_text
+    foreach {-> name} [regexp -all -inline {"([^"]+)"} $files_text] {
+        lappend sources $name
+    }
+    foreach {-> name} [regexp -all -inline {"([^"]+)"} $inc_text] {
+        lappend include_dirs $name
+    }
+}
+
+set threads 4
+if {[info exists ::env(TOOL_THREADS)]} {
+    set threads $::env(TOOL_THREADS)
+}
+set_thread_count $threads
+
+# Libraries at the slow corner, standard cells first for the units
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
+read_liberty $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+}
+
+read_lef -tech $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram_dir/lef/$macro.lef
+}
+
+# Cells kept out of the netlist
+# The library already bars the clock gates and the signal holder, and the platform adds the large
+# reset flop. The RTL's own sg13g2_slgcp_1 instances stay as placed, which OUT-012 reports. Scan
+# flops are left to scan insertion, which swaps every plain flop for its twin, and delay cells to
+# hold repair.
+set_dont_use {
+    sg13g2_dfrbp_2
+    sg13g2_sdf*
+    sg13g2_dlygate*
+}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# Registers as written
+# Keep every register under its RTL name and storing its RTL value, so the sign-off checks can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+foreach dir $include_dirs {
+    read_rtl -include $dir
+}
+read_rtl -top cfr_top {*}$sources
+link_design cfr_top
+
+set sdc_mode func
+set sdc_role slow
+read_sdc -read_dir /opt/signoff constraints/cfr.sdc
+
+synthesize -stages $out_dir/stages
+
+# Results
+write_netlist $out_dir/cfr_top.v
+report_cell_usage > $out_dir/cell_usage.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 > $out_dir/setup.txt
+report_wns > $out_dir/wns.txt
+report_tns > $out_dir/tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/drv.txt

@@ -1,0 +1,23 @@
+# Synthesis, layout, simulation and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+export TOOL_THREADS ?= 4
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/cfr_top.v
+SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/cfr.sdc design.json $(SYNTH_SOURCES)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# Layout: the stock flow runs with the place-and-route tool in place of openroad
+LAYOUT_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Simulation and equivalence
+SIMULATE = $(POPPY) sim
+PROVE = $(EQCHECK) --config
