@@ -113,8 +113,8 @@ the twiddle ``W^e = exp(-j 2 pi e / 2048)`` is then
 Complex multiply. ``(a + jb)(wr + j wi)`` gives
 ``sat16(rshift_round(a wr - b wi, 15))`` and
 ``sat16(rshift_round(a wi + b wr, 15))`` from exact 33-bit products. An
-exponent of 0 is still multiplied by {0x7FFF, 0}, which is exact for
-``|x| < 16384`` and takes at most one LSB off larger values.
+exponent of 0 is still multiplied by {0x7FFF, 0}, which is exact from
+-16,383 to 16,384 and moves any other value one LSB toward zero.
 
 Transforms
 ----------
@@ -182,7 +182,8 @@ polar pass reads sample ``k`` from position ``D^-1(k)``.
 ``rev_s(K)`` reverses the ``s`` base-4 digits of ``K`` (``rev_0`` is 0).
 Exponents stay below 1,536, so twiddle quadrant 3 is never used. The inverse
 is scaled by 1/64 and the forward by 1/32, so a round trip has unit gain. With
-constellation points near 8,192 the time samples have an RMS near 2,500.
+216 data tones of 16-QAM at +-2,731 and +-8,193 the time samples have an RMS
+near 2,000.
 
 Bank mapping. Position ``p`` lives in bank
 ``(p[10:9] + p[8:7] + p[6:5] + p[4:3] + p[2:1] + 2 p[0]) mod 4`` at word
@@ -229,7 +230,8 @@ is. Both comparisons are unsigned.
 
 Rotation. ``x = (t 39797 + 2^13) >> 14``, ``y = 0``. If ``theta[15:14]`` is 01
 or 10, ``z = theta - 0x8000`` and ``x = -x``; else ``z = theta``. ``z`` is then
-read as a signed number (18 bits). For ``i = 0 .. 15``: if ``z >= 0``,
+read as a signed 16-bit number (-16,384 to 16,383) and sign-extended to 18
+bits. For ``i = 0 .. 15``: if ``z >= 0``,
 ``x -= y >> i``, ``y += x_old >> i``, ``z -= a_i``; else ``x += y >> i``,
 ``y -= x_old >> i``, ``z += a_i``. The new sample is
 ``I = sat16((x + 2) >> 2)``, ``Q = sat16((y + 2) >> 2)``.

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading added
+cases S1 to S5. Each row gives the failing case, its severity, what the design
+does about it and the test or run that covers it. Test names are the runs of
+the top-level testbench (``tb/README.rst``); "assertion" means an assertion in
+the RTL that every run checks.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A core reset alone, asserted around the core's acknowledge of a table
+       write, lets the core serve the still-raised request again (a repeated
+       write at the next address) or ignore it so that the port hangs. A
+       register-port reset alone can write a cleared word and advance the
+       address.
+     - serious
+     - The core's reset state reaches ``reg_clk`` through a synchronizer that
+       asserts at once, and a cut transfer ends with ``reg_err``. The core
+       serves only a request that rose after its reset ended. Holding and
+       response registers take no reset.
+     - ``resets``: each reset alone during a stream of auto-incrementing
+       table writes, asserted in each cycle of the handshake, at 80 ns and
+       together, from a random start; every entry read back once, every
+       transfer ends with ``reg_ack``; an access in the first cycle after
+       each reset.
+   * - R2
+     - Without a symbol marker a core reset after 100 of 256 points shifts
+       every later symbol by 100 bins, and a short symbol's tail becomes the
+       next one's head.
+     - serious
+     - ``frm_last`` marks point 255. The loader checks it against its count,
+       discards a short or long symbol with ``STATUS.frame_err``, and drops
+       points up to the next ``frm_last`` after a reset or a long symbol.
+     - ``framer``: core reset mid-burst, short and long symbols, gaps and
+       stalls; later symbols compared sample by sample.
+   * - R3
+     - After reset there is no old symbol, so the polar pass can wait for a
+       reader that never starts, or the output streams power-up SRAM
+       contents.
+     - serious
+     - The strobe is the time base. The output is muted until a finished
+       symbol exists, the polar pass runs unthrottled while nothing is
+       streamed, and ``CTRL.run`` resets to 0.
+     - ``workload``: first period muted, three strobes; ``strobes``: first
+       symbol after ``CTRL.run`` is set.
+   * - R4
+     - Nothing bounded the loop against the strobe. Too many iterations
+       finish after the strobe that needs the symbol, an early strobe stalls
+       the polar pass, and an equality compare misses a count written below
+       the current one.
+     - serious
+     - ``ITERATIONS`` is latched at the strobe and saturates at ``ITER_MAX``.
+       An unfinished symbol at a strobe is abandoned with
+       ``STATUS.overrun``. A missing strobe leaves the output idle.
+     - ``saturate`` and ``strobes``: ``ITERATIONS`` above the limit and
+       written mid-symbol; early, late, missing and doubled strobes.
+   * - R5
+     - The single-port tone store met loader writes and loop reads in the same
+       cycle, and table writes met twiddle reads.
+     - serious
+     - The loop owns the tone store for the load pass and every last forward
+       stage, with ``frm_ready`` low. Table writes are accepted only while
+       ``CTRL.run`` is 0 and the sequencer is idle.
+     - Assertion: no tone-store write while the engine owns it. ``framer``:
+       points back to back during load and projection. ``regs``: table write
+       while running ends with ``reg_err`` and changes nothing.
+   * - R6
+     - Write registers at each bank's pins add a cycle, so read address to
+       write-back took 10 cycles against the required 9.
+     - serious
+     - Cycle 7 does the projection select, the write crossbar and the
+       transport to the pin registers, and cycle 8 drives port B. The read
+       address is generated in cycle -1.
+     - Assertion in the engine: write-back exactly 9 cycles after the read
+       address on every bank. Placed timing of the cycle-7 path.
+   * - R7
+     - Turned macros had their Metal4 supply stripes parallel to the Metal5
+       straps, which left their supply pins open.
+     - serious
+     - No macro is turned. The west pair faces across a channel like the
+       polar pair.
+     - Floorplan check script (orientations R0 and MX only); sign-off
+       ``--early`` and the macros check.
+   * - R8
+     - A 120 um polar channel lay inside the pin-edge blockages, so the polar
+       read registers landed outside it and the far bit missed timing.
+     - serious
+     - 160 um channels, not blocked. The polar and tone pin registers are
+       placed in their channels.
+     - Placed timing of the polar read paths; the floorplan check keeps both
+       channels free of blockages.
+   * - R9
+     - The plan quoted an SRAM read of 7.30 ns. The two-port bank reads in
+       6.80 ns (7.56 ns with the aging derate), and OCV eats half of the
+       clock advance at the SRAM pins.
+     - minor
+     - Budget 7.56 ns for every SRAM read; clock-pin slew near 0.2 ns.
+     - Placed and routed timing of every bank read path.
+   * - R10
+     - The plan's utilization (over the core less the keep-out) and
+       sign-off's ``utilisation_pct`` (over the whole core) differ by about
+       0.6 points.
+     - minor
+     - The plan's definition is the target, measured by the floorplan check
+       script; sign-off's figure is reported beside it.
+     - Floorplan check script; README table.
+   * - R11
+     - Q1.15 cannot hold cos 0 = 1.0, and 32768 stored in 16 bits is -1.0.
+     - minor
+     - Entry 0 is 0x7FFF in the table and in the model.
+     - Model test: full-scale input through W^0; table generator output.
+   * - R12
+     - A core reset in the SRAM's setup window changes its address or write
+       enable, and scan shift drives random enables into clocked macros.
+     - minor
+     - The wrappers force the macro enable low while ``test_mode`` is high.
+       SRAM contents are undefined after a core reset or a scan test, and
+       software reloads the tables.
+     - Assertion in each wrapper; scan shift simulation; the rule is in the
+       interface specification.
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A register-port reset after the core has written table entry 5 but
+       before ``reg_ack`` reaches the port. The requester repeats the write
+       and the core puts it in entry 6, shifting the rest of the table.
+     - serious
+     - After a register-port reset, ``TABLE_DATA`` writes end with
+       ``reg_err`` until a ``TABLE_ADDR`` write has completed.
+     - ``resets``: directed case, repeated write refused, table read back.
+   * - S2
+     - A framer stall or a framing error leaves no complete symbol at a
+       strobe, and the output streams the previous symbol again.
+     - serious
+     - A symbol starts only from a complete tone half; otherwise the period
+       is skipped with ``STATUS.underrun``. Each finished symbol is streamed
+       once, and the output is muted until a new one is ready.
+     - ``strobes``: directed case, muted period and underrun.
+   * - S3
+     - Clearing ``CTRL.run`` mid-symbol let a table write land while the loop
+       was still using the tables.
+     - serious
+     - Table writes need ``CTRL.run`` 0 and ``STATUS.idle``. Clearing
+       ``CTRL.run`` lets the current symbol finish.
+     - ``regs``: directed case, write refused until idle, symbol correct.
+   * - S4
+     - A core reset after a read is answered clears the response data while
+       the acknowledge is still crossing, so the port acknowledges cleared
+       data without ``reg_err``.
+     - serious
+     - Read data and the error flag cross from core response registers that
+       take no reset and change only when a new request is served.
+     - ``resets``: directed case, read answered, then core reset.
+   * - S5
+     - A strobe 690,000 cycles after the last one, with the polar pass three
+       samples short, met two rules: the polar pass may finish after the
+       strobe, yet an unfinished symbol is abandoned.
+     - serious
+     - A symbol is ready once its final inverse transform is done and its
+       polar pass has written samples 0 to 1936. The rest are written within
+       about 120 cycles, ahead of the reader.
+     - ``strobes``: directed case, early strobe, symbol streamed and
+       compared.
