@@ -1,0 +1,20 @@
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/cfr_pkg.sv
+rtl/cfr_clock_gate.sv
+rtl/cfr_bank_mem.sv
+rtl/cfr_table_mem.sv
+rtl/cfr_fft_addr.sv
+rtl/cfr_bank_xbar.sv
+rtl/cfr_twiddle.sv
+rtl/cfr_cmul.sv
+rtl/cfr_butterfly.sv
+rtl/cfr_projection.sv
+rtl/cfr_fft_engine.sv
+tests/unit/fft/clip_standin.sv
+tests/unit/fft/tb_fft.sv
