@@ -90,6 +90,7 @@ write_netlist $out_dir/cfr_top.v
 report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/setup.txt
+report_estimate -path_count 20 > $out_dir/estimate.txt
 report_wns > $out_dir/wns.txt
 report_tns > $out_dir/tns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/drv.txt
