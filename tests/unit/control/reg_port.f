@@ -1,0 +1,11 @@
++define+FUNCTIONAL
+-timescale 1ns/1ps
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+rtl/cfr_pkg.sv
+rtl/cfr_sync.sv
+rtl/cfr_reset_sync.sv
+rtl/cfr_table_mem.sv
+rtl/cfr_reg_port.sv
+rtl/cfr_reg_file.sv
+tests/unit/control/reg_port_tb.sv

@@ -1,0 +1,4 @@
+-timescale 1ns/1ps
+rtl/cfr_pkg.sv
+rtl/cfr_sequencer.sv
+tests/unit/control/sequencer_tb.sv
