@@ -175,8 +175,11 @@ full (a complete symbol waiting for a strobe) or in use by the loop. Halves are
 filled and taken in turn, so they form a queue of two symbols.
 
 * ``frm_ready`` is high when the half being filled is empty or being filled and
-  the loop does not own the tone store's port that cycle. The loop owns it for
-  the whole load pass and the whole last stage of every forward transform.
+  the loop does not own the tone store's port. The loop owns it for the whole
+  load pass and the whole last stage of every forward transform. Because
+  ``frm_ready`` is a register, it falls one cycle after the loop takes the port
+  and rises one cycle after the loop gives it back. A point accepted in that
+  cycle waits inside the loader and is written once the port is free.
 * After a core reset, and after a long symbol, the loader drops points up to and
   including the next point with ``frm_last`` high. ``frm_ready`` is high while it
   drops.
@@ -377,7 +380,8 @@ Where requests meet
        idle, so the two never meet
    * - loader write against loop read of the tone store
      - the loop has priority; ``frm_ready`` is low for the whole load pass and
-       every last forward stage, so no point is ever stalled inside the block
+       every last forward stage, one cycle late, and up to two points taken
+       in the cycles around a change of owner wait inside the loader
    * - polar pass against the output reader
      - the reader has priority on a polar macro; the polar pass waits that
        cycle
