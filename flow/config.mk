@@ -1,0 +1,76 @@
+# cfr_top on IHP SG13G2, for OpenROAD-flow-scripts
+
+export CFR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export CFR_FLOW := $(CFR_ROOT)/flow
+
+# Design
+export DESIGN_NAME = cfr_top
+export DESIGN_NICKNAME = cfr
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(CFR_ROOT)/build/flow
+
+export SYNTH_NETLIST_FILES ?= $(CFR_ROOT)/build/synth/cfr_top.v
+export SDC_FILE ?= $(CFR_ROOT)/constraints/cfr.sdc
+# The flow unsets SDC_FILE after synthesis; the clock-tree hook reads it under this name.
+export CFR_SDC := $(SDC_FILE)
+
+# Memories, with views at both corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# The flow repairs every corner it loads; sign-off judges slow and fast.
+export CORNERS = slow fast
+
+# Floorplan
+# outline.tcl sets DIE_AREA and CORE_AREA from the netlist, so CORE_UTILIZATION stays unset.
+export PRE_FLOORPLAN_TCL = $(CFR_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(CFR_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(CFR_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(CFR_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(CFR_FLOW)/macros.tcl
+export TAPCELL_TCL = $(CFR_FLOW)/rows.tcl
+export PDN_TCL = $(CFR_FLOW)/pdn.tcl
+# Synthesis leaves few buffers, so the floorplan's repair pass only sizes them.
+export REMOVE_ABC_BUFFERS = 0
+# Macros are placed by macros.tcl; the platform's halo only feeds the macro placer, which then finds
+# nothing to move.
+export MACRO_PLACE_HALO = 15 8
+
+# Placement
+# Pin constraints are not kept in the database, so they are set just before the pins are placed.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl
+export PRE_IO_PLACEMENT_TCL = $(CFR_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(CFR_FLOW)/scan_stitch.tcl
+# At 62% the logic gathers between the macro rows, which keeps the butterfly's wires short, and
+# global routing still had no overflow.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Every port gets a buffer, so the port budgets see one known driver and load.
+export DONT_BUFFER_PORTS = 0
+
+# Clock tree
+# Liberty's fanout limit of 8 also holds inside the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Hold into the SRAMs needs a margin beyond the flow's estimate.
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CFR_FLOW)/cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/global_route.tcl
+
+# Finishing
+# Decap cells next to routed Metal1 break rule M1.b, so only plain fill goes in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

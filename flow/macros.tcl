@@ -1,0 +1,122 @@
+# Macro rows and pairs, pin-edge bands and register strips
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+lassign [plan_core] cx0 cy0 cx1 cy1
+set mid [plan_mid_y]
+set half_channel [expr { $::plan_channel / 2.0 }]
+
+proc snap_down_y { y } {
+  lassign [plan_core] cx0 cy0
+  return [expr { $cy0 + floor(($y - $cy0) / $::plan_row_y + 1e-9) * $::plan_row_y }]
+}
+
+proc snap_up_y { y } {
+  lassign [plan_core] cx0 cy0
+  return [expr { $cy0 + ceil(($y - $cy0) / $::plan_row_y - 1e-9) * $::plan_row_y }]
+}
+
+proc snap_up_x { x } {
+  lassign [plan_core] cx0
+  return [expr { $cx0 + ceil(($x - $cx0) / $::plan_site_x - 1e-9) * $::plan_site_x }]
+}
+
+proc place_fixed { name x y orient } {
+  place_macro -macro_name [[plan_macro $name] getName] -location [list $x $y] -orientation $orient -exact
+  [plan_macro $name] setPlacementStatus FIRM
+  lassign [plan_master_size [plan_macro $name]] w h
+  puts [format "  %-11s %-2s at %8.2f %8.2f, %7.2f x %6.2f" $name $orient $x $y $w $h]
+}
+
+proc row_height { names } {
+  set height 0.0
+  foreach name $names {
+    lassign [plan_master_size [plan_macro $name]] w h
+    set height [expr { max($height, $h) }]
+  }
+  return $height
+}
+
+puts "Macro placement"
+
+# North row, pins facing south along one line
+set north_pin_y [snap_down_y [expr { $cy1 - [row_height $::plan_north_row] }]]
+set x $cx0
+foreach name $::plan_north_row {
+  place_fixed $name $x $north_pin_y R0
+  lassign [plan_master_size [plan_macro $name]] w h
+  set x [snap_up_x [expr { $x + $w + $::plan_macro_gap }]]
+}
+set north_x1 [expr { $x - $::plan_macro_gap }]
+
+# South row, mirrored so the pins face north
+# The single-port macro is shorter, so its pin edge lands within one row of the banks' line.
+set south_pin_y [expr { $cy0 + [row_height $::plan_south_row] }]
+set x $cx0
+foreach name $::plan_south_row {
+  lassign [plan_master_size [plan_macro $name]] w h
+  place_fixed $name $x [plan_snap_y [expr { $south_pin_y - $h }]] MX
+  set x [snap_up_x [expr { $x + $w + $::plan_macro_gap }]]
+}
+set south_x1 [expr { $x - $::plan_macro_gap }]
+
+# West pair across the framer channel
+lassign [plan_master_size [plan_macro u_tone]] w h
+place_fixed u_tone $cx0 [snap_down_y [expr { $mid - $half_channel - $h }]] MX
+place_fixed u_twiddle2 $cx0 [snap_up_y [expr { $mid + $half_channel }]] R0
+
+# East pair across the modulator channel, flush with the east edge
+lassign [plan_master_size [plan_macro u_polar0]] w h
+set east_x [expr { $cx0 + floor(($cx1 - $w - $cx0) / $::plan_site_x) * $::plan_site_x }]
+place_fixed u_polar0 $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
+place_fixed u_polar1 $east_x [snap_up_y [expr { $mid + $half_channel }]] R0
+
+# Pin-edge bands
+# Each row's pin registers get an exclusive strip next to the halo, and a soft blockage keeps general
+# logic out of the rest of the first 100 um, so the butterfly sits clear of the pin access.
+proc register_strip { name x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block "${name}_pins"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [plan_dbu $x0] [plan_dbu $y0] [plan_dbu $x1] [plan_dbu $y1]
+  set group [odb::dbGroup_create $region "${name}_pins"]
+  set members [plan_insts_matching "${name}.*"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "  strip %-11s %8.2f %8.2f %8.2f %8.2f, %d cells" $name $x0 $y0 $x1 $y1 [llength $members]]
+}
+
+proc soft_band { x0 y0 x1 y1 } {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [plan_dbu $x0] [plan_dbu $y0] [plan_dbu $x1] [plan_dbu $y1]]
+  $blockage setSoft
+  puts [format "  soft blockage %8.2f %8.2f %8.2f %8.2f" $x0 $y0 $x1 $y1]
+}
+
+set strip_near [expr { $::plan_halo_y }]
+set strip_far [expr { $::plan_halo_y + $::plan_register_band }]
+foreach name $::plan_north_row {
+  lassign [plan_box_um [[plan_macro $name] getBBox]] mx0 my0 mx1 my1
+  register_strip $name $mx0 [expr { $my0 - $strip_far }] $mx1 [expr { $my0 - $strip_near }]
+}
+foreach name $::plan_south_row {
+  lassign [plan_box_um [[plan_macro $name] getBBox]] mx0 my0 mx1 my1
+  register_strip $name $mx0 [expr { $my1 + $strip_near }] $mx1 [expr { $my1 + $strip_far }]
+}
+soft_band $cx0 [expr { $north_pin_y - $::plan_pin_band }] $north_x1 [expr { $north_pin_y - $strip_far }]
+soft_band $cx0 [expr { $south_pin_y + $strip_far }] $south_x1 [expr { $south_pin_y + $::plan_pin_band }]
+
+# Register port
+# The reg_clk side of the port stays in the south-east corner by its pins, below the east pair.
+lassign [plan_box_um [[plan_macro u_polar0] getBBox]] px0 py0 px1 py1
+set region [odb::dbRegion_create $block u_reg_port_corner]
+$region setRegionType INCLUSIVE
+set corner [list [expr { $south_x1 + $::plan_halo_x }] $cy0 $cx1 [expr { $py0 - $::plan_halo_y }]]
+odb::dbBox_create $region {*}[lmap value $corner { plan_dbu $value }]
+set group [odb::dbGroup_create $region u_reg_port_corner]
+set members [plan_insts_matching "u_reg_port.*"]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells" {*}$corner [llength $members]]

@@ -1,0 +1,45 @@
+# Plain flops to muxed-D scan flops
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+if { $scan_enable == "NULL" } {
+  utl::error FLW 903 "The netlist has no scan_en net."
+}
+
+# The swap runs on the database before the power grid, since the pin lists differ.
+set swapped 0
+set skipped {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![dict exists $::plan_scan_twin $master_name] } {
+    continue
+  }
+  set name [$inst getName]
+  if { [plan_is_sync_first_stage $name] } {
+    lappend skipped $name
+    continue
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  set twin [$db findMaster [dict get $::plan_scan_twin $master_name]]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SCE] connect $scan_enable
+  incr swapped
+}
+
+puts "Scan swap: $swapped flops now muxed-D, [llength $skipped] synchronizer first stages left plain"
+foreach name $skipped {
+  puts "  plain: $name"
+}

@@ -1,0 +1,39 @@
+"""The floorplan check fails on a floorplan that breaks its rules."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "floorplan"
+
+
+def test_case_is_current():
+    result = subprocess.run([sys.executable, str(CASE / "make_bad_case.py"), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+
+
+def test_bad_floorplan_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(CASE / "bad.def"), "--config", str(CASE / "bad_config.mk")],
+        capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    misses = [line for line in result.stdout.splitlines() if line.strip().startswith("MISS")]
+    expected = [
+        "utilization over core less keep-out",
+        "no cells",
+        "no supply straps or rails",
+        "orientation R0 or MX only",
+        "modulator on the east edge",
+        "chain 0 on core_clk",
+        "chain 8",
+        "MAX_ROUTING_LAYER",
+        "no signal wire above Metal5",
+    ]
+    for label in expected:
+        assert any(label in line for line in misses), label
+    assert "core_clk, reg_clk" in result.stdout
+    assert "synchronizer first stage" in result.stdout
