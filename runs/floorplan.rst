@@ -85,7 +85,9 @@ It reads 51.92% at the floorplan and 51.95% after detailed placement, an empty
 keep-out, all pins on their edges, the ten macros in R0 or MX as planned, and
 nine chains of 702 to 705 flops on ``core_clk`` and 80 on ``reg_clk``, with all
 5,717 scan flops in a chain. ``check_power_grid`` finds every shape of ``VDD``
-and ``VSS`` connected.
+and ``VSS`` connected. The sign-off command's early run on the same DEF
+(``signoff run signoff/cfr.toml --early``) passed its lock, constrained,
+exceptions and sdc checks.
 
 Power grid
 ----------
