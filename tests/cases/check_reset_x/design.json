@@ -1,0 +1,4 @@
+{
+  "top": "cfr_top",
+  "files": ["cfr_top_unreset.sv"]
+}
