@@ -5,9 +5,22 @@ BUILD := build
 
 include tools/tools.mk
 
-.PHONY: all ci model-test cases-check units bench-signoff synth place early eqcheck floorplan-check clean
+.PHONY: all ci model-test cases-check units bench-signoff synth place early eqcheck floorplan-check script-tests clean FORCE
 
 all: ci
+
+# Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
+# after real edits and not after a checkout that only touched dates.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
+
+$(BUILD)/stamps/synth.stamp: FORCE
+	@scripts/content_stamp.sh $@ $(RTL_FILES) design.json constraints/cfr.sdc tools/synth.tcl
+
+$(BUILD)/stamps/flow.stamp: FORCE
+	@scripts/content_stamp.sh $@ $(FLOW_SCRIPTS)
+
+FORCE:
 
 # Reference model and its vectors
 model-test:
@@ -45,3 +58,34 @@ synth: $(SYNTH_NETLIST)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units
+
+# Layout flow through placement
+FLOW_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/$(FLOW_VARIANT)
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(LAYOUT_TOOL_VARS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.odb.def
+FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.odb.def
+
+$(BUILD)/stamps/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
+	mkdir -p $(BUILD)/flow
+	$(FLOW) place > $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
+	$(FLOW) $(FLOORPLAN_DEF) $(PLACED_DEF) >> $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
+	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_placed.tcl > $(BUILD)/flow/placed_gate.log 2>&1
+	python3 scripts/flow_log_check.py $(BUILD)/flow/placed_gate.log
+	touch $@
+
+place: $(BUILD)/stamps/place.done
+
+floorplan-check: place
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk
+
+early: place
+	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Own scripts' tests, each with the bad input it must reject
+script-tests:
+	python3 -m pytest -q tests

@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Writes the hand-made logs that the placed-design gate must reject (generated; rerun to refresh)."""
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+MACROS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_polar0", "u_polar1", "u_tone",
+          "u_twiddle0", "u_twiddle1", "u_twiddle2"]
+
+
+def clean_log(turned=None, missing_mode=None, extra=""):
+    lines = []
+    for mode in ("func", "shift"):
+        if mode != missing_mode:
+            lines.append(f"CHECK mode {mode}")
+    for name in MACROS:
+        orient = "R90" if name == turned else "R0"
+        lines.append(f"CHECK macro {name}.u_macro FIRM {orient} inside=1")
+    lines.append(extra)
+    lines.append("CHECK done")
+    return "\n".join(lines) + "\n"
+
+
+CASES = {
+    "good.log": clean_log(),
+    "unmatched.log": clean_log(extra="[WARNING STA-0366] port 'frm_dta' not found."),
+    "unconstrained.log": clean_log(extra="Warning: There are 12 unconstrained endpoints."),
+    "turned_macro.log": clean_log(turned="u_tone"),
+    "open_supply.log": clean_log(extra="[ERROR PSM-0069] Check connectivity failed on VDD."),
+    "missing_mode.log": clean_log(missing_mode="shift"),
+}
+
+for name, text in CASES.items():
+    (HERE / name).write_text(text)

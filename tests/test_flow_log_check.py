@@ -1,0 +1,26 @@
+"""The placed-design gate passes a clean log and rejects each kind of fault."""
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "placed_gate"
+
+
+def run(name):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "flow_log_check.py"), str(CASE / name)],
+                          capture_output=True, text=True)
+
+
+def test_clean_log_passes():
+    assert run("good.log").returncode == 0
+
+
+@pytest.mark.parametrize("name", ["unmatched.log", "unconstrained.log", "turned_macro.log",
+                                  "open_supply.log", "missing_mode.log"])
+def test_fault_fails(name):
+    result = run(name)
+    assert result.returncode == 1, result.stdout
+    assert "MISS" in result.stdout
