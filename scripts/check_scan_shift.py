@@ -146,7 +146,7 @@ def next_stops(netlist, net, inverted):
 
 def clock_source(netlist, inst):
     net = netlist.pins.get(inst, {}).get("CLK")
-    for _ in range(64):
+    for _ in range(256):
         if net is None:
             return "none"
         driver = netlist.drivers.get(net)
@@ -172,7 +172,7 @@ def trace_chains(netlist, count):
     chains = []
     used = {}
     for index in range(count):
-        chain = {"index": index, "flops": [], "cells": 0, "inverted": False, "end": None, "fault": None}
+        chain = {"index": index, "flops": [], "cells": 0, "inverted": False, "fault": None}
         stops = next_stops(netlist, f"scan_in[{index}]", False)
         while True:
             if not stops:
@@ -186,7 +186,6 @@ def trace_chains(netlist, count):
             chain["inverted"] = inverted
             chain["cells"] += depth
             if kind == "port":
-                chain["end"] = name
                 if name != f"scan_out[{index}]":
                     chain["fault"] = f"ends on {name}"
                 break
