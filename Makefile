@@ -89,3 +89,29 @@ early: place
 # Own scripts' tests, each with the bad input it must reject
 script-tests:
 	python3 -m pytest -q tests
+
+# Own checks beside sign-off, on the final layout
+CHECKS_DIR ?= $(BUILD)/checks
+FINAL_DEF ?= $(BUILD)/layout/cfr_top.def
+FINAL_NETLIST ?= $(BUILD)/layout/cfr_top.v
+SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
+
+.PHONY: checks check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
+checks: check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
+
+check-clock-nets:
+	python3 scripts/check_clock_nets.py --def $(FINAL_DEF) --report $(CHECKS_DIR)/clock_nets.txt
+
+# Parasitics come from the last sign-off run of the final layout.
+check-clock-slew:
+	CLOCK_SLEW_NETLIST=$(FINAL_NETLIST) CLOCK_SLEW_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/clock_slew \
+	  sta -no_init -no_splash -exit scripts/check_clock_slew.tcl
+
+check-derate:
+	python3 scripts/check_derate.py --out $(CHECKS_DIR)/derate
+
+check-reset-x:
+	SIMULATE="$(SIMULATE)" CHECK_OUT=$(CHECKS_DIR)/reset_x scripts/check_reset_x.sh
+
+check-scan-shift:
+	SIMULATE="$(SIMULATE)" python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_shift
