@@ -1,7 +1,9 @@
 # cfr_top constraints for the functional and scan shift modes
 
 # Mode and corner role
-set mode func
+# Sign-off and synthesis name their mode. The layout flow names none, and then gets the functional
+# clocks and budgets with both test inputs left free, so that its repair also sees the shift paths.
+set mode layout
 if {[info exists ::sdc_mode]} {
     set mode $::sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -37,7 +39,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "shift"} {
     # The tester holds test_mode and scan_en high for the whole shift, which bypasses the reset synchronizers and opens every clock gate.
     set_case_analysis 1 [get_ports {test_mode scan_en}]
-} else {
+} elseif {$mode eq "func"} {
     # Both test inputs are tied low in the exciter, so functional timing sees no scan or bypass path.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
@@ -82,9 +84,9 @@ if {$mode eq "shift"} {
     set reg_test_ns [expr {0.5 * $reg_period}]
 }
 
-proc port_input {outside budget ports args} {
-    set_input_delay {*}$outside -max $budget {*}$args $ports
-    set_input_delay {*}$outside -min 0.0 {*}$args $ports
+proc port_input {outside budget ports} {
+    set_input_delay {*}$outside -max $budget $ports
+    set_input_delay {*}$outside -min 0.0 $ports
 }
 
 proc port_output {outside budget ports} {
@@ -110,9 +112,10 @@ port_output $core_outside $core_test_ns [get_ports {scan_out[0] scan_out[1] scan
 port_input $reg_outside $reg_test_ns [get_ports {scan_in[8]}]
 port_output $reg_outside $reg_test_ns [get_ports {scan_out[8]}]
 
-# Test controls reach both domains
+# Test controls
+# Both are timed against core_clk alone. Their few paths into reg_clk registers then fall under the
+# core_clk to reg_clk bound below, which a reg_clk budget of half its period would not fit in.
 port_input $core_outside $core_test_ns [get_ports {test_mode scan_en}]
-port_input $reg_outside $reg_test_ns [get_ports {test_mode scan_en}] -add_delay
 
 # Asynchronous resets
 # Both resets assert asynchronously and release through a synchronizer in each domain they reach, so their pins have no clock. Bound every path from them instead, and keep the budget well inside one core_clk period.
