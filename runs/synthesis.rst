@@ -1,0 +1,166 @@
+First synthesis
+===============
+
+The first synthesis of the whole ``cfr_top`` took the RTL of commit ``5eebc9f``
+(all units, ``CLIP_LANES`` = 1) through ``tools/synth.tcl`` at the slow corner,
+1.08 V and 125 C, with ``constraints/cfr.sdc`` in the functional mode. That
+includes the aging derate of 1.113 on late cell delays. Registers keep their
+RTL names and polarity, and the four clock gates that the RTL places are kept
+as written. The run takes about ten seconds on four threads and gives the same
+netlist byte for byte every time, so the netlist that ``make synth`` leaves in
+``build/synth`` is this one.
+
+Size
+----
+
+The sign-off command's size check on the netlist reads::
+
+    PASS  size         2 of 2 items passed
+    36206 cells (at most 85500), buffers and ties aside; 57000 planned
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells
+     - 37,218
+   * - logic cells (buffers and ties aside)
+     - 36,206
+   * - buffers and ties
+     - 1,010 and 2
+   * - registers
+     - 5,722
+   * - standard-cell area
+     - 582,267 um2
+   * - macro area, ten SRAMs
+     - 1,221,685 um2
+   * - total area
+     - 1,803,952 um2
+
+The count by unit comes from a second build that keeps each unit's boundary.
+Its units add up to 36,138 logic cells, within 0.2% of the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - logic cells
+     - registers
+   * - FFT engine, with projection, crossbars and twiddle fetch
+     - ``cfr_fft_engine``
+     - 19,507
+     - 1,483
+   * - clipper, one lane
+     - ``cfr_clipper``
+     - 9,395
+     - 2,122
+   * - register file and table loader
+     - ``cfr_reg_file``
+     - 3,512
+     - 664
+   * - memory pin registers, ten wrappers
+     - ``cfr_bank_mem``, ``cfr_polar_mem``, ``cfr_table_mem``
+     - 1,865
+     - 1,052
+   * - output stage
+     - ``cfr_output``
+     - 705
+     - 125
+   * - sequencer
+     - ``cfr_sequencer``
+     - 431
+     - 86
+   * - spectrum loader
+     - ``cfr_loader``
+     - 414
+     - 103
+   * - register port
+     - ``cfr_reg_port``
+     - 255
+     - 77
+   * - synchronizers and top level
+     - ``cfr_sync``, ``cfr_reset_sync``, ``cfr_top``
+     - 54
+     - 6
+
+The design is 27% above the 28,500 cells that "Spikenard-CFR: implementation
+requirements" plans for. Most of the difference is in the clipper, whose one
+lane takes 9,395 cells against about 6,500, and in the FFT engine. The register
+file is larger than its job suggests because the tone-class table is 512 flops
+with two 256-way read multiplexers. A second clipper lane would add about 9,400
+cells and move the count further from 28,500, so ``CLIP_LANES`` stays at 1.
+
+Timing
+------
+
+Setup was read three ways on the unplaced netlist, all at the slow corner with
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timer
+     - wires
+     - worst setup slack
+     - worst path
+   * - synthesis timer
+     - from the cell area, before any repair buffers
+     - -1.08 ns (total -218 ns)
+     - ``u_engine.g_multiplier[1].u_twiddle.twiddle[18]`` to
+       ``u_engine.g_multiplier[1].u_cmul.a_wr[30]``
+   * - synthesis estimate of the layout
+     - with the buffers that layout adds
+     - +0.16 ns
+     - ``u_engine.u_xbar.legs[80]`` to
+       ``u_engine.g_multiplier[1].u_cmul.a_wi[30]``
+   * - OpenSTA in OpenROAD, ``core_clk`` paths
+     - none
+     - +0.48 ns
+     - ``u_bank3.u_macro/A_DOUT[17]`` to ``u_bank3.rd_data[17]``
+
+The synthesis timer's worst endpoints are the first stage of the complex
+multipliers and the magnitude stage of the clipper lane. These paths are about
+30 cells deep, and several inverters on them drive seven or eight loads
+unbuffered at about 0.46 ns each. With no wires the same multiplier path takes
+5.73 ns and has 2.20 ns to spare. The bank read then binds, since the SRAM
+alone takes 7.30 ns from its clock to ``A_DOUT`` with the derate::
+
+    7.30    7.30 ^ u_bank3.u_macro/A_DOUT[17] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+    0.16    7.46 ^ _44933_/X (sg13g2_a21o_1)
+   -0.20    7.95   library setup time
+            0.48   slack (MET)
+
+This is the margin that the plan's early SRAM clocks are meant to widen. The
+crossing bound of 8 ns between ``reg_clk`` and ``core_clk`` has 6.96 ns to
+spare at its worst path (into ``u_reg_port.resync``), and the ``reg_clk`` paths
+have 9.57 ns (``reg_wdata[30]`` into ``u_reg_port.hold_wdata[30]``).
+
+Constraint checks
+-----------------
+
+The sign-off command's early run on this netlist passes its lock, sdc,
+constrained and exceptions checks in both modes at all three corners. Its
+crossings check, run on a DEF written from the netlist, passes the five
+``[[crossing]]`` entries of ``signoff/cfr.toml``: the request and acknowledge
+synchronizers, the two resets, and the held request and response fields.
+
+Notes
+-----
+
+* Synthesis warns that the ``test_mode`` multiplexer in front of each reset
+  synchronizer's clear pins is built of gates, because the library has no cell
+  that would keep it free of glitches. ``test_mode`` is static in use, so the
+  gates are accepted.
+* The library marks ``sg13g2_slgcp_1`` as not for use. The four gates that the
+  RTL places are kept as written, and synthesis warns about each of them.
+
+Not checked
+-----------
+
+* Hold, the shift mode and recovery were not timed at this stage. Each
+  synchronized reset is still one unbuffered net (934 loads on the worst one),
+  which gives -21.96 ns of recovery slack on ``u_bank0.rd_en_q`` until layout
+  buffers it.
+* Equivalence of this netlist with the RTL was not run here.
