@@ -94,3 +94,28 @@ report_estimate -path_count 20 > $out_dir/estimate.txt
 report_wns > $out_dir/wns.txt
 report_tns > $out_dir/tns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/drv.txt
+
+# Cell count, buffers and ties aside
+set count [dict create logic_cells 0 buffers 0 ties 0 registers 0 macros 0]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro]} {
+        dict incr count macros
+        continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+        dict incr count buffers
+    } elseif {[string match sg13g2_tie* $master]} {
+        dict incr count ties
+    } else {
+        dict incr count logic_cells
+    }
+    if {[string match sg13g2_dfrbp* $master]} {
+        dict incr count registers
+    }
+}
+set channel [open $out_dir/cell_count.txt w]
+dict for {name value} $count {
+    puts $channel "$name $value"
+}
+close $channel
