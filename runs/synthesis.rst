@@ -3,12 +3,12 @@ First synthesis
 
 The first synthesis of the whole ``cfr_top`` took the RTL of commit ``5eebc9f``
 (all units, ``CLIP_LANES`` = 1) through ``tools/synth.tcl`` at the slow corner,
-1.08 V and 125 C, with ``constraints/cfr.sdc`` in the functional mode. That
-includes the aging derate of 1.113 on late cell delays. Registers keep their
-RTL names and polarity, and the four clock gates that the RTL places are kept
-as written. The run takes about ten seconds on four threads and gives the same
-netlist byte for byte every time, so the netlist that ``make synth`` leaves in
-``build/synth`` is this one.
+1.08 V and 125 C, with ``constraints/cfr.sdc`` of commit ``fc5f354`` in the
+functional mode, which includes the aging derate of 1.113 on late cell delays.
+Registers keep their RTL names and polarity, and the four clock gates that the
+RTL places are kept as written. The run takes about ten seconds on four threads and gives the same
+netlist byte for byte every time, so ``make synth`` rebuilds exactly this
+netlist in ``build/synth``.
 
 Size
 ----
@@ -16,7 +16,7 @@ Size
 The sign-off command's size check on the netlist reads::
 
     PASS  size         2 of 2 items passed
-    36206 cells (at most 85500), buffers and ties aside; 57000 planned
+    36166 cells (at most 85500), buffers and ties aside; 57000 planned
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +24,22 @@ The sign-off command's size check on the netlist reads::
    * - figure
      - value
    * - standard cells
-     - 37,218
+     - 37,105
    * - logic cells (buffers and ties aside)
-     - 36,206
+     - 36,166
    * - buffers and ties
-     - 1,010 and 2
+     - 937 and 2
    * - registers
      - 5,722
    * - standard-cell area
-     - 582,267 um2
+     - 581,363 um2
    * - macro area, ten SRAMs
      - 1,221,685 um2
    * - total area
-     - 1,803,952 um2
+     - 1,803,048 um2
 
 The count by unit comes from a second build that keeps each unit's boundary.
-Its units add up to 36,138 logic cells, within 0.2% of the flat netlist.
+Its units add up to 35,923 logic cells, within 0.7% of the flat netlist.
 
 .. list-table::
    :header-rows: 1
@@ -50,44 +50,44 @@ Its units add up to 36,138 logic cells, within 0.2% of the flat netlist.
      - registers
    * - FFT engine, with projection, crossbars and twiddle fetch
      - ``cfr_fft_engine``
-     - 19,507
+     - 19,267
      - 1,483
    * - clipper, one lane
      - ``cfr_clipper``
-     - 9,395
+     - 9,407
      - 2,122
    * - register file and table loader
      - ``cfr_reg_file``
-     - 3,512
+     - 3,509
      - 664
    * - memory pin registers, ten wrappers
      - ``cfr_bank_mem``, ``cfr_polar_mem``, ``cfr_table_mem``
-     - 1,865
+     - 1,861
      - 1,052
    * - output stage
      - ``cfr_output``
-     - 705
+     - 709
      - 125
    * - sequencer
      - ``cfr_sequencer``
-     - 431
+     - 432
      - 86
    * - spectrum loader
      - ``cfr_loader``
-     - 414
+     - 426
      - 103
    * - register port
      - ``cfr_reg_port``
-     - 255
+     - 256
      - 77
    * - synchronizers and top level
      - ``cfr_sync``, ``cfr_reset_sync``, ``cfr_top``
-     - 54
+     - 56
      - 6
 
 The design is 27% above the 28,500 cells that "Spikenard-CFR: implementation
 requirements" plans for. Most of the difference is in the clipper, whose one
-lane takes 9,395 cells against about 6,500, and in the FFT engine. The register
+lane takes 9,407 cells against about 6,500, and in the FFT engine. The register
 file is larger than its job suggests because the tone-class table is 512 flops
 with two 256-way read multiplexers. A second clipper lane would add about 9,400
 cells and move the count further from 28,500, so ``CLIP_LANES`` stays at 1.
@@ -107,35 +107,35 @@ ideal clocks.
      - worst path
    * - synthesis timer
      - from the cell area, before any repair buffers
-     - -1.08 ns (total -218 ns)
-     - ``u_engine.g_multiplier[1].u_twiddle.twiddle[18]`` to
-       ``u_engine.g_multiplier[1].u_cmul.a_wr[30]``
+     - -1.09 ns (total -186 ns)
+     - ``u_engine.u_xbar.legs[113]`` to
+       ``u_engine.g_multiplier[2].u_cmul.a_wr[30]``
    * - synthesis estimate of the layout
      - with the buffers that layout adds
-     - +0.16 ns
-     - ``u_engine.u_xbar.legs[80]`` to
-       ``u_engine.g_multiplier[1].u_cmul.a_wi[30]``
+     - +0.18 ns
+     - ``u_engine.g_multiplier[1].u_twiddle.twiddle[23]`` to
+       ``u_engine.g_multiplier[1].u_cmul.a_wr[29]``
    * - OpenSTA in OpenROAD, ``core_clk`` paths
      - none
      - +0.48 ns
-     - ``u_bank3.u_macro/A_DOUT[17]`` to ``u_bank3.rd_data[17]``
+     - ``u_bank2.u_macro/A_DOUT[14]`` to ``u_bank2.rd_data[14]``
 
 The synthesis timer's worst endpoints are the first stage of the complex
-multipliers and the magnitude stage of the clipper lane. These paths are about
-30 cells deep, and several inverters on them drive seven or eight loads
-unbuffered at about 0.46 ns each. With no wires the same multiplier path takes
-5.73 ns and has 2.20 ns to spare. The bank read then binds, since the SRAM
+multipliers and the CORDIC steps of the clipper lane. These paths are 32 cells
+deep, and inverters on them drive up to eight loads unbuffered, at up to
+0.46 ns each. With no wires the same multiplier path takes 5.57 ns and has
+2.37 ns to spare. The bank read then binds, since the SRAM
 alone takes 7.30 ns from its clock to ``A_DOUT`` with the derate::
 
-    7.30    7.30 ^ u_bank3.u_macro/A_DOUT[17] (RM_IHPSG13_2P_512x32_c2_bm_bist)
-    0.16    7.46 ^ _44933_/X (sg13g2_a21o_1)
+    7.30    7.30 ^ u_bank2.u_macro/A_DOUT[14] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+    0.16    7.46 ^ _44351_/X (sg13g2_a21o_1)
    -0.20    7.95   library setup time
             0.48   slack (MET)
 
 This is the margin that the plan's early SRAM clocks are meant to widen. The
-crossing bound of 8 ns between ``reg_clk`` and ``core_clk`` has 6.96 ns to
+crossing bound of 8 ns between ``reg_clk`` and ``core_clk`` has 6.99 ns to
 spare at its worst path (into ``u_reg_port.resync``), and the ``reg_clk`` paths
-have 9.57 ns (``reg_wdata[30]`` into ``u_reg_port.hold_wdata[30]``).
+have 9.42 ns (``reg_wdata[19]`` into ``u_reg_port.hold_wdata[19]``).
 
 Constraint checks
 -----------------
