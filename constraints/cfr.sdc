@@ -37,7 +37,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls
 if {$mode eq "shift"} {
-    # The tester holds test_mode and scan_en high for the whole shift, which bypasses the reset synchronizers and opens every clock gate.
+    # The tester holds test_mode and scan_en high for the whole shift, which bypasses the reset
+    # synchronizers and opens every clock gate.
     set_case_analysis 1 [get_ports {test_mode scan_en}]
 } elseif {$mode eq "func"} {
     # Both test inputs are tied low in the exciter, so functional timing sees no scan or bypass path.
@@ -55,7 +56,8 @@ set_max_transition -clock_path 0.4 [all_clocks]
 # On-chip variation
 set late_cell_derate 1.05
 if {$role eq "slow"} {
-    # End-of-life aging adds 6% to every cell delay at the slow corner, on top of the 5% OCV (1.05 x 1.06).
+    # End-of-life aging adds 6% to every cell delay at the slow corner, on top of the 5% OCV
+    # (1.05 x 1.06).
     set late_cell_derate 1.113
 }
 set_timing_derate -early -cell_delay 0.95
@@ -107,8 +109,9 @@ port_input $reg_outside $register_ns [get_ports {reg_req reg_we reg_addr[*] reg_
 port_output $reg_outside $register_ns [get_ports {reg_rdata[*] reg_ack reg_err}]
 
 # Scan chains, eight on core_clk and one on reg_clk
-port_input $core_outside $core_test_ns [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-port_output $core_outside $core_test_ns [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_chains {0 1 2 3 4 5 6 7}
+port_input $core_outside $core_test_ns [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
+port_output $core_outside $core_test_ns [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
 port_input $reg_outside $reg_test_ns [get_ports {scan_in[8]}]
 port_output $reg_outside $reg_test_ns [get_ports {scan_out[8]}]
 
@@ -118,17 +121,25 @@ port_output $reg_outside $reg_test_ns [get_ports {scan_out[8]}]
 port_input $core_outside $core_test_ns [get_ports {test_mode scan_en}]
 
 # Asynchronous resets
-# Both resets assert asynchronously and release through a synchronizer in each domain they reach, so their pins have no clock. Bound every path from them instead, and keep the budget well inside one core_clk period.
+# Both resets assert asynchronously and release through a synchronizer in each domain they reach,
+# so their pins have no clock. Bound every path from them instead, well inside one core_clk period.
+# In scan test the same bound covers the bypass from each pin to every register of its domain.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# A synchronizer needs no hold check on its asynchronous reset, and the pin has no clock to check it against.
+# A synchronizer needs no hold check on its asynchronous reset, and the pin has no clock to check
+# it against.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings between reg_clk and core_clk
-# The clocks are asynchronous. Every reg_clk to core_clk path is the request level into a synchronizer or a request field that holds still while the request is high. Bound them below one core_clk period so a field settles before the synchronized request can be seen.
+# The clocks are asynchronous. Every reg_clk to core_clk path is the request level into a
+# synchronizer or a request field that holds still while the request is high. Bound them below one
+# core_clk period, so that a field settles before the synchronized request can be seen.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Every core_clk to reg_clk path is the acknowledge level into a synchronizer, or response data and error flag that hold still while the acknowledge is high. The same bound keeps them well inside one reg_clk period.
+# Every core_clk to reg_clk path is the acknowledge level into a synchronizer, or response data and
+# error flag that hold still while the acknowledge is high. The same bound keeps them well inside
+# one reg_clk period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# Hold between unrelated clocks has no fixed edge to check against. The synchronizers and the held fields cover it instead.
+# Hold between unrelated clocks has no fixed edge to check against. The request synchronizer and
+# the held request fields cover it instead.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The acknowledge synchronizer and the held response cover hold in this direction, as no edge relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
