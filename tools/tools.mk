@@ -11,7 +11,8 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cfr_top.v
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/cfr.sdc design.json $(SYNTH_SOURCES)
+# The stamp moves only when the sources' content changes (see the Makefile).
+$(SYNTH_NETLIST): build/stamps/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
