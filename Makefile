@@ -9,6 +9,18 @@ include tools/tools.mk
 
 all: ci
 
+# Landing checks, in the order of their cost
+CI_STEPS = model-test cases-check script-tests units bench-signoff place floorplan-check early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
 # after real edits and not after a checkout that only touched dates.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
