@@ -83,9 +83,11 @@ PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.odb.def
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.odb.def
 
 $(BUILD)/stamps/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
-	mkdir -p $(BUILD)/flow
+	mkdir -p $(BUILD)/flow $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/cfr.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) place > $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
-	$(FLOW) $(FLOORPLAN_DEF) $(PLACED_DEF) >> $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
+	$(FLOW) 2_1_floorplan.odb.def 3_5_place_dp.odb.def >> $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
 	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_placed.tcl > $(BUILD)/flow/placed_gate.log 2>&1
 	python3 scripts/flow_log_check.py $(BUILD)/flow/placed_gate.log
 	touch $@
