@@ -22,3 +22,6 @@ LAYOUT_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) SYNTH_NETLIST_FILE
 # Simulation and equivalence
 SIMULATE = $(POPPY) sim
 PROVE = $(EQCHECK) --config
+
+# Equivalence of the layout netlists
+include tools/equiv.mk
