@@ -1,0 +1,18 @@
+# laypnr commands behind the layout hooks in flow/
+
+# Tree options, and memory clocks ahead of the register mean by lead_ns
+# The tree builder spends skew on data paths unless it is bounded. At 0.2 ns every register stays well
+# inside the port budgets' window around the mean clock arrival. With -latency_as_skew the builder
+# turns the pin latencies into real skew and then removes them; any other tree builder would keep
+# them and time the pins as ideal.
+proc layout_tree_options { lead_ns } {
+  append ::env(CTS_ARGS) " -max_skew 0.2 -latency_as_skew"
+  set pins [get_pins -of_objects [get_cells -hierarchical *.u_macro] -filter "name =~ *_CLK && name !~ *BIST*"]
+  set_clock_latency [expr { -$lead_ns }] $pins
+  puts "Memory clock pins built $lead_ns ns early: [llength $pins]"
+}
+
+# Routing layers of single nets, held by the global and the detailed router
+proc layout_net_layers { nets layers } {
+  set_net_routing -layers $layers [get_nets [lmap net $nets { $net getName }]]
+}
