@@ -58,9 +58,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 
 # Clock tree
-# Liberty's fanout limit of 8 also holds inside the tree.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the flow's separate tree settings, so Liberty's fanout limit of 8 is repeated here
+# as a flag. The tree builder needs no buffer distance on this kit; at 100 um it built core_clk 34
+# levels deep. The trunk gets its own rule in cts.tcl, so the builder applies none.
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
+export PRE_CTS_TCL = $(CFR_FLOW)/cts_setup.tcl
 # Hold into the SRAMs needs a margin beyond the flow's estimate.
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -69,8 +71,12 @@ export POST_CTS_TCL = $(CFR_FLOW)/cts.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/route_setup.tcl
+# The stock repair after global routing keeps no margin; antennas.tcl repairs with one instead.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/antennas.tcl
 
 # Finishing
 # Decap cells next to routed Metal1 break rule M1.b, so only plain fill goes in.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(CFR_FLOW)/final_checks.tcl

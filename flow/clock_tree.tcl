@@ -1,0 +1,138 @@
+# Clock network walks and figures, shared by the clock tree and routing hooks
+
+set ::clock_tree_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_*lgcp_*}
+
+proc clock_tree_cell { inst } {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::clock_tree_cells {
+    if { [string match $pattern $master] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets of a clock network from its port, as {net sinks} pairs
+# Buffers, inverters and clock gates pass the walk on; every other load is a sink.
+proc clock_network { port } {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port] getNet]
+  set found {}
+  set queue [list $start]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [clock_tree_cell $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    lappend found $net $sinks
+  }
+  return $found
+}
+
+# The trunk is every net of the network that reaches no sink directly.
+proc clock_trunk_nets { } {
+  set trunk {}
+  foreach port {core_clk reg_clk} {
+    foreach {net sinks} [clock_network $port] {
+      if { $sinks == 0 } {
+        lappend trunk $net
+      }
+    }
+  }
+  return $trunk
+}
+
+# Latency midway between early and late, as the port budgets count it
+proc clock_pin_latency { pin clock corner } {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if { [regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  return ""
+}
+
+proc clock_report { {corner slow} } {
+  set block [ord::get_db_block]
+  puts "Clock tree figures at the $corner corner"
+  foreach clock {core_clk reg_clk} {
+    set latencies {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+      set latency [clock_pin_latency $pin $clock $corner]
+      if { $latency == "" } {
+        continue
+      }
+      if { [$master isBlock] } {
+        lappend macros [get_full_name $pin] $latency
+      } elseif { ![string match *lgcp* [$master getName]] } {
+        lappend latencies $latency
+      }
+    }
+    set count [llength $latencies]
+    set mean [expr { [tcl::mathop::+ {*}$latencies] / $count }]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set far 0
+    foreach latency $latencies {
+      if { abs($latency - $mean) > 0.3 } {
+        incr far
+      }
+    }
+    puts [format "  %-8s %5d registers, latency %.3f to %.3f ns, mean %.3f ns, %d over 0.3 ns from the mean" \
+      $clock $count $low $high $mean $far]
+    foreach {pin latency} $macros {
+      puts [format "  %-8s %-28s %.3f ns, %+.3f ns from the mean" $clock $pin $latency [expr { $latency - $mean }]]
+    }
+  }
+}
+
+# Slew and fanout over every pin of the networks, the worst of all corners
+proc clock_limits { } {
+  set worst_slew 0.0
+  set worst_pin ""
+  set worst_fanout 0
+  set nets 0
+  foreach port {core_clk reg_clk} {
+    foreach {net sinks} [clock_network $port] {
+      incr nets
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr fanout
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if { $pin == "" } {
+          continue
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $pin $property]
+          if { $slew > $worst_slew } {
+            set worst_slew $slew
+            set worst_pin [$iterm getName]
+          }
+        }
+      }
+      set worst_fanout [expr { max($worst_fanout, $fanout) }]
+    }
+  }
+  puts [format "Clock networks: %d nets, largest fanout %d, worst slew %.3f ns at %s" $nets $worst_fanout $worst_slew $worst_pin]
+}

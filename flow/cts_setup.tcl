@@ -1,0 +1,6 @@
+# Memory clocks ahead of the registers
+
+source [file join $::env(CFR_ROOT) tools layout.tcl]
+
+# The bank reads bind setup, so every SRAM clock pin is built 0.3 ns ahead of the register mean.
+layout_tree_options 0.3
