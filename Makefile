@@ -10,7 +10,7 @@ include tools/tools.mk
 all: ci
 
 # Landing checks, in the order of their cost
-CI_STEPS = model-test cases-check script-tests units bench-signoff place floorplan-check early
+CI_STEPS = model-test cases-check script-tests units bench-signoff place floorplan-check early eqcheck
 
 ci:
 	@passed=0; failed=0; \
@@ -96,6 +96,9 @@ place: $(BUILD)/stamps/place.done
 
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk
+
+eqcheck: place
+	$(MAKE) --no-print-directory eqcheck-placed
 
 early: place
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
