@@ -60,7 +60,7 @@ units:
 	done
 
 # Testbench, coverage and mutants on the RTL, by the sign-off command
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 bench-signoff:
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/bench
