@@ -102,7 +102,6 @@ module cfr_tb;
   int     reg_reset_count = 0;
   realtime core_reset_time = 0.0;
   realtime core_release_time = 0.0;
-  realtime reg_release_time = 0.0;
 
   cfr_tb_protocol protocol (
     .core_clk   (core_clk),
@@ -174,6 +173,7 @@ module cfr_tb;
   int          case_floor [CASES];
   int          case_phase_limit [CASES];
   int          case_symbols [CASES];
+  logic [31:0] case_steps [CASES * 3];
 
   function automatic string case_name(int case_id);
     case (case_id)
@@ -189,6 +189,7 @@ module cfr_tb;
     string folder;
     for (int i = 0; i < CASES * CASE_POINTS; i++) point_vector[i] = '0;
     for (int i = 0; i < CASES * CASE_SAMPLES; i++) expected_vector[i] = '0;
+    for (int i = 0; i < CASES * 3; i++) case_steps[i] = '0;
     $readmemh("tests/cases/twiddle.hex", twiddle_vector);
     $readmemh("tests/cases/classes.hex", class_vector);
     for (int c = 0; c < CASES; c++) begin
@@ -206,6 +207,7 @@ module cfr_tb;
       end
       $readmemh({folder, "points.hex"}, point_vector, c * CASE_POINTS, c * CASE_POINTS + 256 * case_symbols[c] - 1);
       $readmemh({folder, "expected.hex"}, expected_vector, c * CASE_SAMPLES, c * CASE_SAMPLES + 2048 * case_symbols[c] - 1);
+      $readmemh({folder, "steps.hex"}, case_steps, c * 3, c * 3 + case_symbols[c] - 1);
     end
     if (twiddle_vector[0] !== 32'h7FFF0000) fail("tests/cases/twiddle.hex: entry 0 is not {0x7FFF, 0}");
   endtask
@@ -383,8 +385,6 @@ module cfr_tb;
     reg_reset_count++;
     model_port_lock = 1'b1;
   end
-
-  always @(posedge reg_rst_n) reg_release_time = $realtime;
 
   always @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) reg_settle <= 0;
@@ -701,7 +701,9 @@ module cfr_tb;
     if (mod_valid !== due) begin
       if (due) fail($sformatf("mod_valid low at stream position %0d of symbol %s (strobe at cycle %0d)",
                               position, symbol_name(stream_symbol), stream_start));
-      else fail($sformatf("mod_valid high outside any sample slot (stream of %s from cycle %0d)",
+      else if (stream_symbol < 0) fail($sformatf("mod_valid high while the output is muted since the strobe at cycle %0d",
+                                                 last_strobe));
+      else fail($sformatf("mod_valid high outside the sample slots of symbol %s (strobe at cycle %0d)",
                           symbol_name(stream_symbol), stream_start));
       return;
     end
@@ -856,8 +858,6 @@ module cfr_tb;
   // ---------------------------------------------------------------------
 
   event    request_raised;
-  realtime request_time = 0.0;
-  realtime last_ack_time = 0.0;
   int      transfers = 0;
   realtime longest_transfer = 0.0;
 
@@ -894,7 +894,6 @@ module cfr_tb;
     reg_addr = address[7:2];
     reg_wdata = data;
     started_at = $realtime;
-    request_time = started_at;
     core_resets = core_reset_count;
     core_low_at_request = !core_rst_n;
     error_request = expected_error(write, address);
@@ -939,7 +938,6 @@ module cfr_tb;
         $fatal(1, "register port hangs");
       end
     end
-    last_ack_time = $realtime;
     transfers++;
     if (seen_at - started_at > longest_transfer) longest_transfer = seen_at - started_at;
     if (pending_config) config_pending--;
@@ -1229,6 +1227,8 @@ module cfr_tb;
     wait_until(first + 2 * PERIOD - 150);
     reg_read(ADDR_PHASE_STEPS, value);
     note($sformatf("A streamed, PHASE_STEPS %0d", value));
+    if (steps_count != case_steps[CASE_WORKLOAD * 3]) fail($sformatf("test: %0d phase steps counted in A's stream, the model gives %0d",
+                                                                    steps_count, case_steps[CASE_WORKLOAD * 3]));
 
     // B's prefix
     wait_until(first + 2 * PERIOD + LEAD + SPACING * PREFIX + 20);
@@ -1432,7 +1432,8 @@ module cfr_tb;
       if (!cut && !error) next++;
       if (!cut && error) fail("TABLE_DATA write refused before the register-port reset");
 
-      // Repeat from the first cycle after the reset: refused until TABLE_ADDR is written (case 1)
+      // A reset between the table write and reg_ack: the repeat from the first cycle after it is
+      // refused until TABLE_ADDR is written, and the entry is written at most once
       reg_refused(1'b1, ADDR_TABLE_DATA, table_vector(next));
       model_table_addr_known = 1'b0;
       reg_read(ADDR_TABLE_ADDR, value);
@@ -1475,7 +1476,9 @@ module cfr_tb;
     // and never runs again after the reset (TABLE_ADDR stays 0)
     for (int n = 0; n < steps; n++) begin
       reg_write(ADDR_TABLE_ADDR, 100 + n);
-      transfer_with_reset(1'b1, ADDR_TABLE_DATA, 32'h0BAD_0000 | n, n * step, HIT_CORE, read_data, error, cut);
+      reg_write(ADDR_TABLE_DATA, 32'h0BAD_0000 | n);
+      reg_write(ADDR_TABLE_DATA, 32'h0BAD_1000 | n);
+      transfer_with_reset(1'b1, ADDR_TABLE_DATA, 32'h0BAD_2000 | n, n * step, HIT_CORE, read_data, error, cut);
       if (cut) fail("a core reset dropped the request");
 
       // Access in the first cycle after the reset ends
@@ -1486,7 +1489,7 @@ module cfr_tb;
       reg_expect(ADDR_CTRL, 0);
     end
 
-    // Core reset around the answer to a read (case 4): an answer without reg_err is the value before the reset
+    // Core reset just after a read is answered: an answer without reg_err holds the value before the reset
     for (int n = 0; n < steps; n++) begin
       reg_write(ADDR_CLIP_FLOOR, 32'h0A50 + n);
       transfer_with_reset(1'b0, ADDR_CLIP_FLOOR, '0, n * step, HIT_CORE, read_data, error, cut);
@@ -1499,9 +1502,8 @@ module cfr_tb;
       for (int n = 0; n < steps; n += (kind == HIT_BOTH) ? 1 : 3) begin
         reg_write(ADDR_TABLE_ADDR, 200 + n);
         reg_write(ADDR_CLIP_PEAK, 32'h0777);
-        transfer_with_reset(1'b1, ADDR_TABLE_DATA, 32'h0BAD_0000 | n, n * step, kind, read_data, error, cut);
-        if (!cut && !error && kind != HIT_CORE_THEN_PORT)
-          ;
+        reg_write(ADDR_TABLE_DATA, 32'h0BAD_0000 | n);
+        transfer_with_reset(1'b1, ADDR_TABLE_DATA, 32'h0BAD_1000 | n, n * step, kind, read_data, error, cut);
         reg_refused(1'b1, ADDR_TABLE_DATA, 32'h0BAD_FFFF);
         reg_expect(ADDR_TABLE_ADDR, 0);
         reg_expect(ADDR_CLIP_PEAK, 32'hFFFF);
@@ -1652,15 +1654,17 @@ module cfr_tb;
     frame_symbol(CASE_SHORT, 2);
     at += slow;
     strobe_at(at);
-    at += slow;
+
+    // This strobe meets sample 81 of short 0's stream, which still comes out
+    at += LEAD + SPACING * 81;
     strobe_at(at);
     wait_until(at + 500);
     reg_read(ADDR_STATUS, value);
     if (value[1] !== 1'b1) fail("STATUS.overrun not set by a strobe during a symbol");
     clear_status();
 
-    // ITERATIONS written during short 2 takes effect at the next strobe
-    wait_until(at + 5000);
+    // ITERATIONS written during short 2, after its first iteration, takes effect at the next strobe
+    wait_until(at + 12000);
     reg_write(ADDR_ITERATIONS, 0);
     frame_symbol(CASE_NONE, 0);
     frame_symbol(CASE_NONE, 1);
@@ -1669,8 +1673,9 @@ module cfr_tb;
     wait_until(at + 200);
     reg_expect(ADDR_ITER_COUNT, 2);
 
-    // Early strobe: none 0 is overrun behind the stream, none 1 starts at once
-    at += fast;
+    // Early strobe, one cycle ahead of sample 24: the stream stops before it, none 0 is overrun
+    // behind it and none 1 starts at once
+    at += LEAD + SPACING * 24 - 1;
     strobe_at(at);
     wait_until(at + 2);
     frame_symbol(CASE_NONE, 0);
@@ -1686,7 +1691,7 @@ module cfr_tb;
     if (value[2:1] !== 2'b11) fail("STATUS.overrun and underrun not both set after the doubled strobe");
     clear_status();
 
-    // Framer stall (case 2): no symbol waits, the period is skipped and nothing streams twice
+    // Framer stall: no symbol waits, the period is skipped and nothing streams twice
     frame_symbol(CASE_NONE, 1);
     at += fast;
     strobe_at(at);
@@ -1699,7 +1704,7 @@ module cfr_tb;
     if (value[2] !== 1'b1) fail("STATUS.underrun not set by a strobe with no symbol waiting");
     clear_status();
 
-    // CTRL.run cleared during short 0 with a twiddle write at once (case 3)
+    // CTRL.run cleared during short 0 and a twiddle write at once: refused until STATUS.idle
     reg_write(ADDR_ITERATIONS, 2);
     frame_symbol(CASE_SHORT, 0);
     at += fast;
@@ -1800,7 +1805,7 @@ module cfr_tb;
     strobe_at(first + 10000);
     wait_until(first + 10000 + 2);
     frame_symbol(CASE_NONE, 1);
-    wait_until(first + 15000);
+    wait_until(first + 10000 + 100000);
     reg_write(ADDR_ITERATIONS, 0);
 
     // The saturated symbol is ready a period later
@@ -1812,7 +1817,7 @@ module cfr_tb;
     reg_expect(ADDR_ITER_COUNT, iter_max);
     frame_symbol(CASE_NONE, 0);
 
-    // Strobe 690,000 cycles on, while none 1's polar pass has a few samples left (case 5)
+    // Strobe 690,000 cycles on, while none 1's polar pass has a few samples left: it is ready
     fourth = third + 690000;
     strobe_at(fourth);
 

@@ -36,8 +36,9 @@ module cfr_tb_protocol (
     mod_valid |-> recent_valid == '0)
     else $error("two mod_valid samples less than 64 cycles apart");
 
+  // From the second edge of a core reset, so that a reset falling just before an edge is not judged
   frm_ready_in_reset: assert property (@(posedge core_clk) disable iff (!core_armed)
-    !core_rst_n |-> !frm_ready)
+    !core_rst_n && !$past(core_rst_n) |-> !frm_ready)
     else $error("frm_ready high during a core reset");
 
   // Register port handshake
