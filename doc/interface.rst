@@ -201,7 +201,9 @@ Two things happen at that edge.
 
 Output. If a symbol is ready that has not been streamed, the output stage
 streams it (below). Otherwise the output is muted until the next strobe. A
-stream in progress is cut off by any strobe. Every finished symbol is streamed
+stream in progress is cut off by any strobe: its samples due at edges ``S + 1``
+and ``S + 2`` are still sent, because the decision takes two cycles, and none
+after them. Every finished symbol is streamed
 exactly once.
 
 Loop. If a symbol is being computed and is not ready, it is abandoned,
