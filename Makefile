@@ -107,11 +107,37 @@ early: place
 script-tests:
 	python3 -m pytest -q tests
 
+# Layout flow from placement to GDS
+ROUTE_CORES ?= 8
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FLOW_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_TOOL_VARS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(BUILD)/stamps/route.done: $(BUILD)/stamps/place.done
+	$(FLOW_ROUTE) cts route finish gds > $(BUILD)/flow/route.log 2>&1 || { tail -30 $(BUILD)/flow/route.log; exit 1; }
+	touch $@
+
+.PHONY: route signoff signoff-layout
+route: $(BUILD)/stamps/route.done
+
+# Whole sign-off from a clean checkout: every level to GDS, the command, then the own checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
+SIGNOFF_ALL_CORES ?= 12
+
+signoff: route
+	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --out $(SIGNOFF_OUT) || true
+	$(MAKE) --no-print-directory checks
+	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
+
+# Timing and electrical checks between layouts
+signoff-layout: route
+	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/layout
+
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks
-FINAL_DEF ?= $(BUILD)/layout/cfr_top.def
-FINAL_NETLIST ?= $(BUILD)/layout/cfr_top.v
-SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
 
 .PHONY: checks check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
 checks: check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
