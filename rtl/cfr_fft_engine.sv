@@ -396,14 +396,14 @@ module cfr_fft_engine #(
   // Write-back lands 9 cycles after the read address, requested in cycle 7 and written at the end
   // of cycle 8
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       $past(bank_rd_req[b] && transform, 8)
       && !(cmd_abort || $past(cmd_abort, 1) || $past(cmd_abort, 2) || $past(cmd_abort, 3)
            || $past(cmd_abort, 4) || $past(cmd_abort, 5) || $past(cmd_abort, 6)
            || $past(cmd_abort, 7) || $past(cmd_abort, 8))
       |-> bank_wr_req[b] && bank_wr_addr[b] == $past(bank_rd_addr[b], 8));
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       bank_wr_req[b] && transform |-> $past(bank_rd_req[b], 8));
   end
 
@@ -419,18 +419,18 @@ module cfr_fft_engine #(
     end
   endfunction
 
-  assert property (@(posedge clk) banks_distinct(rd_leg_on, rd_leg_bank));
-  assert property (@(posedge clk) banks_distinct(wr_leg_on, wr_leg_bank));
+  assert property (@(posedge clk) disable iff (!rst_n) banks_distinct(rd_leg_on, rd_leg_bank));
+  assert property (@(posedge clk) disable iff (!rst_n) banks_distinct(wr_leg_on, wr_leg_bank));
 
   // Clip lanes run in step, so lane 0's tag places every lane
   for (genvar l = 1; l < LANES; l++) begin : g_lane_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       lane_out_valid[l] |-> lane_out_valid[0] && lane_out_tag[l] == (lane_out_tag[0] | 11'(l)));
 
-    assert property (@(posedge clk) clip && lane_out_valid[0] |-> lane_out_valid[l]);
+    assert property (@(posedge clk) disable iff (!rst_n) clip && lane_out_valid[0] |-> lane_out_valid[l]);
   end
 
-  assert property (@(posedge clk) tone_rd_req |-> tone_own);
-  assert property (@(posedge clk) polar_wr_valid |-> polar);
+  assert property (@(posedge clk) disable iff (!rst_n) tone_rd_req |-> tone_own);
+  assert property (@(posedge clk) disable iff (!rst_n) polar_wr_valid |-> polar);
 
 endmodule

@@ -198,19 +198,19 @@ module cfr_loader (
   assign tone_rd_data = mem_rdata;
 
   // Port and queue rules
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     tone_rd_req |-> (tone_own && !pop));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     tone_rd_req |-> (half_state[tone_rd_addr[8]] == HALF_USED));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (push && !pop) |-> !tail_valid);
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (half_state[0] == HALF_USED) |-> (half_state[1] != HALF_USED));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     take |-> full_waiting);
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     release_half |-> (half_state[0] == HALF_USED || half_state[1] == HALF_USED));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     push |-> (half_state[fill_half] == HALF_EMPTY));
 
 endmodule

@@ -193,10 +193,10 @@ module cfr_output (
   end
 
   // Reader rules
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
                    issue & active_q & ~stream_start & ~stream_stop |-> timer_q >= 9'd3)
     else $error("polar read issued too late for its slot");
-  assert property (@(posedge clk) emit |-> !pending_q)
+  assert property (@(posedge clk) disable iff (!rst_n) emit |-> !pending_q)
     else $error("sample slot reached before its read");
 
 endmodule

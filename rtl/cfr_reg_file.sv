@@ -293,15 +293,15 @@ module cfr_reg_file (
   assign class_value = class_table[class_index];
 
   // Table and handshake rules
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     tbl_req |-> (!ctrl_run && idle));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     table_write |-> (!ctrl_run && idle));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (!ack_level && !answer) |=> !ack_level);
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     serve |-> (settle[1] && !execute && read_wait == 3'b000));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (execute || read_wait != 3'b000) |-> $onehot({execute, read_wait}));
 
 endmodule

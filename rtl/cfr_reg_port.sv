@@ -144,17 +144,17 @@ module cfr_reg_port (
   end
 
   // Handshake rules
-  assert property (@(posedge reg_clk)
+  assert property (@(posedge reg_clk) disable iff (!rst_n)
     (!reg_ack && !reg_req) |=> !reg_ack);
-  assert property (@(posedge reg_clk)
+  assert property (@(posedge reg_clk) disable iff (!rst_n)
     (!req_level && !(core_up && settled && !ack_sync)) |=> !req_level);
-  assert property (@(posedge reg_clk)
+  assert property (@(posedge reg_clk) disable iff (!rst_n)
     (req_level && $past(req_level)) |-> ($stable(hold_we) && $stable(hold_addr) && $stable(hold_wdata)));
-  assert property (@(posedge reg_clk)
+  assert property (@(posedge reg_clk) disable iff (!rst_n)
     !reg_ack |-> (reg_rdata == 32'd0 && !reg_err));
-  assert property (@(posedge reg_clk)
+  assert property (@(posedge reg_clk) disable iff (!rst_n)
     (reg_ack && $past(reg_ack)) |-> ($stable(reg_rdata) && $stable(reg_err)));
-  assert property (@(posedge reg_clk)
+  assert property (@(posedge reg_clk) disable iff (!rst_n)
     req_level |-> !reg_ack);
 
 endmodule

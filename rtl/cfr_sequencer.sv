@@ -295,15 +295,15 @@ module cfr_sequencer (
   assign streaming = stream_active;
 
   // Command and loader rules
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     cmd_valid |-> (!busy && !cmd_abort));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (take && release_half) |-> (cmd_half != take_half));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     release_half |-> holding);
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     finished |-> (phase == PHASE_NONE));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (!ctrl_run && idle) |=> (phase == PHASE_NONE));
 
 endmodule
