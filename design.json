@@ -66,7 +66,9 @@
       "+test=workload",
       "+test=registers",
       "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=framer",
+      "+test=framer +seed=2 +gaps=25",
       "+test=schedule",
       "+test=late"
     ]
