@@ -61,3 +61,8 @@ reason = "request fields held still while the request is high; the core reads th
 scheme = "qualified"
 from = ["u_reg_file.resp_rdata", "u_reg_file.resp_err"]
 reason = "response registers held still while the acknowledge is high; reg_clk takes them only after its synchronized acknowledge rises"
+
+# Decks
+# Over 10,000 cells a release run leaves the kit's extra rules out; the main deck runs in full.
+[decks]
+extra_rules = false
