@@ -83,6 +83,8 @@ PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.odb.def
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.odb.def
 
 $(BUILD)/stamps/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
+	# The flow is told its netlist is old, so it never redoes a stage by date: start the variant afresh.
+	rm -rf $(FLOW_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/cfr/$(FLOW_VARIANT))
 	mkdir -p $(BUILD)/flow $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/cfr.sdc $(FLOW_RESULTS)/1_2_yosys.sdc

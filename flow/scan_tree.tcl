@@ -50,9 +50,10 @@ proc build_buffer_tree { net_name fanout } {
     set master [[ord::get_db] findMaster [expr { $level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4" }]]
     set next {}
     foreach group [split_by_place $loads $fanout] {
-      set name "${net_name}_tree_${level}_[llength $buffers]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      # Buffer and net take different names, since a netlist reader refuses a cell named like a wire.
+      set index "${level}_[llength $buffers]"
+      set buffer [odb::dbInst_create $block $master "${net_name}_buffer_${index}"]
+      set branch [odb::dbNet_create $block "${net_name}_tree_${index}"]
       set sx 0.0
       set sy 0.0
       foreach iterm $group {
