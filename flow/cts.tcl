@@ -3,10 +3,27 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join $::env(CFR_ROOT) tools layout.tcl]
 
+# Clock roots by their pins
+# The tree builder can leave the first cell of a tree some rows away from its port, and the port's
+# wire then runs along the die edge between the other pins, where the trunk's spacing can't be kept.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port {core_clk reg_clk} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    set master [$root getMaster]
+    set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $root setLocation $x $y
+    puts [format "Root of %s placed by its pin: %s" $port [$root getName]]
+  }
+}
+
 # Port buffers
 # The scan chains are stitched after the ports got their buffers, so a chain whose first flop sits
 # by its port starts straight at the port. Every data input that meets logic gets its buffer here.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { [$bterm getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" || [lsearch {core_clk reg_clk} [$bterm getName]] >= 0 } {
@@ -27,6 +44,75 @@ foreach bterm [$block getBTerms] {
     puts "Port buffer on [$bterm getName]"
   }
 }
+
+# Scan enable of the register port
+# The register port's scan flops sit in the south-east corner beside the scan_en pin, but the scan_en
+# tree reaches them from the middle of the die. The flow times the test inputs against core_clk, and
+# that way misses the bound on paths into reg_clk, so these flops get a short branch of their own.
+proc split_by_place { pins size } {
+  if { [llength $pins] <= $size } {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) > ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1 }]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [[$pin getInst] getLocation] $axis] $pin]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr { int(ceil(ceil(double([llength $sorted]) / $size) / 2.0)) * $size }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set pins {}
+foreach {net sinks} [clock_network reg_clk] {
+  foreach iterm [$net getITerms] {
+    set enable [[$iterm getInst] findITerm SCE]
+    if { [$iterm isInputSignal] && $enable != "NULL" } {
+      lappend pins $enable
+    }
+  }
+}
+set count [llength $pins]
+set level 0
+set buffers 0
+while { [llength $pins] > 8 } {
+  set master [[ord::get_db] findMaster [expr { $level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4" }]]
+  set inputs {}
+  foreach group [split_by_place $pins 8] {
+    # Buffer and net take different names, since a netlist reader refuses a cell named like a wire.
+    set buffer [odb::dbInst_create $block $master "scan_en_reg_port_buffer_${level}_$buffers"]
+    set branch [odb::dbNet_create $block "scan_en_reg_port_${level}_$buffers"]
+    set sx 0
+    set sy 0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      $pin disconnect
+      $pin connect $branch
+    }
+    $buffer setLocation [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $branch
+    lappend inputs [$buffer findITerm A]
+    incr buffers
+  }
+  set pins $inputs
+  incr level
+}
+foreach pin $pins {
+  $pin connect $scan_enable
+}
+puts "Scan enable branch for the register port: $count flops under $buffers buffers in $level levels"
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints work
 # out only once the tree stands, so they are read again before the repair.
