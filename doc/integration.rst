@@ -1,0 +1,331 @@
+Spikenard-CFR integration
+=========================
+
+``cfr_top`` goes into the chip as one flat hardened block on IHP SG13G2. Its
+core runs at 119.07 MHz on ``core_clk`` and its register port at 50 MHz on
+``reg_clk``. It holds ten SRAM macros and takes VDD and VSS at 1.2 V on
+TopMetal1 straps, which the chip feeds from its TopMetal2 grid. The ports and
+registers are specified in "Spikenard-CFR interface", and the figures below
+are read from the routed layout and the views that ``make views`` writes from
+it.
+
+Outline
+-------
+
+The die is 2235.84 x 1719.90 um (``DIEAREA`` of the final DEF), with the origin
+at the south-west corner. The block uses Metal1 to TopMetal1, and its abstract
+obstructs those six layers over the whole outline apart from the keep-out.
+TopMetal2 belongs to the chip, and the block has nothing on it.
+
+The 200 x 200 um corner in the north-east (x from 2035.84 to 2235.84 um, y from
+1519.90 to 1719.90 um) is kept free for the chip's process and aging monitor.
+The block has no cells, pins, wires or straps there on any layer. The abstract
+leaves the corner open on every layer and gives the L-shaped outline on the
+OVERLAP layer, for tools that check overlaps by it. The monitor's shapes must
+keep the kit's spacing from the corner's two inner edges, because the
+abstract's obstructions end at those edges.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um shape on the die edge, its long side
+pointing into the block: Metal3 on the west and east edges, Metal2 on the
+south edge. Positions are those of the present layout and can shift by a few
+micrometres between layouts. The LEF is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge, layer
+     - position (um)
+   * - core clock and reset, symbol strobe
+     - ``core_clk``, ``core_rst_n``, ``sym_strobe``
+     - west, Metal3
+     - y 790 to 792
+   * - framer stream
+     - ``frm_valid``, ``frm_ready``, ``frm_last``, ``frm_data[31:0]``
+     - west, Metal3
+     - y 814 to 854
+   * - modulator stream
+     - ``mod_valid``, ``mod_first``, ``mod_env[15:0]``, ``mod_phase[15:0]``
+     - east, Metal3
+     - y 801 to 871
+   * - register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:2]``,
+       ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``, ``reg_err``
+     - south, Metal2
+     - x 1894 to 2096
+   * - test controls, scan outputs
+     - ``test_mode``, ``scan_en``, ``scan_out[8:0]``
+     - south, Metal2
+     - x 1942 to 1960
+   * - scan inputs
+     - ``scan_in[8:0]``
+     - south, Metal2
+     - x 2185 to 2193
+
+The 168 signal pins and the two supply pins are all the block has. Every
+functional output is driven by a buffer at its pin, and every input meets one
+buffer, inverter or hold delay cell there, some with an antenna diode beside
+it. Each scan output comes straight from the last flop of its chain, whose
+functional loads share the net.
+
+Power
+-----
+
+VDD and VSS are TopMetal1 straps that run north-south over the whole core, 2.2
+um wide and 75.6 um apart for each net, with VDD and VSS alternating every 37.8
+um. The pins are the straps themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - x of the strap centres (um)
+     - y (um)
+   * - VSS
+     - 30
+     - 23.68 + 75.6 k, k = 0 to 29
+     - 10.71 to 1708.78
+   * - VDD
+     - 29
+     - 61.48 + 75.6 k, k = 0 to 28
+     - 11.12 to 1708.78
+
+The five straps east of x = 2035.84 um (three VSS, two VDD) stop at y =
+1518.26 um, below the keep-out. Inside the block the straps feed the Metal1
+rails directly, east-west Metal5 straps in pairs every 37.8 um, and the Metal5
+straps over each SRAM.
+
+The chip feeds the straps from east-west TopMetal2 straps that cross them,
+with a TopVia2 array at every crossing of the same net. The pitch of those
+straps hardly matters to the block. At the workload's 68 mW (the sign-off power
+figure, typical corner) each rail carries 57 mA, or 1.16 uA for every
+micrometre of the 29 VDD straps. A 2.2 um strap has 9.5 mohm/um (0.021 ohm per
+square), so fed every P micrometres it drops i r P^2 / 8 midway between two
+feeds. That is 0.03 mV at P = 150 um and 0.12 mV at 300 um, against the 36 mV
+(3% per rail) of "Spikenard-CFR: implementation requirements", so the pitch
+follows the chip's grid. For the sign-off IR check we assume pairs of 10 um
+straps every 150 um, with the VSS strap 5 um north of its VDD strap, because
+the kit wants 5 um between TopMetal2 lines wider than 5 um that run side by
+side for more than 50 um (rule TM2.bR). At that pitch every 200 x 200 um
+density window of TopMetal2 holds a whole pair.
+
+The feed points for the check are the crossings of that grid with the block's
+straps, VDD strap centres at y = 30 + 150 n um and VSS 15 um higher: 344 points
+on VDD and 354 on VSS. ``scripts/power_sources.py`` reads them from the final
+DEF and prints them as ``[power] sources`` for the sign-off configuration:
+
+::
+
+    python3 scripts/power_sources.py --def build/flow/results/ihp-sg13g2/cfr/base/6_final.def \
+        --pitch 150 --first 30 --width 10 --spacing 5
+
+We ran the sign-off command's IR script by hand with the workload's power and
+these feed points, each a 2.2 x 10 um crossing. It found a worst static drop
+of 1.07 mV (0.09%) on VDD and 0.76 mV (0.06%) on VSS, where feeding every
+strap along its whole length gives 1.00 mV on VDD. The drop of the chip's own
+TopMetal2 grid comes on top. The sign-off run's own figures follow once the
+feed points are in its configuration.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - tree latency, slow / typical / fast (ns)
+     - registers
+   * - ``core_clk``
+     - 8.398 ns (119.07 MHz)
+     - 1.61 to 2.04 / 0.90 to 1.17 / 0.56 to 0.73
+     - all registers and the ten SRAMs, apart from the register port's
+       ``reg_clk`` side
+   * - ``reg_clk``
+     - 20 ns (50 MHz)
+     - 0.35 / 0.21 / 0.15
+     - the register port's ``reg_clk`` side
+
+The latencies are the Liberty views' clock tree paths, from the pin to the
+registers, with the slow corner aged. The SRAM clock pins are built about 0.3
+ns ahead of the register mean at the slow corner.
+
+The two clocks are asynchronous and may come from unrelated sources. The
+block has no path from port to port, and every port is timed against one
+clock. Inside the block every crossing is a four-phase handshake whose request
+and acknowledge pass a two-stage synchronizer, and whose data fields hold
+still while the request or the acknowledge is high. The block's constraints
+bound each crossing path at 8 ns from clock to clock and check no hold on it.
+These paths stay inside the block and have no arc in the timing views.
+
+Port budgets are the time left outside the block, counted from the clock edge
+as it arrives, on average, at the block's registers. An input must be settled
+at its pin by the budget after that edge, and an output leaves the chip the
+budget to its capturing register, setup included. Every minimum is 0 ns, so
+the block meets hold by itself against an input that changes right at that
+edge. For the budgets to hold as written, the chip clocks the framer, the
+timing unit and the modulator with the block's registers, which means taking
+the block's ``core_clk`` pin as a sink with the tree latency above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input budget (ns)
+     - output budget (ns)
+   * - ``frm_valid``, ``frm_data``, ``frm_last``, ``frm_ready``
+     - ``core_clk``
+     - 3.8
+     - 3.8
+   * - ``sym_strobe``
+     - ``core_clk``
+     - 3.0
+     -
+   * - ``mod_valid``, ``mod_first``, ``mod_env``, ``mod_phase``
+     - ``core_clk``
+     -
+     - 4.6
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
+       ``reg_ack``, ``reg_err``
+     - ``reg_clk``
+     - 8.0
+     - 8.0
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``, ``scan_en``
+     - ``core_clk``
+     - 4.2
+     - 4.2
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 10.0
+     - 10.0
+
+The budgets assume a ``sg13g2_buf_4`` driving each input and 20 fF on each
+output. In scan shift, with both clocks at 40 ns, every scan port has 12 ns.
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is
+asserted at once and released through a two-stage synchronizer in every
+domain it reaches, so the chip may drive them from any source. Each must stay
+low for at least 80 ns, alone or together and in any order, and a domain is
+ready two of its own clock edges after release. The block bounds the path from
+each reset pin to its registers at 8 ns and checks no hold on it. The timing
+views show setup arcs from the synchronizers' recovery checks on both pins,
+and the chip should time the pins with the same 8 ns bound rather than as
+synchronous inputs.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are tied low in functional use, and the
+functional views hold them so. ``scan_en`` switches every scan flop to its scan
+input. ``test_mode`` bypasses the reset synchronizers, holds the clock gates
+open and disables every SRAM. The tester holds both high, and both resets high,
+for the whole shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - input, output
+     - clock
+     - flops
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 705 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk``
+     - 702
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 80
+
+The 5,717 scan flops are muxed-D flops on the rising edge, and no chain
+crosses a clock domain. The SRAMs and the first stages of the five
+synchronizers are not in any chain.
+
+The contents of every SRAM, the twiddle table included, are undefined after a
+core reset or a scan test. Software loads the twiddle and tone-class tables
+again before it sets ``CTRL.run`` ("Spikenard-CFR interface", section Resets).
+
+Views
+-----
+
+``make views`` writes every view from the routed layout into ``build/views/``
+and checks them. Each timing view is written in a session with only its own
+corner loaded, from the functional constraints at that corner's role and
+without the driving cell on the inputs, which the model writer would otherwise
+count into every arc. The block's clock tree is propagated inside the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner
+   * - ``cfr_top.gds``
+     - layout with the cells and SRAMs merged, a pin shape and label for
+       every signal port, and the VDD and VSS straps labelled on TopMetal1
+     -
+   * - ``cfr_top.lef``
+     - abstract: outline, pins with antenna areas, supply straps,
+       obstructions on Metal1 to TopMetal1 less the keep-out
+     -
+   * - ``cfr_top.v``
+     - netlist of the routed block, fill cells left out
+     -
+   * - ``cfr_top.sdc``
+     - functional constraints: clocks, port budgets, drivers and loads, test
+       inputs held low, reset and crossing bounds; ideal clocks, no derates
+     -
+   * - ``cfr_top_slow.lib``
+     - timing view, with 6% aging on every cell delay
+     - 1.08 V, 125 C
+   * - ``cfr_top_typ.lib``
+     - timing view
+     - 1.20 V, 25 C
+   * - ``cfr_top_fast.lib``
+     - timing view
+     - 1.32 V, -40 C (SRAMs -55 C, their only fast view)
+   * - ``cfr_top_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the routed block, extracted with the flow's RC rules
+     - capacitance 12% above nominal, nominal, 12% below
+
+The views carry no on-chip variation, and the chip applies its own to the
+block as to any cell. The slow view carries the end-of-life aging of the
+requirements in its delays. With the chip's 5% on top, the block's late delays
+come out at the 1.113 (1.05 x 1.06) that its own sign-off uses at the slow
+corner. The slow view is meant for setup at end of life, and its early arcs are
+aged as well, so hold is judged with the fast view.
+
+The checks read the LEF back into OpenROAD and the three Liberty views into
+OpenSTA, with these results on the present layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - LEF outline against the DEF's die
+     - 2235.84 x 1719.90 um both
+   * - LEF pins
+     - 168 signal pins, the netlist's ports; VDD 29 and VSS 30 straps, all on
+       TopMetal1
+   * - LEF obstructions
+     - Metal1 to TopMetal1 and OVERLAP, none on TopMetal2 or in the keep-out
+   * - Liberty ports and arcs, each corner
+     - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
+       arc
+   * - ``core_clk`` to ``mod_valid`` at 20 fF
+     - 3.662 ns slow, 2.085 ns typical, 1.311 ns fast
+
+With several corners in one session the fast view would get the slow
+corner's clock-to-output. Here the fast figure is well under half the slow
+one, so each view holds its own corner alone.
