@@ -160,3 +160,6 @@ check-reset-x:
 
 check-scan-shift:
 	SIMULATE="$(SIMULATE)" python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_shift
+
+# Hand-off views for chip integration
+include views.mk
