@@ -39,6 +39,7 @@ module cfr_tb;
   localparam int MAX_SYMBOLS = 256;
   localparam real RESET_NS   = 80.0;
   localparam real REG_PERIOD = 20.0;
+  localparam real REG_START  = 3.1;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -125,14 +126,14 @@ module cfr_tb;
   real    core_period = 8.398;
   longint cycle = 0;
 
-  // The register clock starts 3.1 ns late, so no edge of it ever meets a core_clk rising edge.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.398;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // The register clock starts 3.1 ns late, so no edge of it ever meets a core_clk rising edge.
   initial begin
-    #3.1;
+    #(REG_START);
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
@@ -279,6 +280,10 @@ module cfr_tb;
   int          stream_symbol = -1;
   bit          stream_checkable = 1'b0;
   longint      stream_start = 0;
+  int          cut_symbol [$];
+  bit          cut_checkable [$];
+  longint      cut_start [$];
+  longint      cut_until [$];
   longint      last_strobe = 0;
   int          strobes_seen = 0;
   int          streamed [$];
@@ -286,6 +291,7 @@ module cfr_tb;
   int          overruns = 0;
   int          underruns = 0;
   longint      samples_checked = 0;
+  int          cut_samples = 0;
   logic [15:0] previous_phase = '0;
 
   // Phase steps
@@ -352,6 +358,10 @@ module cfr_tb;
     computing = -1;
     ready_symbol = -1;
     stream_symbol = -1;
+    cut_symbol.delete();
+    cut_checkable.delete();
+    cut_start.delete();
+    cut_until.delete();
     last_strobe = cycle;
     steps_count = 0;
     steps_before_sample = 0;
@@ -372,6 +382,42 @@ module cfr_tb;
   end
 
   always @(posedge core_rst_n) core_release_time = $realtime;
+
+  // Outputs cleared at once by a core reset
+  // A fall within 0.5 ns of a clock edge is not judged. On the elaborated netlist of the mutant
+  // check, the simulator has been seen to clear the reset synchronizer only at the next core_clk
+  // edge when the fall came in the same time step as a reg_clk edge.
+  realtime core_edge_time = -100.0;
+  realtime reg_edge_time = -100.0;
+  int      reset_checks = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge reg_clk or negedge reg_clk) reg_edge_time = $realtime;
+
+  always @(negedge core_rst_n) begin
+    realtime fall;
+    bit      clear;
+    fall = $realtime;
+    clear = core_armed && fall - core_edge_time >= 0.5 && fall - reg_edge_time >= 0.5;
+    #0.5;
+    if (clear && !core_rst_n && core_edge_time < fall && reg_edge_time < fall) begin
+      reset_checks++;
+      if (frm_ready !== 1'b0 || mod_valid !== 1'b0 || mod_first !== 1'b0 || mod_env !== '0 || mod_phase !== '0)
+        fail($sformatf("outputs not cleared 0.5 ns into a core reset: frm_ready %b, mod_valid %b, mod_first %b, env %04h, phase %04h",
+                       frm_ready, mod_valid, mod_first, mod_env, mod_phase));
+    end
+  end
+
+  // Delay from now to a time at least 1 ns from every edge of both clocks, within this core_clk cycle
+  function automatic real clear_of_edges();
+    real delay, phase;
+    for (delay = 1.0; delay < core_period - 1.5; delay += 0.25) begin
+      phase = $realtime + delay - REG_START;
+      phase = phase - REG_PERIOD / 2.0 * $floor(phase / (REG_PERIOD / 2.0));
+      if (phase >= 1.0 && phase <= REG_PERIOD / 2.0 - 1.0) return delay;
+    end
+    return 1.0;
+  endfunction
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) core_settle <= 0;
@@ -489,6 +535,14 @@ module cfr_tb;
       end
       computing = -1;
     end
+    // The running stream still sends the samples due in the next two cycles
+    if (stream_symbol >= 0) begin
+      cut_symbol.push_back(stream_symbol);
+      cut_checkable.push_back(stream_checkable);
+      cut_start.push_back(stream_start);
+      cut_until.push_back(cycle + 2);
+    end
+
     if (ready_symbol >= 0) begin
       stream_symbol = ready_symbol;
       stream_checkable = ready_checkable;
@@ -681,26 +735,61 @@ module cfr_tb;
   // Core-side monitor
   // ---------------------------------------------------------------------
 
+  // Stream position due at this edge for a stream started at the strobe at cycle start, else -1
+  function automatic int slot_position(longint start);
+    longint offset;
+    if (cycle <= start) return -1;
+    offset = cycle - start - LEAD;
+    if (offset < 0 || offset % SPACING != 0 || offset / SPACING >= STREAM) return -1;
+    return int'(offset / SPACING);
+  endfunction
+
   function automatic void check_output();
     bit     due;
+    bit     checkable;
+    int     symbol;
     int     position;
+    int     cut_position;
     int     sample;
-    longint offset;
+    longint start;
+    longint cut_at;
     int     difference;
     logic [15:0] phase_step;
     logic [31:0] expected;
-    due = 1'b0;
-    position = 0;
-    if (stream_symbol >= 0 && cycle > stream_start) begin
-      offset = cycle - stream_start - LEAD;
-      if (offset >= 0 && offset % SPACING == 0 && offset / SPACING < STREAM) begin
-        due = 1'b1;
-        position = int'(offset / SPACING);
+
+    // Cut streams whose last two cycles have passed
+    while (cut_until.size() > 0 && cut_until[0] < cycle) begin
+      void'(cut_symbol.pop_front());
+      void'(cut_checkable.pop_front());
+      void'(cut_start.pop_front());
+      void'(cut_until.pop_front());
+    end
+
+    // Sample due now from the running stream or from one that a strobe has just cut
+    position = -1;
+    symbol = stream_symbol;
+    checkable = stream_checkable;
+    start = stream_start;
+    cut_at = -1;
+    if (stream_symbol >= 0) position = slot_position(stream_start);
+    for (int n = 0; n < cut_symbol.size() && position < 0; n++) begin
+      cut_position = slot_position(cut_start[n]);
+      if (cut_position >= 0) begin
+        position = cut_position;
+        symbol = cut_symbol[n];
+        checkable = cut_checkable[n];
+        start = cut_start[n];
+        cut_at = cut_until[n] - 2;
       end
     end
+    due = position >= 0;
+
     if (mod_valid !== due) begin
-      if (due) fail($sformatf("mod_valid low at stream position %0d of symbol %s (strobe at cycle %0d)",
-                              position, symbol_name(stream_symbol), stream_start));
+      if (due && cut_at >= 0)
+        fail($sformatf("mod_valid low at stream position %0d of symbol %s, due %0d cycles after the strobe at cycle %0d that cut it",
+                       position, symbol_name(symbol), cycle - cut_at, cut_at));
+      else if (due) fail($sformatf("mod_valid low at stream position %0d of symbol %s (strobe at cycle %0d)",
+                                   position, symbol_name(symbol), start));
       else if (stream_symbol < 0) fail($sformatf("mod_valid high while the output is muted since the strobe at cycle %0d",
                                                  last_strobe));
       else fail($sformatf("mod_valid high outside the sample slots of symbol %s (strobe at cycle %0d)",
@@ -708,13 +797,15 @@ module cfr_tb;
       return;
     end
     if (!due) return;
+
     last_sample_any = cycle;
+    if (cut_at >= 0) cut_samples++;
     sample = (position < PREFIX) ? 1936 + position : position - PREFIX;
-    if (stream_checkable) begin
-      expected = expected_of(symbol_case[stream_symbol], symbol_index[stream_symbol], sample);
+    if (checkable) begin
+      expected = expected_of(symbol_case[symbol], symbol_index[symbol], sample);
       if ({mod_env, mod_phase} !== expected)
         fail($sformatf("symbol %s stream position %0d (sample %0d): env %04h phase %04h, expected env %04h phase %04h",
-                       symbol_name(stream_symbol), position, sample, mod_env, mod_phase, expected[31:16], expected[15:0]));
+                       symbol_name(symbol), position, sample, mod_env, mod_phase, expected[31:16], expected[15:0]));
     end
     if (mod_first !== (position == 0))
       fail($sformatf("mod_first is %b at stream position %0d", mod_first, position));
@@ -859,6 +950,7 @@ module cfr_tb;
 
   event    request_raised;
   int      transfers = 0;
+  int      release_delay = 0;
   realtime longest_transfer = 0.0;
 
   // One four-phase transfer. It is judged here against the reference state; cut is set when a
@@ -925,6 +1017,14 @@ module cfr_tb;
     error_ack = expected_error(write, address);
     register_expectation(address, value_ack, mask_ack);
     steps_high = steps_count;
+
+    // A slow requester: the answer must hold still for as long as reg_req stays high
+    for (int hold = 0; hold < release_delay && reg_rst_n === 1'b1; hold++) begin
+      @(negedge reg_clk or negedge reg_rst_n);
+      if (reg_rst_n === 1'b1 && (reg_ack !== 1'b1 || reg_err !== error || reg_rdata !== read_data))
+        fail($sformatf("answer to %02h changed while reg_req was held: reg_ack %b, reg_err %b, reg_rdata %08h",
+                       address, reg_ack, reg_err, reg_rdata));
+    end
     reg_req = 1'b0;
 
     // Release
@@ -1293,9 +1393,11 @@ module cfr_tb;
     reg_expect(ADDR_ITERATIONS, 255);
     reg_write(ADDR_ITERATIONS, 64);
 
-    // Read-only registers refuse writes and keep their value
+    // Read-only registers refuse writes and keep their value. The requester holds reg_req one to
+    // three cycles after reg_ack in this part and the next.
     read_only = '{ADDR_ID, ADDR_ITER_MAX, ADDR_ITER_COUNT, ADDR_ITER_CYCLES, ADDR_PHASE_STEPS, ADDR_CONFIG};
     for (int n = 0; n < 6; n++) begin
+      release_delay = 1 + n % 3;
       reg_refused(1'b1, read_only[n], 32'hFFFF_FFFF);
       reg_refused(1'b1, read_only[n], 32'h0);
       reg_read(read_only[n], value);
@@ -1303,11 +1405,16 @@ module cfr_tb;
 
     // Unmapped addresses
     for (address = 'h38; address <= 'hFC; address += 4) begin
+      release_delay = 1 + address / 4 % 3;
       reg_refused(1'b0, address, '0);
       reg_refused(1'b1, address, 32'hFFFF_FFFF);
     end
-    for (address = 0; address <= 'h2C; address += 4) reg_read(address, value);
+    for (address = 0; address <= 'h2C; address += 4) begin
+      release_delay = 1 + address / 4 % 3;
+      reg_read(address, value);
+    end
     reg_read(ADDR_CONFIG, value);
+    release_delay = 0;
 
     // STATUS: writes of zeros and ones change no read-only bit
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -1388,7 +1495,7 @@ module cfr_tb;
   task automatic test_resets();
     logic [31:0] value, read_data;
     bit error, cut;
-    int next, entry, kind, steps;
+    int next, entry, kind, steps, checks;
     real offset, span, step;
     logic [31:0] old_value [768];
 
@@ -1529,6 +1636,14 @@ module cfr_tb;
     strobe_at(cycle + 20 + 10000);
     wait_cycles(10000 + 20 + LEAD + SPACING * 8 + 10);
     expect_streamed(0, CASE_NONE, 0);
+
+    // A core reset in the cycle after a sample clears it at once
+    @(posedge mod_valid);
+    #(clear_of_edges());
+    checks = reset_checks;
+    pulse_core_reset(RESET_NS);
+    if (reset_checks != checks + 1) fail("test: the core reset after a sample was not judged");
+    note($sformatf("%0d core resets judged 0.5 ns after they fell", reset_checks));
   endtask
 
   // Framer stream: drops after reset, short and long frames, gaps and stalls, a core reset mid-burst
@@ -1673,7 +1788,7 @@ module cfr_tb;
     wait_until(at + 200);
     reg_expect(ADDR_ITER_COUNT, 2);
 
-    // Early strobe, one cycle ahead of sample 24: the stream stops before it, none 0 is overrun
+    // Early strobe, one cycle ahead of sample 24: that sample still comes out, none 0 is overrun
     // behind it and none 1 starts at once
     at += LEAD + SPACING * 24 - 1;
     strobe_at(at);
@@ -1691,13 +1806,14 @@ module cfr_tb;
     if (value[2:1] !== 2'b11) fail("STATUS.overrun and underrun not both set after the doubled strobe");
     clear_status();
 
-    // Framer stall: no symbol waits, the period is skipped and nothing streams twice
+    // Framer stall: no symbol waits, the period is skipped and nothing streams twice. The last
+    // strobe comes two cycles ahead of sample 24 with nothing ready, so sample 24 is the last.
     frame_symbol(CASE_NONE, 1);
     at += fast;
     strobe_at(at);
     at += fast;
     strobe_at(at);
-    at += fast;
+    at += LEAD + SPACING * 24 - 2;
     strobe_at(at);
     wait_until(at + 500);
     reg_read(ADDR_STATUS, value);
@@ -1744,13 +1860,14 @@ module cfr_tb;
     reg_write(ADDR_CTRL, 4);
     reg_expect(ADDR_ITER_CYCLES, 0);
 
-    // Register-port reset during a stream: the core side goes on
+    // Register-port reset during a stream: the core side goes on. The strobe that ends the
+    // stream comes three cycles ahead of sample 81 with nothing ready, so sample 80 is the last.
     wait_until(at + 10000);
     pulse_reg_reset(RESET_NS);
     reg_refused(1'b1, ADDR_TABLE_DATA, twiddle_vector[8]);
     reg_write(ADDR_TABLE_ADDR, 8);
     reg_expect(ADDR_TABLE_DATA, twiddle_vector[8]);
-    at += slow;
+    at += LEAD + SPACING * 81 - 3;
     strobe_at(at);
 
     // Phase steps cleared while muted
@@ -1781,11 +1898,13 @@ module cfr_tb;
     expect_streamed(3, CASE_NONE, 1);
     expect_streamed(4, CASE_SHORT, 0);
     if (streamed.size() != 5) fail($sformatf("%0d streams, expected 5", streamed.size()));
+    if (cut_samples != 2) fail($sformatf("test: %0d samples due after a strobe, expected 2", cut_samples));
   endtask
 
-  // Long periods: ITERATIONS saturated, a strobe while the polar pass finishes, a missing strobe
+  // Long periods: ITERATIONS saturated, strobes just ahead of a late sample slot while the polar
+  // pass finishes, a missing strobe
   task automatic test_late();
-    longint first, third, fourth;
+    longint first, third, fourth, fifth, sixth;
     logic [31:0] value;
     bring_up();
     load_tables();
@@ -1817,23 +1936,35 @@ module cfr_tb;
     reg_expect(ADDR_ITER_COUNT, iter_max);
     frame_symbol(CASE_NONE, 0);
 
-    // Strobe 690,000 cycles on, while none 1's polar pass has a few samples left: it is ready
-    fourth = third + 690000;
+    // Strobe three cycles ahead of sample 2157, while none 1's polar pass has a few samples left:
+    // none 1 is ready and streams, and the saturated symbol's sample 2157 never comes out
+    fourth = third + LEAD + SPACING * 2157 - 3;
     strobe_at(fourth);
+    wait_until(fourth + 100);
+    frame_symbol(CASE_NONE, 1);
 
-    // Missing strobe: none 1 streams whole and the output idles; none 0 waits for the next strobe
+    // Missing strobe: none 1 streams whole and the output idles; none 0 waits for the next strobe,
+    // and none 1, framed again, waits behind it
     wait_until(fourth + PERIOD + 2000);
     reg_read(ADDR_STATUS, value);
     if (value[4] !== 1'b0) fail("STATUS.streaming high after a stream ended");
-    strobe_at(fourth + 700000);
-    wait_until(fourth + 700000 + LEAD + SPACING * 4);
+    if (waiting.size() != 1) fail("none 1 did not land behind none 0");
+    fifth = fourth + 700000;
+    strobe_at(fifth);
+
+    // Strobe two cycles ahead of sample 2157 of none 0: sample 2157 still comes out, then none 1
+    sixth = fifth + LEAD + SPACING * 2157 - 2;
+    strobe_at(sixth);
+    wait_until(sixth + LEAD + SPACING * 4);
 
     expect_streamed(0, CASE_NONE, 0);
     expect_streamed(1, CASE_SATURATE, 0);
     expect_streamed(2, CASE_NONE, 1);
     expect_streamed(3, CASE_NONE, 0);
-    if (streamed.size() != 4) fail($sformatf("%0d streams, expected 4", streamed.size()));
+    expect_streamed(4, CASE_NONE, 1);
+    if (streamed.size() != 5) fail($sformatf("%0d streams, expected 5", streamed.size()));
     if (overruns != 0) fail($sformatf("%0d overruns in long periods", overruns));
+    if (cut_samples != 1) fail($sformatf("test: %0d samples due after a strobe, expected 1", cut_samples));
   endtask
 
   task automatic run_test();
@@ -1851,7 +1982,7 @@ module cfr_tb;
   // Watchdog
   initial begin
     real limit;
-    if (!$value$plusargs("watchdog_ms=%f", limit)) limit = 25.0;
+    if (!$value$plusargs("watchdog_ms=%f", limit)) limit = 30.0;
     #(limit * 1.0e6);
     fail($sformatf("watchdog: test '%s' still running after %0.1f ms", test_name, limit));
     $fatal(1, "watchdog");

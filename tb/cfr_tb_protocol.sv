@@ -18,10 +18,11 @@ module cfr_tb_protocol (
   input logic [31:0] reg_rdata
 );
 
-  // Last 63 samples of mod_valid
-  logic [62:0] recent_valid = '0;
+  // Last 61 samples of mod_valid. A sample two cycles after a strobe and the first of the new
+  // stream 64 cycles after it are the closest pair the schedule allows.
+  logic [60:0] recent_valid = '0;
 
-  always @(posedge core_clk) recent_valid <= {recent_valid[61:0], mod_valid === 1'b1};
+  always @(posedge core_clk) recent_valid <= {recent_valid[59:0], mod_valid === 1'b1};
 
   // Modulator stream
   core_outputs_known: assert property (@(posedge core_clk) disable iff (!core_armed)
@@ -34,7 +35,7 @@ module cfr_tb_protocol (
 
   mod_valid_spacing: assert property (@(posedge core_clk) disable iff (!core_armed)
     mod_valid |-> recent_valid == '0)
-    else $error("two mod_valid samples less than 64 cycles apart");
+    else $error("two mod_valid samples less than 62 cycles apart");
 
   // From the second edge of a core reset, so that a reset falling just before an edge is not judged
   frm_ready_in_reset: assert property (@(posedge core_clk) disable iff (!core_armed)
