@@ -1,16 +1,21 @@
 Clock tree and routing runs
 ===========================
 
-``cfr_top`` is taken from the detailed placement of the floorplan runs to a
-routed layout, fill and GDS by the stock flow with the hooks in ``flow/``. The
-placed database is the final one of those runs (37,228 cells, 51.9% at the
-floorplan), and the netlist is ``build/synth/cfr_top.v``, the same file that the
-placement used. Every run here used ``NUM_CORES=8`` and the tools that
-``tools/`` names. From the clock tree to the GDS a run takes about 40 seconds,
-so each change was run through to the end and judged stage by stage.
+``cfr_top`` is taken from detailed placement to a routed layout, fill and GDS
+by the stock flow with the hooks in ``flow/``. Every run here used
+``NUM_CORES=8`` and the tools that ``tools/`` names. From the clock tree to the
+GDS a run takes about 40 seconds, so each change was run through to the end and
+judged stage by stage.
 
-The routed design is shown in ``runs/img/cfr_routed.png`` (supply nets, fill and
-the TopMetal layers hidden), drawn from the final DEF by OpenROAD's
+Runs 1 to 5 started from the final placement of the floorplan runs (37,228
+cells, the netlist of the RTL at commit ``9da8d28``). The RTL then changed, and
+runs 6 to 8 started from the placement that the layout target made of the new
+``build/synth/cfr_top.v``, whose constraints leave ``scan_en`` and
+``test_mode`` free in the flow. The figures below are those of run 8 unless a
+run is named.
+
+The routed design is shown in ``runs/img/cfr_routed.png`` (supply nets, fill
+and the TopMetal layers hidden), drawn from the final DEF by OpenROAD's
 ``save_image`` and reduced to 32 colours.
 
 Clock tree
@@ -30,16 +35,16 @@ a latency of -0.3 ns before the tree is built, which the builder turns into real
 skew and then removes. Both are options of that tool and are set in
 ``tools/layout.tcl``.
 
-After the tree, ``flow/cts.tcl`` gives the trunk its rule. The trunk is every
-net of both networks that reaches no register or macro clock pin directly, 210
-nets in all (202 on ``core_clk`` with the four clock gates' outputs, 8 on
-``reg_clk``). They get a non-default rule of twice the minimum width and spacing
-on Metal4 and Metal5 and are held to those two layers, by the router's own
-per-net setting in ``tools/layout.tcl``. Metal5 capacity over the ten macros is
-taken out of global routing in ``flow/route_setup.tcl``, so no trunk wire
-crosses a macro (Metal1 to Metal4 are blocked by the macros themselves).
-``flow/final_checks.tcl`` reports the tree and counts trunk wires over macros on
-the extracted layout.
+After the tree, ``flow/cts.tcl`` places each tree's first cell by its pin and
+gives the trunk its rule. The trunk is every net of both networks that reaches
+no register or macro clock pin directly, 195 nets in run 8, with the outputs of
+the four clock gates. They get a non-default rule of twice the minimum width
+and spacing on Metal4 and Metal5 and are held to those two layers, by the
+router's own per-net setting in ``tools/layout.tcl``. Metal5 capacity over the
+ten macros is taken out of global routing in ``flow/route_setup.tcl``, so no
+trunk wire crosses a macro (Metal1 to Metal4 are blocked by the macros
+themselves). ``flow/final_checks.tcl`` reports the tree and counts trunk wires
+over macros on the extracted layout.
 
 Figures at the slow corner, from the final layout with extracted parasitics.
 Latency is midway between early and late arrival, as the port budgets count it.
@@ -57,21 +62,23 @@ Latency is midway between early and late arrival, as the port budgets count it.
      - 21 to 34
      - 1.48 to 2.42
      - not measured
-   * - final, ``core_clk``
-     - 923
-     - 9 to 11
-     - 1.415 to 1.577, mean 1.506
-     - -0.244 to -0.364
-   * - final, ``reg_clk``
+   * - run 8, ``core_clk``
+     - 953
+     - 7 to 10
+     - 1.758 to 1.925, mean 1.875
+     - -0.287 to -0.362
+   * - run 8, ``reg_clk``
      - 18
-     - 3
-     - 0.460 to 0.464
+     - 5
+     - 0.488 to 0.493
      - none
 
-At the fast corner the SRAM pins lead the register mean by 0.11 to 0.16 ns,
-because the tree's delays shrink with the corner. No register lies more than 0.3
-ns from its mean at either corner, the largest fanout in both networks is 8, and
-the worst clock slew is 0.152 ns, at the ``reg_clk`` root buffer.
+At the fast corner the SRAM pins lead the register mean by 0.13 to 0.16 ns,
+because the tree's delays shrink with the corner. No register lies more than
+0.3 ns from its mean at either corner, and the largest fanout in both networks
+is 8. The worst clock slew at the slow corner is 0.233 ns, at the input of
+``clkbuf_leaf_0_core_clk`` near the root (``scripts/check_clock_slew.tcl`` with
+the sign-off parasitics).
 
 Runs
 ----
@@ -79,8 +86,8 @@ Runs
 Tree trials
 ~~~~~~~~~~~
 
-Three trees were built on the placed database before the first full run, with
-the timing repair left out.
+Three trees were built on the first placed database before the first full run,
+with the timing repair left out.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +121,11 @@ Run 1
 ~~~~~
 
 The first full run met timing at every stage with margin. After the repair
-behind the tree the estimated setup slack was +0.450 ns, with 1,234 hold buffers
-(0.8% more area), many at SRAM inputs, whose hold time at the fast corner
-reaches 0.38 ns (the write mask of ``u_polar1``). Global routing had no overflow
-and detailed routing ended clean. The sign-off run on the routed DEF then failed
-one item::
+behind the tree the estimated setup slack was +0.450 ns, with 1,234 hold
+buffers (0.8% more area), many at SRAM inputs, whose hold time at the fast
+corner reaches 0.38 ns (the write mask of ``u_polar1``). Global routing had no
+overflow and detailed routing ended clean. The sign-off run on the routed DEF
+then failed one item::
 
     FAIL  electrical   18 of 19 items passed
             fail port_buffers: 4 ports meet logic with no buffer or pad between:
@@ -131,57 +138,117 @@ the worst hold path, ``scan_in[0]`` to the ``SCD`` pin of
 data input whose net meets anything but a buffer or an inverter, before the
 timing repair. That buffered the nine scan inputs and ``test_mode``.
 
-Run 2
+Runs 2 to 5
+~~~~~~~~~~~
+
+With the port buffers every checked item passed (setup +0.471 ns, hold
++0.062 ns). Run 3 repeated run 2 from the same placement with the flow targets
+``do-cts do-route do-finish do-gds`` in one call, and wrote the same DEF. Run 5
+did the same after the tool's own commands had moved to ``tools/layout.tcl``.
+Run 4 held the trunk by the flow's clock layer range instead, which put 200 um
+of trunk on Metal2 and Metal3 and cost 0.07 ns of setup at global routing, so it
+was not kept.
+
+Run 6, new netlist
+~~~~~~~~~~~~~~~~~~
+
+The layout target's run of the new netlist with the hooks of run 5 ended with
+a negative slack in the flow's own report, while sign-off passed (setup
++0.379 ns, hold +0.079 ns)::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_reg_port.hold_wdata[25]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by reg_clk)
+    Path Group: path delay
+                            4.199    6.287 ^ input external delay
+    ...
+                   0.051    0.001    7.797 ^ u_reg_port.hold_wdata[25]$_DFFE_PP_/SCE (sg13g2_sdfrbpq_2)
+                            8.000    8.000   max_delay
+                                    -0.128   slack (VIOLATED)
+
+With both test inputs free, the flow times them against ``core_clk``, and
+their paths into ``reg_clk`` registers fall under the 8.0 ns bound on crossings.
+The input delay counts from the mean clock arrival, so 2.1 ns of latency come
+on top of the 4.2 ns budget, and 1.4 ns remain for the path. Sign-off holds both
+inputs by case analysis in each of its modes and never times these paths. The
+register port's 80 scan flops sit in the south-east corner beside the
+``scan_en`` pin, but the ``scan_en`` tree reaches them from the middle of the
+die in four levels and 1.5 ns. ``flow/cts.tcl`` now gives them a branch of
+their own from the pin, 12 buffers in two levels.
+
+Run 7
 ~~~~~
 
-With the port buffers every checked item passed. Run 3 repeated run 2 from the
-same placement with the flow targets ``do-cts do-route do-finish do-gds`` in one
-call, and wrote the same DEF. Run 5 did the same after the tool's own commands
-had moved to ``tools/layout.tcl``. Run 4 held the trunk by the flow's clock
-layer range instead, which put 200 um of trunk on Metal2 and Metal3 and cost
-0.07 ns of setup at global routing, so it was not kept.
+The branch met, and the next paths were ``test_mode`` through eight levels of
+the register port's logic into ``hold_wdata`` and ``reg_rdata``, at -0.086 ns
+after the tree. The repair at global routing closed them at +0.024 ns. Sign-off
+passed with setup +0.432 ns and hold +0.081 ns.
+
+``scripts/check_clock_nets.py`` then showed one trunk piece that was no pin
+stub: 27 um of narrow Metal4 along the die edge at ``x = 0.48``, from the
+``core_clk`` pin up to the first inverter, which the tree builder had left
+25 um north of the pin between the framer pins. ``flow/cts.tcl`` now moves
+each tree's first cell to its pin before the repair, and the detailed placement
+takes it to the nearest free site.
+
+Run 8
+~~~~~
+
+The root of ``core_clk`` now sits level with its pin and the edge piece is
+gone.
 
 .. list-table::
    :header-rows: 1
 
-   * - sign-off figure
-     - run 1
-     - run 2
-   * - setup slack, slow (ns)
-     - +0.477
-     - +0.471
-   * - hold slack, fast (ns)
-     - +0.020
-     - +0.062
-   * - worst hold path
-     - ``scan_in[0]`` to ``SCD``
-     - ``u_polar1.addr_q[7]`` to ``A_ADDR[7]``
-   * - port buffers
-     - 4 missing
-     - pass
-   * - clock latency, skew (ns)
-     - 1.596, 0.149
-     - 1.588, 0.167
+   * - figure
+     - run 6
+     - run 7
+     - run 8
+   * - flow setup slack after the tree, estimate (ns)
+     - -0.975
+     - -0.086
+     - -0.083
+   * - flow setup slack at global routing (ns)
+     - -0.112
+     - +0.024
+     - +0.047
+   * - sign-off setup slack, slow (ns)
+     - +0.379
+     - +0.432
+     - +0.400
+   * - sign-off hold slack, fast (ns)
+     - +0.079
+     - +0.081
+     - +0.054
+   * - sign-off clock latency, skew (ns)
+     - not kept
+     - 1.91, 0.16
+     - 1.92, 0.15
    * - port register skew, slow (ns)
-     - 0.065
-     - 0.080
+     - not kept
+     - 0.054
+     - 0.045
    * - clock slew, typical (ps)
-     - 96
-     - 96
+     - not kept
+     - 109
+     - 109
+   * - narrow trunk pieces off pins
+     - 5 (27 um)
+     - 5 (27 um)
+     - 4 (0.08 um)
 
-The worst setup path of run 1 was a read of ``u_bank3`` into ``rd_data[28]``. In
-run 2 it is ``u_engine.u_xbar.legs[81]`` into
-``g_multiplier[1].u_cmul.a_wi[30]``, with the bank reads close behind.
+The worst setup path of run 8 is a read of ``u_bank1`` into ``rd_data[30]``,
+and the worst hold path the write data of ``u_twiddle2`` at its SRAM input.
 
 Global routing
 --------------
 
 Global routing reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
 Metal5, set before routing in ``flow/global_route.tcl`` (the placer saw a flat
-30%). The first routes overflowed on 2,266 gcell edges, and the router's extra
-passes cleared them. Its congestion report put the tightest area at (504, 835)
-um, in the butterfly east of the framer channel's mouth, at 92% of what detailed
-routing can fill, with no gcell above 100%, so the reserves were kept.
+30%). In run 8 the first routes overflowed on 3,195 gcell edges, and the
+router's extra passes cleared them. Its congestion report put the tightest area
+at (691, 878) um, in the butterfly east of the framer channel's mouth, at 95%
+of what detailed routing can fill, with no gcell above 100%, so the reserves
+were kept.
 
 .. list-table::
    :header-rows: 1
@@ -189,76 +256,82 @@ routing can fill, with no gcell above 100%, so the reserves were kept.
    * - layer
      - usage
    * - Metal2
-     - 26.6%
+     - 26.5%
    * - Metal3
-     - 24.2%
+     - 24.4%
    * - Metal4
-     - 19.0%
+     - 19.4%
    * - Metal5
-     - 14.7%
+     - 14.9%
 
-The repair on global routes inserted 369 buffers for slew and capacitance and
-183 hold buffers. Setup needed nothing, at +0.445 ns.
+The repair on global routes inserted 307 buffers for slew and capacitance and
+89 hold buffers, and closed the test input paths of run 7 with 38 buffers and
+380 resized cells.
 
 Antennas are repaired on the global routes with a 30% margin below the rules'
-ratios (``flow/antennas.tcl``), which added 4 diodes. The detailed router then
-mended 110 nets with jumpers, and ``check_antennas`` found nothing. The SRAM
-LEFs carry their own antenna areas, so their pins are counted too.
+ratios (``flow/antennas.tcl``), which added 5 diodes. The detailed router then
+mended 115 nets with jumpers and one more diode, and ``check_antennas`` found
+nothing. The SRAM LEFs carry their own antenna areas, so their pins are counted
+too.
 
 Detailed routing and finishing
 ------------------------------
 
-Detailed routing on Metal2 to Metal5, with Metal1 only for pin access, went from
-402 violations to none in three passes. The routed signal wire is 2.44 m long
-with 333,073 vias. Fill is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. The GDS
-is the flow's KLayout merge. It holds a pin shape (datatype 2) and a label
-(datatype 25) for all 168 signal ports and for ``VDD`` and ``VSS`` on TopMetal1,
-and its vias are present.
+Detailed routing on Metal2 to Metal5, with Metal1 only for pin access, went
+from 305 violations to none in four passes. The routed signal wire is 2.45 m
+long with 330,317 vias. Fill is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only.
+The GDS is the flow's KLayout merge. It holds a pin shape (datatype 2) and a
+label (datatype 25) for all 168 signal ports and for ``VDD`` and ``VSS`` on
+TopMetal1, and its vias are present.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - final layout
+     - run 8
    * - design area (cells and macros)
-     - 1,966,930 um2, 52%
-   * - standard cell area
-     - 745,240 um2
+     - 1,972,297 um2, 52%
    * - fill cells
-     - 443,763
+     - 442,654
    * - router violations
      - 0
    * - static drop, VDD and VSS (flow's own estimate)
-     - 1.79%, 1.09%
+     - 1.17%, 1.30%
 
 Checks
 ------
 
-On the final DEF of run 2 the sign-off command passed its ``slack``,
+On the final DEF of run 8 the sign-off command passed its ``slack``,
 ``electrical`` and ``clocks`` checks, and in a second run ``placement``,
-``grid``, ``antenna``, ``macros`` and ``routing``.
-``scripts/check_clock_slew.tcl`` with the sign-off parasitics read 0.166 ns as
-the worst clock slew at the slow corner.
+``grid``, ``antenna``, ``macros`` and ``routing``, and in a third ``drc``
+(the kit's main deck, 13 minutes). A repeat of run 8 with the register port's
+``scan_en`` buffers and nets under different names, which the sign-off
+netlist reader needs, gave the same slacks.
 
-``scripts/check_clock_nets.py`` fails on 134 trunk wire pieces out of 2,849 (119
-um of 66,600 um), all of them ``TAPER`` pieces that the router writes at default
-width. 129 are the last 0.08 to 2.3 um before a via stack down to a cell pin,
-where double spacing can't be kept, and the other five are slivers of 0.02 um
-within a wide wire. The router does not hold a request to leave the clock nets
-untapered, and routing the trunk first changed nothing. With 102 of the pieces
-written back at full width in a copy of the DEF, the router's checker found one
-spacing violation, so most of them could be wide. The check counts lower-layer
-pieces within 3 um of a pin as stubs. The same allowance for tapered Metal4 and
-Metal5 pieces would pass the 129 near pins and leave the five slivers.
+``scripts/check_clock_nets.py`` fails on 101 trunk wire pieces out of 2,929
+(87 um of 71,200 um), all of them ``TAPER`` pieces that the router writes at
+default width. 97 are the last 0.02 to 2.3 um before a via stack down to a cell
+pin, where double spacing can't be kept, and the other four are slivers of
+0.02 um within a wide wire. The router does not hold a request to leave the
+clock nets untapered, and routing the trunk first changed nothing. With 102 of
+the pieces of run 2 written back at full width in a copy of the DEF, the
+router's checker found one spacing violation, so most of them could be wide.
+The check counts lower-layer pieces within 3 um of a pin as stubs. The same
+allowance for tapered Metal4 and Metal5 pieces would pass the 97 near pins and
+leave the four slivers.
 
 Open points
 -----------
 
 * The trunk check above fails on the tapered pieces near pins.
-* DRC and LVS with the kit's decks, IR drop by the sign-off command and the
-  stricter antenna deck were not run.
+* The flow's paths from ``scan_en`` and ``test_mode`` into ``reg_clk``
+  registers get 1.4 ns under the crossing bound, because the mean clock
+  latency is part of the input delay. Run 8 meets them at global routing by
+  0.047 ns. Sign-off never times them.
+* LVS, IR drop by the sign-off command and the stricter antenna deck were not
+  run.
 * The flow's final report extracts one corner and reads it for both, so its
   fast-corner hold differs from sign-off's. The sign-off figures are the ones
   above.
-* Hold at the fast corner is met by 0.062 ns. The flow keeps a 0.1 ns margin
+* Hold at the fast corner is met by 0.054 ns. The flow keeps a 0.1 ns margin
   at the clock tree and at global routing.
