@@ -54,7 +54,7 @@ Findings of the first review
      - The strobe is the time base. The output is muted until a finished
        symbol exists, the polar pass runs unthrottled while nothing is
        streamed, and ``CTRL.run`` resets to 0.
-     - ``workload``: first period muted, three strobes; ``strobes``: first
+     - ``workload``: first period muted, three strobes; ``schedule``: first
        symbol after ``CTRL.run`` is set.
    * - R4
      - Nothing bounded the loop against the strobe. Too many iterations
@@ -65,7 +65,7 @@ Findings of the first review
      - ``ITERATIONS`` is latched at the strobe and saturates at ``ITER_MAX``.
        An unfinished symbol at a strobe is abandoned with
        ``STATUS.overrun``. A missing strobe leaves the output idle.
-     - ``saturate`` and ``strobes``: ``ITERATIONS`` above the limit and
+     - ``schedule`` and ``late``: ``ITERATIONS`` above the limit and
        written mid-symbol; early, late, missing and doubled strobes.
    * - R5
      - The single-port tone store met loader writes and loop reads in the same
@@ -75,7 +75,7 @@ Findings of the first review
        stage, with ``frm_ready`` low. Table writes are accepted only while
        ``CTRL.run`` is 0 and the sequencer is idle.
      - Assertion: no tone-store write while the engine owns it. ``framer``:
-       points back to back during load and projection. ``regs``: table write
+       points back to back during load and projection. ``registers``: table write
        while running ends with ``reg_err`` and changes nothing.
    * - R6
      - Write registers at each bank's pins add a cycle, so read address to
@@ -159,14 +159,14 @@ Cases of the second reading
      - A symbol starts only from a complete tone half; otherwise the period
        is skipped with ``STATUS.underrun``. Each finished symbol is streamed
        once, and the output is muted until a new one is ready.
-     - ``strobes``: directed case, muted period and underrun.
+     - ``schedule``: directed case, muted period and underrun.
    * - S3
      - Clearing ``CTRL.run`` mid-symbol let a table write land while the loop
        was still using the tables.
      - serious
      - Table writes need ``CTRL.run`` 0 and ``STATUS.idle``. Clearing
        ``CTRL.run`` lets the current symbol finish.
-     - ``regs``: directed case, write refused until idle, symbol correct.
+     - ``schedule``: directed case, write refused until idle, symbol correct.
    * - S4
      - A core reset after a read is answered clears the response data while
        the acknowledge is still crossing, so the port acknowledges cleared
@@ -183,5 +183,5 @@ Cases of the second reading
      - A symbol is ready once its final inverse transform is done and its
        polar pass has written samples 0 to 1936. The rest are written within
        about 120 cycles, ahead of the reader.
-     - ``strobes``: directed case, early strobe, symbol streamed and
-       compared.
+     - ``late``: directed case, strobe 690,000 cycles on, symbol streamed
+       and compared.
