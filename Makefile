@@ -24,7 +24,7 @@ ci:
 # Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
 # after real edits and not after a checkout that only touched dates.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk tools/layout.tcl
 
 $(BUILD)/stamps/synth.stamp: FORCE
 	@scripts/content_stamp.sh $@ $(RTL_FILES) design.json constraints/cfr.sdc tools/synth.tcl

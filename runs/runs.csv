@@ -1,0 +1,10 @@
+run,commit,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),routing overflow,DRC markers,area (um2),record
+synthesis 1,5eebc9f,synthesis,+0.18 (layout estimate); -1.09 (no repair buffers),-186 (no repair buffers),not timed,,,1803048 (cells and macros),runs/synthesis.rst
+placement stand-in,7e1578a,global route,+1.00,0,,0,,,runs/floorplan.rst
+placement real first,7e1578a,global route,+0.12,0,,0,,,runs/floorplan.rst
+placement real final,9da8d28,global route,+0.29 (placement); +0.83 (after stock tree and global route),0,-0.69 before the tree; met after,0,,,runs/floorplan.rst
+routing run 1,5f26e24,GDS,+0.477,0,+0.020,0,0 (router),1966685,runs/routing.rst
+routing run 2,5f26e24,GDS,+0.471,0,+0.062,0,0 (router),1966930,runs/routing.rst
+routing run 6,5f26e24,GDS,+0.379 (flow -0.12),-5.6 (flow),+0.079,0,0 (router),1979126,runs/routing.rst
+routing run 7,897366d,GDS,+0.432,0,+0.081,0,0 (router),1979126,runs/routing.rst
+routing run 8,897366d,GDS,+0.400,0,+0.054,0,0 (router; main DRC deck clean),1972297,runs/routing.rst
