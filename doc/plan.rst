@@ -344,3 +344,20 @@ Test
 Full scan with muxed-D flip-flops: 8 chains on ``core_clk`` and 1 on
 ``reg_clk``, stitched by placement. No chain crosses a domain or ends on a
 synchronizer's first stage. The SRAMs are not in the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. Its first
+synthesis gives 36,166 logic cells and 581,363 um2 of standard cells with one
+clipper lane (``runs/synthesis.rst``), and the ten SRAMs take 1,221,685 um2.
+
+The outline follows from that netlist. The floorplan script sums the standard
+cells (with the tie cells that the floorplan adds) and the macros, divides by
+0.52 and adds the 200 x 200 um keep-out, which gives the core area. At 1.3:1 and
+with the rows snapped to the site grid this is a core of 2215.68 x 1697.22 um
+inside a die of 2235.84 x 1719.90 um, 3,845,472 um2 (``runs/floorplan.rst``).
+Utilization over the core less the keep-out is 51.92% at the floorplan.
+
+Changes to the RTL after the freeze need a reason from a report, a review or a
+failing test, and are listed with that reason in the README.
