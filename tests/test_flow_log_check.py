@@ -15,11 +15,11 @@ def run(name):
 
 
 def test_clean_log_passes():
-    assert run("good.log").returncode == 0
+    assert run("good.txt").returncode == 0
 
 
-@pytest.mark.parametrize("name", ["unmatched.log", "unconstrained.log", "turned_macro.log",
-                                  "open_supply.log", "missing_mode.log"])
+@pytest.mark.parametrize("name", ["unmatched.txt", "unconstrained.txt", "turned_macro.txt",
+                                  "open_supply.txt", "missing_mode.txt"])
 def test_fault_fails(name):
     result = run(name)
     assert result.returncode == 1, result.stdout

@@ -21,12 +21,12 @@ def clean_log(turned=None, missing_mode=None, extra=""):
 
 
 CASES = {
-    "good.log": clean_log(),
-    "unmatched.log": clean_log(extra="[WARNING STA-0366] port 'frm_dta' not found."),
-    "unconstrained.log": clean_log(extra="Warning: There are 12 unconstrained endpoints."),
-    "turned_macro.log": clean_log(turned="u_tone"),
-    "open_supply.log": clean_log(extra="[ERROR PSM-0069] Check connectivity failed on VDD."),
-    "missing_mode.log": clean_log(missing_mode="shift"),
+    "good.txt": clean_log(),
+    "unmatched.txt": clean_log(extra="[WARNING STA-0366] port 'frm_dta' not found."),
+    "unconstrained.txt": clean_log(extra="Warning: There are 12 unconstrained endpoints."),
+    "turned_macro.txt": clean_log(turned="u_tone"),
+    "open_supply.txt": clean_log(extra="[ERROR PSM-0069] Check connectivity failed on VDD."),
+    "missing_mode.txt": clean_log(missing_mode="shift"),
 }
 
 for name, text in CASES.items():
