@@ -16,3 +16,17 @@ proc layout_tree_options { lead_ns } {
 proc layout_net_layers { nets layers } {
   set_net_routing -layers $layers [get_nets [lmap net $nets { $net getName }]]
 }
+
+# Router violations of the loaded layout, counted without routing
+proc layout_route_check { report } {
+  detailed_route -check_only -output_drc $report
+  set file [open $report]
+  set violations [llength [regexp -all -inline -line {^violation type:} [read $file]]]
+  close $file
+  return $violations
+}
+
+# Opens and dead ends by metal alone
+proc layout_wiring_faults {} {
+  return [check_wiring]
+}
