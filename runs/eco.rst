@@ -1,0 +1,110 @@
+Clock trunk ECO
+===============
+
+The clock trunk of ``cfr_top`` (195 nets above the leaf buffers) is routed on
+Metal4 and Metal5 under the ``clock_trunk`` rule, 0.4 um wide at 0.42 um
+spacing. The router keeps that rule along the wire but tapers each net to the
+default 0.2 um for the last stretch before a pin, and writes those pieces with
+``TAPER`` in the DEF. ``scripts/check_clock_nets.py`` counts every Metal4 and
+Metal5 piece of the trunk against the rule, so the routed layout of run 8
+failed it on 101 pieces (87 um of 71,200 um). 97 of them lie within 2.3 um of
+a via stack down to a cell pin, and four are 0.02 um slivers inside a wide
+wire. The router has no setting that keeps a rule net untapered.
+
+Fix
+---
+
+The ECO stage runs on the routed layout after ``make route``, so the routed
+result is rebuilt from committed files with::
+
+    make route eco
+
+``flow/eco/trunk.tcl`` keeps the flow's layout as ``6_final_pre_eco.def``
+(with its ``.odb`` and ``.gds``) and drops the ``TAPER`` keyword from the
+trunk's Metal4 and Metal5 wires, so that the rule's width applies to them. Pin
+patches and vias are left as they are. It reads the untapered DEF and has the
+router check it. Every signal net in a violation is then routed again around
+the wide pieces. The router writes every rule net back with its own tapers,
+and a net read from a DEF loses its per-net layer range, so only the nets
+routed again are copied from its output into the untapered DEF.
+``flow/eco/check.tcl`` reads the result afresh, fails on any router violation
+or wiring fault, and writes ``6_final.def`` and ``6_final.odb``. The GDS is
+then streamed from the new DEF by the flow's KLayout merge, as in the route
+target.
+
+Run
+---
+
+Of the 101 pieces, 100 could be widened in place. The one violation was on
+Metal4::
+
+    violation type: Metal Spacing
+        srcs: net:_31036_ net:clknet_6_7__f_core_clk
+        bbox = (913.1600, 274.1600) - (913.3400, 274.4600) on Layer Metal4
+
+The router moved the jog of ``_31036_`` (a data net into
+``u_twiddle1.addr_q[8]``) from y = 274.26 um to 275.10 um, and its pin access
+10 nm along the pin. Its wire grew by 0.01 um. The merged layout then had no
+router violation and no wiring fault, and the stage took 17 seconds at 8
+threads, the GDS merge included. A second run from the same
+``6_final_pre_eco.def`` wrote the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - after the ECO
+   * - trunk pieces outside the rule
+     - 101 (98 on Metal4, 3 on Metal5)
+     - 0
+   * - trunk widths on Metal4 and Metal5 (um)
+     - 0.2 and 0.4
+     - 0.4
+   * - router violations
+     - 0
+     - 0
+   * - setup slack, slow (ns)
+     - +0.3995
+     - +0.3982
+   * - hold slack, fast (ns)
+     - +0.0536
+     - +0.0536
+   * - clock latency, skew (ns)
+     - 1.918, 0.147
+     - 1.913, 0.146
+   * - clock slew, typical (ps)
+     - 109
+     - 109
+
+The check on the new DEF::
+
+    trunk  Metal4         1689    31689.1 0.4                   0
+    trunk  Metal5         1240    39500.1 0.4                   0
+    clock trunk check: PASS (0 segments outside the rule)
+
+The sign-off command on the new DEF and GDS::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          12 of 12 items passed, 614 s
+    PASS  drc          3 of 3 items passed, 804 s
+
+The drc run used the kit's main deck. The extra rules and density were not
+run, as in the sign-off of run 8.
+
+Open points
+-----------
+
+* The flow's own ``6_final.spef`` and final report are not redone by the
+  stage, so they still describe the tapered trunk. Sign-off extracts its own
+  parasitics. ``6_final.v`` is unchanged, since no cell moved.
+* ``6_final.odb`` is now read from the DEF and holds no global routing.
+* The router's check, in the stage and in sign-off, holds rule nets to the
+  LEF's spacing and not to the rule's 0.42 um, and the trunk check judges
+  width only. How far the widened pieces near pins stand from their
+  neighbours was not measured. The kit's deck holds them to its minimum
+  spacing.
