@@ -125,17 +125,33 @@ $(BUILD)/stamps/route.done: $(BUILD)/stamps/place.done
 .PHONY: route signoff signoff-layout
 route: $(BUILD)/stamps/route.done
 
+# Clock trunk ECO: the trunk's Metal4 and Metal5 pieces at the rule's width, and the GDS streamed again
+ECO_SCRIPTS = flow/eco/trunk.tcl flow/eco/check.tcl
+
+$(BUILD)/stamps/eco.done: $(BUILD)/stamps/route.done $(ECO_SCRIPTS)
+	# Keep the routed layout as it left the flow, once after each route.
+	if [ ! -f $(FLOW_RESULTS)/6_final_pre_eco.def ] || [ $(BUILD)/stamps/route.done -nt $(FLOW_RESULTS)/6_final_pre_eco.def ]; then \
+	  for ext in def odb gds; do cp $(FLOW_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/6_final_pre_eco.$$ext; done; \
+	fi
+	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk > $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
+	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/check.tcl RUN_LOG_NAME_STEM=6_eco_check >> $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
+	$(FLOW_ROUTE) do-gds >> $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
+	touch $@
+
+.PHONY: eco
+eco: $(BUILD)/stamps/eco.done
+
 # Whole sign-off from a clean checkout: every level to GDS, the command, then the own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
 SIGNOFF_ALL_CORES ?= 12
 
-signoff: route
-	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --out $(SIGNOFF_OUT) || true
+signoff: eco
+	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
 	$(MAKE) --no-print-directory checks
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
 
 # Timing and electrical checks between layouts
-signoff-layout: route
+signoff-layout: eco
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/layout
 
 # Own checks beside sign-off, on the final layout

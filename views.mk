@@ -31,13 +31,13 @@ views: $(VIEWS_DIR)/cfr_top.gds $(VIEWS_DIR)/cfr_top.sdc $(VIEWS_WORK)/check_lef
 views-check: $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt
 
 # Layout
-$(VIEWS_DIR)/cfr_top.gds: $(BUILD)/stamps/route.done
+$(VIEWS_DIR)/cfr_top.gds: $(BUILD)/stamps/eco.done
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SOURCE)/6_final.gds $@
 
 # Netlist, parasitics and abstract
 $(VIEWS_DIR)/cfr_top.v $(VIEWS_DIR)/cfr_top.lef $(VIEWS_SPEFS) &: \
-    $(BUILD)/stamps/route.done flow/views/layout.tcl flow/plan.tcl
+    $(BUILD)/stamps/eco.done flow/views/layout.tcl flow/plan.tcl
 	mkdir -p $(VIEWS_WORK)/logs
 	$(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views/layout.tcl RUN_LOG_NAME_STEM=layout > /dev/null \
 	  || { tail -30 $(VIEWS_WORK)/logs/layout.log; exit 1; }
