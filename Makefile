@@ -148,6 +148,7 @@ SIGNOFF_ALL_CORES ?= 12
 signoff: eco
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory views
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
 
 # Timing and electrical checks between layouts

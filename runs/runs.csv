@@ -8,3 +8,5 @@ routing run 2,5f26e24,GDS,+0.471,0,+0.062,0,0 (router),1966930,runs/routing.rst
 routing run 6,5f26e24,GDS,+0.379 (flow -0.12),-5.6 (flow),+0.079,0,0 (router),1979126,runs/routing.rst
 routing run 7,897366d,GDS,+0.432,0,+0.081,0,0 (router),1979126,runs/routing.rst
 routing run 8,897366d,GDS,+0.400,0,+0.054,0,0 (router; main DRC deck clean),1972297,runs/routing.rst
+signoff run 4,fdef092,GDS and whole sign-off,+0.400,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/signoff.rst
+eco and signoff run 5,a6f3c8a,GDS after trunk ECO and whole sign-off,+0.398,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/eco.rst and runs/signoff.rst

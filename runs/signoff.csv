@@ -7,12 +7,12 @@ cfr,core_area_um2,3.7605e+06
 cfr,die_area_um2,3.84542e+06
 cfr,excepted_endpoints,2432
 cfr,exceptions,8
-cfr,hold_slack_ns,0.053623
+cfr,hold_slack_ns,0.053648
 cfr,iteration_budget,9349
 cfr,max_delays_ns,8
 cfr,period_ns,8.398
-cfr,power_mw,68.0715
-cfr,setup_slack_ns,0.399539
+cfr,power_mw,68.071
+cfr,setup_slack_ns,0.39821
 cfr,synth_cells,37105
 cfr,timed_endpoints,25633
 cfr,wire_length_um,2.44951e+06
