@@ -21,11 +21,11 @@ EQUIV_LIBS = $(EQUIV_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
 equiv_comma := ,
 EQUIV_LIB_LIST = $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(EQUIV_LIBS)))
 
-.PHONY: eqcheck-ref eqcheck-placed eqcheck-routed eqcheck-bad
+.PHONY: equiv-ref equiv-placed equiv-routed equiv-bad
 
 # Reference
 # The RTL ties scan_out low while the layout drives it from the chains, so the port is left out.
-eqcheck-ref:
+equiv-ref:
 	mkdir -p $(EQUIV_DIR)/ref
 	$(GATESYN) ref --top cfr_top $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/cfr_top.v $(SYNTH_SOURCES) \
@@ -58,13 +58,13 @@ endef
 equiv_passed = test "$$(cut -d' ' -f1 $(EQUIV_DIR)/$(1)/exit.txt)" = 0
 
 # Placed design
-eqcheck-placed: eqcheck-ref
+equiv-placed: equiv-ref
 	$(call equiv_netlist,$(EQUIV_PLACED_SOURCE),placed)
 	$(call equiv_run,placed,placed/cfr_top_noscan.v)
 	@$(call equiv_passed,placed)
 
 # Routed design
-eqcheck-routed: eqcheck-ref
+equiv-routed: equiv-ref
 	$(call equiv_netlist,$(EQUIV_ROUTED_SOURCE),routed)
 	$(call equiv_run,routed,routed/cfr_top_noscan.v)
 	@$(call equiv_passed,routed)
@@ -72,7 +72,7 @@ eqcheck-routed: eqcheck-ref
 # Placed design with one gate changed, which must not pass
 # A difference (1) or an unfinished search (2) both count as caught. A refused input (3 to 5)
 # fails the target, because the run then proves nothing about the check.
-eqcheck-bad: eqcheck-ref
+equiv-bad: equiv-ref
 	$(call equiv_netlist,$(EQUIV_PLACED_SOURCE),bad)
 	python3 tests/cases/equiv/make_bad_netlist.py $(EQUIV_DIR)/bad/cfr_top_noscan.v $(EQUIV_DIR)/bad/cfr_top_bad.v
 	$(call equiv_run,bad,bad/cfr_top_bad.v)
