@@ -5,12 +5,12 @@ BUILD := build
 
 include tools/tools.mk
 
-.PHONY: all ci model-test cases-check units bench-signoff synth place early eqcheck floorplan-check script-tests clean FORCE
+.PHONY: all ci model-test cases-check units bench-signoff synth place early equiv floorplan-check script-tests clean FORCE
 
 all: ci
 
 # Landing checks, in the order of their cost
-CI_STEPS = model-test cases-check script-tests units bench-signoff place floorplan-check early eqcheck
+CI_STEPS = model-test cases-check script-tests units bench-signoff place floorplan-check early equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -99,8 +99,8 @@ place: $(BUILD)/stamps/place.done
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk
 
-eqcheck: place
-	$(MAKE) --no-print-directory eqcheck-placed
+equiv: place
+	$(MAKE) --no-print-directory equiv-placed
 
 early: place
 	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
