@@ -151,6 +151,13 @@ signoff: eco
 	$(MAKE) --no-print-directory views
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
 
+# The kit's extra DRC rules, on their own: over an hour on this die
+DRC_EXTRA_CORES ?= 4
+DRC_EXTRA_OUT ?= $(BUILD)/signoff/extra
+.PHONY: drc-extra
+drc-extra: eco
+	signoff run signoff/cfr_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA_OUT)
+
 # Timing and electrical checks between layouts
 signoff-layout: eco
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/layout

@@ -1,6 +1,8 @@
 # Spikenard-CFR crest limiter: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on the synthesized logic cells: twice the specification's estimate of
+# about 28,500, since synthesis settings alone move the count by half
 cells = 57000
 
 [limits]
@@ -93,3 +95,8 @@ max = 10000
 [[goal]]
 figure = "bench_iterations"
 min = 64
+
+# Outline at RTL freeze: 2235.84 x 1719.90 um, 52% utilization over the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 3846000
