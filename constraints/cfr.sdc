@@ -35,6 +35,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# SRAM hold
+# The memories' fast view is characterized at -55 C and the cells' at -40 C, and an SRAM's hold
+# requirement grows with temperature. Their clock pins get 0.06 ns more hold uncertainty, which
+# covers the 15 degrees by the bound derived in the plan.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.11 $sram_clock_pins
+
 # Test controls
 if {$mode eq "shift"} {
     # The tester holds test_mode and scan_en high for the whole shift, which bypasses the reset

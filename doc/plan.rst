@@ -338,6 +338,19 @@ register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
 output stage and the loader when they are idle; their test enable is
 ``scan_en``, and ``test_mode`` forces their enable.
 
+The SRAMs have one fast view only, characterized at -55 C, while the cells'
+fast corner is -40 C. An SRAM's hold requirement grows from the fast view to
+the slow one (``A_DIN`` of the 512 x 32 single-port macro at 0.066 ns slews
+needs 0.316 ns fast, 0.510 ns typical and 0.848 ns slow), so at -40 C it is
+larger than the fast view says, and hold at the SRAM inputs timed with that
+view is optimistic. No view separates temperature from process and voltage,
+so we bound the error by giving the whole step from the fast view to the
+typical one (80 degrees) to temperature and taking 15/80 of it. Over every
+hold table entry of the three macros the largest share is 0.056 ns (``A_ADDR``
+of the 512 x 32 single-port macro at a clock slew of 0.38 ns). The constraints
+therefore set the hold uncertainty at every SRAM clock pin to 0.11 ns, 0.06 ns
+above the rest of the clock.
+
 Test
 ----
 
