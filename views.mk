@@ -5,6 +5,7 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SOURCE ?= $(FLOW_RESULTS)
 VIEWS_CORES ?= 2
 VIEWS_CORNERS = slow typ fast
+VIEWS_MODES = func shift
 
 # The slow role's late cell derate in the constraints is 1.113, which is 5% on-chip variation times
 # 6% aging. The slow view carries the aging alone, and the chip adds its own variation.
@@ -21,14 +22,17 @@ VIEWS_SESSION = $(VIEWS_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).spef)
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cfr_top_$(mode).sdc)
+VIEWS_CHECKS = $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).txt)
 
 .PHONY: views views-check
 
-views: $(VIEWS_DIR)/cfr_top.gds $(VIEWS_DIR)/cfr_top.sdc $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt
-	@grep -h "CHECK PASSED" $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt
+views: $(VIEWS_DIR)/cfr_top.gds $(VIEWS_SDCS) $(VIEWS_CHECKS)
+	@grep -h "CHECK PASSED" $(VIEWS_CHECKS)
 	@ls -l $(VIEWS_DIR)/cfr_top*
 
-views-check: $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt
+views-check: $(VIEWS_CHECKS)
 
 # Layout
 $(VIEWS_DIR)/cfr_top.gds: $(BUILD)/stamps/eco.done
@@ -53,11 +57,11 @@ $(VIEWS_DIR)/cfr_top_%.lib: $(VIEWS_DIR)/cfr_top_%.spef $(VIEWS_WORK)/cfr_views.
 	VIEW_CORNER=$* $(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=liberty_$* > /dev/null \
 	  || { tail -30 $(VIEWS_WORK)/logs/liberty_$*.log; exit 1; }
 
-# Constraints for the integrator
-# The layout tool's SDC writer leaves the path exceptions out, so OpenROAD writes this one.
-$(VIEWS_DIR)/cfr_top.sdc: $(VIEWS_DIR)/cfr_top.v constraints/cfr.sdc flow/views/sdc.tcl
-	$(VIEWS_SESSION) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl \
-	  RUN_LOG_NAME_STEM=sdc > /dev/null || { tail -30 $(VIEWS_WORK)/logs/sdc.log; exit 1; }
+# Constraints for the integrator, one file a mode
+# The layout tool's SDC writer leaves the path exceptions out, so OpenROAD writes these.
+$(VIEWS_DIR)/cfr_top_%.sdc: $(VIEWS_DIR)/cfr_top.v constraints/cfr.sdc flow/views/sdc.tcl
+	VIEW_MODE=$* $(VIEWS_SESSION) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl \
+	  RUN_LOG_NAME_STEM=sdc_$* > /dev/null || { tail -30 $(VIEWS_WORK)/logs/sdc_$*.log; exit 1; }
 
 # Checks
 $(VIEWS_WORK)/check_lef.txt: $(VIEWS_DIR)/cfr_top.lef $(VIEWS_DIR)/cfr_top.v flow/views/check_lef.tcl
@@ -69,3 +73,9 @@ $(VIEWS_WORK)/check_liberty.txt: $(VIEWS_LIBS) $(VIEWS_DIR)/cfr_top.v flow/views
 	$(VIEWS_ENV) sta -no_init -no_splash -exit flow/views/check_liberty.tcl > $(VIEWS_WORK)/logs/check_liberty.log 2>&1 \
 	  || { tail -30 $(VIEWS_WORK)/logs/check_liberty.log; exit 1; }
 	grep -v "^Warning\|^\[" $(VIEWS_WORK)/logs/check_liberty.log > $@
+
+$(VIEWS_WORK)/check_sdc_%.txt: $(VIEWS_DIR)/cfr_top_%.sdc $(VIEWS_DIR)/cfr_top.v flow/views/check_sdc.tcl
+	VIEW_MODE=$* VIEW_SDC=$(abspath $<) VIEW_NETLIST=$(abspath $(VIEWS_DIR)/cfr_top.v) VIEW_TOP=cfr_top \
+	  $(VIEWS_SESSION) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/views/check_sdc.tcl \
+	  RUN_LOG_NAME_STEM=check_sdc_$* > /dev/null || { tail -30 $(VIEWS_WORK)/logs/check_sdc_$*.log; exit 1; }
+	grep -v "^\[\|^(" $(VIEWS_WORK)/logs/check_sdc_$*.log > $@
