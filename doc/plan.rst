@@ -332,7 +332,13 @@ Clocks
 
 ``core_clk`` enters mid-west. Its trunk, every clock net above the leaf
 buffers, runs on Metal4 and Metal5 only, at twice minimum width and spacing,
-and never over a macro. The SRAM clock pins are about 0.3 ns ahead of the
+and never over a macro. Near a cell pin the rule gives way to pin access.
+A trunk piece that lies wholly within 3 um of a pin of a cell on its own net
+(a via stack down to the pin, or the router's short Metal4 patch at it) may sit
+closer to its neighbours than double spacing, because the pin is drawn at the
+cells' own pitch and no wider wire reaches it. Such pieces are counted and
+listed apart, by length, and every other trunk piece keeps 0.42 um from every
+other shape on its layer. The SRAM clock pins are about 0.3 ns ahead of the
 register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
 (``sg13g2_slgcp_1``) cut the clock to the FFT data path, each clipper lane, the
 output stage and the loader when they are idle; their test enable is

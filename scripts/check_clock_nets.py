@@ -20,6 +20,12 @@ SPACING_FACTOR = 2.0
 # of a pin of the same net; these are counted as stubs and listed apart from the trunk wires.
 STUB_UM = 3.0
 TOLERANCE_UM = 0.0005
+# Spacing: trunk pieces on Metal4 and Metal5 against every shape of another net or object, searched in
+# bins of BIN_UM; the closest neighbour is looked for within REACH_UM. Pieces wholly within STUB_UM of a
+# pin of a cell on their own net are pin access and may be closer.
+BIN_UM = 4.0
+REACH_UM = 2.0
+SAMPLE_UM = 0.05
 
 # Clock tree cells: name pattern, clock input, output
 REPEATERS = [
@@ -40,14 +46,159 @@ def default_lefs():
     return [platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef"] + [sram / f"{m}.lef" for m in macros]
 
 
-# LEF: routing layers, vias and cell sizes
+# Geometry: a shape is a box (x0, y0, x1, y1) or a list of polygon points, in um
+
+ORIENTS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+           "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, -1, -1, 0), "FE": (0, 1, 1, 0)}
+
+
+def moved(shape, dx, dy, orient="N"):
+    # Turned about the origin, then shifted
+    a, b, c, d = ORIENTS.get(orient, ORIENTS["N"])
+    if isinstance(shape, tuple):
+        x0, y0, x1, y1 = shape
+        p = (a * x0 + b * y0 + dx, c * x0 + d * y0 + dy)
+        q = (a * x1 + b * y1 + dx, c * x1 + d * y1 + dy)
+        return (min(p[0], q[0]), min(p[1], q[1]), max(p[0], q[0]), max(p[1], q[1]))
+    return [(a * x + b * y + dx, c * x + d * y + dy) for x, y in shape]
+
+
+def bounds(shape):
+    if isinstance(shape, tuple):
+        return shape
+    xs = [p[0] for p in shape]
+    ys = [p[1] for p in shape]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def box_gap(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0.0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+    return math.hypot(dx, dy)
+
+
+def outline(shape):
+    if isinstance(shape, tuple):
+        x0, y0, x1, y1 = shape
+        return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return shape
+
+
+def point_segment(p, a, b):
+    dx, dy = b[0] - a[0], b[1] - a[1]
+    span = dx * dx + dy * dy
+    t = 0.0 if span == 0 else max(0.0, min(1.0, ((p[0] - a[0]) * dx + (p[1] - a[1]) * dy) / span))
+    return math.hypot(p[0] - a[0] - t * dx, p[1] - a[1] - t * dy)
+
+
+def cross(o, a, b):
+    return (a[0] - o[0]) * (b[1] - o[1]) - (a[1] - o[1]) * (b[0] - o[0])
+
+
+def segment_gap(p, q, r, s):
+    d1, d2, d3, d4 = cross(r, s, p), cross(r, s, q), cross(p, q, r), cross(p, q, s)
+    if d1 * d2 < 0 and d3 * d4 < 0:
+        return 0.0
+    return min(point_segment(p, r, s), point_segment(q, r, s), point_segment(r, p, q), point_segment(s, p, q))
+
+
+def inside(point, polygon):
+    x, y = point
+    result = False
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            result = not result
+    return result
+
+
+def gap(a, b):
+    # Edge to edge; overlap or touching is 0
+    if isinstance(a, tuple) and isinstance(b, tuple):
+        return box_gap(a, b)
+    pa, pb = outline(a), outline(b)
+    if inside(pa[0], pb) or inside(pb[0], pa):
+        return 0.0
+    return min(segment_gap(pa[i - 1], pa[i], pb[j - 1], pb[j]) for i in range(len(pa)) for j in range(len(pb)))
+
+
+def point_gap(point, shape):
+    if isinstance(shape, tuple):
+        return box_gap((point[0], point[1], point[0], point[1]), shape)
+    if inside(point, shape):
+        return 0.0
+    return min(point_segment(point, shape[i - 1], shape[i]) for i in range(len(shape)))
+
+
+def wire_shape(start, end, width, ext0, ext1):
+    (x0, y0), (x1, y1) = start, end
+    if (x0, y0) > (x1, y1):
+        (x0, y0), (x1, y1), ext0, ext1 = (x1, y1), (x0, y0), ext1, ext0
+    half = width / 2
+    if y0 == y1:
+        return (x0 - ext0, y0 - half, x1 + ext1, y1 + half)
+    if x0 == x1:
+        return (x0 - half, y0 - ext0, x1 + half, y1 + ext1)
+    length = math.hypot(x1 - x0, y1 - y0)
+    ux, uy = (x1 - x0) / length, (y1 - y0) / length
+    a, b = (x0 - ux * ext0, y0 - uy * ext0), (x1 + ux * ext1, y1 + uy * ext1)
+    nx, ny = -uy * half, ux * half
+    return [(a[0] + nx, a[1] + ny), (b[0] + nx, b[1] + ny), (b[0] - nx, b[1] - ny), (a[0] - nx, a[1] - ny)]
+
+
+def geometry(text):
+    # LEF LAYER, RECT and POLYGON statements to (layer, shape)
+    shapes = []
+    layer = None
+    for statement in re.sub(r"#.*", "", text).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+            continue
+        if words[0] not in ("RECT", "POLYGON") or layer is None:
+            continue
+        rest = words[1:]
+        if rest[:1] == ["MASK"]:
+            rest = rest[2:]
+        if rest[:1] == ["ITERATE"]:
+            continue
+        values = [float(v) for v in rest]
+        if words[0] == "RECT":
+            shapes.append((layer, (min(values[0], values[2]), min(values[1], values[3]),
+                                   max(values[0], values[2]), max(values[1], values[3]))))
+        else:
+            shapes.append((layer, list(zip(values[0::2], values[1::2]))))
+    return shapes
+
+
+def generated_via(layers, values):
+    # Metal pads of a via from a via rule's CUTSIZE, CUTSPACING, ENCLOSURE, ROWCOL, ORIGIN and OFFSET
+    rows, cols = values.get("ROWCOL", (1, 1))
+    cut, spacing, enclosure = values["CUTSIZE"], values["CUTSPACING"], values["ENCLOSURE"]
+    origin = values.get("ORIGIN", (0.0, 0.0))
+    offset = values.get("OFFSET", (0.0, 0.0, 0.0, 0.0))
+    width = cols * cut[0] + (cols - 1) * spacing[0]
+    height = rows * cut[1] + (rows - 1) * spacing[1]
+    shapes = []
+    for index, layer in ((0, layers[0]), (2, layers[2])):
+        ex, ey = enclosure[index], enclosure[index + 1]
+        dx, dy = origin[0] + offset[index], origin[1] + offset[index + 1]
+        shapes.append((layer, (dx - width / 2 - ex, dy - height / 2 - ey, dx + width / 2 + ex, dy + height / 2 + ey)))
+    return shapes
+
+
+# LEF: routing layers, vias and cells
 
 class Library:
     def __init__(self, paths):
         self.layers = {}
         self.order = []
         self.vias = {}
+        self.via_shapes = {}
         self.sizes = {}
+        self.macros = {}
+        self.reaching = {}
         for path in paths:
             self.read(Path(path).read_text())
 
@@ -70,13 +221,46 @@ class Library:
         for match in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M | re.I):
             layers = re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)
             self.vias[match.group(1)] = layers
+            self.via_shapes[match.group(1)] = geometry(match.group(2))
+            rule = re.search(r"^\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)\s*;", match.group(2), re.M)
+            if rule:
+                keys = r"^\s*(CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL|ORIGIN|OFFSET)\s+([^;]*);"
+                values = {key: [float(v) for v in found.split()] for key, found in re.findall(keys, match.group(2), re.M)}
+                self.vias[match.group(1)] = list(rule.groups())
+                self.via_shapes[match.group(1)] = generated_via(list(rule.groups()), values)
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 self.sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+            origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1[ \t]*$", body, re.S | re.M):
+                ports = re.findall(r"^\s*PORT\b(.*?)^\s*END\b", pin.group(2), re.S | re.M)
+                pins[pin.group(1)] = [shape for port in ports for shape in geometry(port)]
+            obs = re.search(r"^\s*OBS\b(.*?)^\s*END\b", body, re.S | re.M)
+            self.macros[match.group(1)] = {
+                "size": self.sizes.get(match.group(1), (0.0, 0.0)),
+                "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+                "obs": geometry(obs.group(1)) if obs else [],
+            }
 
     def via_metals(self, name):
         return [layer for layer in self.vias.get(name, []) if layer in self.layers]
+
+    def vias_on(self, layers):
+        key = tuple(sorted(layers))
+        if key not in self.reaching:
+            self.reaching[key] = {name for name, shapes in self.via_shapes.items()
+                                  if any(layer in layers for layer, _ in shapes)}
+        return self.reaching[key]
+
+    def pads(self, name, at, orient, layers):
+        return [(layer, moved(shape, at[0], at[1], orient)) for layer, shape in self.via_shapes.get(name, [])
+                if layer in layers]
 
 
 # DEF
@@ -102,11 +286,15 @@ class Design:
         self.dbu = float(units.group(1)) if units else 1000.0
         self.masters = {}
         self.boxes = {}
+        self.places = {}
+        self.pin_cache = {}
         self.read_components(section(text, "COMPONENTS"))
         self.ports = {}
+        self.port_shapes = []
         self.read_pins(section(text, "PINS"))
         self.read_vias(section(text, "VIAS"))
         self.rules = self.read_rules(section(text, "NONDEFAULTRULES"))
+        self.special = section(text, "SPECIALNETS")
         self.nets = {}
         self.read_nets(section(text, "NETS"))
 
@@ -124,6 +312,7 @@ class Design:
                 if key in words:
                     at = words.index(key)
                     x, y, orient = self.um(words[at + 2]), self.um(words[at + 3]), words[at + 5]
+                    self.places[name] = (x, y, orient)
                     width, height = self.library.sizes.get(master, (0.0, 0.0))
                     if orient in ("E", "W", "FE", "FW"):
                         width, height = height, width
@@ -148,6 +337,44 @@ class Design:
             reach = max(abs(v) for v in rect) if rect else 0.0
             x, y = where
             self.ports[name] = (x - reach, y - reach, x + reach, y + reach)
+            net = unescape(words[words.index("NET") + 1]) if "NET" in words else name
+            for layer, shape in self.port_geometry(words):
+                self.port_shapes.append((layer, shape, net, name))
+
+    def points(self, words, index, previous=None):
+        # ( x y [ext] ) groups from index on, * taken from the point before
+        found = []
+        while index < len(words) and words[index] == "(":
+            end = words.index(")", index)
+            values = words[index + 1:end]
+            x = previous[0] if values[0] == "*" else self.um(values[0])
+            y = previous[1] if values[1] == "*" else self.um(values[1])
+            previous = (x, y)
+            found.append((x, y, self.um(values[2]) if len(values) > 2 else None))
+            index = end + 1
+        return found, index
+
+    def port_geometry(self, words):
+        # Shapes of every PORT of a block pin, placed
+        ports = [[[], None]]
+        for index, word in enumerate(words):
+            if index == 0 or words[index - 1] != "+":
+                continue
+            if word == "PORT" and (ports[-1][0] or ports[-1][1]):
+                ports.append([[], None])
+            elif word in ("LAYER", "POLYGON"):
+                start = index + 2
+                while start < len(words) and words[start] != "(":
+                    start += 1
+                found, _ = self.points(words, start)
+                if word == "LAYER" and len(found) >= 2:
+                    (x0, y0, _), (x1, y1, _) = found[:2]
+                    ports[-1][0].append((words[index + 1], (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                elif word == "POLYGON" and len(found) >= 3:
+                    ports[-1][0].append((words[index + 1], [(x, y) for x, y, _ in found]))
+            elif word in ("PLACED", "FIXED", "COVER"):
+                ports[-1][1] = (self.um(words[index + 2]), self.um(words[index + 3]), words[index + 5])
+        return [(layer, moved(shape, *where)) for shapes, where in ports if where for layer, shape in shapes]
 
     def read_vias(self, body):
         for statement in body.split(";"):
@@ -161,6 +388,30 @@ class Design:
             else:
                 layers = [words[i + 1] for i, w in enumerate(words) if w in ("RECT", "POLYGON")]
             self.library.vias[words[1]] = layers
+            # Metal pads from the via rule's parameters or from the listed shapes
+            if "LAYERS" in words:
+                values = {}
+                for index, word in enumerate(words):
+                    if words[index - 1] == "+" and word in ("CUTSIZE", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN",
+                                                            "OFFSET"):
+                        count = {"CUTSIZE": 2, "CUTSPACING": 2, "ROWCOL": 2, "ORIGIN": 2}.get(word, 4)
+                        numbers = [float(v) for v in words[index + 1:index + 1 + count]]
+                        values[word] = numbers if word == "ROWCOL" else [self.um(v) for v in numbers]
+                self.library.via_shapes[words[1]] = generated_via(layers, values)
+            else:
+                shapes = []
+                for index, word in enumerate(words):
+                    if word in ("RECT", "POLYGON") and words[index - 1] == "+":
+                        start = index + 2
+                        while start < len(words) and words[start] != "(":
+                            start += 1
+                        found = [(x, y) for x, y, _ in self.points(words, start)[0]]
+                        if word == "RECT":
+                            (x0, y0), (x1, y1) = found[:2]
+                            shapes.append((words[index + 1], (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                        else:
+                            shapes.append((words[index + 1], found))
+                self.library.via_shapes[words[1]] = shapes
 
     def read_rules(self, body):
         rules = {}
@@ -233,13 +484,18 @@ class Design:
         return net
 
     # Routing statements to wires, patches and vias
-    def pieces(self, name):
+    def pieces(self, name, layers=None):
+        # With layers, routing statements that neither lie on nor reach those layers are skipped
         net = self.routing(name)
         rule = self.rules.get(net["rule"], {}) if net["rule"] else {}
+        reaching = self.library.vias_on(layers) if layers else None
         for route in net["routes"]:
+            if layers and route[0] not in layers and not any(word in reaching for word in route):
+                continue
             layer = route[0]
             width = rule.get(layer, {}).get("width", self.library.layers.get(layer, {}).get("width", 0.0))
             previous = None
+            previous_ext = None
             index = 1
             virtual = False
             while index < len(route):
@@ -273,22 +529,95 @@ class Design:
                     x = previous[0] if values[0] == "*" else self.um(values[0])
                     y = previous[1] if values[1] == "*" else self.um(values[1])
                     point = (x, y)
+                    ext = self.um(values[2]) if len(values) > 2 else None
                     if previous is not None and point != previous and not virtual:
-                        yield {"kind": "wire", "layer": layer, "width": width, "ends": (previous, point)}
+                        yield {"kind": "wire", "layer": layer, "width": width, "ends": (previous, point),
+                               "ext": (previous_ext, ext)}
                     virtual = False
                     previous = point
+                    previous_ext = ext
                     index = end + 1
                     continue
-                if word in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                if word in ORIENTS:
                     index += 1
                     continue
                 metals = self.library.via_metals(word)
-                yield {"kind": "via", "name": word, "layers": metals, "at": previous}
+                orient = route[index + 1] if index + 1 < len(route) and route[index + 1] in ORIENTS else "N"
+                yield {"kind": "via", "name": word, "layers": metals, "at": previous, "orient": orient}
                 others = [metal for metal in metals if metal != layer]
                 if others:
                     layer = others[0]
                     width = rule.get(layer, {}).get("width", self.library.layers.get(layer, {}).get("width", 0.0))
                 index += 1
+
+    def special_shapes(self, layers):
+        # SPECIALNETS wires (ends flush unless a point gives its extension), vias, RECT and POLYGON on layers
+        for statement in self.special.split(";"):
+            words = tokens(statement)
+            if len(words) < 2 or words[0] != "-":
+                continue
+            name = unescape(words[1])
+            use = words[words.index("USE") + 1] if "USE" in words[:-1] else ""
+            what = f"supply {name}" if use in ("POWER", "GROUND") else f"special net {name}"
+            layer, width, shape, previous, route = None, 0.0, None, None, False
+            index = 2
+            while index < len(words):
+                word = words[index]
+                key = words[index + 1] if index + 1 < len(words) else ""
+                if word == "+" and key in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                    at = index + (3 if key == "SHIELD" else 2)
+                    layer, width, shape, previous, route = words[at], self.um(words[at + 1]), None, None, True
+                    index = at + 2
+                elif word == "NEW" and route:
+                    layer, width, shape, previous = words[index + 1], self.um(words[index + 2]), None, None
+                    index += 3
+                elif word == "+" and key == "SHAPE":
+                    shape = words[index + 2]
+                    index += 3
+                elif word == "+" and key in ("STYLE", "MASK"):
+                    index += 3
+                elif word == "+" and key in ("RECT", "POLYGON"):
+                    where = words[index + 2]
+                    start = index + 3
+                    while start < len(words) and words[start] != "(":
+                        start += 1
+                    found, index = self.points(words, start)
+                    points = [(x, y) for x, y, _ in found]
+                    route = False
+                    if where in layers and key == "RECT" and len(points) >= 2:
+                        (x0, y0), (x1, y1) = points[:2]
+                        yield where, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), name, f"{what} rect"
+                    elif where in layers and key == "POLYGON" and len(points) >= 3:
+                        yield where, points, name, f"{what} polygon"
+                elif word == "+":
+                    route = False
+                    index += 2
+                elif not route:
+                    index += 1
+                elif word == "(":
+                    found, index = self.points(words, index, previous)
+                    for x, y, ext in found:
+                        if previous is not None and (x, y) != previous[:2] and layer in layers:
+                            yield layer, wire_shape(previous[:2], (x, y), width, previous[2] or 0.0, ext or 0.0), \
+                                name, f"{what} {(shape or 'wire').lower()}"
+                        previous = (x, y, ext)
+                elif word in self.library.via_shapes and previous is not None:
+                    orient, columns, rows, step = "N", 1, 1, (0.0, 0.0)
+                    index += 1
+                    if index < len(words) and words[index] in ORIENTS:
+                        orient = words[index]
+                        index += 1
+                    if index + 6 < len(words) and words[index] == "DO":
+                        columns, rows = int(words[index + 1]), int(words[index + 3])
+                        step = (self.um(words[index + 5]), self.um(words[index + 6]))
+                        index += 7
+                    for column in range(columns):
+                        for row in range(rows):
+                            at = (previous[0] + column * step[0], previous[1] + row * step[1])
+                            for where, pad in self.library.pads(word, at, orient, layers):
+                                yield where, pad, name, f"{what} via {word}"
+                else:
+                    index += 1
 
 
 # Clock trees from the ports
@@ -407,11 +736,195 @@ def judge(design, trunk_nets):
     return rows, misses
 
 
+# Spacing of the trunk to other nets and objects
+
+def piece_shape(piece):
+    if piece["kind"] == "patch":
+        return piece["box"]
+    ext0, ext1 = (piece["width"] / 2 if ext is None else ext for ext in piece["ext"])
+    return wire_shape(piece["ends"][0], piece["ends"][1], piece["width"], ext0, ext1)
+
+
+def trunk_pieces(design, trunk_nets):
+    # Wires, patches and via pads of the trunk on its layers
+    pieces = []
+    for net in sorted(trunk_nets):
+        for piece in design.pieces(net, TRUNK_LAYERS):
+            if piece["kind"] == "via":
+                for layer, shape in design.library.pads(piece["name"], piece["at"], piece["orient"], TRUNK_LAYERS):
+                    box = bounds(shape)
+                    pieces.append({"net": net, "layer": layer, "kind": "via pad", "shape": shape, "box": box,
+                                   "ends": ((box[0], box[1]), (box[2], box[3])), "name": piece["name"],
+                                   "length": max(box[2] - box[0], box[3] - box[1])})
+                continue
+            if piece["layer"] not in TRUNK_LAYERS:
+                continue
+            shape = piece_shape(piece)
+            box = bounds(shape)
+            if piece["kind"] == "patch":
+                ends, length = ((box[0], box[1]), (box[2], box[3])), max(box[2] - box[0], box[3] - box[1])
+            else:
+                (x0, y0), (x1, y1) = ends = piece["ends"]
+                length = math.hypot(x1 - x0, y1 - y0)
+            pieces.append({"net": net, "layer": piece["layer"], "kind": piece["kind"], "shape": shape, "box": box,
+                           "ends": ends, "name": "", "length": length})
+    return pieces
+
+
+def placement(design, inst):
+    # Shift and orientation that put a master's LEF shapes where the DEF places the instance
+    x, y, orient = design.places[inst]
+    macro = design.library.macros[design.masters[inst]]
+    (ox, oy), (width, height) = macro["origin"], macro["size"]
+    corner = moved((0.0, 0.0, width, height), 0.0, 0.0, orient)
+    a, b, c, d = ORIENTS.get(orient, ORIENTS["N"])
+    return x - corner[0] + a * ox + b * oy, y - corner[1] + c * ox + d * oy, orient
+
+
+def pin_shapes(design, inst, pin):
+    # A cell pin's LEF shapes on every layer, placed; the instance box for a master without them
+    cache = design.pin_cache
+    if (inst, pin) not in cache:
+        macro = design.library.macros.get(design.masters.get(inst))
+        shapes = macro["pins"].get(pin) if macro and inst in design.places else None
+        if shapes:
+            dx, dy, orient = placement(design, inst)
+            cache[(inst, pin)] = [moved(shape, dx, dy, orient) for _, shape in shapes]
+        else:
+            cache[(inst, pin)] = [design.boxes[inst]] if inst in design.boxes else []
+    return cache[(inst, pin)]
+
+
+def wholly_near(shape, targets, reach):
+    # Every point of the shape within reach of one of the target shapes
+    corners = outline(shape)
+    if not all(min(point_gap(corner, target) for target in targets) <= reach for corner in corners):
+        return False
+    if any(isinstance(target, tuple) and all(point_gap(corner, target) <= reach for corner in corners)
+           for target in targets):
+        return True
+    x0, y0, x1, y1 = bounds(shape)
+    columns = max(1, math.ceil((x1 - x0) / SAMPLE_UM))
+    rows = max(1, math.ceil((y1 - y0) / SAMPLE_UM))
+    for i in range(columns + 1):
+        for j in range(rows + 1):
+            point = (x0 + (x1 - x0) * i / columns, y0 + (y1 - y0) * j / rows)
+            if not isinstance(shape, tuple) and point_gap(point, shape) > TOLERANCE_UM:
+                continue
+            if min(point_gap(point, target) for target in targets) > reach:
+                return False
+    return True
+
+
+def pin_access(design, piece):
+    reach = STUB_UM + TOLERANCE_UM
+    box = piece["box"]
+    for inst, pin in design.nets[piece["net"]]["pins"]:
+        if inst == "PIN":
+            continue
+        targets = [t for t in pin_shapes(design, inst, pin) if box_gap(bounds(t), box) <= reach]
+        if targets and wholly_near(piece["shape"], targets, reach):
+            return f"{inst}/{pin}"
+    return ""
+
+
+def neighbours(design, layers, trunk_nets):
+    # Every shape on layers with its owner and a name for the report
+    library = design.library
+    names = set(layers) | library.vias_on(layers)
+    hint = re.compile("|".join(re.escape(name) for name in sorted(names, key=len, reverse=True)))
+    for name, net in design.nets.items():
+        if not hint.search(net["text"]):
+            continue
+        what = f"trunk net {name}" if name in trunk_nets else f"net {name}"
+        for piece in design.pieces(name, layers):
+            if piece["kind"] == "via":
+                for layer, shape in library.pads(piece["name"], piece["at"], piece["orient"], layers):
+                    yield layer, shape, name, f"{what} via {piece['name']}"
+            elif piece["layer"] in layers:
+                yield piece["layer"], piece_shape(piece), name, f"{what} {piece['kind']}"
+    yield from design.special_shapes(layers)
+    for layer, shape, net, name in design.port_shapes:
+        if layer in layers:
+            yield layer, shape, net, f"block pin {name}"
+    # Pins and obstructions of placed cells and macros
+    masters = {master for master, macro in library.macros.items()
+               if any(layer in layers for shapes in [*macro["pins"].values(), macro["obs"]] for layer, _ in shapes)}
+    insts = {inst for inst, master in design.masters.items() if master in masters and inst in design.places}
+    pin_net = {}
+    for name, net in design.nets.items():
+        for inst, pin in net["pins"]:
+            if inst in insts:
+                pin_net[(inst, pin)] = name
+    for inst in sorted(insts):
+        macro = library.macros[design.masters[inst]]
+        what = "macro" if macro["class"] == "BLOCK" else "cell"
+        dx, dy, orient = placement(design, inst)
+        for pin, shapes in macro["pins"].items():
+            for layer, shape in shapes:
+                if layer in layers:
+                    yield layer, moved(shape, dx, dy, orient), pin_net.get((inst, pin), f"{inst}/{pin}"), \
+                        f"{what} {inst} pin {pin}"
+        for layer, shape in macro["obs"]:
+            if layer in layers:
+                yield layer, moved(shape, dx, dy, orient), None, f"{what} {inst} obstruction"
+
+
+def measure(design, trunk_nets):
+    pieces = trunk_pieces(design, trunk_nets)
+    # Pieces into bins, with the reach around them
+    grid = defaultdict(list)
+    for index, piece in enumerate(pieces):
+        x0, y0, x1, y1 = piece["box"]
+        for ix in range(math.floor((x0 - REACH_UM) / BIN_UM), math.floor((x1 + REACH_UM) / BIN_UM) + 1):
+            for iy in range(math.floor((y0 - REACH_UM) / BIN_UM), math.floor((y1 + REACH_UM) / BIN_UM) + 1):
+                grid[(piece["layer"], ix, iy)].append(index)
+    for piece in pieces:
+        piece["distance"], piece["neighbour"], piece["near"] = math.inf, "", None
+    # Every other shape on the layers against the pieces in its bins
+    for layer, shape, owner, what in neighbours(design, TRUNK_LAYERS, trunk_nets):
+        box = bounds(shape)
+        found = set()
+        for ix in range(math.floor(box[0] / BIN_UM), math.floor(box[2] / BIN_UM) + 1):
+            for iy in range(math.floor(box[1] / BIN_UM), math.floor(box[3] / BIN_UM) + 1):
+                found.update(grid.get((layer, ix, iy), ()))
+        for index in found:
+            piece = pieces[index]
+            if piece["net"] == owner or box_gap(box, piece["box"]) >= piece["distance"]:
+                continue
+            distance = gap(shape, piece["shape"])
+            if distance < piece["distance"]:
+                piece["distance"], piece["neighbour"], piece["near"] = distance, what, box
+    # Verdicts
+    for piece in pieces:
+        limit = SPACING_FACTOR * design.library.layers[piece["layer"]]["min_spacing"]
+        piece["limit"] = limit
+        piece["access"] = pin_access(design, piece)
+        if piece["distance"] > REACH_UM:
+            piece["distance"], piece["neighbour"], piece["near"] = math.inf, "", None
+        if piece["distance"] + TOLERANCE_UM >= limit:
+            piece["verdict"] = "ok"
+        elif piece["access"]:
+            piece["verdict"] = f"pin access at {piece['access']}, {piece['distance']:.3f} um below {limit:.3f}"
+        else:
+            piece["verdict"] = f"spacing: {piece['distance']:.3f} um below {limit:.3f}"
+    return pieces
+
+
+def describe(piece):
+    (x0, y0), (x1, y1) = piece["ends"]
+    kind = f"via pad {piece['name']}" if piece["kind"] == "via pad" else piece["kind"]
+    return (f"{piece['net']} {kind} {piece['layer']} ({x0:.2f} {y0:.2f}) to ({x1:.2f} {y1:.2f}): "
+            f"spacing {piece['distance']:.3f} um to {piece['neighbour']}, below {piece['limit']:.3f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
     parser.add_argument("--report", default=str(ROOT / "build" / "checks" / "clock_nets.txt"))
+    parser.add_argument("--spacing-report", help="spacing of every trunk piece (default: the report's name with "
+                        "_spacing before the suffix)")
     args = parser.parse_args()
 
     library = Library(args.lef or default_lefs())
@@ -440,6 +953,7 @@ def main():
                 print(f"    note: {name} also reaches {inst}/{pin}, which is not a clock pin")
 
     rows, misses = judge(design, trunk)
+    spaced = measure(design, trunk)
 
     # Trunk width rule as routed
     rules_used = sorted({design.routing(n)["rule"] or "(default)" for n in trunk})
@@ -494,6 +1008,34 @@ def main():
     for (name, layers), count in sorted(vias.items(), key=lambda item: item[0][1]):
         print(f"  {name:<24} {layers:<16} {count:>6}")
 
+    # Spacing by layer
+    limits = " and ".join(f"{layer} {SPACING_FACTOR * library.layers[layer]['min_spacing']:.3f} um"
+                          for layer in TRUNK_LAYERS)
+    print(f"Spacing of trunk pieces to other nets and objects on {' and '.join(TRUNK_LAYERS)} "
+          f"(>= {SPACING_FACTOR:g} x minimum: {limits})")
+    kinds = ["wire", "patch", "via pad"]
+    access = [piece for piece in spaced if piece["access"]]
+    for title, group in (("all but pin access", [piece for piece in spaced if not piece["access"]]),
+                         (f"pin access, wholly within {STUB_UM:g} um of a pin of a cell on the net, may be closer",
+                          access)):
+        print(f"  {title}")
+        print(f"    {'kind':<8} {'layer':<10} {'pieces':>7} {'length um':>10} {'closest um':>10} {'below':>6}")
+        for layer in TRUNK_LAYERS:
+            for kind in kinds + ["all"]:
+                chosen = [p for p in group if p["layer"] == layer and kind in ("all", p["kind"])]
+                if not chosen and kind != "all":
+                    continue
+                closest = min((p["distance"] for p in chosen), default=math.inf)
+                below = sum(1 for p in chosen if p["distance"] + TOLERANCE_UM < p["limit"])
+                closest_text = "-" if closest == math.inf else f"{closest:.3f}"
+                print(f"    {kind:<8} {layer:<10} {len(chosen):>7} {sum(p['length'] for p in chosen):>10.1f} "
+                      f"{closest_text:>10} {below:>6}")
+    close = [piece for piece in access if piece["distance"] + TOLERANCE_UM < piece["limit"]]
+    for piece in close[:20]:
+        print(f"  close at pin {piece['access']}: {describe(piece)}")
+    if len(close) > 20:
+        print(f"  close ... {len(close) - 20} more pin access pieces in the spacing report")
+
     # Report file
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
@@ -505,6 +1047,20 @@ def main():
             out.write(f"{net}\t{kind}\t{layer}\t{cut}\t{width_text}\t{length_text}\t"
                       f"{start[0]:.3f}\t{start[1]:.3f}\t{end[0]:.3f}\t{end[1]:.3f}\t{verdict}\n")
     print(f"Report: {report} ({len(rows)} rows)")
+    spacing_report = Path(args.spacing_report or report.with_name(f"{report.stem}_spacing{report.suffix or '.txt'}"))
+    spacing_report.parent.mkdir(parents=True, exist_ok=True)
+    with open(spacing_report, "w") as out:
+        out.write("net\tlayer\tkind\tvia\tlength_um\tx0\ty0\tx1\ty1\tpin_access\tdistance_um\tlimit_um\t"
+                  "neighbour\tnx0\tny0\tnx1\tny1\tverdict\n")
+        for piece in spaced:
+            (x0, y0), (x1, y1) = piece["ends"]
+            near = "\t".join(f"{v:.3f}" for v in piece["near"]) if piece["near"] else "\t\t\t"
+            distance = "" if piece["distance"] == math.inf else f"{piece['distance']:.3f}"
+            neighbour = piece["neighbour"] or f"none within {REACH_UM:g} um"
+            out.write(f"{piece['net']}\t{piece['layer']}\t{piece['kind']}\t{piece['name']}\t{piece['length']:.3f}\t"
+                      f"{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\t{piece['access']}\t{distance}\t"
+                      f"{piece['limit']:.3f}\t{neighbour}\t{near}\t{piece['verdict']}\n")
+    print(f"Spacing report: {spacing_report} ({len(spaced)} rows)")
 
     if not trunk:
         failures.append("no clock net above the leaf level")
@@ -516,10 +1072,16 @@ def main():
         print(f"MISS {net} {kind} ({x0:.2f} {y0:.2f}) to ({x1:.2f} {y1:.2f}): {verdict}")
     if len(misses) > 20:
         print(f"MISS ... {len(misses) - 20} more segments in the report")
+    crowded = [piece for piece in spaced if piece["verdict"].startswith("spacing")]
+    for piece in crowded[:20]:
+        print(f"MISS {describe(piece)}")
+    if len(crowded) > 20:
+        print(f"MISS ... {len(crowded) - 20} more pieces below double spacing in the spacing report")
     for failure in failures:
         print(f"MISS {failure}")
-    passed = not misses and not failures
-    print(f"clock trunk check: {'PASS' if passed else 'FAIL'} ({len(misses)} segments outside the rule)")
+    passed = not misses and not crowded and not failures
+    print(f"clock trunk check: {'PASS' if passed else 'FAIL'} ({len(misses)} segments outside the rule, "
+          f"{len(crowded)} pieces below double spacing)")
     return 0 if passed else 1
 
 

@@ -33,7 +33,12 @@ PINS 3 ;
     - din + NET din + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 360 70000 ) N ;
 END PINS
-NETS 8 ;
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED Metal4 1600 + SHAPE STRIPE ( 102500 40000 ) ( 102500 50000 )
+      NEW Metal4 0 + SHAPE STRIPE ( 102500 45000 ) Via4_XY ;
+END SPECIALNETS
+NETS 10 ;
     - core_clk ( PIN core_clk ) ( clkbuf_root A ) + USE CLOCK + NONDEFAULTRULE clock_wide
       + ROUTED Metal3 ( 360 50000 ) ( 1000 * )
       NEW Metal3 ( 1000 50000 ) Via3_XY
@@ -55,9 +60,10 @@ NETS 8 ;
       NEW Metal5 ( 80000 56000 ) ( 141000 * )
       NEW Metal4 ( 61000 56000 ) Via4_XY
       NEW Metal4 ( 61000 56000 ) ( * 50500 )
-      NEW Metal1 ( 61000 50500 ) Via1_XY
-      NEW Metal2 ( 61000 50500 ) Via2_XY
-      NEW Metal3 ( 61000 50500 ) Via3_XY
+      NEW Metal4 ( 61000 50500 ) ( 62900 * )
+      NEW Metal1 ( 62900 50500 ) Via1_XY
+      NEW Metal2 ( 62900 50500 ) Via2_XY
+      NEW Metal3 ( 62900 50500 ) Via3_XY
       NEW Metal4 ( 141000 56000 ) Via4_XY
       NEW Metal4 ( 141000 56000 ) ( * 50500 )
       NEW Metal1 ( 141000 50500 ) Via1_XY
@@ -88,5 +94,9 @@ NETS 8 ;
       + ROUTED Metal2 ( 163000 16000 ) ( 171000 * ) ;
     - din ( PIN din ) ( flop_a D ) + USE SIGNAL
       + ROUTED Metal2 ( 360 70000 ) ( 51000 * ) ( * 61500 ) ;
+    - sig_m5 + USE SIGNAL
+      + ROUTED Metal5 ( 40000 56720 ) ( 60000 * ) ;
+    - sig_m4 + USE SIGNAL
+      + ROUTED Metal4 ( 61900 48000 ) ( * 49990 ) ;
 END NETS
 END DESIGN

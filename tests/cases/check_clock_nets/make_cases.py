@@ -2,11 +2,18 @@
 """Write two small routed clock trees for scripts/check_clock_nets.py.
 
 good.def keeps every trunk wire on Metal4 and Metal5 at double width with
-short pin stubs. bad.def is the same tree with five faults: a clock port run
-on Metal3, a Metal5 piece tapered to the default width, a Metal2 jog away
-from any pin, reg_clk routed on Metal2, and a rule with single spacing on
-Metal4. Run this script again after changing it, and never edit the DEF files
-by hand; --check compares them with what it would write.
+short pin stubs. Beside it run a Metal5 signal wire at exactly double spacing
+(0.42 um edge to edge) from the trunk's Metal5 wire, a Metal4 signal wire at
+single spacing (0.21 um) below the trunk's Metal4 jog to the A pin of
+clkbuf_left, which lies wholly within 3 um of that pin and so may be closer,
+and a Metal4 VDD stripe 0.5 um from the Metal4 trunk wire down to the clock
+gate. bad.def is the same tree with seven faults: a clock port run on Metal3,
+a Metal5 piece tapered to the default width, a Metal2 jog away from any pin,
+reg_clk routed on Metal2, a rule with single spacing on Metal4, the Metal5
+signal wire moved to single spacing (0.21 um) beside the long Metal5 trunk
+wire, and the VDD stripe moved to 0.3 um from the Metal4 trunk wire. Run this
+script again after changing it, and never edit the DEF files by hand; --check
+compares them with what it would write.
 """
 
 import sys
@@ -70,6 +77,10 @@ def nets(bad):
     for x, y in ((61000, 50500), (141000, 50500), (101000, 32000)):
         text.append(f"      NEW Metal4 ( {x} 56000 ) Via4_XY")
         text.append(f"      NEW Metal4 ( {x} 56000 ) ( * {y} )")
+        if x == 61000:
+            # Pin access: a jog on Metal4 to the stack at the A pin of clkbuf_left
+            text.append("      NEW Metal4 ( 61000 50500 ) ( 62900 * )")
+            x = 62900
         text += stack(x, y, 4)
     text.append("      NEW Metal4 ( 101000 32000 ) RECT ( -200 -300 200 0 )")
     if bad:
@@ -104,7 +115,27 @@ def nets(bad):
     # A data net
     text.append("    - din ( PIN din ) ( flop_a D ) + USE SIGNAL")
     text.append("      + ROUTED Metal2 ( 360 70000 ) ( 51000 * ) ( * 61500 ) ;")
+
+    # Signal wires beside the trunk: Metal5 at double spacing above the trunk wire (single in bad.def),
+    # Metal4 at single spacing below the pin access jog
+    y = 56510 if bad else 56720
+    text.append("    - sig_m5 + USE SIGNAL")
+    text.append(f"      + ROUTED Metal5 ( 40000 {y} ) ( 60000 * ) ;")
+    text.append("    - sig_m4 + USE SIGNAL")
+    text.append("      + ROUTED Metal4 ( 61900 48000 ) ( * 49990 ) ;")
     return text
+
+
+def special(bad):
+    # A VDD stripe on Metal4 beside the trunk wire down to the clock gate, 0.5 um away (0.3 um in bad.def)
+    x = 102300 if bad else 102500
+    return [
+        "SPECIALNETS 1 ;",
+        "    - VDD ( * VDD ) + USE POWER",
+        f"      + ROUTED Metal4 1600 + SHAPE STRIPE ( {x} 40000 ) ( {x} 50000 )",
+        f"      NEW Metal4 0 + SHAPE STRIPE ( {x} 45000 ) Via4_XY ;",
+        "END SPECIALNETS",
+    ]
 
 
 def build(bad):
@@ -139,6 +170,7 @@ def build(bad):
         "      + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 360 70000 ) N ;",
         "END PINS",
     ]
+    lines += special(bad)
     body = nets(bad)
     count = sum(1 for line in body if line.startswith("    - "))
     lines.append(f"NETS {count} ;")
