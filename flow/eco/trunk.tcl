@@ -13,11 +13,17 @@ proc unescaped { name } {
 # The router tapers a rule net to the default width for the last few microns before a pin, and the DEF
 # marks those pieces TAPER. Dropping the keyword on the trunk's Metal4 and Metal5 wires lets the rule's
 # width apply. Patches and vias keep theirs, because they only serve the pin access.
+# A piece shorter than the rule's width only joins a via to the wire beside it. With the rule's
+# half-width extension it would reach 0.2 um past both, closer to a macro or strap than the rule
+# allows, so it is written with no extension.
 set source_def [open $results/6_final_pre_eco.def]
 set target_def [open $results/6_eco_untapered.def w]
+set trunk_width 0
 set trunk_net 0
 set untapered 0
+set slivers 0
 while { [gets $source_def line] >= 0 } {
+  regexp {^\s*\+ LAYER Metal4 WIDTH (\d+) SPACING} $line -> trunk_width
   if { [regexp {^\s*- } $line] } {
     set trunk_net 0
   }
@@ -25,16 +31,25 @@ while { [gets $source_def line] >= 0 } {
     set trunk_net 1
   }
   if { $trunk_net
-       && [regexp {^(\s*(?:\+ ROUTED|NEW) Metal[45]) TAPER (\( [-0-9*]+ [-0-9*]+ \) \( [-0-9*]+ [-0-9*]+ \)\s*;?\s*)$} \
-             $line -> head path] } {
-    set line "$head $path"
+       && [regexp {^(\s*(?:\+ ROUTED|NEW) Metal[45]) TAPER \( ([-0-9]+) ([-0-9]+) \) \( ([-0-9*]+) ([-0-9*]+) \)(\s*;?\s*)$} \
+             $line -> head x0 y0 x1 y1 tail] } {
+    set length [expr { abs(($x1 eq "*" ? $x0 : $x1) - $x0) + abs(($y1 eq "*" ? $y0 : $y1) - $y0) }]
+    if { $trunk_width == 0 } {
+      error "No Metal4 width of the clock_trunk rule ahead of the nets"
+    }
+    if { $length < $trunk_width } {
+      set line "$head ( $x0 $y0 0 ) ( $x1 $y1 0 )$tail"
+      incr slivers
+    } else {
+      set line "$head ( $x0 $y0 ) ( $x1 $y1 )$tail"
+    }
     incr untapered
   }
   puts $target_def $line
 }
 close $source_def
 close $target_def
-puts "Trunk pieces untapered on Metal4 and Metal5: $untapered"
+puts "Trunk pieces untapered on Metal4 and Metal5: $untapered, $slivers of them shorter than the rule's width"
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
