@@ -158,9 +158,24 @@ DRC_EXTRA_OUT ?= $(BUILD)/signoff/extra
 drc-extra: eco
 	signoff run signoff/cfr_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA_OUT)
 
+# The kit's density rules, on their own: the block's metal densities before the chip's fill
+DRC_DENSITY_OUT ?= $(BUILD)/signoff/density
+.PHONY: drc-density
+drc-density: eco
+	signoff run signoff/cfr_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
+
 # Timing and electrical checks between layouts
 signoff-layout: eco
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/layout
+
+# Picture of the final layout for the run records, reduced to 32 colours
+.PHONY: picture
+picture: eco
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/picture/cfr_routed.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
+	convert $(BUILD)/picture/cfr_routed.png -colors 32 runs/img/cfr_routed.png
 
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks
