@@ -104,7 +104,50 @@ Open points
   parasitics. ``6_final.v`` is unchanged, since no cell moved.
 * ``6_final.odb`` is now read from the DEF and holds no global routing.
 * The router's check, in the stage and in sign-off, holds rule nets to the
-  LEF's spacing and not to the rule's 0.42 um, and the trunk check judges
-  width only. How far the widened pieces near pins stand from their
-  neighbours was not measured. The kit's deck holds them to its minimum
-  spacing.
+  LEF's spacing and not to the rule's 0.42 um, and the trunk check judged
+  width only. The spacing run below closes this point.
+
+Spacing run
+-----------
+
+``scripts/check_clock_nets.py`` now also measures every Metal4 and Metal5
+trunk piece against every other shape on its layer: signal wires and via pads,
+supply straps, rails and via stacks, macro pins and obstructions, and ports.
+It fails under 0.42 um, twice the layers' minimum spacing, and lists apart
+the pin-access pieces, those wholly within 3 um of a pin of a cell on the net
+("Spikenard-CFR plan", section Clocks). On the layout of run 5 (commit
+``a6f3c8a``) it failed on five pieces::
+
+    MISS clknet_0_core_clk wire Metal4 (211.68 777.84) to (211.68 777.86): spacing 0.400 um to macro u_tone.u_macro pin VSS!, below 0.420 um
+    MISS clknet_3_3_0_core_clk wire Metal4 (1446.72 777.84) to (1446.72 777.86): spacing 0.400 um to macro u_polar0.u_macro pin VDD!, below 0.420 um
+    MISS clknet_6_30_0_core_clk wire Metal5 (1726.08 862.68) to (1726.11 862.68): spacing 0.405 um to supply VDD drcfill, below 0.420 um
+    clock trunk check: FAIL (0 segments outside the rule, 5 pieces below double spacing)
+
+Each is a 0.02 to 0.03 um piece between a via and the next wire, which the
+router had tapered and the ECO widened. At 0.4 um its default end extension
+of 0.2 um reaches 0.02 um past the via and the wire beside it, which the
+router had kept at exactly 0.42 um from an SRAM's top edge or a supply via
+stack. ``flow/eco/trunk.tcl`` now writes every untapered piece shorter than the
+rule's width with no end extension, so it covers only the gap it joins. Of
+the 99 untapered pieces of the new layout, 38 are such slivers. No signal wire
+was closer than 0.42 um to a trunk piece outside the pin-access allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5 layout
+     - after the sliver fix
+   * - trunk pieces checked for spacing, Metal4 and Metal5
+     - 2,529 and 2,456 (31,392 and 39,662 um)
+     - 2,504 and 2,431 (31,333 and 39,618 um)
+   * - pieces below 0.42 um, not pin access
+     - 5
+     - 0
+   * - pin-access pieces below 0.42 um
+     - 23 (22 Metal4 patches at buffer pins)
+     - 13 (all Metal4 patches at buffer pins, 0.304 to 0.330 um)
+
+The pin-access patches are the router's 0.2 x 0.53 um Metal4 pieces at the
+``A`` pins of clock buffers. The other figures of the new layout are in
+``runs/signoff.rst``, run 6.

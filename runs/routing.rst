@@ -298,6 +298,11 @@ TopMetal1, and its vias are present.
    * - static drop, VDD and VSS (flow's own estimate)
      - 1.17%, 1.30%
 
+The flow's drop estimate is not the block's figure. It runs with the
+platform's wire resistances for signal estimates and a default switching
+activity, and comes out about 13 times above sign-off's 0.09%;
+``runs/signoff.rst`` (run 6) takes the difference apart.
+
 Checks
 ------
 
