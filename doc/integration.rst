@@ -21,9 +21,14 @@ The 200 x 200 um corner in the north-east (x from 2035.84 to 2235.84 um, y from
 1519.90 to 1719.90 um) is kept free for the chip's process and aging monitor.
 The block has no cells, pins, wires or straps there on any layer. The abstract
 leaves the corner open on every layer and gives the L-shaped outline on the
-OVERLAP layer, for tools that check overlaps by it. The monitor's shapes must
-keep the kit's spacing from the corner's two inner edges, because the
-abstract's obstructions end at those edges.
+OVERLAP layer, for tools that check overlaps by it.
+
+The chip may use the corner as it likes: the monitor, its supply and signal
+wiring on any layer, TopMetal2 straps across it, and metal fill. Its shapes
+must keep the kit's spacing from the corner's two inner edges, because the
+abstract's obstructions end at those edges, and the five TopMetal1 straps of
+the block that run up to the corner stop at y = 1518.26 um, 1.64 um short of
+it.
 
 Pins
 ----
@@ -101,35 +106,100 @@ rails directly, east-west Metal5 straps in pairs every 37.8 um, and the Metal5
 straps over each SRAM.
 
 The chip feeds the straps from east-west TopMetal2 straps that cross them,
-with a TopVia2 array at every crossing of the same net. The pitch of those
-straps hardly matters to the block. At the workload's 68 mW (the sign-off power
-figure, typical corner) each rail carries 57 mA, or 1.16 uA for every
-micrometre of the 29 VDD straps. A 2.2 um strap has 9.5 mohm/um (0.021 ohm per
-square), so fed every P micrometres it drops i r P^2 / 8 midway between two
-feeds. That is 0.03 mV at P = 150 um and 0.12 mV at 300 um, against the 36 mV
-(3% per rail) of "Spikenard-CFR: implementation requirements", so the pitch
-follows the chip's grid. For the sign-off IR check we assume pairs of 10 um
-straps every 150 um, with the VSS strap 5 um north of its VDD strap, because
-the kit wants 5 um between TopMetal2 lines wider than 5 um that run side by
-side for more than 50 um (rule TM2.bR). At that pitch every 200 x 200 um
-density window of TopMetal2 holds a whole pair.
+with a TopVia2 array at every crossing of the same net. At the workload's
+68 mW (the sign-off power figure, typical corner) each rail carries 57 mA, or
+1.16 uA for every micrometre of the 29 VDD straps. A 2.2 um strap has
+9.5 mohm/um (0.021 ohm per square), so fed every P micrometres it drops
+i r P^2 / 8 midway between two feeds: 0.03 mV at P = 150 um and 0.12 mV at
+300 um. The pitch of the chip's straps therefore matters little to the block,
+but the block's sign-off figure rests on the grid below, and the chip must
+provide at least that.
 
-The feed points for the check are the crossings of that grid with the block's
-straps, VDD strap centres at y = 30 + 150 n um and VSS 15 um higher: 344 points
-on VDD and 354 on VSS. ``scripts/power_sources.py`` reads them from the final
-DEF and prints them as ``[power] sources`` for the sign-off configuration:
+.. list-table::
+   :header-rows: 1
+
+   * - requirement on the chip's grid
+     - value
+   * - layer
+     - TopMetal2, east-west, over the whole block outside the keep-out
+   * - straps
+     - a VDD and a VSS strap, each 10 um wide or wider, the VSS strap 5 um
+       north of its VDD strap (rule TM2.bR wants 5 um between TopMetal2 lines
+       wider than 5 um that run side by side for over 50 um)
+   * - pitch
+     - a pair every 150 um or closer, the first VDD strap centred at y = 30 um
+       or lower
+   * - joins
+     - a TopVia2 array at every crossing with a block strap of the same net
+
+At that pitch every 200 x 200 um density window of TopMetal2 holds a whole
+pair. The IR check feeds the block at the crossings of this grid with its
+straps, each a 2.2 x 10 um area: 344 points on VDD and 354 on VSS.
+``scripts/power_sources.py`` reads them from the final DEF and prints them as
+``[power] sources`` for the sign-off configuration:
 
 ::
 
     python3 scripts/power_sources.py --def build/flow/results/ihp-sg13g2/cfr/base/6_final.def \
         --pitch 150 --first 30 --width 10 --spacing 5
 
-We ran the sign-off command's IR script by hand with the workload's power and
-these feed points, each a 2.2 x 10 um crossing. It found a worst static drop
-of 1.07 mV (0.09%) on VDD and 0.76 mV (0.06%) on VSS, where feeding every
-strap along its whole length gives 1.00 mV on VDD. The drop of the chip's own
-TopMetal2 grid comes on top. The sign-off run's own figures follow once the
-feed points are in its configuration.
+The requirements allow a static drop of 3% (36 mV) on each rail, from the
+chip's supply pads to the cells. The block's own share is its drop below the
+feed points, and the drop of the chip's grid and package comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's static drop, from the feed points
+     - left for the chip's grid and package
+   * - VDD
+     - 1.06 mV (0.088%) at ``_54780_`` (478.8, 748.1 um)
+     - 34.9 mV
+   * - VSS
+     - 0.80 mV (0.067%) at ``clkbuf_0__00535_`` (800.4, 819.9 um)
+     - 35.2 mV
+
+The figures are those of the sign-off run at the release commit
+(``runs/signoff.rst``, run 6), with the workload's power at the typical
+corner. The flow's own estimate of the drop is about 13 times higher, because
+it loads wire resistances meant for signal estimates and a default switching
+activity. ``runs/signoff.rst`` compares the two.
+
+Metal fill
+----------
+
+The block's GDS holds no metal fill. Its rows hold ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` filler cells, which draw only the Metal1 rails and the wells.
+The kit's density rules are met at the chip level, so the chip's fill must
+cover the block like any other area, on Metal1 to TopMetal2, keeping the kit's
+fill spacing from the block's shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - layers
+     - density
+     - area
+   * - M1.j, M1.k, Mn.j, Mn.k
+     - Metal1 to Metal5
+     - 35% to 60%
+     - whole chip
+   * - MnFil.h, MnFil.k
+     - Metal1 to Metal5, with fill
+     - 25% to 75%
+     - every 800 x 800 um window, stepped by 400 um
+   * - TM1.c, TM1.d, TM2.c, TM2.d
+     - TopMetal1, TopMetal2
+     - 25% to 70%
+     - whole chip
+
+An 800 x 800 um window covers a third of the block, so the block's own
+densities matter to the chip's fill. ``make drc-density`` runs the kit's density
+rules on the block alone and lists, window by window, where it lies below the
+minimum; ``runs/drc_extra.rst`` gives the figures. The keep-out takes fill as
+the monitor allows.
 
 Clocks and resets
 -----------------
@@ -139,21 +209,22 @@ Clocks and resets
 
    * - clock
      - period
-     - tree latency, slow / typical / fast (ns)
+     - clock arrival at the registers, slow / typical / fast (ns)
      - registers
    * - ``core_clk``
      - 8.398 ns (119.07 MHz)
-     - 1.61 to 2.04 / 0.90 to 1.17 / 0.56 to 0.73
+     - 1.80 to 1.96 / 1.10 to 1.22 / 0.72 to 0.84
      - all registers and the ten SRAMs, apart from the register port's
        ``reg_clk`` side
    * - ``reg_clk``
      - 20 ns (50 MHz)
-     - 0.35 / 0.21 / 0.15
+     - 0.51 / 0.32 to 0.33 / 0.22 to 0.23
      - the register port's ``reg_clk`` side
 
-The latencies are the Liberty views' clock tree paths, from the pin to the
-registers, with the slow corner aged. The SRAM clock pins are built about 0.3
-ns ahead of the register mean at the slow corner.
+The arrivals are those of sign-off at the release commit, late and with the
+block's own derates (at the slow corner 1.113, the 5% on-chip variation and
+the 6% aging). The SRAM clock pins are built about 0.3 ns ahead of the
+register mean at the slow corner.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 block has no path from port to port, and every port is timed against one
@@ -211,8 +282,10 @@ output. In scan shift, with both clocks at 40 ns, every scan port has 12 ns.
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is
 asserted at once and released through a two-stage synchronizer in every
 domain it reaches, so the chip may drive them from any source. Each must stay
-low for at least 80 ns, alone or together and in any order, and a domain is
-ready two of its own clock edges after release. The block bounds the path from
+low for at least 80 ns, alone or together, and they may be released in any
+order. A domain is ready two of its own clock edges after its release. While
+the core is in reset, a register access ends with ``reg_err`` and reaches no
+register ("Spikenard-CFR interface", section Resets during a transfer). The block bounds the path from
 each reset pin to its registers at 8 ns and checks no hold on it. The timing
 views show setup arcs from the synchronizers' recovery checks on both pins,
 and the chip should time the pins with the same 8 ns bound rather than as
@@ -221,7 +294,7 @@ synchronous inputs.
 Test
 ----
 
-``test_mode`` and ``scan_en`` are tied low in functional use, and the
+``test_mode`` and ``scan_en`` must be tied low in the exciter, and the
 functional views hold them so. ``scan_en`` switches every scan flop to its scan
 input. ``test_mode`` bypasses the reset synchronizers, holds the clock gates
 open and disables every SRAM. The tester holds both high, and both resets high,
@@ -251,6 +324,13 @@ The 5,717 scan flops are muxed-D flops on the rising edge, and no chain
 crosses a clock domain. The SRAMs and the first stages of the five
 synchronizers are not in any chain.
 
+In scan shift both clocks run at 40 ns (25 MHz), and every scan port has a
+budget of 12 ns. ``cfr_top_shift.sdc`` holds these constraints, with
+``test_mode`` and ``scan_en`` held high, so the chip can time the shift through
+the block's scan ports. At the release commit sign-off met the shift with
++4.66 ns of setup slack at the slow corner and +0.080 ns of hold slack at the
+fast corner.
+
 The contents of every SRAM, the twiddle table included, are undefined after a
 core reset or a scan test. Software loads the twiddle and tone-class tables
 again before it sets ``CTRL.run`` ("Spikenard-CFR interface", section Resets).
@@ -259,7 +339,9 @@ Views
 -----
 
 ``make views`` writes every view from the routed layout into ``build/views/``
-and checks them. Each timing view is written in a session with only its own
+and checks them, and ``make signoff`` runs it after the sign-off run on the
+same layout, so the views are those of the layout that passed. A view that
+can't be written or read back fails the build. Each timing view is written in a session with only its own
 corner loaded, from the functional constraints at that corner's role and
 without the driving cell on the inputs, which the model writer would otherwise
 count into every arc. The block's clock tree is propagated inside the views.
@@ -281,9 +363,13 @@ count into every arc. The block's clock tree is propagated inside the views.
    * - ``cfr_top.v``
      - netlist of the routed block, fill cells left out
      -
-   * - ``cfr_top.sdc``
+   * - ``cfr_top_func.sdc``
      - functional constraints: clocks, port budgets, drivers and loads, test
-       inputs held low, reset and crossing bounds; ideal clocks, no derates
+       inputs held low, reset and crossing bounds, ideal clocks, no derates
+     -
+   * - ``cfr_top_shift.sdc``
+     - scan shift constraints: both clocks at 40 ns, 12 ns budgets at every
+       port, test inputs held high, ideal clocks, no derates
      -
    * - ``cfr_top_slow.lib``
      - timing view, with 6% aging on every cell delay
@@ -305,8 +391,18 @@ come out at the 1.113 (1.05 x 1.06) that its own sign-off uses at the slow
 corner. The slow view is meant for setup at end of life, and its early arcs are
 aged as well, so hold is judged with the fast view.
 
-The checks read the LEF back into OpenROAD and the three Liberty views into
-OpenSTA, with these results on the present layout.
+The SRAMs' fast view is characterized at -55 C, the cells' at -40 C, and an
+SRAM's hold requirement grows with temperature. The block's constraints give
+every SRAM clock pin 0.06 ns more hold uncertainty to cover the difference
+(derived in "Spikenard-CFR plan", section Clocks), so the fast view's hold
+inside the block already holds at -40 C.
+
+The checks read the LEF back into OpenROAD, the three Liberty views into
+OpenSTA, and each constraints file into OpenSTA against the netlist, where any
+warning of the reader (an object that matches nothing) fails. These are the
+results at the release commit.
+
+
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +420,23 @@ OpenSTA, with these results on the present layout.
      - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
        arc
    * - ``core_clk`` to ``mod_valid`` at 20 fF
-     - 3.662 ns slow, 2.085 ns typical, 1.311 ns fast
+     - 3.741 ns slow, 2.161 ns typical, 1.388 ns fast
+   * - constraints, each mode, against the netlist
+     - no warning; both clocks at the mode's period; ``test_mode`` and
+       ``scan_en`` at 0 (func) or 1 (shift); 172 input and 156 output delays
 
 With several corners in one session the fast view would get the slow
 corner's clock-to-output. Here the fast figure is well under half the slow
 one, so each view holds its own corner alone.
+
+What was not run
+----------------
+
+* The block holds no metal fill and has not been checked with any. The chip's
+  fill and its density check cover it.
+* The kit's stricter antenna deck was not run. Sign-off's antenna check and the
+  flow's ``check_antennas`` pass, and the SRAM LEFs carry their antenna areas.
+* No view of the scan shift mode was written in Liberty. The chip times the
+  shift from ``cfr_top_shift.sdc`` with the netlist and SPEF.
+* No timing view was checked against flat timing of a chip, because there is
+  no chip yet.
