@@ -170,7 +170,7 @@ Metal fill
 ----------
 
 The block's GDS holds no metal fill. Its rows hold ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` filler cells, which draw only the Metal1 rails and the wells.
+``sg13g2_fill_2`` filler cells, whose only metal is the Metal1 rails.
 The kit's density rules are met at the chip level, so the chip's fill must
 cover the block like any other area, on Metal1 to TopMetal2, keeping the kit's
 fill spacing from the block's shapes.
