@@ -10,3 +10,7 @@ routing run 7,897366d,GDS,+0.432,0,+0.081,0,0 (router),1979126,runs/routing.rst
 routing run 8,897366d,GDS,+0.400,0,+0.054,0,0 (router; main DRC deck clean),1972297,runs/routing.rst
 signoff run 4,fdef092,GDS and whole sign-off,+0.400,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/signoff.rst
 eco and signoff run 5,a6f3c8a,GDS after trunk ECO and whole sign-off,+0.398,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/eco.rst and runs/signoff.rst
+signoff run 6 (release 1.0),e1d8da5,GDS after trunk ECO and whole sign-off from a fresh clone,+0.408,0,+0.080,0,0 (router); 0 (DRC main deck),1978669,runs/signoff.rst
+drc extra rules run 5 layout,a6f3c8a,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
+drc extra rules run 6 layout,e1d8da5,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
+drc density run 6 layout,e1d8da5,DRC density rules (--only drc),,,,,density minima missed on Activ and Metal1 to TopMetal2 (no metal fill),,runs/drc_extra.rst
