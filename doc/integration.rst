@@ -434,6 +434,9 @@ What was not run
 
 * The block holds no metal fill and has not been checked with any. The chip's
   fill and its density check cover it.
+* Of the kit's extra DRC rules, the latch-up rules LU.c and LU.c1 did not
+  finish within sign-off's time-out. The other 290 ran clean on the release
+  layout (``runs/drc_extra.rst``).
 * The kit's stricter antenna deck was not run. Sign-off's antenna check and the
   flow's ``check_antennas`` pass, and the SRAM LEFs carry their antenna areas.
 * No view of the scan shift mode was written in Liberty. The chip times the
