@@ -2,9 +2,10 @@
 include = "signoff/cfr_block.toml"
 name = "cfr-extra"
 
-# The latch-up rules LU.c and LU.c1 run flat over the whole die and had not finished after the
-# default 180 minutes on either layout, so every time-out is twelve times the base.
-patience = 12
+# The latch-up rules LU.c and LU.c1 run flat over the whole die and had not finished after 180
+# minutes on either layout. Runs on this machine stop at eight hours, so each time-out is 5.5 times
+# the base of one hour and the run ends with time left to record it.
+patience = 5.5
 
 [decks]
 extra_rules = true
