@@ -327,6 +327,30 @@ southeast corner by its pins. Soft blockages keep general logic out of the
 first 100 um in front of each row's pin edge, apart from the pin registers;
 the channels are not blocked.
 
+Tie cells
+---------
+
+About 6,500 input pins are tied: the reset pins of the flops that have no
+reset (the library has no flop without one, so these are tied high) and the
+SRAMs' unused test, mask and delay pins. The floorplan gives each of them a
+tie cell, and placement repair merges only some, leaving every tied SRAM pin
+with a tie cell of its own. After placement, and again after the last repair
+at global routing, the flow script ``flow/ties.tcl`` collects the tied pins
+from the nets of all tie cells and shares the ties by place. One tie cell
+serves at most 8 pins, the library's fan-out limit, within a box of at most
+80 um half-perimeter.
+
+The span limit weighs a tie cell's area against the wire that sharing adds.
+A tie cell takes 7.26 um2, which at 52% utilization is about 14 um2 of core,
+or about 120 um of routing track over the four signal layers at their
+0.48 um pitch. A pin that joins a group of 80 um half-perimeter adds at most
+about that much wire, and half of it on average, so a shared tie never costs
+more room than the cell it replaces. The nets carry no transitions, so
+their length matters for room alone.
+
+The outline counts the tie cells that stay, one for every 8 tied pins of each
+kind, instead of the one for every pin that the floorplan inserts.
+
 Clocks
 ------
 

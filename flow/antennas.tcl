@@ -1,5 +1,12 @@
 # Antenna repair on the global routes
 
+# Every repair gives each tied SRAM pin a tie cell of its own again, so after the last one the ties
+# are shared once more and their nets routed anew.
+global_route -start_incremental
+source [file join [file dirname [info script]] ties.tcl]
+detailed_placement
+global_route -end_incremental
+
 # A margin below the rules' ratios covers what the detailed routes add beyond the guides.
 repair_antennas sg13g2_antennanp -ratio_margin 30
 global_connect

@@ -49,6 +49,8 @@ export MACRO_PLACE_HALO = 15 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(CFR_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CFR_FLOW)/scan_stitch.tcl
+# Placement repair leaves many tie cells with a single pin; ties.tcl shares them by place.
+export POST_RESIZE_TCL = $(CFR_FLOW)/ties.tcl
 # At 62% the logic gathers between the macro rows, which keeps the butterfly's wires short, and
 # global routing still had no overflow.
 export PLACE_DENSITY = 0.62

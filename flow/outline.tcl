@@ -26,15 +26,16 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr { $cell_area + $area }]
 
-  # The floorplan gives every tie load its own tie cell.
+  # After placement one tie cell serves up to plan_tie_fanout nearby pins (ties.tcl).
   if { [lsearch -exact $tie_masters [$master getName]] >= 0 } {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { [$iterm isOutputSignal] && $net != "NULL" } {
         set loads [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] - 1 }]
-        if { $loads > 1 } {
-          set tie_area [expr { $tie_area + ($loads - 1) * $area }]
-          incr tie_count [expr { $loads - 1 }]
+        set shared [expr { int(ceil(double($loads) / $::plan_tie_fanout)) }]
+        if { $shared > 1 } {
+          set tie_area [expr { $tie_area + ($shared - 1) * $area }]
+          incr tie_count [expr { $shared - 1 }]
         }
       }
     }
@@ -70,7 +71,7 @@ set free_area [expr { $core_w * $core_h - $keepout_in_core }]
 
 puts "Outline derivation"
 puts [format "  standard cells          %12.1f um2" $cell_area]
-puts [format "  tie copies (%5d)        %12.1f um2" $tie_count $tie_area]
+puts [format "  shared ties (%5d)       %12.1f um2" $tie_count $tie_area]
 puts [format "  scan twins (%5d flops) %12.1f um2" $flop_count $scan_area]
 puts [format "  macros                  %12.1f um2" $macro_area]
 puts [format "  total                   %12.1f um2" $total_area]

@@ -14,6 +14,11 @@ set ::plan_register_band 25.0
 set ::plan_halo_x 15.0
 set ::plan_halo_y 8.0
 
+# Tie cells: the library's fan-out limit, and the half-perimeter of the pins that one tie serves
+set ::plan_tie_fanout 8
+set ::plan_tie_span 80.0
+set ::plan_tie_cells {{sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}}
+
 # Scan twins with the same reset behaviour
 set ::plan_scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
