@@ -101,11 +101,24 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $reports/6_eco_route_drc.rpt
 write_def $results/6_eco_rerouted.def
 
+# A port's net has the port's name, so statements are matched in the NETS section alone.
+proc def_section { line section } {
+  if { [regexp {^NETS\s} $line] } {
+    return nets
+  }
+  if { [regexp {^END NETS} $line] } {
+    return ""
+  }
+  return $section
+}
+
 set routed [dict create]
 set rerouted_def [open $results/6_eco_rerouted.def]
 set statement ""
+set section ""
 while { [gets $rerouted_def line] >= 0 } {
-  if { $statement == "" && [regexp {^\s*- (\S+)} $line -> name] && [lsearch -exact $repair [unescaped $name]] >= 0 } {
+  set section [def_section $line $section]
+  if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] && [lsearch -exact $repair [unescaped $name]] >= 0 } {
     set statement $line
   } elseif { $statement != "" } {
     append statement "\n" $line
@@ -120,8 +133,10 @@ close $rerouted_def
 set source_def [open $results/6_eco_untapered.def]
 set target_def [open $results/6_eco.def w]
 set skipping 0
+set section ""
 while { [gets $source_def line] >= 0 } {
-  if { !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
+  set section [def_section $line $section]
+  if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
     puts $target_def [dict get $routed [unescaped $name]]
     set skipping 1
   }
