@@ -87,20 +87,6 @@ close $report
 set repair [lsort -unique $repair]
 puts "Signal nets routed again beside the trunk: [llength $repair] ($repair)"
 
-# Neighbours routed again
-# The router writes every rule net back with its own tapers, so only the nets that were routed again
-# are taken from its output and put into the untapered DEF.
-if { $repair == {} } {
-  file copy -force $results/6_eco_untapered.def $results/6_eco.def
-  return
-}
-foreach name $repair {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/6_eco_route_drc.rpt
-write_def $results/6_eco_rerouted.def
-
 # A port's net has the port's name, so statements are matched in the NETS section alone.
 proc def_section { line section } {
   if { [regexp {^NETS\s} $line] } {
@@ -112,42 +98,57 @@ proc def_section { line section } {
   return $section
 }
 
-set routed [dict create]
-set rerouted_def [open $results/6_eco_rerouted.def]
-set statement ""
-set section ""
-while { [gets $rerouted_def line] >= 0 } {
-  set section [def_section $line $section]
-  if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] && [lsearch -exact $repair [unescaped $name]] >= 0 } {
-    set statement $line
-  } elseif { $statement != "" } {
-    append statement "\n" $line
+# Neighbours routed again
+# The router writes every rule net back with its own tapers, so only the nets that were routed again
+# are taken from its output and put into the untapered DEF.
+if { $repair == {} } {
+  file copy -force $results/6_eco_untapered.def $results/6_eco.def
+  puts "Untapered DEF with no net routed again: $results/6_eco.def"
+} else {
+  foreach name $repair {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
   }
-  if { $statement != "" && [regexp {;\s*$} $line] } {
-    dict set routed [unescaped $name] $statement
-    set statement ""
-  }
-}
-close $rerouted_def
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/6_eco_route_drc.rpt
+  write_def $results/6_eco_rerouted.def
 
-set source_def [open $results/6_eco_untapered.def]
-set target_def [open $results/6_eco.def w]
-set skipping 0
-set section ""
-while { [gets $source_def line] >= 0 } {
-  set section [def_section $line $section]
-  if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
-    puts $target_def [dict get $routed [unescaped $name]]
-    set skipping 1
-  }
-  if { $skipping } {
-    if { [regexp {;\s*$} $line] } {
-      set skipping 0
+  set routed [dict create]
+  set rerouted_def [open $results/6_eco_rerouted.def]
+  set statement ""
+  set section ""
+  while { [gets $rerouted_def line] >= 0 } {
+    set section [def_section $line $section]
+    if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] && [lsearch -exact $repair [unescaped $name]] >= 0 } {
+      set statement $line
+    } elseif { $statement != "" } {
+      append statement "\n" $line
     }
-    continue
+    if { $statement != "" && [regexp {;\s*$} $line] } {
+      dict set routed [unescaped $name] $statement
+      set statement ""
+    }
   }
-  puts $target_def $line
+  close $rerouted_def
+
+  set source_def [open $results/6_eco_untapered.def]
+  set target_def [open $results/6_eco.def w]
+  set skipping 0
+  set section ""
+  while { [gets $source_def line] >= 0 } {
+    set section [def_section $line $section]
+    if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
+      puts $target_def [dict get $routed [unescaped $name]]
+      set skipping 1
+    }
+    if { $skipping } {
+      if { [regexp {;\s*$} $line] } {
+        set skipping 0
+      }
+      continue
+    }
+    puts $target_def $line
+  }
+  close $source_def
+  close $target_def
+  puts "Untapered DEF with [dict size $routed] nets routed again: $results/6_eco.def"
 }
-close $source_def
-close $target_def
-puts "Untapered DEF with [dict size $routed] nets routed again: $results/6_eco.def"
