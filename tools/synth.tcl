@@ -67,9 +67,10 @@ set_dont_use {
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Registers as written
-# Keep every register under its RTL name and storing its RTL value, so the sign-off checks can pair them.
+# Registers keep their RTL names and values, so the sign-off checks can pair them. Twins (the pin
+# registers of memories that share a bus, the polar store's repeated mask bits) and constant
+# registers go, which the register check pairs as merged.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 
 # Design
@@ -83,7 +84,8 @@ set sdc_mode func
 set sdc_role slow
 read_sdc -read_dir /opt/signoff constraints/cfr.sdc
 
-synthesize -stages $out_dir/stages
+# Area first: the clock is met by the layout's repair, and the SRAM reads bind setup, not the logic.
+synthesize -effort max -goal area -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/cfr_top.v
