@@ -108,15 +108,23 @@ soft_band $cx0 [expr { $north_pin_y - $::plan_pin_band }] $north_x1 [expr { $nor
 soft_band $cx0 [expr { $south_pin_y + $strip_far }] $south_x1 [expr { $south_pin_y + $::plan_pin_band }]
 
 # Register port
-# The reg_clk side of the port stays in the south-east corner by its pins, below the east pair.
-lassign [plan_box_um [[plan_macro u_polar0] getBBox]] px0 py0 px1 py1
+# The reg_clk side of the port stays in the south-east corner by its pins, east of the south row,
+# in a strip along the south edge as tall as its cells need at the plan's utilization.
+set members [plan_insts_matching "u_reg_port.*"]
+set member_area 0.0
+foreach inst $members {
+  lassign [plan_master_size $inst] w h
+  set member_area [expr { $member_area + $w * $h }]
+}
+set corner_x0 [expr { $south_x1 + $::plan_halo_x }]
+set corner_height [expr { $member_area / $::plan_utilization / ($cx1 - $corner_x0) }]
+set corner_y1 [snap_up_y [expr { $cy0 + $corner_height }]]
 set region [odb::dbRegion_create $block u_reg_port_corner]
 $region setRegionType INCLUSIVE
-set corner [list [expr { $south_x1 + $::plan_halo_x }] $cy0 $cx1 [expr { $py0 - $::plan_halo_y }]]
+set corner [list $corner_x0 $cy0 $cx1 $corner_y1]
 odb::dbBox_create $region {*}[lmap value $corner { plan_dbu $value }]
 set group [odb::dbGroup_create $region u_reg_port_corner]
-set members [plan_insts_matching "u_reg_port.*"]
 foreach inst $members {
   $group addInst $inst
 }
-puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells" {*}$corner [llength $members]]
+puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" {*}$corner [llength $members] $member_area]

@@ -217,10 +217,20 @@ foreach {index members} $chains {
   }
 
   # The RTL ties the scan outputs low until now; the tie and its buffer go with the old net.
+  # The last flop's output may also feed logic, so the port gets a buffer of its own at its pin.
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  lassign [plan_box_um [$bterm getBBox]] px0 py0 px1 py1
+  lassign [plan_core] cx0 cy0 cx1 cy1
+  $buffer setLocation [plan_dbu [expr { min(max(($px0 + $px1) / 2.0, $cx0), $cx1 - 5.0) }]] \
+    [plan_dbu [expr { min(max(($py0 + $py1) / 2.0, $cy0), $cy1 - 5.0) }]]
+  $buffer setPlacementStatus PLACED
   if { $tie_net != "NULL" } {
     remove_dead_net $tie_net
   }
