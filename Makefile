@@ -177,6 +177,13 @@ picture: eco
 	  || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
 	convert $(BUILD)/picture/cfr_routed.png -colors 32 runs/img/cfr_routed.png
 
+# Cells and area by kind at synthesis, floorplan, placement and the end
+.PHONY: area
+area: eco
+	mkdir -p $(BUILD)/area
+	python3 scripts/area_report.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	  --final $(FINAL_DEF) --out $(BUILD)/area/area.rst
+
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks
 
