@@ -55,6 +55,9 @@ export POST_RESIZE_TCL = $(CFR_FLOW)/ties.tcl
 # global routing still had no overflow.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# The timing-driven passes buffer against a rough placement, and their buffers stayed (4,700 cells);
+# without them repair_design and the repair behind the tree buffer the legal placement.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # Every port gets a buffer, so the port budgets see one known driver and load.
 export DONT_BUFFER_PORTS = 0
@@ -79,6 +82,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/antennas.tcl
 
 # Finishing
-# Decap cells next to routed Metal1 break rule M1.b, so only plain fill goes in.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells next to routed Metal1 break rule M1.b, so only plain fill goes in. The wide fillers
+# come first: each filler's Activ stub beside the VSS rail counts as an abutted tie for the kit's
+# latch-up rules, whose time grows with the number of stubs on a row.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_FINAL_REPORT_TCL = $(CFR_FLOW)/final_checks.tcl

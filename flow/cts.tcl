@@ -3,6 +3,72 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join $::env(CFR_ROOT) tools layout.tcl]
 
+# Clock ports within the fan-out limit
+# The tree builder can hang every top buffer of a small tree straight on the port. Those are split
+# by place under one more level of buffers, which every sink of the port passes alike.
+proc clock_port_fanout { port } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    return
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach group [clock_groups $loads 8] {
+    set buffer [odb::dbInst_create $block $master "clkbuf_port_${port}_$count"]
+    set branch [odb::dbNet_create $block "clknet_port_${port}_$count"]
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr count
+  }
+  puts "Clock port $port: [llength $loads] loads under $count buffers"
+}
+
+# Groups of at most size pins, halved across the longer side of their spread
+proc clock_groups { pins size } {
+  if { [llength $pins] <= $size } {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) > ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1 }]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [[$pin getInst] getLocation] $axis] $pin]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr { int(ceil(ceil(double([llength $sorted]) / $size) / 2.0)) * $size }]
+  return [concat [clock_groups [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [clock_groups [lrange $sorted $half end] $size]]
+}
+
+foreach port {core_clk reg_clk} {
+  clock_port_fanout $port
+}
+global_connect
+
 # Clock roots by their pins
 # The tree builder can leave the first cell of a tree some rows away from its port, and the port's
 # wire then runs along the die edge between the other pins, where the trunk's spacing can't be kept.
@@ -49,28 +115,6 @@ foreach bterm [$block getBTerms] {
 # The register port's scan flops sit in the south-east corner beside the scan_en pin, but the scan_en
 # tree reaches them from the middle of the die. The flow times the test inputs against core_clk, and
 # that way misses the bound on paths into reg_clk, so these flops get a short branch of their own.
-proc split_by_place { pins size } {
-  if { [llength $pins] <= $size } {
-    return [list $pins]
-  }
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) > ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1 }]
-  set keyed {}
-  foreach pin $pins {
-    lappend keyed [list [lindex [[$pin getInst] getLocation] $axis] $pin]
-  }
-  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
-  set half [expr { int(ceil(ceil(double([llength $sorted]) / $size) / 2.0)) * $size }]
-  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $size] \
-    [split_by_place [lrange $sorted $half end] $size]]
-}
-
 set scan_enable [[$block findBTerm scan_en] getNet]
 set pins {}
 foreach {net sinks} [clock_network reg_clk] {
@@ -87,7 +131,7 @@ set buffers 0
 while { [llength $pins] > 8 } {
   set master [[ord::get_db] findMaster [expr { $level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4" }]]
   set inputs {}
-  foreach group [split_by_place $pins 8] {
+  foreach group [clock_groups $pins 8] {
     # Buffer and net take different names, since a netlist reader refuses a cell named like a wire.
     set buffer [odb::dbInst_create $block $master "scan_en_reg_port_buffer_${level}_$buffers"]
     set branch [odb::dbNet_create $block "scan_en_reg_port_${level}_$buffers"]
