@@ -73,6 +73,13 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_register_policy keep
 set_design_rules -same_polarity
 
+# Unit boundaries
+# For the area record only (make synth-units): registers then cannot merge across units.
+if {[info exists ::env(SYNTH_UNITS)]} {
+    set_keep_hierarchy cfr_fft_engine cfr_clipper cfr_reg_file cfr_bank_mem cfr_polar_mem cfr_table_mem \
+        cfr_output cfr_sequencer cfr_loader cfr_reg_port
+}
+
 # Design
 foreach dir $include_dirs {
     read_rtl -include $dir
@@ -89,6 +96,9 @@ synthesize -effort max -goal area -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/cfr_top.v
+if {[info exists ::env(SYNTH_UNITS)]} {
+    stat > $out_dir/units.txt
+}
 report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/setup.txt

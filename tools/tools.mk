@@ -16,6 +16,14 @@ $(SYNTH_NETLIST): build/stamps/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
+# Synthesis with the units kept apart, for the area by unit in the run records
+.PHONY: synth-units
+synth-units:
+	mkdir -p build/synth_units
+	SYNTH_UNITS=1 $(GATESYN) tools/synth.tcl build/synth_units > build/synth_units/synth.log 2>&1 \
+	  || (tail -20 build/synth_units/synth.log; exit 1)
+	python3 scripts/unit_cells.py build/synth_units/units.txt
+
 # Layout: the stock flow runs with the place-and-route tool in place of openroad
 LAYOUT_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 
