@@ -154,8 +154,14 @@ class Design:
                 max(r[2] for r in self.rows), max(r[3] for r in self.rows))
 
     def keepout(self):
-        x0, y0, x1, y1 = self.die
-        return (x1 - KEEPOUT_UM, y1 - KEEPOUT_UM, x1, y1)
+        return keepout_box(self.die)
+
+
+def keepout_box(die):
+    """The keep-out corner, on the DEF's grid: 2191.68 - 200 is 1991.6799999999998 in floating point,
+    which a rail ending at the corner's edge would overlap."""
+    x0, y0, x1, y1 = die
+    return (round(x1 - KEEPOUT_UM, 4), round(y1 - KEEPOUT_UM, 4), x1, y1)
 
 
 def wires(item, dbu, special):

@@ -37,3 +37,13 @@ def test_bad_floorplan_fails():
         assert any(label in line for line in misses), label
     assert "core_clk, reg_clk" in result.stdout
     assert "synchronizer first stage" in result.stdout
+
+
+def test_rail_ending_at_keepout_edge_is_outside():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+
+    die = (0.0, 0.0, 2191.68, 1685.88)
+    rail = (1873.22, 1670.54, 1991.68, 1670.98)
+    assert not check_floorplan.overlaps(rail, check_floorplan.keepout_box(die))
+    assert check_floorplan.overlaps((1873.22, 1670.54, 1991.7, 1670.98), check_floorplan.keepout_box(die))
