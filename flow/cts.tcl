@@ -1,6 +1,7 @@
 # Clock trunk rules and timing repair behind the tree
 
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] plan.tcl]
 source [file join $::env(CFR_ROOT) tools layout.tcl]
 
 # Clock ports within the fan-out limit
@@ -157,6 +158,72 @@ foreach pin $pins {
   $pin connect $scan_enable
 }
 puts "Scan enable branch for the register port: $count flops under $buffers buffers in $level levels"
+
+# Clock wires around the macros
+# The trunk may not cross a macro, so a clock net whose driver and load lie on opposite sides of one
+# is routed around it, and on the east pair, flush with the core's edge, that wire ran 1.9 mm and
+# broke the clock slew limit. Such a load, where it is a cell of the tree, gets a repeater at the
+# middle of the macro's open side. Registers across a macro are rare and their wires short.
+proc macro_in_way { driver load box } {
+  lassign $driver dx dy
+  lassign $load lx ly
+  lassign $box x0 y0 x1 y1
+  set across_y [expr { (($dy > $y1 && $ly < $y0) || ($ly > $y1 && $dy < $y0)) && min($dx, $lx) > $x0 && max($dx, $lx) < $x1 }]
+  set across_x [expr { (($dx > $x1 && $lx < $x0) || ($lx > $x1 && $dx < $x0)) && min($dy, $ly) > $y0 && max($dy, $ly) < $y1 }]
+  return [expr { $across_y || $across_x }]
+}
+
+lassign [plan_core] cx0 cy0 cx1 cy1
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [plan_box_um [$inst getBBox]]
+  }
+}
+set repeaters 0
+foreach port {core_clk reg_clk} {
+  foreach {net sinks} [clock_network $port] {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [plan_inst_center [$iterm getInst]]
+      }
+    }
+    if { $driver == {} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![clock_tree_cell [$iterm getInst]] } {
+        continue
+      }
+      set load [plan_inst_center [$iterm getInst]]
+      foreach box $macro_boxes {
+        if { ![macro_in_way $driver $load $box] } {
+          continue
+        }
+        # The open side is the one away from the core's edge, nearer to both ends
+        lassign $box x0 y0 x1 y1
+        lassign $driver dx dy
+        lassign $load lx ly
+        if { ($dy > $y1 && $ly < $y0) || ($ly > $y1 && $dy < $y0) } {
+          set west [expr { $x0 - $cx0 > 20.0 ? abs($dx - $x0) + abs($lx - $x0) : 1e9 }]
+          set east [expr { $cx1 - $x1 > 20.0 ? abs($dx - $x1) + abs($lx - $x1) : 1e9 }]
+          set place [list [expr { $west <= $east ? $x0 - 10.0 : $x1 + 10.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+        } else {
+          set south [expr { $y0 - $cy0 > 20.0 ? abs($dy - $y0) + abs($ly - $y0) : 1e9 }]
+          set north [expr { $cy1 - $y1 > 20.0 ? abs($dy - $y1) + abs($ly - $y1) : 1e9 }]
+          set place [list [expr { ($x0 + $x1) / 2.0 }] [expr { $south <= $north ? $y0 - 10.0 : $y1 + 10.0 }]]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [$iterm getName]] -location $place \
+          -buffer_name clkbuf_detour -net_name clknet_detour
+        puts [format "Clock repeater beside a macro for %s at %.1f %.1f" [$iterm getName] {*}$place]
+        incr repeaters
+        break
+      }
+    }
+  }
+}
+puts "Clock repeaters beside macros: $repeaters"
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints work
 # out only once the tree stands, so they are read again before the repair.

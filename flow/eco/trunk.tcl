@@ -99,8 +99,9 @@ proc def_section { line section } {
 }
 
 # Neighbours routed again
-# The router writes every rule net back with its own tapers, so only the nets that were routed again
-# are taken from its output and put into the untapered DEF.
+# The router writes every rule net back with its own tapers, so every other net is taken from its
+# output and put into the untapered DEF. It can move nets beside the ones it was given, so taking only
+# those left a rerouted net against a neighbour's old wires.
 if { $repair == {} } {
   file copy -force $results/6_eco_untapered.def $results/6_eco.def
   puts "Untapered DEF with no net routed again: $results/6_eco.def"
@@ -118,13 +119,15 @@ if { $repair == {} } {
   set section ""
   while { [gets $rerouted_def line] >= 0 } {
     set section [def_section $line $section]
-    if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] && [lsearch -exact $repair [unescaped $name]] >= 0 } {
+    if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] } {
       set statement $line
     } elseif { $statement != "" } {
       append statement "\n" $line
     }
     if { $statement != "" && [regexp {;\s*$} $line] } {
-      dict set routed [unescaped $name] $statement
+      if { [string first "NONDEFAULTRULE clock_trunk" $statement] < 0 } {
+        dict set routed [unescaped $name] $statement
+      }
       set statement ""
     }
   }
@@ -134,15 +137,24 @@ if { $repair == {} } {
   set target_def [open $results/6_eco.def w]
   set skipping 0
   set section ""
+  set changed 0
+  set original ""
   while { [gets $source_def line] >= 0 } {
     set section [def_section $line $section]
     if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
-      puts $target_def [dict get $routed [unescaped $name]]
       set skipping 1
+      set original $line
+    } elseif { $skipping } {
+      append original "\n" $line
     }
     if { $skipping } {
       if { [regexp {;\s*$} $line] } {
         set skipping 0
+        set replacement [dict get $routed [unescaped $name]]
+        if { $replacement != $original } {
+          incr changed
+        }
+        puts $target_def $replacement
       }
       continue
     }
@@ -150,5 +162,5 @@ if { $repair == {} } {
   }
   close $source_def
   close $target_def
-  puts "Untapered DEF with [dict size $routed] nets routed again: $results/6_eco.def"
+  puts "Untapered DEF with $changed signal nets routed again: $results/6_eco.def"
 }
