@@ -151,3 +151,56 @@ was closer than 0.42 um to a trunk piece outside the pin-access allowance.
 The pin-access patches are the router's 0.2 x 0.53 um Metal4 pieces at the
 ``A`` pins of clock buffers. The other figures of the new layout are in
 ``runs/signoff.rst``, run 6.
+
+Release 1.1
+-----------
+
+Three faults of ``flow/eco/trunk.tcl`` showed on the new layouts and were
+fixed in the script.
+
+* The script spliced the rerouted nets into the DEF by their names anywhere in
+  the file. When ``core_rst_n`` was among the neighbours routed again, its
+  wiring replaced the port's statement in the PINS section and the DEF could
+  not be read back. Statements are now matched in the NETS section alone.
+* A layout whose untapered trunk broke no spacing stopped the stage on a
+  ``return`` outside a procedure. It now ends with the untapered DEF.
+* The router also moves neighbours of the nets it is given, and the script took
+  only the given nets from its output, so one rerouted net was left against a
+  neighbour's old wires (a Metal4 spacing violation at the check). Every signal
+  net is now taken from the router's output, and the trunk keeps its untapered
+  wires.
+
+On the release 1.1 layout the stage untapered 104 pieces (41 of them slivers
+written without end extension), found 2 router violations against the wide
+trunk, rerouted the two signal nets beside it, and the router moved 4 more.
+The check after the stage found the layout clean::
+
+    Trunk pieces untapered on Metal4 and Metal5: 104, 41 of them shorter than the rule's width
+    Signal nets routed again beside the trunk: 2 (net37497 net40518)
+    Untapered DEF with 6 signal nets routed again: .../6_eco.def
+    ECO layout clean: 6_final.def and 6_final.odb written
+
+The first release run of 1.1 found one trunk via pad 0.275 um from the
+``VSS!`` pin of ``u_polar0`` on Metal4, below double spacing. The router holds
+the trunk to the layer's spacing from fixed shapes, so the routing setup now
+puts a ring of Metal4 obstruction of that spacing (0.21 um) around every
+macro. The trunk check then passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - trunk nets, core_clk and reg_clk
+     - not recorded
+     - 183 and 3 above the leaf level, 11 and 2 levels
+   * - trunk pieces checked for spacing, Metal4 and Metal5
+     - 2,504 and 2,431 (31,333 and 39,618 um)
+     - 2,412 and 2,360 (26,272 and 38,440 um)
+   * - pieces below 0.42 um, not pin access
+     - 0
+     - 0
+   * - pin-access pieces below 0.42 um
+     - 13
+     - 21 (Metal4 patches at buffer pins, 0.304 um and up)

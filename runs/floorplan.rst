@@ -177,3 +177,77 @@ Open points
   ``core_clk``, and neither the Metal4 and Metal5 trunk nor the early SRAM
   clocks of the plan are built yet.
 * Detailed routing, DRC, LVS and IR drop were not run.
+
+Release 1.1
+-----------
+
+Release 1.1 derives the outline again by the same rule from the netlist that
+synthesis now builds for area, and counts the tie cells that stay after
+sharing (``doc/plan.rst``, Tie cells) rather than one for every tied pin. The
+outline script printed, in the build of commit ``1b8b8e6`` and in the release
+run 7 alike::
+
+    standard cells              553069.0 um2
+    shared ties (  768)             5573.8 um2
+    scan twins ( 5339 flops)      77496.7 um2
+    macros                     1221684.9 um2
+    total                      1857824.5 um2
+    core 2171.52 x 1663.20 um (440 rows), die 2191.68 x 1685.88 um, ratio 1.300
+    utilization over core less keep-out 51.95%
+    north row 1847.62 um long, 118.98 um short of the keep-out's halo
+
+The register port's region is now a strip along the south edge by its pins,
+as tall as its 124 cells (5,525 um2) need at 52%::
+
+    region u_reg_port   1873.32    11.34  2181.60    49.14, 124 cells, 5525 um2
+
+Release 1.0 gave these cells the whole corner below the east pair, about
+350 x 560 um, and the placed picture showed it nearly empty. Tie cells were
+shared after placement repair (``Tie cells shared: 2414 before, 864 after,
+6138 tied pins, longest group 80.0 um``) and again after the last repair at
+global routing, which had given every tied SRAM pin a tie of its own once more
+(2,393 before, 865 after).
+
+``scripts/check_floorplan.py`` passes on the placed DEF: 53.03% over the core
+less the keep-out at the floorplan (the check counts the floorplan's tie cell
+for every tied pin, which placement then removes), an empty keep-out, the
+macros in rows as planned, 38 pins on the west edge, 34 on the east and 96 on
+the south, and eight chains of 653 to 658 flops on ``core_clk`` and 80 on
+``reg_clk`` with all 5,339 scan flops in a chain. On this outline the check
+first counted 50 Metal1 rails that end at the keep-out's west edge as inside
+it, because 2191.68 - 200 is not exact in floating point; the keep-out box is
+now rounded to the DEF's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - die
+     - 2235.84 x 1719.90 um, 3,845,421 um2
+     - 2191.68 x 1685.88 um, 3,694,914 um2
+   * - core
+     - 2215.68 x 1697.22 um, 449 rows
+     - 2171.52 x 1663.20 um, 440 rows
+   * - standard cells of the netlist
+     - 581,533 um2
+     - 553,069 um2
+   * - tie cells counted by the outline
+     - 6,527, 47,370 um2
+     - 768, 5,574 um2
+   * - utilization by the outline rule
+     - 51.94%
+     - 51.95%
+   * - cells after detailed placement
+     - 44,003
+     - 40,447
+   * - scan chains
+     - 8 x 702 to 705, 1 x 80
+     - 8 x 653 to 658, 1 x 80
+   * - ``scan_en`` tree
+     - 820 buffers in 4 levels
+     - 765 buffers in 4 levels
+   * - register port region
+     - 350 x 560 um corner
+     - 308 x 38 um strip

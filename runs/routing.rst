@@ -340,3 +340,99 @@ Open points
   above.
 * Hold at the fast corner is met by 0.054 ns. The flow keeps a 0.1 ns margin
   at the clock tree and at global routing.
+
+Release 1.1
+-----------
+
+The release 1.1 layout took the same clock tree and routing settings on the
+smaller outline, with four changes. Placement no longer keeps the buffers of
+its timing-driven passes (``GPL_KEEP_OVERFLOW`` 0), so ``repair_design`` after
+placement and the repairs behind the tree and at global routing buffer the
+legal placement (``runs/area.rst`` gives the counts). On the first such layout
+the tree builder hung all eleven top buffers of the ``reg_clk`` tree on the
+port, over the fan-out limit of 8, which sign-off's electrical check failed.
+``flow/cts.tcl`` now splits a clock port with more than 8 loads under one more
+level of buffers by place (``Clock port reg_clk: 11 loads under 2 buffers``),
+which every sink of the port passes alike. Rows are filled with the wide plain
+fillers first (120,587 fillers against 440,814).
+
+The release runs showed two more faults at the macros. The router held a
+trunk via pad to the layer's spacing from an SRAM's Metal4 supply pin, 0.275
+um, so ``flow/route_setup.tcl`` now puts a Metal4 obstruction ring of 0.21 um
+around every macro. Then the gated tree of the clipper had a buffer north of
+``u_polar0`` driving a buffer south of it. The trunk may not cross a macro, and
+the east pair is flush with the core's edge, so the wire ran 1.97 mm around
+the macro's west end and the clock slew at the far buffer reached 0.421 ns at
+the slow corner, over the 0.4 ns limit. ``flow/cts.tcl`` now gives every tree
+cell whose driver lies across a macro a repeater at the middle of the macro's
+open side, which halves that wire. Seven were placed, five beside the east
+pair and two beside the west pair, and the same net now has 710 um of wire.
+
+Clock tree figures at the slow corner from the flow's final report, with
+extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - buffers and inverters
+     - register latency (ns)
+     - SRAM clock pins against the register mean (ns)
+   * - release 1.0, ``core_clk``
+     - 953
+     - 1.758 to 1.925, mean 1.875
+     - -0.287 to -0.362
+   * - release 1.1, ``core_clk``
+     - 931, 7 of them repeaters beside macros
+     - 1.491 to 1.769, mean 1.636
+     - -0.238 to -0.413
+   * - release 1.1, ``reg_clk``
+     - 20
+     - 0.288 to 0.343
+     - none
+
+At the fast corner the SRAM pins lead by 0.111 to 0.180 ns. The SRAM whose
+clock passes a repeater, ``u_polar1``, leads least. The clock networks have
+957 nets with a largest fanout of 8.
+
+Global routing read more congestion than in 1.0. The congestion map's
+tightest gcell lies at (705.6, 1137.6) um, between the butterfly and the north
+pin band, at 109% of what detailed routing can fill, and 0.2% of the die is
+above 100%, against 96% and none in 1.0. The final report left 150 tracks of
+overflow over 41 gcell edges with the derated capacity of
+``flow/fastroute.tcl``, every one of them with free physical tracks, and 136
+of them on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage, release 1.0
+     - usage, release 1.1
+   * - Metal2
+     - 26.5%
+     - 28.3%
+   * - Metal3
+     - 24.7%
+     - 27.5%
+   * - Metal4
+     - 19.4%
+     - 21.4%
+   * - Metal5
+     - 14.6%
+     - 18.0%
+   * - overflow after global routing, derated capacity
+     - 0
+     - 150 tracks on 41 edges, all with free tracks
+   * - global route wire length
+     - 3,230,054 um
+     - 3,416,739 um
+
+A build with the placement density lowered from 0.62 to 0.58 spread the
+clipper and gave more overflow (108 tracks against 62 in the same build at
+0.62, tightest gcell 110%), so the density stays. The overflow counts against
+the derating, which keeps room for the detailed router, and the detailed
+router ended with no violation in 37 s on 8 threads. The trunk ECO, the
+router's checker and sign-off's DRC found the layout clean
+(``runs/signoff.rst``, run 7). The flow from synthesis to the routed GDS took
+about 5 minutes, 2.5 of them in synthesis.
