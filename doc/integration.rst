@@ -12,13 +12,13 @@ it.
 Outline
 -------
 
-The die is 2235.84 x 1719.90 um (``DIEAREA`` of the final DEF), with the origin
+The die is 2191.68 x 1685.88 um (``DIEAREA`` of the final DEF), with the origin
 at the south-west corner. The block uses Metal1 to TopMetal1, and its abstract
 obstructs those six layers over the whole outline apart from the keep-out.
 TopMetal2 belongs to the chip, and the block has nothing on it.
 
-The 200 x 200 um corner in the north-east (x from 2035.84 to 2235.84 um, y from
-1519.90 to 1719.90 um) is kept free for the chip's process and aging monitor.
+The 200 x 200 um corner in the north-east (x from 1991.68 to 2191.68 um, y from
+1485.88 to 1685.88 um) is kept free for the chip's process and aging monitor.
 The block has no cells, pins, wires or straps there on any layer. The abstract
 leaves the corner open on every layer and gives the L-shaped outline on the
 OVERLAP layer, for tools that check overlaps by it.
@@ -26,8 +26,8 @@ OVERLAP layer, for tools that check overlaps by it.
 The chip may use the corner as it likes: the monitor, its supply and signal
 wiring on any layer, TopMetal2 straps across it, and metal fill. Its shapes
 must keep the kit's spacing from the corner's two inner edges, because the
-abstract's obstructions end at those edges, and the five TopMetal1 straps of
-the block that run up to the corner stop at y = 1518.26 um, 1.64 um short of
+abstract's obstructions end at those edges, and the six TopMetal1 straps of
+the block that run up to the corner stop at y = 1484.24 um, 1.64 um short of
 it.
 
 Pins
@@ -48,34 +48,38 @@ micrometres between layouts. The LEF is the reference.
    * - core clock and reset, symbol strobe
      - ``core_clk``, ``core_rst_n``, ``sym_strobe``
      - west, Metal3
-     - y 790 to 792
+     - y 773 to 777
    * - framer stream
      - ``frm_valid``, ``frm_ready``, ``frm_last``, ``frm_data[31:0]``
      - west, Metal3
-     - y 814 to 854
+     - y 775 to 828
    * - modulator stream
      - ``mod_valid``, ``mod_first``, ``mod_env[15:0]``, ``mod_phase[15:0]``
      - east, Metal3
-     - y 801 to 871
+     - y 773 to 853
    * - register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:2]``,
        ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``, ``reg_err``
      - south, Metal2
-     - x 1894 to 2096
+     - x 1904 to 2105
    * - test controls, scan outputs
      - ``test_mode``, ``scan_en``, ``scan_out[8:0]``
      - south, Metal2
-     - x 1942 to 1960
+     - x 1894 to 1903
    * - scan inputs
      - ``scan_in[8:0]``
      - south, Metal2
-     - x 2185 to 2193
+     - x 1921 to 1928 (``scan_in[4:0]``), 2168 to 2171 (``scan_in[8:5]``)
 
 The 168 signal pins and the two supply pins are all the block has. Every
-functional output is driven by a buffer at its pin, and every input meets one
-buffer, inverter or hold delay cell there, some with an antenna diode beside
-it. Each scan output comes straight from the last flop of its chain, whose
-functional loads share the net.
+output is driven by a buffer at its pin, and each scan output has one of its
+own (``scan_out_buffer_0`` to ``scan_out_buffer_8``) after the last flop of its
+chain. Every input meets one buffer or inverter, apart from ``reg_clk``, which
+drives the two buffers at the root of its tree, and ``scan_en``, which drives
+two buffers and an inverter. At ``frm_data[2]``, ``frm_data[3]`` and
+``frm_data[5]`` that buffer was added by the hold repair and drives the input
+buffer. ``scan_en``, ``sym_strobe`` and ``frm_last`` also carry an antenna
+diode.
 
 Power
 -----
@@ -92,23 +96,24 @@ um. The pins are the straps themselves.
      - x of the strap centres (um)
      - y (um)
    * - VSS
-     - 30
-     - 23.68 + 75.6 k, k = 0 to 29
-     - 10.71 to 1708.78
+     - 29
+     - 23.68 + 75.6 k, k = 0 to 28
+     - 10.71 to 1675.17
    * - VDD
      - 29
      - 61.48 + 75.6 k, k = 0 to 28
-     - 11.12 to 1708.78
+     - 11.12 to 1674.76
 
-The five straps east of x = 2035.84 um (three VSS, two VDD) stop at y =
-1518.26 um, below the keep-out. Inside the block the straps feed the Metal1
-rails directly, east-west Metal5 straps in pairs every 37.8 um, and the Metal5
-straps over each SRAM.
+The five straps east of x = 1991.68 um (two VSS, three VDD) stop at y =
+1484.24 um, below the keep-out, and so does the VSS strap at x = 1989.28 um,
+whose east edge is 1.30 um short of that line. Inside the block the straps
+feed the Metal1 rails directly, east-west Metal5 straps in pairs every 37.8 um,
+and the Metal5 straps over each SRAM.
 
 The chip feeds the straps from east-west TopMetal2 straps that cross them,
 with a TopVia2 array at every crossing of the same net. At the workload's
-68 mW (the sign-off power figure, typical corner) each rail carries 57 mA, or
-1.16 uA for every micrometre of the 29 VDD straps. A 2.2 um strap has
+66 mW (the sign-off power figure, typical corner) each rail carries 55 mA, or
+1.15 uA for every micrometre of the 29 VDD straps. A 2.2 um strap has
 9.5 mohm/um (0.021 ohm per square), so fed every P micrometres it drops
 i r P^2 / 8 midway between two feeds: 0.03 mV at P = 150 um and 0.12 mV at
 300 um. The pitch of the chip's straps therefore matters little to the block,
@@ -134,7 +139,7 @@ provide at least that.
 
 At that pitch every 200 x 200 um density window of TopMetal2 holds a whole
 pair. The IR check feeds the block at the crossings of this grid with its
-straps, each a 2.2 x 10 um area: 344 points on VDD and 354 on VSS.
+straps, each a 2.2 x 10 um area: 316 points on VDD and 316 on VSS.
 ``scripts/power_sources.py`` reads them from the final DEF and prints them as
 ``[power] sources`` for the sign-off configuration:
 
@@ -154,23 +159,25 @@ feed points, and the drop of the chip's grid and package comes on top of it.
      - block's static drop, from the feed points
      - left for the chip's grid and package
    * - VDD
-     - 1.06 mV (0.088%) at ``_54780_`` (478.8, 748.1 um)
-     - 34.9 mV
+     - 0.99 mV (0.082%) at ``clkbuf_detour42547`` (448.1, 672.3 um)
+     - 35.0 mV
    * - VSS
-     - 0.80 mV (0.067%) at ``clkbuf_0__00535_`` (800.4, 819.9 um)
-     - 35.2 mV
+     - 1.12 mV (0.093%) at ``u_clipper.lanes[0].u_lane.sample_q_q[0]$_DFF_P_``
+       (1371.3, 1062.5 um)
+     - 34.9 mV
 
-The figures are those of the sign-off run at the release commit
-(``runs/signoff.rst``, run 6), with the workload's power at the typical
-corner. The flow's own estimate of the drop is about 13 times higher, because
-it loads wire resistances meant for signal estimates and a default switching
-activity. ``runs/signoff.rst`` compares the two.
+The figures are those of the sign-off run at the release commit,
+``runs/signoff.rst``, run 7 (release 1.1), with the workload's power at the
+typical corner. The flow's own estimate of the drop is 11 (VSS) to 19 (VDD)
+times higher, because it loads wire resistances meant for signal estimates and
+a default switching activity. ``runs/signoff.rst`` compares the two.
 
 Metal fill
 ----------
 
-The block's GDS holds no metal fill. Its rows hold ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` filler cells, whose only metal is the Metal1 rails.
+The block's GDS holds no metal fill. Its rows hold ``sg13g2_fill_8``,
+``sg13g2_fill_4``, ``sg13g2_fill_2`` and ``sg13g2_fill_1`` filler cells, whose
+only metal is the Metal1 rails.
 The kit's density rules are met at the chip level, so the chip's fill must
 cover the block like any other area, on Metal1 to TopMetal2, keeping the kit's
 fill spacing from the block's shapes.
@@ -195,11 +202,15 @@ fill spacing from the block's shapes.
      - 25% to 70%
      - whole chip
 
-An 800 x 800 um window covers a third of the block, so the block's own
+An 800 x 800 um window covers about a sixth of the block, so the block's own
 densities matter to the chip's fill. ``make drc-density`` runs the kit's density
 rules on the block alone and lists, window by window, where it lies below the
-minimum; ``runs/drc_extra.rst`` gives the figures. The keep-out takes fill as
-the monitor allows.
+minimum; ``runs/drc_extra.rst`` gives the figures, which are still those of the
+release 1.0 layout. The keep-out takes fill as the monitor allows.
+
+The kit's extra DRC rules, the latch-up rules LU.c and LU.c1 among them, ran
+clean on the release 1.1 layout together with the main deck: 862 rules and no
+violation (``runs/drc_extra.rst``).
 
 Clocks and resets
 -----------------
@@ -213,18 +224,19 @@ Clocks and resets
      - registers
    * - ``core_clk``
      - 8.398 ns (119.07 MHz)
-     - 1.80 to 1.96 / 1.10 to 1.22 / 0.72 to 0.84
+     - 1.53 to 1.86 / 0.94 to 1.17 / 0.63 to 0.80
      - all registers and the ten SRAMs, apart from the register port's
        ``reg_clk`` side
    * - ``reg_clk``
      - 20 ns (50 MHz)
-     - 0.51 / 0.32 to 0.33 / 0.22 to 0.23
+     - 0.29 to 0.35 / 0.18 to 0.22 / 0.12 to 0.15
      - the register port's ``reg_clk`` side
 
 The arrivals are those of sign-off at the release commit, late and with the
 block's own derates (at the slow corner 1.113, the 5% on-chip variation and
-the 6% aging). The SRAM clock pins are built about 0.3 ns ahead of the
-register mean at the slow corner.
+the 6% aging). The clock pins of eight SRAMs are built about 0.3 ns ahead of
+the register mean at the slow corner. Those of ``u_polar0`` and ``u_polar1``
+are 0.13 ns ahead, because their clock passes a repeater beside the macros.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 block has no path from port to port, and every port is timed against one
@@ -310,17 +322,17 @@ for the whole shift.
    * - 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
-     - 705 each
+     - 658 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 702
+     - 653
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``reg_clk``
      - 80
 
-The 5,717 scan flops are muxed-D flops on the rising edge, and no chain
+The 5,339 scan flops are muxed-D flops on the rising edge, and no chain
 crosses a clock domain. The SRAMs and the first stages of the five
 synchronizers are not in any chain.
 
@@ -328,8 +340,8 @@ In scan shift both clocks run at 40 ns (25 MHz), and every scan port has a
 budget of 12 ns. ``cfr_top_shift.sdc`` holds these constraints, with
 ``test_mode`` and ``scan_en`` held high, so the chip can time the shift through
 the block's scan ports. At the release commit sign-off met the shift with
-+4.66 ns of setup slack at the slow corner and +0.080 ns of hold slack at the
-fast corner.
++3.11 ns of setup slack at the slow corner (+2.32 ns on the reset recovery
+checks) and +0.087 ns of hold slack at the fast corner.
 
 The contents of every SRAM, the twiddle table included, are undefined after a
 core reset or a scan test. Software loads the twiddle and tone-class tables
@@ -402,17 +414,15 @@ OpenSTA, and each constraints file into OpenSTA against the netlist, where any
 warning of the reader (an object that matches nothing) fails. These are the
 results at the release commit.
 
-
-
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
    * - LEF outline against the DEF's die
-     - 2235.84 x 1719.90 um both
+     - 2191.68 x 1685.88 um both
    * - LEF pins
-     - 168 signal pins, the netlist's ports; VDD 29 and VSS 30 straps, all on
+     - 168 signal pins, the netlist's ports; VDD 29 and VSS 29 straps, all on
        TopMetal1
    * - LEF obstructions
      - Metal1 to TopMetal1 and OVERLAP, none on TopMetal2 or in the keep-out
@@ -420,7 +430,7 @@ results at the release commit.
      - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
        arc
    * - ``core_clk`` to ``mod_valid`` at 20 fF
-     - 3.741 ns slow, 2.161 ns typical, 1.388 ns fast
+     - 3.405 ns slow, 1.987 ns typical, 1.285 ns fast
    * - constraints, each mode, against the netlist
      - no warning; both clocks at the mode's period; ``test_mode`` and
        ``scan_en`` at 0 (func) or 1 (shift); 172 input and 156 output delays
@@ -434,9 +444,6 @@ What was not run
 
 * The block holds no metal fill and has not been checked with any. The chip's
   fill and its density check cover it.
-* Of the kit's extra DRC rules, the latch-up rules LU.c and LU.c1 did not
-  finish within sign-off's time-out. The other 290 ran clean on the release
-  layout (``runs/drc_extra.rst``).
 * The kit's stricter antenna deck was not run. Sign-off's antenna check and the
   flow's ``check_antennas`` pass, and the SRAM LEFs carry their antenna areas.
 * No view of the scan shift mode was written in Liberty. The chip times the

@@ -327,6 +327,18 @@ southeast corner by its pins. Soft blockages keep general logic out of the
 first 100 um in front of each row's pin edge, apart from the pin registers;
 the channels are not blocked.
 
+The register port's cells are held in a strip along the south edge, from the
+south row's halo to the east edge, as tall as their area needs at 52%
+(5,525 um2 of cells give 34 um, rounded up to whole rows). Release 1.0 gave
+them the whole corner below the east pair, about 350 x 560 um, which stayed
+nearly empty because nothing else is drawn there.
+
+Rows are filled after routing with plain fillers, widest first
+(``sg13g2_fill_8`` down to ``sg13g2_fill_1``). Each filler carries an Activ
+stub beside its VSS rail that the kit's latch-up rules take for an abutted
+tie, and the time of those rules grows with the number of stubs on a row, so
+the wide fillers cut it by about ten (``runs/drc_extra.rst``).
+
 Tie cells
 ---------
 
@@ -362,8 +374,13 @@ A trunk piece that lies wholly within 3 um of a pin of a cell on its own net
 closer to its neighbours than double spacing, because the pin is drawn at the
 cells' own pitch and no wider wire reaches it. Such pieces are counted and
 listed apart, by length, and every other trunk piece keeps 0.42 um from every
-other shape on its layer. The SRAM clock pins are about 0.3 ns ahead of the
-register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
+other shape on its layer. A ring of Metal4 obstruction as wide as the layer's
+spacing runs around every macro, so no Metal4 wire comes within double
+spacing of an SRAM's upright supply pins. The trunk may not cross a macro, so
+a tree cell whose driver lies across one gets a repeater at the middle of the
+macro's open side, which halves the wire that runs around it. A clock port
+with more than 8 loads gets one more level of buffers. The SRAM clock pins
+are about 0.3 ns ahead of the register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
 (``sg13g2_slgcp_1``) cut the clock to the FFT data path, each clipper lane, the
 output stage and the loader when they are idle; their test enable is
 ``scan_en``, and ``test_mode`` forces their enable.
@@ -395,12 +412,41 @@ The RTL is frozen at the commit that declares it in the README. Its first
 synthesis gives 36,166 logic cells and 581,363 um2 of standard cells with one
 clipper lane (``runs/synthesis.rst``), and the ten SRAMs take 1,221,685 um2.
 
-The outline follows from that netlist. The floorplan script sums the standard
-cells (with the tie cells that the floorplan adds) and the macros, divides by
-0.52 and adds the 200 x 200 um keep-out, which gives the core area. At 1.3:1 and
-with the rows snapped to the site grid this is a core of 2215.68 x 1697.22 um
-inside a die of 2235.84 x 1719.90 um, 3,845,472 um2 (``runs/floorplan.rst``).
-Utilization over the core less the keep-out is 51.92% at the floorplan.
+The outline follows from the synthesized netlist. The floorplan script sums
+the standard cells, the tie cells that stay after sharing, the growth of the
+flops that scan insertion swaps for their twins and the macros, divides by
+0.52 and adds the 200 x 200 um keep-out, which gives the core area. At 1.3:1
+and with the rows snapped to the site grid the die follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - standard cells of the netlist
+     - 581,533 um2
+     - 553,069 um2
+   * - tie cells counted
+     - 6,527 copies, 47,370 um2
+     - 768 shared, 5,574 um2
+   * - scan twins
+     - 5,717 flops, 82,983 um2
+     - 5,339 flops, 77,497 um2
+   * - core
+     - 2215.68 x 1697.22 um
+     - 2171.52 x 1663.20 um
+   * - die
+     - 2235.84 x 1719.90 um, 3,845,421 um2
+     - 2191.68 x 1685.88 um, 3,694,914 um2
+   * - utilization over the core less the keep-out
+     - 51.92%
+     - 51.95%
+
+Release 1.1 keeps the RTL and builds it for area. Synthesis no longer keeps
+registers that equal another register or a constant (378 of them, mostly the
+repeated pin registers of memories that share a bus), and it builds at its
+highest effort with area as the goal (``runs/area.rst``).
 
 Changes to the RTL after the freeze need a reason from a report, a review or a
 failing test, and are listed with that reason in the README.
