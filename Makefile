@@ -151,7 +151,7 @@ signoff: eco
 	$(MAKE) --no-print-directory views
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
 
-# The kit's extra DRC rules, on their own: over an hour on this die
+# The kit's extra DRC rules, on their own: about half an hour on this die
 DRC_EXTRA_CORES ?= 4
 DRC_EXTRA_OUT ?= $(BUILD)/signoff/extra
 .PHONY: drc-extra

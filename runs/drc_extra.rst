@@ -78,10 +78,164 @@ rules are open: a time-out is a failure, not a pass, and
 ``signoff/pending`` lists the item (``cfr_extra:drc``). As the deck reads,
 both rules grow the contacts of every abutted well or substrate tie within
 its active area by up to 6 um in 0.21 um steps, on the whole die at once
-(every extra part logs that it runs flat). ``signoff/cfr_extra.toml`` now sets
-``patience = 12``, so the next ``make drc-extra`` can run them for up to 12
-hours. That run was not made, since it takes longer than the time left before
-this release.
+(every extra part logs that it runs flat).
+
+Second run on the release 1.0 layout
+------------------------------------
+
+The extra rules ran a second time on the release 1.0 layout (the kept DEF and
+GDS of run 6) at the start of a session, ahead of every other run, on cores
+of their own, with ``patience = 5.5`` in ``signoff/cfr_extra.toml`` so that
+the time-out falls at 5.5 hours, inside the eight hours that a session keeps
+its runs. It finished after 10,668 s, under the time-out, with every rule clean, LU.c and
+LU.c1 included. The latch-up part took 10,329 s (172 minutes) of one core::
+
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    KLayout DRC run for maximum ruleSet completed in 10329.01 seconds
+
+The sign-off command's only failure was the open-item row, which had nothing
+left under it::
+
+    FAIL  drc          3 of 4 items passed, 10668 s
+            fail pending/*: nothing fails under the pending row cfr_extra:drc: remove the row
+
+So the release 1.0 layout is clean on the kit's extra rules as well. The two
+runs before had shared their cores (run 5 and run 6 overlapped from 09:27 to
+11:32, and LU.a took 746 s and 1,025 s there against 726 s here), and a part
+that needs 172 to 176 minutes of a core ran past the 180-minute time-out.
+
+What the latch-up rules' time follows
+-------------------------------------
+
+The rows of the release 1.0 layout hold 46,331 logic cells and 440,814 filler
+cells (429,771 ``sg13g2_fill_2`` and 11,043 ``sg13g2_fill_1``). Every cell of
+the kit, fillers included, carries its own ties: an Activ strip with contacts
+under each rail, n+ in NWell under VDD and p+ (pSD) under VSS. The part runs
+flat, so the strips of abutting cells merge, and each of the 225 VSS rails
+becomes one p+ polygon of up to 18,240 vertices, 107 of them the full width
+of a row. Each filler also has a small Activ stub beside its VSS strip that
+lies outside pSD. The stub is n+ and shares an edge with the p+ strip, so the
+deck takes every filler for an abutted substrate tie.
+
+LU.c and LU.c1 run together in one KLayout part, flat and on one thread.
+Before either rule starts, the part splits Activ into n+ and p+, finds the
+abutted ties, and selects the diffusions that touch one
+(``Abut_PWell_Tie_NAct``, ``Abut_NWell_Tie_PAct``). That selection is a
+polygon-by-polygon interaction with the first layer holding the 449,021 n+
+pieces on the p+ strips (440,814 of them filler stubs) and the second the
+strips themselves, so each stub works through the whole strip it sits on. Its
+time follows the number of stubs on a strip times the strip's vertex count,
+summed over the strips, and on a row of fillers it grows with the square of
+the row length. The rules' own growth of the contacts by 6 um in 29 steps
+costs little, since it starts from 58,551 (LU.c) and 20,393 (LU.c1) contacts.
+LU.a, LU.d and LU.d1, which ended in 9 to 17 minutes, take the long strips as
+the first layer of their interactions, so each strip is handled once.
+
+The part's own log is written only when KLayout exits, so no log shows where
+the stopped runs stood. Runs of the same part with KLayout's timing of every
+operation, on bands clipped from the checked GDS of run 6 and on the whole of
+it, one thread each, showed the selection above taking 82% to 97% of the part,
+at 1.0 to 1.9 us per unit of stubs times strip vertices (the whole die costs
+most per unit, which we did not explain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - stubs x strip vertices
+     - ``Abut_PWell_Tie_NAct``
+     - whole part
+   * - 5 rows of fillers, 250 um wide
+     - 2.18e6
+     - 2.2 s
+     - 2.7 s
+   * - the same rows, 1000 um
+     - 3.45e7
+     - 37.3 s
+     - 39.0 s
+   * - the same rows, 2216 um
+     - 1.65e8
+     - 189.5 s
+     - 195.8 s
+   * - whole release 1.0 layout
+     - 5.17e9
+     - 9,950 s
+     - 10,561 s (176 minutes)
+   * - whole release 1.0 layout, refilled with the four filler sizes
+     - 4.79e8
+     - 580.8 s
+     - 929.1 s
+
+Filled widest first (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) the same
+rows hold 130,355 fillers, the strips carry 138,562 stubs instead of 449,021
+and 555,148 vertices instead of 1,796,984, and the product falls by a factor of
+11. The wide fillers are plain fillers with the Metal1 rails as their only
+metal, like the two narrow ones, and wells, implants, ties and contacts stay
+as they were. Only the fillers' Activ and GatPoly stubs get wider, which adds
+2.8% of the die to Activ (toward the global minimum that the block misses
+alone) and 4.9% to GatPoly, which has only a minimum.
+
+Release 1.1 layout
+------------------
+
+Release 1.1 fills its rows widest first (``FILL_CELLS`` in
+``flow/config.mk``), and the extra rules then finished on its layout.
+
+The run on the layout of the release run (run 7, commit ``a9fef28``, the
+kept DEF and GDS) finished in 26 minutes at ``-j 4`` with every rule clean.
+The sign-off command ran 862 KLayout rules, the main deck and the extra
+rules, and its only failure was the open-item row, which had nothing left
+under it::
+
+    FAIL  drc          3 of 4 items passed, 1589 s
+            fail pending/*: nothing fails under the pending row cfr_extra:drc: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rules
+     - markers
+     - time, release 1.0 layout, second run
+     - time, release 1.1 layout
+   * - front end (wells, buried layers, Activ, thick gate oxide, GatPoly and
+       their fill, implants)
+     - 194
+     - 0
+     - 90 minutes
+     - 21 minutes
+   * - latch-up: LU.a
+     - 1
+     - 0
+     - 12 minutes
+     - 6 minutes
+   * - latch-up: LU.d, LU.d1
+     - 2
+     - 0
+     - 9 and 9 minutes
+     - 7 and 7 minutes
+   * - latch-up: LU.c, LU.c1
+     - 2
+     - 0
+     - 172 minutes (not finished in 180 minutes in run 5 and run 6)
+     - 15 minutes
+   * - back end: metal, via, fill and slit rules
+     - 93
+     - 0
+     - 5 minutes
+     - 5 minutes
+
+The same rules had run clean on two earlier layouts of 1.1, which differ from
+the release layout only in a few clock and signal routes (27 minutes each).
+``signoff/pending`` no longer lists the extra rules, and a run of the same
+configuration without the row ended::
+
+    PASS  drc          3 of 3 items passed, 1516 s
+    SIGNOFF PARTIAL cfr-extra (not signed off): 1 passed; not run: ...
+
+The run is partial only because it checks DRC alone (``--only drc``).
+
 
 Density
 -------
@@ -155,3 +309,56 @@ second run of the same configuration with that row in place ended::
 The row is keyed to the density configuration, and the sign-off run of
 ``signoff/cfr.toml`` with both rows in place still gave SIGNOFF PASS
 (30 checks).
+
+The density rules ran again on the release 1.1 layout (run 7), in 22 minutes
+at ``-j 4``, with the row of ``signoff/pending`` in place::
+
+    OPEN  drc          3 of 16 items passed, 1296 s
+    SIGNOFF PARTIAL cfr-density (not signed off): 0 passed; open: drc
+
+The same rules miss as in 1.0, and on Metal1 six of the 800 x 800 um windows
+miss against two. The wide fillers add to Activ and GatPoly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 1.0
+     - release 1.1
+     - global rule
+   * - Activ
+     - 29.26%
+     - 32.08%
+     - 35% to 55%
+   * - GatPoly
+     - 18.99%
+     - 23.75%
+     - at least 15%
+   * - Metal1
+     - 25.00%
+     - 25.13%
+     - 35% to 60%
+   * - Metal2
+     - 15.64%
+     - 16.02%
+     - 35% to 60%
+   * - Metal3
+     - 17.95%
+     - 18.75%
+     - 35% to 60%
+   * - Metal4
+     - 18.82%
+     - 19.78%
+     - 35% to 60%
+   * - Metal5
+     - 10.12%
+     - 10.86%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.68%
+     - 5.68%
+     - 25% to 70%
+   * - TopMetal2
+     - 0
+     - 0
+     - 25% to 70%

@@ -14,3 +14,8 @@ signoff run 6 (release 1.0),e1d8da5,GDS after trunk ECO and whole sign-off from 
 drc extra rules run 5 layout,a6f3c8a,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
 drc extra rules run 6 layout,e1d8da5,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
 drc density run 6 layout,e1d8da5,DRC density rules (--only drc),,,,,density minima missed on Activ and Metal1 to TopMetal2 (no metal fill),,runs/drc_extra.rst
+signoff run 7 attempt 1 (release 1.1),1b8b8e6,whole sign-off from a fresh clone; stopped at the own trunk check,+0.307,0,+0.056,62 tracks on 40 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1923141,runs/signoff.rst
+signoff run 7 attempt 2 (release 1.1),dc979a5,whole sign-off from a fresh clone; stopped at the own clock slew check,,,,,0 (router); 0 (DRC main deck),,runs/signoff.rst
+signoff run 7 (release 1.1),a9fef28,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views,+0.436,0,+0.072,150 tracks on 41 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1924883,runs/signoff.rst
+drc extra rules run 6 layout second run,e1d8da5,DRC extra rules (--only drc) with a 5.5-hour time-out; finished,,,,,0 markers in all 862 rules in 10668 s; LU.c and LU.c1 finished in 10329 s,,runs/drc_extra.rst
+drc extra rules release 1.1 layouts,1b8b8e6 dc979a5 a9fef28,DRC extra rules (--only drc),,,,,0 markers in all 862 rules on each of the three layouts (26 to 27 minutes),,runs/drc_extra.rst
