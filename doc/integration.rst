@@ -205,8 +205,9 @@ fill spacing from the block's shapes.
 An 800 x 800 um window covers about a sixth of the block, so the block's own
 densities matter to the chip's fill. ``make drc-density`` runs the kit's density
 rules on the block alone and lists, window by window, where it lies below the
-minimum; ``runs/drc_extra.rst`` gives the figures, which are still those of the
-release 1.0 layout. The keep-out takes fill as the monitor allows.
+minimum; ``runs/drc_extra.rst`` gives the figures of the release 1.1 layout
+(Metal2 at 16.0% over the die and below 25% in every window). The keep-out
+takes fill as the monitor allows.
 
 The kit's extra DRC rules, the latch-up rules LU.c and LU.c1 among them, ran
 clean on the release 1.1 layout together with the main deck: 862 rules and no
