@@ -184,6 +184,14 @@ area: eco
 	python3 scripts/area_report.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	  --final $(FINAL_DEF) --out $(BUILD)/area/area.rst
 
+# Power of the last sign-off run by kind, unit and clock gate, with the gates' and SRAMs' duties
+.PHONY: power-report
+power-report:
+	mkdir -p $(BUILD)/power
+	python3 scripts/power_report.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
+	  $(foreach lib,$(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib)),--liberty $(lib)) --out $(BUILD)/power/power.rst
+
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks
 
