@@ -34,10 +34,19 @@ module cfr_bank_mem (
     end
   end
 
+  // Each port's pins load only with a request, so the macro's pins and these registers stay
+  // still between accesses, and synthesis can gate their clock.
   always_ff @(posedge clk) begin
-    rd_addr_q <= rd_addr;
-    wr_addr_q <= wr_addr;
-    wr_data_q <= wr_data;
+    if (rd_req) begin
+      rd_addr_q <= rd_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_req) begin
+      wr_addr_q <= wr_addr;
+      wr_data_q <= wr_data;
+    end
   end
 
   // Read capture

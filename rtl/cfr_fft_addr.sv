@@ -140,6 +140,9 @@ module cfr_fft_addr #(
   logic [2:0]       tw_req_next;
   logic [2:0]       tw_unity_next;
   logic             transform;
+  logic [2:0]       tw_held;
+  logic [2:0][8:0]  tw_last;
+  logic [2:0]       tw_repeat;
 
   assign transform = inverse || forward;
 
@@ -179,7 +182,33 @@ module cfr_fft_addr #(
       tw_exponent[2] = exponent + {exponent[9:0], 1'b0};
     end
     tw_unity_next = {1'b0, radix2, 1'b0};
-    tw_req_next = (issue && transform) ? ~tw_unity_next : 3'b000;
+    for (int m = 0; m < 3; m++) begin
+      tw_repeat[m] = tw_held[m] && (tw_exponent[m][8:0] == tw_last[m]);
+    end
+    tw_req_next = (issue && transform) ? (~tw_unity_next & ~tw_repeat) : 3'b000;
+  end
+
+  // Repeated twiddle reads
+  // A twiddle memory's read register keeps the last word read until the next read, so an issue
+  // whose entry is the one that its multiplier read last leaves the memory alone. The inverse
+  // transform keeps one entry for up to 128 issues in a row. Outside a transform the register port
+  // may read and write the tables, so a word counts as held only within one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tw_held <= '0;
+    end else if (flush || !transform) begin
+      tw_held <= '0;
+    end else begin
+      tw_held <= tw_held | tw_req_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 3; m++) begin
+      if (tw_req_next[m]) begin
+        tw_last[m] <= tw_exponent[m][8:0];
+      end
+    end
   end
 
   // Issue pipeline, cycles -1 to 6

@@ -31,11 +31,20 @@ module cfr_polar_mem (
     end
   end
 
+  // The pins load only with a request, and the write data and mask only with a write, so the
+  // macro's pins and these registers stay still between accesses, and synthesis can gate their clock.
   always_ff @(posedge clk) begin
-    we_q <= we;
-    addr_q <= addr;
-    wdata_q <= wdata;
-    wmask_q <= wmask;
+    if (req) begin
+      we_q <= we;
+      addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req && we) begin
+      wdata_q <= wdata;
+      wmask_q <= wmask;
+    end
   end
 
   // Read capture
