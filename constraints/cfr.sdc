@@ -132,10 +132,20 @@ port_input $core_outside $core_test_ns [get_ports {test_mode scan_en}]
 # Both resets assert asynchronously and release through a synchronizer in each domain they reach,
 # so their pins have no clock. Bound every path from them instead, well inside one core_clk period.
 # In scan test the same bound covers the bypass from each pin to every register of its domain.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# A synchronizer needs no hold check on its asynchronous reset, and the pin has no clock to check
-# it against.
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# Synthesis reads the bound as an input delay of the pin's own clock that leaves the same 8 ns: the
+# reset pins reach every register enable through the registers' reset-to-output arcs, and synthesis
+# turns no enable into a clock gate where a path with an exception reaches it (the synthesis record
+# in runs/synthesis.rst shows 638 bits kept off the gates that way). Layout and sign-off read the
+# exception.
+if {[info exists ::sdc_stage] && $::sdc_stage eq "synthesis"} {
+    set_input_delay [expr {$core_period - 8.0}] -clock core_clk [get_ports core_rst_n]
+    set_input_delay [expr {$reg_period - 8.0}] -clock reg_clk [get_ports reg_rst_n]
+} else {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+    # A synchronizer needs no hold check on its asynchronous reset, and the pin has no clock to
+    # check it against.
+    set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+}
 
 # Crossings between reg_clk and core_clk
 # The clocks are asynchronous. Every reg_clk to core_clk path is the request level into a
