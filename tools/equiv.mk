@@ -4,7 +4,8 @@
 # resolved first. It also refuses inputs that lie in its working folder, so each run keeps its files
 # one folder below EQUIV_DIR.
 EQUIV_DIR := $(shell realpath -m build)/equiv
-EQUIV_STAGES := $(shell realpath -m $(SYNTH_DIR)/stages)
+# Hints of the synthesis run: its stages and the clock gates it made
+EQUIV_STAGES := $(shell realpath -m $(SYNTH_DIR)/hints)
 EQUIV_RESULTS = $(shell realpath -m build)/flow/results/ihp-sg13g2/cfr/$(FLOW_VARIANT)
 EQUIV_PLACED_SOURCE ?= $(EQUIV_RESULTS)/3_place.odb
 EQUIV_ROUTED_SOURCE ?= $(EQUIV_RESULTS)/6_final.odb

@@ -56,7 +56,8 @@ foreach macro $macros {
 
 # Cells kept out of the netlist
 # The library already bars the clock gates and the signal holder, and the platform adds the large
-# reset flop. The RTL's own sg13g2_slgcp_1 instances stay as placed, which OUT-012 reports. Scan
+# reset flop. The gate with a test enable is freed again for clock gating; the RTL's own
+# sg13g2_slgcp_1 instances stay as placed, which OUT-012 reports. Scan
 # flops are left to scan insertion, which swaps every plain flop for its twin, and delay cells to
 # hold repair.
 set_dont_use {
@@ -64,6 +65,7 @@ set_dont_use {
     sg13g2_sdf*
     sg13g2_dlygate*
 }
+unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Registers as written
@@ -72,6 +74,14 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # registers go, which the register check pairs as merged.
 set_register_policy keep
 set_design_rules -same_polarity
+
+# Clock gating
+# Register enables become clock gates with a test enable (sg13g2_slgcp_1); layout ties each new
+# gate's test enable to scan_en. Settings from the plan's section on clock gating: a gate pays from
+# two bits (its area against two enable multiplexers, and its clock power against two registers'
+# at any duty up to a half), and it drives at most six registers with no buffer behind it, within
+# the clock-pin slew of 150 ps at the typical corner.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2 -max_bits 6
 
 # Unit boundaries
 # For the area record only (make synth-units): registers then cannot merge across units.
@@ -89,6 +99,7 @@ link_design cfr_top
 
 set sdc_mode func
 set sdc_role slow
+set sdc_stage synthesis
 read_sdc -read_dir /opt/signoff constraints/cfr.sdc
 
 # Area first: the clock is met by the layout's repair, and the SRAM reads bind setup, not the logic.
@@ -96,6 +107,8 @@ synthesize -effort max -goal area -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/cfr_top.v
+write_hints $out_dir/hints
+write_register_record $out_dir/registers.tsv
 if {[info exists ::env(SYNTH_UNITS)]} {
     stat > $out_dir/units.txt
 }
