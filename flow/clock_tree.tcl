@@ -12,8 +12,27 @@ proc clock_tree_cell { inst } {
   return 0
 }
 
+# A clock gate that drives registers alone, with no tree behind it, is a leaf of the tree like a
+# register: the clock gates that synthesis adds for a few registers each are such leaves.
+proc clock_leaf_gate { inst } {
+  if { ![string match *lgcp* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [clock_tree_cell [$iterm getInst]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Nets of a clock network from its port, as {net sinks} pairs
-# Buffers, inverters and clock gates pass the walk on; every other load is a sink.
+# Buffers, inverters and clock gates pass the walk on; every other load is a sink, and so is a leaf
+# clock gate, which the walk still passes.
 proc clock_network { port } {
   set block [ord::get_db_block]
   set start [[$block findBTerm $port] getNet]
@@ -38,6 +57,9 @@ proc clock_network { port } {
             lappend queue [$output getNet]
           }
         }
+        if { [clock_leaf_gate $inst] } {
+          incr sinks
+        }
       } else {
         incr sinks
       }
@@ -47,13 +69,18 @@ proc clock_network { port } {
   return $found
 }
 
-# The trunk is every net of the network that reaches no sink directly.
+# The trunk is every net of the network that drives a buffer, an inverter or a clock gate with a
+# tree behind it. A net that also reaches registers, beside a gate with a buffer behind it, is
+# trunk too; leaf clock gates count as registers.
 proc clock_trunk_nets { } {
   set trunk {}
   foreach port {core_clk reg_clk} {
     foreach {net sinks} [clock_network $port] {
-      if { $sinks == 0 } {
-        lappend trunk $net
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [clock_tree_cell [$iterm getInst]] && ![clock_leaf_gate [$iterm getInst]] } {
+          lappend trunk $net
+          break
+        }
       }
     }
   }
@@ -69,14 +96,65 @@ proc clock_pin_latency { pin clock corner } {
   return ""
 }
 
+# The clock gate nearest above each sink of a network, by instance name: the RTL's gates by name,
+# the gates that synthesis adds by the unit of their registers, and "free clock" for none.
+proc clock_sink_gates { port } {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue [list [list [[$block findBTerm $port] getNet] "free clock"]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item net gate
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [clock_tree_cell $inst] } {
+        set below $gate
+        if { [string match *lgcp* [[$inst getMaster] getName]] } {
+          set below [$inst getName]
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [list [$output getNet] $below]
+          }
+        }
+      } else {
+        dict set found [$inst getName] $gate
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_gate_group { gate sink } {
+  if { $gate == "free clock" } {
+    return $gate
+  }
+  if { [string match *.u_clock_gate.u_cell $gate] } {
+    return "RTL gate [string map {.u_clock_gate.u_cell {} \\ {}} $gate]"
+  }
+  return "synthesis gates, [lindex [split $sink .] 0]"
+}
+
 proc clock_report { {corner slow} } {
   set block [ord::get_db_block]
   puts "Clock tree figures at the $corner corner"
   foreach clock {core_clk reg_clk} {
     set latencies {}
     set macros {}
+    set gates [clock_sink_gates $clock]
+    set groups [dict create]
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set name [$inst getName]
+      set master [$inst getMaster]
       set latency [clock_pin_latency $pin $clock $corner]
       if { $latency == "" } {
         continue
@@ -85,6 +163,9 @@ proc clock_report { {corner slow} } {
         lappend macros [get_full_name $pin] $latency
       } elseif { ![string match *lgcp* [$master getName]] } {
         lappend latencies $latency
+        if { [dict exists $gates $name] } {
+          dict lappend groups [clock_gate_group [dict get $gates $name] $name] $latency
+        }
       }
     }
     set count [llength $latencies]
@@ -101,6 +182,13 @@ proc clock_report { {corner slow} } {
       $clock $count $low $high $mean $far]
     foreach {pin latency} $macros {
       puts [format "  %-8s %-28s %.3f ns, %+.3f ns from the mean" $clock $pin $latency [expr { $latency - $mean }]]
+    }
+    foreach group [lsort [dict keys $groups]] {
+      set values [dict get $groups $group]
+      set group_mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+      puts [format "  %-8s %-36s %5d registers, latency %.3f to %.3f ns, mean %+.3f ns from the clock's" \
+        $clock $group [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr { $group_mean - $mean }]]
     }
   }
 }

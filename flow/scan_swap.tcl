@@ -43,3 +43,24 @@ puts "Scan swap: $swapped flops now muxed-D, [llength $skipped] synchronizer fir
 foreach name $skipped {
   puts "  plain: $name"
 }
+
+# Test enables of the clock gates that synthesis added
+# Synthesis ties their test enable low. Like the RTL's own gates, each opens in scan shift, so that
+# the chains shift through every register behind it.
+set tied 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sg13g2_slgcp_1" } {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if { $net != "NULL" && [$net getName] == "scan_en" } {
+    continue
+  }
+  if { $net != "NULL" } {
+    $enable disconnect
+  }
+  $enable connect $scan_enable
+  incr tied
+}
+puts "Scan enable: $tied clock gates from synthesis now open in scan shift"

@@ -669,6 +669,15 @@ def trace_trees(design):
                 else:
                     loads["other"].append((inst, pin))
             seen[name] = {"level": level, **loads}
+        # A clock gate that drives registers alone, with no tree behind it, is a leaf like a register.
+        for name, info in seen.items():
+            for entry in list(info["repeaters"]):
+                inst, master, kind = entry
+                onward = pin_net.get((inst, "GCLK"))
+                if kind == "clock gate" and onward in seen and not seen[onward]["repeaters"]:
+                    info["repeaters"].remove(entry)
+                    info["sinks"].append((inst, master))
+                    info.setdefault("leaf_gates", []).append(inst)
         trees[port] = seen
     return trees
 
@@ -944,10 +953,11 @@ def main():
         nets = [name for name, info in tree.items() if info["repeaters"]]
         trunk.update(nets)
         gates = sum(1 for info in tree.values() for _, _, kind in info["repeaters"] if kind == "clock gate")
-        sinks = sum(len(info["sinks"]) for info in tree.values())
+        leaf_gates = sum(len(info.get("leaf_gates", [])) for info in tree.values())
+        sinks = sum(len(info["sinks"]) for info in tree.values()) - leaf_gates
         depth = max(info["level"] for info in tree.values())
-        print(f"  {port}: {len(tree)} nets, {len(nets)} above the leaf level, {gates} clock gates, "
-              f"{sinks} clock pins, {depth} levels")
+        print(f"  {port}: {len(tree)} nets, {len(nets)} above the leaf level, {gates} clock gates with a tree "
+              f"behind, {leaf_gates} leaf clock gates, {sinks} clock pins, {depth} levels")
         for name, info in tree.items():
             for inst, pin in info["other"]:
                 print(f"    note: {name} also reaches {inst}/{pin}, which is not a clock pin")
