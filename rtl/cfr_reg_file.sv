@@ -9,6 +9,8 @@
 module cfr_reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        req_level_sync,
   input  logic        hold_we,
   input  logic [5:0]  hold_addr,
@@ -56,6 +58,8 @@ module cfr_reg_file (
   logic             frame_err;
   logic [9:0]       table_addr;
   logic [255:0][1:0] class_table;
+  logic             class_write;
+  logic             class_gclk;
   logic             table_open;
   logic             table_twiddle;
   logic             table_access;
@@ -282,10 +286,21 @@ module cfr_reg_file (
   end
 
   // Tone classes
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table changes only while it is loaded, so its registers take the clock only on a write to
+  // it. Each entry keeps its own enable behind the gate.
+  assign class_write = table_write & ~table_twiddle;
+
+  cfr_clock_gate u_class_gate (
+    .clk(clk),
+    .enable(class_write | test_mode),
+    .test_enable(scan_en),
+    .gclk(class_gclk)
+  );
+
+  always_ff @(posedge class_gclk or negedge rst_n) begin
     if (!rst_n) begin
       class_table <= '0;
-    end else if (table_write && !table_twiddle) begin
+    end else if (class_write) begin
       class_table[table_addr[7:0]] <= cmd_wdata[1:0];
     end
   end

@@ -181,6 +181,8 @@ module cfr_top (
   cfr_reg_file u_reg_file (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .req_level_sync(req_level_sync),
     .hold_we(hold_we),
     .hold_addr(hold_addr),

@@ -2,9 +2,12 @@
 -timescale 1ns/1ps
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/cfr_pkg.sv
 rtl/cfr_sync.sv
 rtl/cfr_reset_sync.sv
+rtl/cfr_clock_gate.sv
 rtl/cfr_table_mem.sv
 rtl/cfr_reg_port.sv
 rtl/cfr_reg_file.sv

@@ -138,6 +138,8 @@ module tb;
   cfr_reg_file u_file (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
     .req_level_sync(req_level_sync),
     .hold_we(hold_we),
     .hold_addr(hold_addr),
