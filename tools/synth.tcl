@@ -80,8 +80,12 @@ set_design_rules -same_polarity
 # gate's test enable to scan_en. Settings from the plan's section on clock gating: a gate pays from
 # two bits (its area against two enable multiplexers, and its clock power against two registers'
 # at any duty up to a half), and it drives at most six registers with no buffer behind it, within
-# the clock-pin slew of 150 ps at the typical corner.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2 -max_bits 6
+# the clock-pin slew of 150 ps at the typical corner. Registers behind one of the RTL's gates get no
+# second gate: nested gates made the tree balance the output stage's branch 0.18 ns late, and the
+# port registers there set the port skew. The tone class table has a gate of its own in the RTL,
+# which opens only while the table is written; its 256 entries of two bits each keep their enables
+# behind it rather than take a gate each.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2 -max_bits 6 -not_behind_gates
 
 # Unit boundaries
 # For the area record only (make synth-units): registers then cannot merge across units.
