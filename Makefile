@@ -126,7 +126,7 @@ $(BUILD)/stamps/route.done: $(BUILD)/stamps/place.done
 route: $(BUILD)/stamps/route.done
 
 # Clock trunk ECO: the trunk's Metal4 and Metal5 pieces at the rule's width, and the GDS streamed again
-ECO_SCRIPTS = flow/eco/trunk.tcl flow/eco/check.tcl
+ECO_SCRIPTS = flow/eco/trunk.tcl flow/eco/reroute_lib.tcl flow/eco/reroute.tcl flow/eco/check.tcl
 
 $(BUILD)/stamps/eco.done: $(BUILD)/stamps/route.done $(ECO_SCRIPTS)
 	# Keep the routed layout as it left the flow, once after each route.
@@ -134,6 +134,11 @@ $(BUILD)/stamps/eco.done: $(BUILD)/stamps/route.done $(ECO_SCRIPTS)
 	  for ext in def odb gds; do cp $(FLOW_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/6_final_pre_eco.$$ext; done; \
 	fi
 	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk > $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
+	# Up to four more rounds for neighbours that the router moved against a wide trunk piece
+	for round in 2 3 4 5; do \
+	  $(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_eco_round_$$round >> $(BUILD)/flow/eco.log 2>&1 \
+	    || { tail -30 $(BUILD)/flow/eco.log; exit 1; }; \
+	done
 	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/check.tcl RUN_LOG_NAME_STEM=6_eco_check >> $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
 	$(FLOW_ROUTE) do-gds >> $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
 	touch $@

@@ -137,8 +137,9 @@ proc clock_gate_group { gate sink } {
   if { $gate == "free clock" } {
     return $gate
   }
-  if { [string match *.u_clock_gate.u_cell $gate] } {
-    return "RTL gate [string map {.u_clock_gate.u_cell {} \\ {}} $gate]"
+  # The RTL's gates are the cell u_cell of a clock gate wrapper; synthesis names its own.
+  if { [string match *.u_cell $gate] } {
+    return "RTL gate [string map {.u_cell {} \\ {}} $gate]"
   }
   return "synthesis gates, [lindex [split $sink .] 0]"
 }

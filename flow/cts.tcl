@@ -73,6 +73,9 @@ global_connect
 # Clock roots by their pins
 # The tree builder can leave the first cell of a tree some rows away from its port, and the port's
 # wire then runs along the die edge between the other pins, where the trunk's spacing can't be kept.
+# It also picked a small buffer for the root of core_clk, whose first level spans half the die from
+# the west edge: its slew reached 0.41 ns at the slow corner after routing, over the clock limit of
+# 0.4 ns, and every register's clock came later by it. Each root becomes the largest buffer.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach port {core_clk reg_clk} {
@@ -80,6 +83,9 @@ foreach port {core_clk reg_clk} {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   foreach iterm [[$bterm getNet] getITerms] {
     set root [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$root getMaster] getName]] } {
+      $root swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    }
     set master [$root getMaster]
     set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
     set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]

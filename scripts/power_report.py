@@ -218,7 +218,8 @@ def unit_of(name):
 def gate_kind(gate):
     if gate is None:
         return "free clock"
-    return "RTL gates" if ".u_clock_gate." in gate else "synthesis gates"
+    # The RTL's gates are the cell u_cell of a clock gate wrapper; synthesis names its own.
+    return "RTL gates" if gate.endswith(".u_cell") else "synthesis gates"
 
 
 def milliwatts(value):
@@ -314,7 +315,7 @@ def report(args):
         if duty is None:
             raise ReportError(f"no activity for {gate}.GATE")
         if gate_kind(gate) == "RTL gates":
-            gate_rows.append([gate.replace(".u_clock_gate.u_cell", ""), 1, bits, f"{duty[1]:.3f}",
+            gate_rows.append([gate[:-len(".u_cell")], 1, bits, f"{duty[1]:.3f}",
                               milliwatts(flop_power), milliwatts(tree_power)])
         else:
             owner = collections.Counter(unit_of(name) for name, found in flop_gate.items() if found == gate)
@@ -331,9 +332,9 @@ def report(args):
                           milliwatts(flop_power), milliwatts(tree_power)])
     table(lines, ["gate", "gates", "bits", "duty", "flops mW", "gate and tree mW"], gate_rows)
 
-    lines += ["SRAMs: enable duty by port (share of the workload with MEN high, and with WEN high while "
-              "MEN is), the power that the clock-edge energies of the Liberty view give at those duties, "
-              "and the power of the check.", ""]
+    lines += ["SRAMs: duty of MEN and of WEN by port (the share of the workload in which each is high), "
+              "the power that the clock-edge energies of the Liberty view give at those duties (where WEN "
+              "moves, the share of accesses that write is taken as its duty), and the power of the check.", ""]
     sram_rows = []
     for name, cell, power in sorted(macro_rows):
         if cell not in energies:

@@ -41,7 +41,7 @@ def test_good_case_passes(tmp_path):
     assert found["flip-flops, free clock"][:2] == ["1", "0.006"]
     assert found["clock gates, RTL"][:2] == ["1", "0.002"]
     assert found["clock gates, synthesis"][:2] == ["1", "0.003"]
-    assert found["u_engine"] == ["1", "1", "0.250", "0.004", "0.002"]
+    assert found["u_engine.u_clock_gate"] == ["1", "1", "0.250", "0.004", "0.002"]
     assert found["u_bank0 (synthesis)"] == ["1", "1", "0.500", "0.005", "0.003"]
     # Read energy 10 pJ in half the cycles of a 119.07 MHz clock
     assert found["u_store"][-2:] == ["0.595", "1.000"]

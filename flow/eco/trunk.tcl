@@ -4,10 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 source [file join $::env(CFR_ROOT) tools layout.tcl]
-
-proc unescaped { name } {
-  string map {\\ {}} $name
-}
+source [file join [file dirname [info script]] reroute_lib.tcl]
 
 # Trunk pieces on Metal4 and Metal5 at the rule's width
 # The router tapers a rule net to the default width for the last few microns before a pin, and the DEF
@@ -59,108 +56,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $results/6_eco_untapered.def
 
 # Spacing against the wide pieces
-set violations [layout_route_check $reports/6_eco_untapered_drc.rpt]
+lassign [eco_trunk_neighbours $reports/6_eco_untapered_drc.rpt] violations repair
 puts "Router violations with the trunk untapered: $violations"
-set block [ord::get_db_block]
-set repair {}
-set report [open $reports/6_eco_untapered_drc.rpt]
-while { [gets $report line] >= 0 } {
-  if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
-    continue
-  }
-  set signal {}
-  foreach source $sources {
-    if { ![regexp {^net:(.+)$} $source -> name] } {
-      continue
-    }
-    set net [$block findNet $name]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] == "NULL" } {
-      lappend signal $name
-    }
-  }
-  if { $signal == {} } {
-    error "Trunk violation with no signal net to move: $line"
-  }
-  lappend repair {*}$signal
-}
-close $report
-set repair [lsort -unique $repair]
 puts "Signal nets routed again beside the trunk: [llength $repair] ($repair)"
-
-# A port's net has the port's name, so statements are matched in the NETS section alone.
-proc def_section { line section } {
-  if { [regexp {^NETS\s} $line] } {
-    return nets
-  }
-  if { [regexp {^END NETS} $line] } {
-    return ""
-  }
-  return $section
-}
-
-# Neighbours routed again
-# The router writes every rule net back with its own tapers, so every other net is taken from its
-# output and put into the untapered DEF. It can move nets beside the ones it was given, so taking only
-# those left a rerouted net against a neighbour's old wires.
-if { $repair == {} } {
-  file copy -force $results/6_eco_untapered.def $results/6_eco.def
-  puts "Untapered DEF with no net routed again: $results/6_eco.def"
-} else {
-  foreach name $repair {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/6_eco_route_drc.rpt
-  write_def $results/6_eco_rerouted.def
-
-  set routed [dict create]
-  set rerouted_def [open $results/6_eco_rerouted.def]
-  set statement ""
-  set section ""
-  while { [gets $rerouted_def line] >= 0 } {
-    set section [def_section $line $section]
-    if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] } {
-      set statement $line
-    } elseif { $statement != "" } {
-      append statement "\n" $line
-    }
-    if { $statement != "" && [regexp {;\s*$} $line] } {
-      if { [string first "NONDEFAULTRULE clock_trunk" $statement] < 0 } {
-        dict set routed [unescaped $name] $statement
-      }
-      set statement ""
-    }
-  }
-  close $rerouted_def
-
-  set source_def [open $results/6_eco_untapered.def]
-  set target_def [open $results/6_eco.def w]
-  set skipping 0
-  set section ""
-  set changed 0
-  set original ""
-  while { [gets $source_def line] >= 0 } {
-    set section [def_section $line $section]
-    if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
-      set skipping 1
-      set original $line
-    } elseif { $skipping } {
-      append original "\n" $line
-    }
-    if { $skipping } {
-      if { [regexp {;\s*$} $line] } {
-        set skipping 0
-        set replacement [dict get $routed [unescaped $name]]
-        if { $replacement != $original } {
-          incr changed
-        }
-        puts $target_def $replacement
-      }
-      continue
-    }
-    puts $target_def $line
-  }
-  close $source_def
-  close $target_def
-  puts "Untapered DEF with $changed signal nets routed again: $results/6_eco.def"
-}
+eco_reroute $results/6_eco_untapered.def $repair $results/6_eco.def $reports 6_eco
