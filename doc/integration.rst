@@ -112,11 +112,11 @@ and the Metal5 straps over each SRAM.
 
 The chip feeds the straps from east-west TopMetal2 straps that cross them,
 with a TopVia2 array at every crossing of the same net. At the workload's
-66 mW (the sign-off power figure, typical corner) each rail carries 55 mA, or
-1.15 uA for every micrometre of the 29 VDD straps. A 2.2 um strap has
-9.5 mohm/um (0.021 ohm per square), so fed every P micrometres it drops
-i r P^2 / 8 midway between two feeds: 0.03 mV at P = 150 um and 0.12 mV at
-300 um. The pitch of the chip's straps therefore matters little to the block,
+55.6 mW (the sign-off power figure, typical corner, release 1.2) each rail
+carries 46 mA, or 0.97 uA for every micrometre of the 29 VDD straps. A 2.2 um
+strap has 9.5 mohm/um (0.021 ohm per square), so fed every P micrometres it
+drops i r P^2 / 8 midway between two feeds: 0.03 mV at P = 150 um and 0.10 mV
+at 300 um. The pitch of the chip's straps therefore matters little to the block,
 but the block's sign-off figure rests on the grid below, and the chip must
 provide at least that.
 
@@ -159,16 +159,16 @@ feed points, and the drop of the chip's grid and package comes on top of it.
      - block's static drop, from the feed points
      - left for the chip's grid and package
    * - VDD
-     - 0.99 mV (0.082%) at ``clkbuf_detour42547`` (448.1, 672.3 um)
+     - 0.97 mV (0.081%) at ``clkbuf_2_0_0__00535_`` (1375.2, 649.7 um)
      - 35.0 mV
    * - VSS
-     - 1.12 mV (0.093%) at ``u_clipper.lanes[0].u_lane.sample_q_q[0]$_DFF_P_``
-       (1371.3, 1062.5 um)
-     - 34.9 mV
+     - 1.33 mV (0.111%) at ``clkbuf_2_1_0__00535_`` (1379.0, 691.4 um)
+     - 34.7 mV
 
 The figures are those of the sign-off run at the release commit,
-``runs/signoff.rst``, run 7 (release 1.1), with the workload's power at the
-typical corner. The flow's own estimate of the drop is 11 (VSS) to 19 (VDD)
+``runs/signoff.rst``, run 8 (release 1.2), with the workload's power at the
+typical corner. The worst drop on each rail sits at a buffer of the tree
+behind the output stage's clock gate. The flow's own estimate of the drop is 11 (VSS) to 19 (VDD)
 times higher, because it loads wire resistances meant for signal estimates and
 a default switching activity. ``runs/signoff.rst`` compares the two.
 
@@ -225,19 +225,24 @@ Clocks and resets
      - registers
    * - ``core_clk``
      - 8.398 ns (119.07 MHz)
-     - 1.53 to 1.86 / 0.94 to 1.17 / 0.63 to 0.80
+     - 1.50 to 1.94 / 0.94 to 1.29 / 0.65 to 0.94
      - all registers and the ten SRAMs, apart from the register port's
        ``reg_clk`` side
    * - ``reg_clk``
      - 20 ns (50 MHz)
-     - 0.29 to 0.35 / 0.18 to 0.22 / 0.12 to 0.15
+     - 0.33 to 0.34 / 0.21 to 0.22 / 0.15
      - the register port's ``reg_clk`` side
 
 The arrivals are those of sign-off at the release commit, late and with the
 block's own derates (at the slow corner 1.113, the 5% on-chip variation and
-the 6% aging). The clock pins of eight SRAMs are built about 0.3 ns ahead of
-the register mean at the slow corner. Those of ``u_polar0`` and ``u_polar1``
-are 0.13 ns ahead, because their clock passes a repeater beside the macros.
+the 6% aging), in release 1.2 (run 8; release 1.1 gave 1.53 to 1.86 /
+0.94 to 1.17 / 0.63 to 0.80 for ``core_clk``). The clock pins of eight SRAMs
+are built about 0.3 ns ahead of the register mean at the slow corner (0.22 to
+0.41 ns in the flow's report of the final layout). Those of ``u_polar0`` and
+``u_polar1`` are 0.19 ns ahead, because their clock passes a repeater beside
+the macros. Release 1.2 adds 202 clock gates that synthesis made, each
+driving up to six registers; the registers behind them arrive within the
+same ranges.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 block has no path from port to port, and every port is timed against one
@@ -309,9 +314,11 @@ Test
 
 ``test_mode`` and ``scan_en`` must be tied low in the exciter, and the
 functional views hold them so. ``scan_en`` switches every scan flop to its scan
-input. ``test_mode`` bypasses the reset synchronizers, holds the clock gates
-open and disables every SRAM. The tester holds both high, and both resets high,
-for the whole shift.
+input, and opens every clock gate. ``test_mode`` bypasses the reset
+synchronizers, holds the five clock gates of the RTL open and disables every
+SRAM; the gates that synthesis adds (release 1.2) follow their enables when
+``scan_en`` is low, as in scan capture. The tester holds both high, and both
+resets high, for the whole shift.
 
 .. list-table::
    :header-rows: 1

@@ -122,8 +122,9 @@ Ports
      - in
      - 1
      - static
-     - scan test: bypasses the reset synchronizers, holds the clock gates open
-       and disables every SRAM
+     - scan test: bypasses the reset synchronizers, holds the RTL's clock gates
+       open and disables every SRAM; the gates that synthesis adds open with
+       ``scan_en``
    * - ``scan_en``
      - in
      - 1

@@ -379,11 +379,15 @@ spacing runs around every macro, so no Metal4 wire comes within double
 spacing of an SRAM's upright supply pins. The trunk may not cross a macro, so
 a tree cell whose driver lies across one gets a repeater at the middle of the
 macro's open side, which halves the wire that runs around it. A clock port
-with more than 8 loads gets one more level of buffers. The SRAM clock pins
+with more than 8 loads gets one more level of buffers, and the root of each
+tree is the largest buffer, since the first level of ``core_clk`` spans half
+the die from the west edge. The SRAM clock pins
 are about 0.3 ns ahead of the register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
 (``sg13g2_slgcp_1``) cut the clock to the FFT data path, each clipper lane, the
-output stage and the loader when they are idle; their test enable is
-``scan_en``, and ``test_mode`` forces their enable.
+output stage and the loader when they are idle, and to the tone class table
+but while it is written; their test enable is
+``scan_en``, and ``test_mode`` forces their enable. Below them, synthesis gates
+the registers that share an enable (next section).
 
 The SRAMs have one fast view only, characterized at -55 C, while the cells'
 fast corner is -40 C. An SRAM's hold requirement grows from the fast view to
@@ -397,6 +401,64 @@ hold table entry of the three macros the largest share is 0.056 ns (``A_ADDR``
 of the 512 x 32 single-port macro at a clock slew of 0.38 ns). The constraints
 therefore set the hold uncertainty at every SRAM clock pin to 0.11 ns, 0.06 ns
 above the rest of the clock.
+
+Clock gating
+------------
+
+The RTL's gates are coarse: a whole unit's clock stops while it is idle. Every other register takes the clock on every cycle and holds its value
+through an enable multiplexer. In release 1.1 those were 1,697 flip-flops on
+the free clock, drawing 8.6 mW of the workload's 66.0 mW (``runs/power.rst``).
+From release 1.2, synthesis turns each set of registers that share an enable
+into a clock gate of the library with a test enable (``sg13g2_slgcp_1``),
+which replaces their multiplexers: 202 gates for 1,088 bits. The settings follow from the library and
+from release 1.1's measured power:
+
+* Fewest bits behind a gate: 2. A gate takes 30.8 um2 and each multiplexer
+  that it replaces 18.1 um2, so two bits pay for its area. A register on the
+  free clock whose data stand still drew 5.0 uW on the workload (the register
+  file's 664 flip-flops, 3.34 mW), and a gate about 3.5 uW (the RTL's gates),
+  so two bits pay for its power at any enable duty up to 0.65, and one bit
+  would pay only below 0.3. The enables come from registers of the same
+  clock and reach the gates well inside the cycle, so they take no hold
+  buffers of their own (``runs/power.rst``).
+* Most bits behind a gate: 6. The gate drives its registers with no buffer
+  behind it, so the sign-off limit of 150 ps on the slew at a register's clock
+  pin at the typical corner bounds its load. The gate's output reaches 150 ps
+  at about 34 fF there; a register's clock pin is 2.9 fF and its share of a
+  cluster's wire about 2 fF, so six registers (30 fF) stay inside and eight
+  (39 fF) would not. Larger enable sets get several gates.
+* Test: synthesis ties a new gate's test enable low, and the scan swap in
+  layout ties it to ``scan_en``, so every chain shifts through it. Unlike the
+  RTL's gates, ``test_mode`` does not force its enable: the registers behind it
+  would then load on every clock in test mode, where the RTL holds them, and
+  the layout netlist would no longer equal the synthesized one in that mode.
+  In scan capture these gates follow their enables.
+* Constraints: the reset pins' bound of 8 ns is an exception in layout and
+  sign-off. Synthesis puts no gate where a path under an exception reaches the
+  enable, and through the registers' reset-to-output arcs the reset pins reach
+  every enable, so synthesis reads the same bound as an input delay of the
+  pin's clock (``sdc_stage`` in the constraints).
+* No second gate: registers behind one of the RTL's gates get no gate from
+  synthesis. Nested gates made the tree balance the output stage's branch
+  0.18 ns behind the rest, and its port registers set the port skew.
+* Tree: a gate whose registers hang straight on it is a leaf of the clock
+  tree like a register; where the tree builder puts a buffer behind a gate,
+  the net into that gate is trunk and takes the trunk's rule.
+
+The RTL changed where synthesis could not reach, each change with its
+reason in ``runs/power.rst``:
+
+* The pin registers of every SRAM load only with a request (write data and
+  mask only with a write). They had no enable, loaded on every cycle, and
+  moved the macros' pins on every cycle.
+* The tone class table (256 entries of two bits, written one at a time while
+  the tables load) has its own gate, open only on a write to it. From
+  synthesis it took 256 gates of two bits, whose clock pins drew 0.5 mW.
+* The FFT address generator leaves out a twiddle read whose entry the same
+  multiplier read last within the transform: the memory's read register still
+  holds that word, and the register port, the only other user, is shut out
+  while a transform runs. The inverse transform keeps one entry for up to 128
+  issues in a row.
 
 Test
 ----
