@@ -204,3 +204,22 @@ macro. The trunk check then passed.
    * - pin-access pieces below 0.42 um
      - 13
      - 21 (Metal4 patches at buffer pins, 0.304 um and up)
+
+Release 1.2
+-----------
+
+One of the release 1.2 layouts ended the trunk ECO with three router
+violations: ``u_tone.rdata[16]`` 0.2 um from a Metal4 patch of
+``clknet_leaf_16_core_clk``. The ECO had routed two nets again beside the
+untapered trunk, and the router had moved ``u_tone.rdata[16]``, a neighbour,
+against a piece that it sees tapered. The reroute and splice now live in
+``flow/eco/reroute_lib.tcl``, and ``make eco`` runs up to four more rounds
+(``flow/eco/reroute.tcl``), each checking the ECO layout and routing again
+the signal nets in any violation. On that layout the second and third rounds
+took the net again and the check passed. On the release layout (run 8) the
+first round routed one net again and the further rounds found nothing.
+
+The trunk check of run 8 finds every trunk piece on Metal4 or Metal5 at the
+rule's width, none below double spacing apart from pin access, and 29
+pin-access patches below 0.42 um (0.304 um and up; 21 in release 1.1), more
+because the trunk now also reaches the 63 gates with a buffer behind them.

@@ -251,3 +251,27 @@ now rounded to the DEF's grid.
    * - register port region
      - 350 x 560 um corner
      - 308 x 38 um strip
+
+Release 1.2
+-----------
+
+Release 1.2 derives the outline by the same rule from its netlist, whose
+clock gates replace enable multiplexers and whose RTL adds a few registers
+(``runs/synthesis.rst``). The outline script printed, in the working build
+and in the release run 8 alike::
+
+    standard cells              555422.3 um2
+    shared ties (  808)             5864.1 um2
+    scan twins ( 5472 flops)      79427.2 um2
+    macros                     1221684.9 um2
+    total                      1862398.6 um2
+    core 2171.52 x 1663.20 um (440 rows), die 2191.68 x 1685.88 um, ratio 1.300
+    utilization over core less keep-out 52.08%
+    north row 1847.62 um long, 118.98 um short of the keep-out's halo
+
+The core needed grows by 8,796 um2 to 3,617,366 um2, which the same 440 rows
+still hold, so the die is that of release 1.1. The register port's strip is
+unchanged (124 cells, 5,525 um2). Tie cells were shared after placement
+repair (2,639 before, 882 after, 6,266 tied pins) and again at global
+routing (2,410 before, 876 after). ``scripts/check_floorplan.py`` passes on
+the placed DEF, with all 5,472 scan flops in a chain.

@@ -436,3 +436,123 @@ router ended with no violation in 37 s on 8 threads. The trunk ECO, the
 router's checker and sign-off's DRC found the layout clean
 (``runs/signoff.rst``, run 7). The flow from synthesis to the routed GDS took
 about 5 minutes, 2.5 of them in synthesis.
+
+Release 1.2
+-----------
+
+Release 1.2 adds clock gates from synthesis (``runs/power.rst``), and the
+tree carries them. The figures are from run 8 (commit ``1c8ca49``,
+``runs/signoff.rst``); its final DEF equals that of the working build that
+gave the tables below, byte for byte.
+
+A gate that synthesis adds drives at most six registers, with no buffer
+behind it where its registers lie close, and is then a leaf of the tree like
+a register. The tree builder put a buffer behind 63 of the 207 gates, whose
+registers lie apart; the net into such a gate, which may also reach
+registers, is trunk. In the first build those nets reached registers and a
+gate with a tree, the flow left them off the trunk rule and the trunk check
+failed on them. The flow's trunk is now every clock net that drives a
+buffer, an inverter or a gate with a tree behind it (``flow/clock_tree.tcl``),
+as the check reads it: 325 of the 1,136 nets of ``core_clk``.
+
+The tree was judged at the tree step in builds from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - buffers, levels
+     - register latency, slow (ns)
+     - what it showed
+   * - release 1.1
+     - 931, 10
+     - 1.545 to 1.788, mean 1.644
+     -
+   * - 495 gates, 256 of them on the class table
+     - 897, 13
+     - 1.985 to 2.323, mean 2.089
+     - 272 nets of fanout 2 where the builder paired gates
+   * - class table behind a gate of its own (239 gates)
+     - 980, 12
+     - 1.738 to 2.173, mean 1.855
+     - the root, a ``buf_4`` at the west edge, drives the first level across
+       half the die (0.348 ns of slew, 0.410 ns after routing)
+   * - the same, root as ``buf_16``
+     - 980, 12
+     - 1.485 to 1.934, mean 1.614
+     - latency back to release 1.1; the output stage's branch 0.18 ns late
+       behind nested gates
+   * - the same, and the builder's own rebalancing of the placed tree
+     - 980, 12
+     - 1.642 to 2.068, mean 1.800
+     - spread 0.02 ns less, latency 0.19 ns more: not kept
+   * - no second gate behind the RTL's gates (202 gates), root ``buf_16``
+     - 916, 11
+     - 1.415 to 1.767, mean 1.509
+     - kept: release 1.2
+
+On the final layout, extracted, the flow's report gives at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - registers
+     - latency (ns)
+     - mean against the clock's (ns)
+   * - all registers of ``core_clk``
+     - 5,394
+     - 1.395 to 1.765
+     - mean 1.526
+   * - FFT data path, RTL gate
+     - 1,386
+     - 1.511 to 1.560
+     - +0.014
+   * - clipper lane, RTL gate
+     - 2,078
+     - 1.471 to 1.765
+     - -0.021
+   * - output stage, RTL gate
+     - 125
+     - 1.463 to 1.534
+     - -0.016
+   * - class table, RTL gate
+     - 512
+     - 1.532 to 1.552
+     - +0.016
+   * - free clock
+     - 121
+     - 1.395 to 1.644
+     - -0.022
+   * - synthesis gates at the banks
+     - 4 x 82
+     - 1.455 to 1.604
+     - -0.038 to +0.040
+   * - synthesis gates at the polar store
+     - 2 x 108
+     - 1.540 to 1.707
+     - +0.118
+   * - other synthesis gates
+     - 544
+     - 1.440 to 1.602
+     - -0.055 to +0.027
+   * - SRAM clock pins
+     - 14
+     - 1.118 to 1.340
+     - -0.408 to -0.186
+
+The registers spread over 0.370 ns (0.278 ns in release 1.1), and sign-off
+reads a clock skew of 0.443 ns (0.329 ns), a latency of 1.605 ns (1.679 ns)
+and a port-register skew of 0.096 ns (0.184 ns). The polar store's gated
+registers and its SRAMs sit behind the repeater beside the east pair, which
+costs their branch about 0.12 ns: the registers come 0.118 ns after the mean,
+and the SRAMs lead by 0.186 ns instead of the planned 0.3 ns. The worst setup
+path is no longer the polar read (``runs/signoff.rst``, run 8). The worst
+clock-pin slew on the final layout is 0.217 ns at the slow corner (own check,
+limit 0.4 ns; 0.333 ns in release 1.1).
+
+Global routing ended with 134 tracks of overflow on 29 gcell edges against
+the derated capacity (150 on 41 in release 1.1), 132 of them on Metal2, with
+usage of 27.5%, 28.3%, 20.5% and 18.0% on Metal2 to Metal5. Detailed routing
+ended clean. The flow from synthesis to the routed GDS took about 5 minutes
+on 8 threads, 3 of them in synthesis.

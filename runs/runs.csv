@@ -19,3 +19,6 @@ signoff run 7 attempt 2 (release 1.1),dc979a5,whole sign-off from a fresh clone;
 signoff run 7 (release 1.1),a9fef28,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views,+0.436,0,+0.072,150 tracks on 41 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1924883,runs/signoff.rst
 drc extra rules run 6 layout second run,e1d8da5,DRC extra rules (--only drc) with a 5.5-hour time-out; finished,,,,,0 markers in all 862 rules in 10668 s; LU.c and LU.c1 finished in 10329 s,,runs/drc_extra.rst
 drc extra rules release 1.1 layouts,1b8b8e6 dc979a5 a9fef28,DRC extra rules (--only drc),,,,,0 markers in all 862 rules on each of the three layouts (26 to 27 minutes),,runs/drc_extra.rst
+power attempt 3,74b106e,GDS after trunk ECO and whole sign-off in the working build (57.30 mW),+0.201,0,+0.052,,0 (router); 0 (DRC main deck),,runs/power.rst
+power attempt 5,uncommitted (1c8ca49 without the nesting rule),GDS after trunk ECO and whole sign-off in the working build (55.75 mW),+0.453,0,+0.030,,0 (router); 0 (DRC main deck),,runs/power.rst
+signoff run 8 (release 1.2),1c8ca49,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views; --release (55.59 mW),+0.342,0,+0.063,134 tracks on 29 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1933873,runs/signoff.rst

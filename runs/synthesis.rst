@@ -164,3 +164,84 @@ Not checked
   which gives -21.96 ns of recovery slack on ``u_bank0.rd_en_q`` until layout
   buffers it.
 * Equivalence of this netlist with the RTL was not run here.
+
+Release 1.2: clock gating
+-------------------------
+
+Release 1.2 turns register enables into clock gates of the library during
+synthesis (``doc/plan.rst``, section Clock gating; ``runs/power.rst``). The
+first builds gated almost nothing: of the registers with an enable, synthesis
+gave gates to 39 bits of the register port and kept 638 bits off the gates as
+late or untimed, although every enable meets the clock with nanoseconds to
+spare. Builds with the constraints cut down found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints of the build
+     - bits behind new gates
+     - bits kept off
+   * - the full constraints
+     - 39
+     - 638
+   * - without the crossing bounds between the two clocks
+     - 39
+     - 638
+   * - without the reset pins' bound
+     - 39
+     - 638
+   * - the two clocks alone, with no input delays
+     - 0
+     - 638
+   * - every input timed to a clock
+     - 1,737
+     - 1
+   * - the reset pins timed to their clocks, the rest as in full
+     - 1,776
+     - 1
+
+A path under an exception (or none at all) from the reset pins reaches every
+register enable through the registers' reset-to-output arcs, and synthesis
+gates no enable that such a path reaches. The units built alone, with their
+reset as a timed input, gated every enable. So synthesis reads the reset pins'
+bound of 8 ns as an input delay of their clock (``sdc_stage`` in the
+constraints), with the same 8 ns to each register, while layout and sign-off
+keep the exception.
+
+The release 1.2 netlist against release 1.1's, both built at the slow corner
+from a clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``a9fef28``)
+     - release 1.2
+   * - logic cells (registers and gates included)
+     - 34,350
+     - 33,805
+   * - registers
+     - 5,344
+     - 5,477
+   * - clock gates (RTL's, from synthesis)
+     - 4, 0
+     - 5, 202
+   * - register bits behind gates from synthesis
+     - 0
+     - 1,088
+   * - standard-cell area (um2)
+     - 552,936
+     - 555,293
+
+The gates replace about 1,100 enable multiplexers, and the RTL added the
+enables of the SRAMs' pin registers, the twiddle reads' last entries and the
+class table's multiplexers behind its own gate, so the area is 0.4% larger.
+The registers grew by 133: the pin registers of memories that share a bus
+are no longer equal once each loads only with its own request, and each
+multiplier keeps its last twiddle entry.
+
+The gates' settings moved twice on the way (``runs/power.rst``, Attempts):
+first 488 gates for 1,776 bits, of which 256 two-bit gates sat on the class
+table, then 239 for 1,285 bits once the class table had a gate of its own in
+the RTL, and 202 for 1,088 once registers behind the RTL's gates took no
+second gate.
