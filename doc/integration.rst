@@ -210,8 +210,8 @@ minimum; ``runs/drc_extra.rst`` gives the figures of the release 1.1 layout
 takes fill as the monitor allows.
 
 The kit's extra DRC rules, the latch-up rules LU.c and LU.c1 among them, ran
-clean on the release 1.1 layout together with the main deck: 862 rules and no
-violation (``runs/drc_extra.rst``).
+clean together with the main deck on the release 1.1 layout (862 rules) and on
+the release 1.2 layout (``runs/drc_extra.rst``).
 
 Clocks and resets
 -----------------

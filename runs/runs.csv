@@ -22,3 +22,4 @@ drc extra rules release 1.1 layouts,1b8b8e6 dc979a5 a9fef28,DRC extra rules (--o
 power attempt 3,74b106e,GDS after trunk ECO and whole sign-off in the working build (57.30 mW),+0.201,0,+0.052,,0 (router); 0 (DRC main deck),,runs/power.rst
 power attempt 5,uncommitted (1c8ca49 without the nesting rule),GDS after trunk ECO and whole sign-off in the working build (55.75 mW),+0.453,0,+0.030,,0 (router); 0 (DRC main deck),,runs/power.rst
 signoff run 8 (release 1.2),1c8ca49,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views; --release (55.59 mW),+0.342,0,+0.063,134 tracks on 29 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1933873,runs/signoff.rst
+drc extra rules release 1.2 layout,1c8ca49,DRC extra rules (--only drc),,,,,0 markers in all rules of the main deck and extra rules in 3428 s at -j 2 on a loaded machine,,runs/drc_extra.rst
