@@ -345,3 +345,91 @@ Why each kind of buffer is there
 
 The hold margins of 1.0 stay: 0.05 ns of hold uncertainty, 0.11 ns at the SRAM
 clock pins and the flow's repair margin of 0.1 ns.
+
+Release 1.2
+-----------
+
+Release 1.2 gates register clocks (``runs/power.rst``) on the same outline.
+``make area`` on the layout of run 8 (the working build with the same final
+DEF) gives, against release 1.1:
+
+.. list-table:: Cells by kind at the end
+   :header-rows: 1
+
+   * - kind
+     - release 1.1
+     - release 1.2
+   * - logic
+     - 26,189
+     - 25,209
+   * - synthesis buffers and inverters
+     - 2,565
+     - 2,604
+   * - flip-flops (scan and plain)
+     - 5,344
+     - 5,477
+   * - clock gates
+     - 4
+     - 207
+   * - tie cells
+     - 865
+     - 876
+   * - port buffers
+     - 165
+     - 164
+   * - scan-enable tree buffers
+     - 765
+     - 813
+   * - fan-out and slew repair buffers
+     - 3,252
+     - 2,913
+   * - timing repair buffers and inverters, rebuilt logic
+     - 1,521
+     - 1,505
+   * - clock-tree buffers and inverters
+     - 951
+     - 945
+   * - hold buffers and delay cells
+     - 897
+     - 1,135
+   * - antenna diodes
+     - 3
+     - 1
+   * - other
+     - 0
+     - 2
+   * - total, fillers and macros aside
+     - 42,521
+     - 41,851
+
+.. list-table:: Standard-cell area at each stage (um2)
+   :header-rows: 1
+
+   * - stage
+     - release 1.1
+     - release 1.2
+   * - synthesis
+     - 553,069
+     - 555,422
+   * - floorplan (scan flops swapped in, a tie cell for every tied pin)
+     - 674,529
+     - 681,311
+   * - detailed placement
+     - 674,942
+     - 680,209
+   * - final
+     - 703,198
+     - 712,188
+
+The gates replace about a thousand enable multiplexers of the logic, and the
+area grows by 1.3% at the end: more registers (the SRAMs' pin registers no
+longer merge, and each multiplier keeps its last twiddle entry), the gates
+themselves, and 238 more hold cells. Of these, 142 more sit in chains into
+the SRAMs' data inputs (585 against 443): the pin registers of memories that
+share a bus no longer merge, so each macro's write data comes from registers
+of its own beside it, whose short wires no longer cover the hold time as the
+first copy's long ones did. The two cells of the other row are
+``max_cap31792`` and ``max_cap31793``, capacitance repair buffers whose names
+no rule of the report takes. The report counted the gates that synthesis adds
+only from this release on: their names hold a dollar sign, which its netlist
+reader had not taken (fixed, with a test case).

@@ -204,7 +204,8 @@ def read_verilog(label, path, masters):
             stage.nets[bit].append(("PIN", bit))
 
     header_end = body.index(";") + 1
-    for match in re.finditer(r"(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", body[header_end:], re.S):
+    # Names may hold a dollar sign, as the clock gates that synthesis adds do (clockgate$_1).
+    for match in re.finditer(r"([\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;", body[header_end:], re.S):
         master, name = match.group(1), unescape(match.group(2))
         if master in KEYWORDS:
             continue

@@ -95,3 +95,11 @@ def test_missing_file_fails():
     assert result.returncode == 1
     assert "cannot read" in result.stderr and "missing.def" in result.stderr
     assert result.stdout == ""
+
+
+def test_gate_named_by_synthesis_counts():
+    # Synthesis names the clock gates it adds with a dollar sign; each is a cell of the netlist.
+    result = run("--netlist", CASE / "synth_gates.v")
+    assert result.returncode == 0
+    cells = tables(result.stdout)["Cells by kind"]
+    assert cells["clock gates"] == ["2"]
