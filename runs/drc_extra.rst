@@ -380,3 +380,13 @@ the latch-up tables), 218 s (back end) and 3,118 s (the extra rule set), in
 57 minutes, against 26 minutes at ``-j 4`` on an otherwise idle machine for
 release 1.1. The load of the machine, above its core count for most of the
 run, accounts for part of the difference; the run was not repeated alone.
+
+The density rules ran again on the release 1.2 layout, in 18 minutes at
+``-j 8``, with the row of ``signoff/pending`` in place::
+
+    OPEN  drc          3 of 16 items passed, 1067 s
+    SIGNOFF PARTIAL cfr-density (not signed off): 0 passed; open: drc
+
+The same rules miss as on release 1.1. Over the die the deck read Activ
+32.12%, GatPoly 23.72%, Metal1 25.21%, Metal2 15.98%, Metal3 18.90%, Metal4
+19.56%, Metal5 10.82% and TopMetal1 5.68%.
