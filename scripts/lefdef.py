@@ -195,15 +195,23 @@ class Library:
             origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body, re.M)
             kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
             pins = {}
+            directions = {}
+            supplies = set()
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1[ \t]*$", body, re.S | re.M):
                 ports = re.findall(r"^\s*PORT\b(.*?)^\s*END\b", pin.group(2), re.S | re.M)
                 pins[pin.group(1)] = [shape for port in ports for shape in geometry(port)]
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin.group(2), re.M)
+                directions[pin.group(1)] = direction.group(1) if direction else ""
+                if re.search(r"^\s*USE\s+(POWER|GROUND)\b", pin.group(2), re.M):
+                    supplies.add(pin.group(1))
             obs = re.search(r"^\s*OBS\b(.*?)^\s*END\b", body, re.S | re.M)
             self.macros[match.group(1)] = {
                 "size": self.sizes.get(match.group(1), (0.0, 0.0)),
                 "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "directions": directions,
+                "supplies": supplies,
                 "obs": geometry(obs.group(1)) if obs else [],
             }
 
@@ -249,6 +257,7 @@ class Design:
         self.pin_cache = {}
         self.read_components(section(text, "COMPONENTS"))
         self.ports = {}
+        self.port_directions = {}
         self.port_shapes = []
         self.read_pins(section(text, "PINS"))
         self.read_vias(section(text, "VIAS"))
@@ -283,6 +292,8 @@ class Design:
             if len(words) < 2 or words[0] != "-":
                 continue
             name = unescape(words[1])
+            if "DIRECTION" in words:
+                self.port_directions[name] = words[words.index("DIRECTION") + 1]
             rect = None
             where = None
             for index, word in enumerate(words):

@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Spare cells of the final layout: write their list, or check a list against the layout."""
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+from lefdef import Design, Library
+
+KINDS = ["inv", "buf", "nand2", "nor2", "a21oi", "o21ai", "a22oi", "xor2", "xnor2", "mux2", "dff"]
+# The count may follow the kind directly (inv0) or after an underscore (nand2_1).
+SPARE_NAME = re.compile(r"spare_(r\d+c\d+)_(" + "|".join(KINDS) + r")_?(\d+)$")
+MASTERS = {kind: re.compile(rf"sg13g2_{kind}_\d+$") for kind in KINDS}
+MASTERS["dff"] = re.compile(r"sg13g2_sdfrbpq_1$")
+TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "high"), "sg13g2_tielo": ("L_LO", "low")}
+HEADER = ["instance", "kind", "master", "x_um", "y_um", "orient", "group"]
+
+
+def kit_lef():
+    return Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def spare_name(name):
+    # (group, kind) of a spare instance name, None for any other name
+    match = SPARE_NAME.match(name)
+    return (match.group(1), match.group(2)) if match else None
+
+
+def connections(design):
+    # Cell pin to net; block ports are left out
+    return {(inst, pin): net for net, info in design.nets.items() for inst, pin in info["pins"] if inst != "PIN"}
+
+
+def tie_nets(design):
+    levels = {}
+    for net, info in design.nets.items():
+        for inst, pin in info["pins"]:
+            tie = TIE_CELLS.get(design.masters.get(inst))
+            if tie and pin == tie[0]:
+                levels[net] = tie[1]
+    return levels
+
+
+def signal_pins(macro):
+    return sorted((pin, direction) for pin, direction in macro["directions"].items() if pin not in macro["supplies"])
+
+
+def spare_state(design, inst, kind, pins, ties):
+    # Faults and uses of one spare as laid out: inputs on tie nets, outputs on no net
+    master = design.masters[inst]
+    macro = design.library.macros.get(master)
+    if macro is None:
+        return [f"master {master} is not in the LEF"], []
+    faults, uses = [], []
+    for pin, direction in signal_pins(macro):
+        net = pins.get((inst, pin))
+        if direction == "OUTPUT":
+            if net:
+                uses.append(f"output {pin} on net {net}")
+        elif net is None:
+            faults.append(f"input {pin} on no net")
+        elif net not in ties:
+            uses.append(f"input {pin} on net {net}, not a tie net")
+        elif kind == "dff" and pin == "CLK" and ties[net] != "low":
+            faults.append(f"CLK tied {ties[net]}, not low")
+    return faults, uses
+
+
+def layout_spares(design):
+    # Rows of the placed spares, sorted by group and instance, and faults of names and placement
+    rows, faults = [], []
+    for inst, master in design.masters.items():
+        if not inst.startswith("spare_"):
+            continue
+        parsed = spare_name(inst)
+        if parsed is None:
+            faults.append(f"{inst}: name is not spare_<group>_<kind><count>")
+            continue
+        if inst not in design.places:
+            faults.append(f"{inst}: not placed")
+            continue
+        x, y, orient = design.places[inst]
+        rows.append({"instance": inst, "kind": parsed[1], "master": master, "x_um": x, "y_um": y,
+                     "orient": orient, "group": parsed[0]})
+    rows.sort(key=lambda row: (natural(row["group"]), natural(row["instance"])))
+    return rows, faults
+
+
+def read_list(path):
+    # Rows by instance, each with its line number, and the faults of lines that do not parse
+    rows, faults = {}, []
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != HEADER:
+        faults.append(f"{path} line 1: header is not {' '.join(HEADER)}")
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(HEADER):
+            faults.append(f"{path} line {number}: {len(fields)} fields, not {len(HEADER)}")
+            continue
+        row = dict(zip(HEADER, fields), line=number)
+        try:
+            row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            faults.append(f"{path} line {number}: place {fields[3]} {fields[4]} is not a number pair")
+            continue
+        if row["instance"] in rows:
+            faults.append(f"{path} line {number}: {row['instance']} listed again "
+                          f"(first on line {rows[row['instance']]['line']})")
+            continue
+        rows[row["instance"]] = row
+    return rows, faults
+
+
+def missing_files(paths):
+    return [f"{path}: no such file" for path in paths if not Path(path).is_file()]
+
+
+def write(args):
+    faults = missing_files([args.def_path, *(args.lef or [])])
+    if faults:
+        return faults
+    library = Library(args.lef or [])
+    design = Design(args.def_path, library)
+    rows, faults = layout_spares(design)
+    if not rows:
+        faults.append(f"{args.def_path}: no spare cells")
+    digits = max(0, math.ceil(math.log10(design.dbu)))
+    with open(args.out, "w") as out:
+        out.write("\t".join(HEADER) + "\n")
+        for row in rows:
+            out.write(f"{row['instance']}\t{row['kind']}\t{row['master']}\t{row['x_um']:.{digits}f}\t"
+                      f"{row['y_um']:.{digits}f}\t{row['orient']}\t{row['group']}\n")
+
+    # Summary
+    groups = {row["group"] for row in rows}
+    print(f"{len(rows)} spares in {len(groups)} groups written to {args.out}")
+    for kind, count in sorted(Counter(row["kind"] for row in rows).items(), key=lambda item: KINDS.index(item[0])):
+        print(f"  {kind:<6} {count:>5}")
+    if args.lef:
+        area = 0.0
+        for row in rows:
+            if row["master"] not in library.sizes:
+                faults.append(f"{row['instance']}: master {row['master']} is not in the LEF")
+                continue
+            width, height = library.sizes[row["master"]]
+            area += width * height
+        print(f"  area {area:.2f} um2")
+    return faults
+
+
+def check(args):
+    lefs = args.lef or [kit_lef()]
+    faults = missing_files([args.def_path, args.list, *lefs])
+    if faults:
+        return faults
+    listed, faults = read_list(args.list)
+    design = Design(args.def_path, Library(lefs))
+    rows, layout_faults = layout_spares(design)
+    faults += layout_faults
+    placed = {row["instance"]: row for row in rows}
+    tolerance = 0.5 / design.dbu + 1e-9
+
+    # List against layout
+    for inst, row in listed.items():
+        if inst not in placed:
+            faults.append(f"{args.list} line {row['line']}: {inst} is not a spare in the layout")
+            continue
+        actual = placed[inst]
+        for key in ("kind", "master", "orient", "group"):
+            if row[key] != actual[key]:
+                faults.append(f"{inst}: {key} {actual[key]} in the layout, {row[key]} in the list")
+        if abs(row["x_um"] - actual["x_um"]) > tolerance or abs(row["y_um"] - actual["y_um"]) > tolerance:
+            faults.append(f"{inst}: placed at ({actual['x_um']:g}, {actual['y_um']:g}), listed at "
+                          f"({row['x_um']:g}, {row['y_um']:g})")
+    for inst in placed:
+        if inst not in listed:
+            faults.append(f"{inst}: spare in the layout but not in the list")
+    if not placed and not listed:
+        faults.append("no spare cells in the layout or the list")
+
+    # Connections
+    pins = connections(design)
+    ties = tie_nets(design)
+    used = 0
+    for row in rows:
+        inst = row["instance"]
+        if not MASTERS[row["kind"]].match(row["master"]):
+            faults.append(f"{inst}: master {row['master']} is not a cell of kind {row['kind']}")
+        state, uses = spare_state(design, inst, row["kind"], pins, ties)
+        faults += [f"{inst}: {text}" for text in state]
+        if uses:
+            used += 1
+            if args.allow_used:
+                print(f"  used {inst}: {'; '.join(uses)}")
+            else:
+                faults.append(f"{inst}: used, {'; '.join(uses)}")
+    if faults:
+        return faults
+    groups = {row["group"] for row in rows}
+    if used:
+        print(f"  {used} spares used")
+    print(f"SPARE LIST PASSED {len(rows)} spares in {len(groups)} groups")
+    return []
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    writer = commands.add_parser("write", help="list the spares of a final DEF")
+    writer.add_argument("--def", dest="def_path", required=True)
+    writer.add_argument("--out", required=True, help="spare list to write (TSV)")
+    writer.add_argument("--lef", action="append", help="LEF for the spares' area")
+    checker = commands.add_parser("check", help="compare a spare list with a final DEF")
+    checker.add_argument("--def", dest="def_path", required=True)
+    checker.add_argument("--list", required=True, help="spare list (TSV)")
+    checker.add_argument("--lef", action="append", help="LEF with the cells' pins (default: the kit's)")
+    checker.add_argument("--allow-used", action="store_true", help="accept spares that an ECO used")
+    args = parser.parse_args()
+
+    faults = write(args) if args.command == "write" else check(args)
+    for fault in faults:
+        print(f"MISS {fault}")
+    if faults:
+        print(f"SPARE LIST FAILED: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
