@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+SPARE = re.compile(r"spare_")
 # Cells that may sit on a scan path between two flops: input pin, output pin, inverting
 PASS_CELLS = [
     (re.compile(r"sg13g2_buf_\d+$"), "A", "X", False),
@@ -203,7 +204,16 @@ def trace_chains(netlist, count):
         chains.append(chain)
     orphans = sorted(name for name, master in netlist.masters.items()
                      if isinstance(name, str) and SCAN_FLOP.match(master) and name not in used)
-    return chains, orphans
+    spares = [name for name in orphans if unused_spare(netlist, name)]
+    return chains, [name for name in orphans if name not in spares], spares
+
+
+def unused_spare(netlist, name):
+    """A spare flop stays off the chains until a metal-only change puts it to use."""
+    if not SPARE.match(name):
+        return False
+    output = netlist.pins[name].get("Q")
+    return not output or not any(load[0] != name for load in netlist.loads.get(output, []))
 
 
 # Testbench
@@ -349,7 +359,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     netlist_path = args.netlist or netlist_from_def(args.def_path, work)
     netlist = Netlist(netlist_path, args.top)
-    chains, orphans = trace_chains(netlist, args.chains)
+    chains, orphans, spares = trace_chains(netlist, args.chains)
 
     # Stimulus: chain i on bit i, zeros after its pattern
     sent = patterns(args.chains)
@@ -387,7 +397,8 @@ def main():
         print(f"  {index:<6} {','.join(chain['clocks']) or '-':<16} {traced:>7} "
               f"{length if length is not None else '-':>8} {'yes' if chain['inverted'] else 'no':>8} "
               f"{chain['cells']:>8} {wrong if wrong is not None else '-':>10}  {verdict}")
-    print(f"  scan flops: {sum(len(c['flops']) for c in chains)} on chains, {len(orphans)} on none")
+    print(f"  scan flops: {sum(len(c['flops']) for c in chains)} on chains, {len(orphans)} on none, "
+          f"{len(spares)} unused spares")
     for name in orphans[:10]:
         print(f"    not on a chain: {name}")
     if orphans:

@@ -13,13 +13,31 @@ BAD = [
 ]
 
 
+UNCLOCKED = re.compile(r"There are (\d+) unclocked register/latch pins")
+SPARE_CLOCK = re.compile(r"^spare_\w+/CLK$")
+
+
+def spare_clocks(lines, start):
+    """Whether the pins listed after an unclocked-register warning are all clock pins of spare flops."""
+    count = int(UNCLOCKED.search(lines[start]).group(1))
+    pins = [line.strip() for line in lines[start + 1:start + 1 + count]]
+    return len(pins) == count and all(SPARE_CLOCK.match(pin) for pin in pins)
+
+
 def main(path):
     text = open(path).read()
+    lines = text.splitlines()
     misses = []
+    spare_warnings = 0
     for pattern, label in BAD:
-        for line in text.splitlines():
-            if pattern.search(line):
-                misses.append(f"{label}: {line.strip()}")
+        for index, line in enumerate(lines):
+            if not pattern.search(line):
+                continue
+            # Spare flops have their clock tied off until a metal-only change uses them.
+            if UNCLOCKED.search(line) and spare_clocks(lines, index):
+                spare_warnings += 1
+                continue
+            misses.append(f"{label}: {line.strip()}")
     macros = re.findall(r"^CHECK macro (\S+) (\S+) (\S+) inside=(\d)", text, re.M)
     if len(macros) != 10:
         misses.append(f"expected 10 macros, found {len(macros)}")
@@ -33,6 +51,8 @@ def main(path):
             misses.append(f"mode {mode} not checked")
     for miss in misses:
         print("MISS", miss)
+    if spare_warnings:
+        print(f"unclocked: only spare flops, in {spare_warnings} modes")
     print(f"placed-design gate: {len(macros)} macros, {len(misses)} misses")
     return 1 if misses else 0
 

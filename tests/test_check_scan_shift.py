@@ -55,6 +55,8 @@ def test_broken_chains_fail(tmp_path):
     assert table[6].split()[2] == "9"
     assert table[5].endswith("ok")
     assert "not on a chain: chain4_flop2" in result.stdout
+    assert "not on a chain: spare_r0c0_dff1" in result.stdout
+    assert "not on a chain: spare_r0c0_dff0" not in result.stdout
 
 
 def test_swapped_inputs_fail(tmp_path):

@@ -18,8 +18,14 @@ def test_clean_log_passes():
     assert run("good.txt").returncode == 0
 
 
+def test_spare_flops_without_clock_pass():
+    result = run("spare_clocks.txt")
+    assert result.returncode == 0, result.stdout
+    assert "only spare flops" in result.stdout
+
+
 @pytest.mark.parametrize("name", ["unmatched.txt", "unconstrained.txt", "turned_macro.txt",
-                                  "open_supply.txt", "missing_mode.txt"])
+                                  "open_supply.txt", "missing_mode.txt", "unclocked.txt"])
 def test_fault_fails(name):
     result = run(name)
     assert result.returncode == 1, result.stdout

@@ -191,4 +191,9 @@ module cfr_top (core_clk, core_rst_n, reg_clk, reg_rst_n, frm_valid, frm_ready, 
   wire chain8_flop10_q, chain8_flop10_qn;
   sg13g2_sdfrbpq_1 chain8_flop10 (.CLK(reg_leaf), .D(frm_data[10]), .RESET_B(reg_rst_n), .SCD(chain8_flop9_q), .SCE(scan_enable), .Q(chain8_flop10_q));
   sg13g2_buf_1 u_scan_out_8 (.A(chain8_flop10_q), .X(scan_out[8]));
+  wire spare_tie, spare_r0c0_dff1_q, spare_load;
+  sg13g2_tielo spare_tie_cell (.L_LO(spare_tie));
+  sg13g2_sdfrbpq_1 spare_r0c0_dff0 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
+  sg13g2_sdfrbpq_1 spare_r0c0_dff1 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q(spare_r0c0_dff1_q));
+  sg13g2_inv_1 spare_load_inv (.A(spare_r0c0_dff1_q), .Y(spare_load));
 endmodule

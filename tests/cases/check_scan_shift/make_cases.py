@@ -7,7 +7,8 @@ clock gate, so a chain hands data from an early clock to a late one. The scan
 paths also pass a pair of inverters, a hold buffer and an inverted flop output
 with an inverter after it. bad.v is the same netlist with two faults: the scan
 data pin of the third flop of chain 4 takes a functional net, and the scan
-enable of the second flop of chain 6 is tied low. Run this script again after
+enable of the second flop of chain 6 is tied low. Both hold two tied spare flops off the
+chains, and in bad.v one of them drives logic, which makes it a flop missing from its chain. Run this script again after
 changing it or the ports, and never edit the netlists by hand; --check compares
 them with what it would write.
 """
@@ -80,6 +81,16 @@ def build(bad):
                 lines.append(f"  sg13g2_dlygate4sd3_1 {name}_delay (.A({name}_q), .X({name}_hold));")
                 previous = f"{name}_hold"
         lines.append(f"  sg13g2_buf_1 u_scan_out_{chain} (.A({previous}), .X(scan_out[{chain}]));")
+
+    # Spare flops off the chains, tied; in bad.v one of them drives logic and so counts as off its chain
+    lines.append("  wire spare_tie, spare_r0c0_dff1_q, spare_load;")
+    lines.append("  sg13g2_tielo spare_tie_cell (.L_LO(spare_tie));")
+    for index in range(2):
+        output = f".Q(spare_r0c0_dff{index}_q)" if bad and index == 1 else ".Q()"
+        lines.append(f"  sg13g2_sdfrbpq_1 spare_r0c0_dff{index} (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), "
+                     f".SCD(spare_tie), .SCE(spare_tie), {output});")
+    if bad:
+        lines.append("  sg13g2_inv_1 spare_load_inv (.A(spare_r0c0_dff1_q), .Y(spare_load));")
     lines.append("endmodule")
     return HEADER + "\n".join(lines) + "\n"
 

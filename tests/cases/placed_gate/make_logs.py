@@ -27,6 +27,10 @@ CASES = {
     "turned_macro.txt": clean_log(turned="u_tone"),
     "open_supply.txt": clean_log(extra="[ERROR PSM-0069] Check connectivity failed on VDD."),
     "missing_mode.txt": clean_log(missing_mode="shift"),
+    "spare_clocks.txt": clean_log(extra="Warning: There are 2 unclocked register/latch pins.\n"
+                                        "  spare_r0c0_dff0/CLK\n  spare_r0c0_dff1/CLK"),
+    "unclocked.txt": clean_log(extra="Warning: There are 2 unclocked register/latch pins.\n"
+                                     "  spare_r0c0_dff0/CLK\n  u_sequencer.strobe_q/CLK"),
 }
 
 for name, text in CASES.items():
