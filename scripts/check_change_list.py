@@ -68,10 +68,17 @@ def tie_cells(design, pins):
     return found
 
 
-def nearest_tie(design, cells, inst, level):
+# The library's fan-out limit, which also bounds a tie cell, and the plan's span of a tie net
+TIE_FANOUT = 8
+TIE_REACH_UM = 80.0
+
+
+def nearest_tie(design, cells, model, inst, level):
+    """The nearest tie net of that level with room for one more pin, and its distance."""
     x, y, _ = design.places.get(inst, (0.0, 0.0, "N"))
-    distances = [((cx - x) ** 2 + (cy - y) ** 2, net) for kind, cx, cy, net in cells if kind == level]
-    return min(distances)[1] if distances else None
+    distances = sorted((abs(cx - x) + abs(cy - y), net) for kind, cx, cy, net in cells
+                       if kind == level and len(model.loads(net)) < TIE_FANOUT)
+    return distances[0] if distances else (None, None)
 
 
 def parse(path, fault):
@@ -100,6 +107,7 @@ def main():
     parser.add_argument("--spares", required=True, help="spare list from spare_list.py write")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' pins")
     parser.add_argument("--touched", help="file for the names of the nets the list touches")
+    parser.add_argument("--resolved", help="file for the list with each tie named by its net, for the ECO stage")
     args = parser.parse_args()
 
     faults = []
@@ -151,6 +159,7 @@ def main():
                 model.members[name] = set()
 
     # Pin statements in order
+    resolved = {}
     changed = {}
     spare_outputs = []
     for number, keyword, fields in statements:
@@ -199,15 +208,18 @@ def main():
                 model.move(key, None, number)
         else:
             level = fields[2]
-            net = nearest_tie(design, cells, inst, level)
+            distance, net = nearest_tie(design, cells, model, inst, level)
             if output:
                 fault(number, f"tie of output pin {inst}/{pin}")
             elif net is None:
-                fault(number, f"no tie-{level} cell in the layout")
+                fault(number, f"no tie-{level} cell with room for another pin in the layout")
+            elif distance > TIE_REACH_UM:
+                fault(number, f"the nearest tie-{level} cell with room lies {distance:.0f} um from {inst}")
             elif ties.get(model.pin_net.get(key)) == level:
                 fault(number, f"{inst}/{pin} is already tied {level}")
             else:
                 model.move(key, net, number)
+                resolved[number] = f"connect {inst} {pin} {net}"
 
     # Connections after the list
     crowded = set()
@@ -231,6 +243,9 @@ def main():
             fault(lines, f"net {net} has {len(drivers)} drivers: {', '.join(map(pin_name, drivers))}")
         if not loads:
             fault(lines, f"net {net} has no load")
+        before = len([key for key in design.nets[net]["pins"] if "load" in model.roles(key)]) if net in design.nets else 0
+        if len(loads) > TIE_FANOUT and len(loads) > before:
+            fault(lines, f"net {net} would drive {len(loads)} loads, over the library's fan-out limit of {TIE_FANOUT}")
     for net, number in made.items():
         if not model.members[net]:
             fault(number, f"net {net} is made but never used")
@@ -256,6 +271,9 @@ def main():
         print(f"CHANGE LIST PASSED: {len(claimed)} spares, {len(model.touched)} nets touched")
         if args.touched:
             Path(args.touched).write_text("".join(f"{net}\n" for net in sorted(model.touched)))
+        if args.resolved:
+            Path(args.resolved).write_text("".join(
+                resolved.get(number, " ".join([keyword, *fields])) + "\n" for number, keyword, fields in statements))
     return finish(faults, args)
 
 
@@ -266,8 +284,9 @@ def finish(faults, args):
         print(f"MISS {text}")
     print(f"CHANGE LIST FAILED: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
     # A touched list left from an earlier run must not pass for this one
-    if args.touched:
-        Path(args.touched).unlink(missing_ok=True)
+    for path in (args.touched, args.resolved):
+        if path:
+            Path(path).unlink(missing_ok=True)
     return 1
 
 

@@ -13,7 +13,7 @@ from lefdef import Design, Library
 
 KINDS = ["inv", "buf", "nand2", "nor2", "a21oi", "o21ai", "a22oi", "xor2", "xnor2", "mux2", "dff"]
 # The count may follow the kind directly (inv0) or after an underscore (nand2_1).
-SPARE_NAME = re.compile(r"spare_(r\d+c\d+)_(" + "|".join(KINDS) + r")_?(\d+)$")
+SPARE_NAME = re.compile(r"spare_(r\d+c\d+|strip)_(" + "|".join(KINDS) + r")_?(\d+)$")
 MASTERS = {kind: re.compile(rf"sg13g2_{kind}_\d+$") for kind in KINDS}
 MASTERS["dff"] = re.compile(r"sg13g2_sdfrbpq_1$")
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "high"), "sg13g2_tielo": ("L_LO", "low")}

@@ -44,16 +44,22 @@ BAD = {
     "flop_clock": ["line 17: flop spare spare_r0c0_dff_0 has CLK on core_clk, which drives no other flop's CLK "
                    "(not a leaf net of the clock tree)"],
     "empty": [f"{CASE / 'empty.txt'}: no statements"],
+    "fanout": ["line 2: spare spare_r0c0_nand2_0 output Y drives nothing",
+               "line 3: spare spare_r0c0_inv_0 output Y drives nothing",
+               "line 4: spare spare_r0c1_nand2_0 output Y drives nothing",
+               "line 5: spare spare_r0c1_buf_0 output X drives nothing",
+               "line 6, 7, 8, 9, 10, 11, 12, 13: net q0 would drive 10 loads, over the library's fan-out limit of 8",
+               "line 12: net in_a has no load"],
 }
 
 TOUCHED = ["clk_leaf", "eco_buf_0", "in_a", "n_nand", "q0", "rst_n", "scan_en", "tie_hi_0_net", "tie_lo_0_net",
            "tie_lo_1_net", "u_core.q[1]"]
 
 
-def run(changes, touched, layout="layout.def"):
+def run(changes, touched, layout="layout.def", extra=()):
     result = subprocess.run([sys.executable, str(CHECK), "--changes", str(changes), "--def", str(LAYOUT / layout),
                              "--spares", str(LAYOUT / "spares.tsv"), "--lef", str(LAYOUT / "cells.lef"),
-                             "--touched", str(touched)], capture_output=True, text=True)
+                             "--touched", str(touched), *extra], capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
 
@@ -97,3 +103,29 @@ def test_missing_list_fails(tmp_path):
     result = run(tmp_path / "changes.txt", tmp_path / "touched.txt")
     assert result.returncode == 1
     assert misses(result) == [f"{tmp_path / 'changes.txt'}: no such file"]
+
+
+def test_resolved_list_names_the_tie_nets(tmp_path):
+    resolved = tmp_path / "resolved.txt"
+    result = run(CASE / "good.txt", tmp_path / "touched.txt", extra=("--resolved", str(resolved)))
+    assert result.returncode == 0
+    lines = resolved.read_text().splitlines()
+    assert not [line for line in lines if line.startswith("tie ")]
+    # tie_lo_1 is nearer to u_nand_0, and its eighth pin fills it, so B goes to tie_lo_0
+    assert "connect u_nand_0 A tie_lo_1_net" in lines
+    assert "connect u_nand_0 B tie_lo_0_net" in lines
+    assert "connect u_core.state_q[1]$_DFF_PN0_ RESET_B tie_hi_0_net" in lines
+
+
+def test_tie_beyond_reach_fails(tmp_path):
+    # Both tie-low cells moved 200 um away from the cells that the good list ties
+    text = (LAYOUT / "layout.def").read_text()
+    text = text.replace("tie_lo_0 sg13g2_tielo + PLACED ( 0 0 )", "tie_lo_0 sg13g2_tielo + PLACED ( 0 200000 )")
+    text = text.replace("tie_lo_1 sg13g2_tielo + PLACED ( 30720 0 )", "tie_lo_1 sg13g2_tielo + PLACED ( 30720 200000 )")
+    far = tmp_path / "far.def"
+    far.write_text(text)
+    result = subprocess.run([sys.executable, str(CHECK), "--changes", str(CASE / "good.txt"), "--def", str(far),
+                             "--spares", str(LAYOUT / "spares.tsv"), "--lef", str(LAYOUT / "cells.lef")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert any("nearest tie-low cell with room lies" in line for line in misses(result))
