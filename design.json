@@ -67,6 +67,7 @@
       "+test=registers",
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets +verilator+rand+reset+0",
       "+test=framer",
       "+test=framer +seed=2 +gaps=25",
       "+test=schedule",
