@@ -49,8 +49,9 @@ export MACRO_PLACE_HALO = 15 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(CFR_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CFR_FLOW)/scan_stitch.tcl
-# Placement repair leaves many tie cells with a single pin; ties.tcl shares them by place.
-export POST_RESIZE_TCL = $(CFR_FLOW)/ties.tcl
+# Spare cells go in after placement repair, and ties.tcl then shares the tie cells by place, since
+# placement repair leaves many with a single pin.
+export POST_RESIZE_TCL = $(CFR_FLOW)/placed.tcl
 # At 62% the logic gathers between the macro rows, which keeps the butterfly's wires short, and
 # global routing still had no overflow.
 export PLACE_DENSITY = 0.62
@@ -61,6 +62,9 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # Every port gets a buffer, so the port budgets see one known driver and load.
 export DONT_BUFFER_PORTS = 0
+# Repair aims 10% under the slew limit: sign-off's extraction read 0.818 ns on a register's long
+# output net that the flow's estimate had just under the limit of 0.8 ns.
+export SLEW_MARGIN = 10
 
 # Clock tree
 # CTS_ARGS replaces the flow's separate tree settings, so Liberty's fanout limit of 8 is repeated here

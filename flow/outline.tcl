@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
   }
 }
 set row_length [expr { $row_length + 2 * $::plan_macro_gap }]
-set total_area [expr { $cell_area + $tie_area + $scan_area + $macro_area }]
+lassign [plan_spare_area] spare_area spare_tie_area
+set total_area [expr { $cell_area + $tie_area + $scan_area + $spare_area + $spare_tie_area + $macro_area }]
 
 # Core less keep-out at the target utilization
 set mx $::plan_margin_x
@@ -73,6 +74,8 @@ puts "Outline derivation"
 puts [format "  standard cells          %12.1f um2" $cell_area]
 puts [format "  shared ties (%5d)       %12.1f um2" $tie_count $tie_area]
 puts [format "  scan twins (%5d flops) %12.1f um2" $flop_count $scan_area]
+puts [format "  spare cells             %12.1f um2" $spare_area]
+puts [format "  their tie cells         %12.1f um2" $spare_tie_area]
 puts [format "  macros                  %12.1f um2" $macro_area]
 puts [format "  total                   %12.1f um2" $total_area]
 puts [format "  at %.0f%% utilization     %12.1f um2" [expr { 100 * $::plan_utilization }] [expr { $total_area / $::plan_utilization }]]

@@ -19,6 +19,49 @@ set ::plan_tie_fanout 8
 set ::plan_tie_span 80.0
 set ::plan_tie_cells {{sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}}
 
+# Spare cells: groups on a grid of columns over the core and rows over the band between the macro
+# rows, one more in the register port's strip; a group holds a quarter of a 32-bit register field
+set ::plan_spare_columns 5
+set ::plan_spare_rows 3
+set ::plan_spare_row_width 40.0
+set ::plan_spare_group {
+  {dff sg13g2_sdfrbpq_1 8}
+  {mux2 sg13g2_mux2_1 8}
+  {a22oi sg13g2_a22oi_1 8}
+  {nand2 sg13g2_nand2_1 2}
+  {nor2 sg13g2_nor2_1 2}
+  {inv sg13g2_inv_1 2}
+  {buf sg13g2_buf_1 2}
+  {a21oi sg13g2_a21oi_1 1}
+  {o21ai sg13g2_o21ai_1 1}
+  {xor2 sg13g2_xor2_1 1}
+  {xnor2 sg13g2_xnor2_1 1}
+}
+
+# Area of the spare cells, and the tie cells that their inputs take at the ties' fan-out
+proc plan_spare_area { } {
+  set area 0.0
+  set pins 0
+  foreach spec $::plan_spare_group {
+    lassign $spec kind master_name count
+    set master [[ord::get_db] findMaster $master_name]
+    set area [expr { $area + $count * [plan_um [$master getWidth]] * [plan_um [$master getHeight]] }]
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getIoType] == "INPUT" && [lsearch {POWER GROUND} [$mterm getSigType]] < 0 } {
+        incr pins $count
+      }
+    }
+  }
+  set groups [expr { $::plan_spare_columns * $::plan_spare_rows + 1 }]
+  set tie [[ord::get_db] findMaster [lindex $::plan_tie_cells 1 0]]
+  set ties [expr { int(ceil($groups * $pins / double($::plan_tie_fanout))) }]
+  return [list [expr { $groups * $area }] [expr { $ties * [plan_um [$tie getWidth]] * [plan_um [$tie getHeight]] }]]
+}
+
+proc plan_is_spare { name } {
+  return [string match spare_* $name]
+}
+
 # Scan twins with the same reset behaviour
 set ::plan_scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -104,4 +147,24 @@ proc plan_insts_matching { pattern } {
     }
   }
   return $result
+}
+
+# A macro lies across the straight way between two places when both ends face opposite sides of it
+proc plan_macro_in_way { driver load box } {
+  lassign $driver dx dy
+  lassign $load lx ly
+  lassign $box x0 y0 x1 y1
+  set across_y [expr { (($dy > $y1 && $ly < $y0) || ($ly > $y1 && $dy < $y0)) && min($dx, $lx) > $x0 && max($dx, $lx) < $x1 }]
+  set across_x [expr { (($dx > $x1 && $lx < $x0) || ($lx > $x1 && $dx < $x0)) && min($dy, $ly) > $y0 && max($dy, $ly) < $y1 }]
+  return [expr { $across_y || $across_x }]
+}
+
+proc plan_macro_boxes { } {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend boxes [plan_box_um [$inst getBBox]]
+    }
+  }
+  return $boxes
 }

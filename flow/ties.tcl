@@ -87,6 +87,19 @@ foreach tie_spec $::plan_tie_cells {
   }
 }
 
+# Spare gates are held from repair, and a held cell's pins can't be moved, so they are freed while
+# the ties are shared.
+set held {}
+dict for {master_name items} $tied {
+  foreach item $items {
+    set inst [[lindex $item 0] getInst]
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+}
+
 # Old ties and their nets
 foreach pair $old_ties {
   lassign $pair inst net
@@ -127,6 +140,9 @@ dict for {master_name items} $tied {
     incr pins $size
     incr count
   }
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 global_connect
 
