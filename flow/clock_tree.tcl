@@ -137,9 +137,10 @@ proc clock_gate_group { gate sink } {
   if { $gate == "free clock" } {
     return $gate
   }
-  # The RTL's gates are the cell u_cell of a clock gate wrapper; synthesis names its own.
-  if { [string match *.u_cell $gate] } {
-    return "RTL gate [string map {.u_cell {} \\ {}} $gate]"
+  # The RTL's gates are the cell u_cell of a clock gate wrapper and its copies in the bays
+  # (clock_bays.tcl); synthesis names its own.
+  if { [regsub {\.u_cell(_\w+)?$} $gate {} wrapper] } {
+    return "RTL gate [string map {\\ {}} $wrapper]"
   }
   return "synthesis gates, [lindex [split $sink .] 0]"
 }

@@ -170,22 +170,8 @@ puts "Scan enable branch for the register port: $count flops under $buffers buff
 # is routed around it, and on the east pair, flush with the core's edge, that wire ran 1.9 mm and
 # broke the clock slew limit. Such a load, where it is a cell of the tree, gets a repeater at the
 # middle of the macro's open side. Registers across a macro are rare and their wires short.
-proc macro_in_way { driver load box } {
-  lassign $driver dx dy
-  lassign $load lx ly
-  lassign $box x0 y0 x1 y1
-  set across_y [expr { (($dy > $y1 && $ly < $y0) || ($ly > $y1 && $dy < $y0)) && min($dx, $lx) > $x0 && max($dx, $lx) < $x1 }]
-  set across_x [expr { (($dx > $x1 && $lx < $x0) || ($lx > $x1 && $dx < $x0)) && min($dy, $ly) > $y0 && max($dy, $ly) < $y1 }]
-  return [expr { $across_y || $across_x }]
-}
-
 lassign [plan_core] cx0 cy0 cx1 cy1
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macro_boxes [plan_box_um [$inst getBBox]]
-  }
-}
+set macro_boxes [plan_macro_boxes]
 set repeaters 0
 foreach port {core_clk reg_clk} {
   foreach {net sinks} [clock_network $port] {
@@ -204,7 +190,7 @@ foreach port {core_clk reg_clk} {
       }
       set load [plan_inst_center [$iterm getInst]]
       foreach box $macro_boxes {
-        if { ![macro_in_way $driver $load $box] } {
+        if { ![plan_macro_in_way $driver $load $box] } {
           continue
         }
         # The open side is the one away from the core's edge, nearer to both ends

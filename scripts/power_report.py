@@ -215,11 +215,15 @@ def unit_of(name):
     return first if first.startswith("u_") else "(flat logic)"
 
 
+# The RTL's gates are the cell u_cell of a clock gate wrapper, and the layout's copies of it in the
+# macro bays add a suffix; synthesis names its own.
+RTL_GATE = re.compile(r"(.*)\.u_cell(_\w+)?$")
+
+
 def gate_kind(gate):
     if gate is None:
         return "free clock"
-    # The RTL's gates are the cell u_cell of a clock gate wrapper; synthesis names its own.
-    return "RTL gates" if gate.endswith(".u_cell") else "synthesis gates"
+    return "RTL gates" if RTL_GATE.match(gate) else "synthesis gates"
 
 
 def milliwatts(value):
@@ -315,7 +319,8 @@ def report(args):
         if duty is None:
             raise ReportError(f"no activity for {gate}.GATE")
         if gate_kind(gate) == "RTL gates":
-            gate_rows.append([gate[:-len(".u_cell")], 1, bits, f"{duty[1]:.3f}",
+            wrapper, copy = RTL_GATE.match(gate).groups()
+            gate_rows.append([wrapper + (f" ({copy[1:]})" if copy else ""), 1, bits, f"{duty[1]:.3f}",
                               milliwatts(flop_power), milliwatts(tree_power)])
         else:
             owner = collections.Counter(unit_of(name) for name, found in flop_gate.items() if found == gate)
