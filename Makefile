@@ -146,6 +146,47 @@ $(BUILD)/stamps/eco.done: $(BUILD)/stamps/route.done $(ECO_SCRIPTS)
 .PHONY: eco
 eco: $(BUILD)/stamps/eco.done
 
+# Metal-only ECO: a change list onto the spares of the routed layout, checked, then only the nets it
+# touches routed, the trunk rule checked again, and the GDS and views written for the ECO's variant
+ECO_CHANGES ?= tests/cases/spare_eco/trial.txt
+ECO_VARIANT ?= trial
+ECO_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/$(ECO_VARIANT)
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_TOOL_VARS) \
+  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: spare-eco
+spare-eco: eco
+	$(MAKE) --no-print-directory $(BUILD)/views/cfr_top_spares.tsv
+	rm -rf $(ECO_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/cfr/$(ECO_VARIANT))
+	mkdir -p $(ECO_RESULTS)
+	python3 scripts/check_change_list.py --changes $(ECO_CHANGES) --def $(FINAL_DEF) --spares $(BUILD)/views/cfr_top_spares.tsv \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --touched $(ECO_RESULTS)/touched.txt --resolved $(ECO_RESULTS)/changes.txt
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_SOURCE_DEF=$(FINAL_DEF) ECO_CHANGES=$(ECO_RESULTS)/changes.txt ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_eco.tcl RUN_LOG_NAME_STEM=6_eco_spare > $(BUILD)/flow/spare_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
+	for step in check netlist; do \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/$$step.tcl RUN_LOG_NAME_STEM=6_eco_$$step >> $(BUILD)/flow/spare_eco.log 2>&1 \
+	    || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }; \
+	done
+	$(ECO_FLOW) do-gds >> $(BUILD)/flow/spare_eco.log 2>&1 || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
+	python3 scripts/check_clock_nets.py --def $(ECO_RESULTS)/6_final.def --report $(BUILD)/checks/$(ECO_VARIANT)/clock_nets.txt
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(BUILD)/views_$(ECO_VARIANT) \
+	  SPARE_CHECK_FLAGS=--allow-used
+
+# Whole sign-off of the ECO layout against the layout it started from, and the own checks on it
+.PHONY: spare-eco-signoff
+spare-eco-signoff: spare-eco
+	signoff run signoff/cfr_$(ECO_VARIANT).toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_VARIANT) || true
+	$(MAKE) --no-print-directory checks FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(BUILD)/signoff/$(ECO_VARIANT) \
+	  CHECKS_DIR=$(BUILD)/checks/$(ECO_VARIANT)
+	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/$(ECO_VARIANT)/report.json \
+	  || { echo "ECO layout not signed off: see $(BUILD)/signoff/$(ECO_VARIANT)/report.json"; exit 1; }
+
 # Whole sign-off from a clean checkout: every level to GDS, the command, then the own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
 SIGNOFF_ALL_CORES ?= 12

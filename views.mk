@@ -24,12 +24,12 @@ VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).li
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).spef)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cfr_top_$(mode).sdc)
 VIEWS_CHECKS = $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).txt)
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).txt) $(VIEWS_WORK)/check_spares.txt
 
 .PHONY: views views-check
 
-views: $(VIEWS_DIR)/cfr_top.gds $(VIEWS_SDCS) $(VIEWS_CHECKS)
-	@grep -h "CHECK PASSED" $(VIEWS_CHECKS)
+views: $(VIEWS_DIR)/cfr_top.gds $(VIEWS_SDCS) $(VIEWS_DIR)/cfr_top_spares.tsv $(VIEWS_CHECKS)
+	@grep -h "PASSED" $(VIEWS_CHECKS)
 	@ls -l $(VIEWS_DIR)/cfr_top*
 
 views-check: $(VIEWS_CHECKS)
@@ -79,3 +79,16 @@ $(VIEWS_WORK)/check_sdc_%.txt: $(VIEWS_DIR)/cfr_top_%.sdc $(VIEWS_DIR)/cfr_top.v
 	  $(VIEWS_SESSION) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/views/check_sdc.tcl \
 	  RUN_LOG_NAME_STEM=check_sdc_$* > /dev/null || { tail -30 $(VIEWS_WORK)/logs/check_sdc_$*.log; exit 1; }
 	grep -v "^\[\|^(" $(VIEWS_WORK)/logs/check_sdc_$*.log > $@
+
+# Spare cells: every spare of the final layout, read back against it
+SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_CHECK_FLAGS ?=
+
+$(VIEWS_DIR)/cfr_top_spares.tsv: $(BUILD)/stamps/eco.done scripts/spare_list.py scripts/lefdef.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/spare_list.py write --def $(VIEWS_SOURCE)/6_final.def --out $@ --lef $(SPARE_LEFS)
+
+$(VIEWS_WORK)/check_spares.txt: $(VIEWS_DIR)/cfr_top_spares.tsv
+	mkdir -p $(VIEWS_WORK)
+	python3 scripts/spare_list.py check --def $(VIEWS_SOURCE)/6_final.def --list $< --lef $(SPARE_LEFS) \
+	  $(SPARE_CHECK_FLAGS) > $@ || { cat $@; exit 1; }

@@ -2,6 +2,10 @@
 include = "signoff/cfr_block.toml"
 name = "cfr"
 
+# The layout's folder; another one, such as a kept copy of a closed layout, by -D layout=PATH
+[vars]
+layout = "build/flow/results/ihp-sg13g2/cfr/base"
+
 # Over 10,000 cells a release run leaves the kit's extra rules out; the main deck runs in full.
 # signoff/cfr_extra.toml runs the extra rules on their own.
 [decks]

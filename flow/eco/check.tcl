@@ -4,13 +4,9 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 source [file join $::env(CFR_ROOT) tools layout.tcl]
+source [file join [file dirname [info script]] reroute_lib.tcl]
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $results/6_eco.def
+eco_read_layout $results/6_eco.def
 
 set violations [layout_route_check $reports/6_eco_drc.rpt]
 if { $violations > 0 } {

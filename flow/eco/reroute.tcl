@@ -9,12 +9,7 @@ set_thread_count $::env(NUM_CORES)
 source [file join $::env(CFR_ROOT) tools layout.tcl]
 source [file join [file dirname [info script]] reroute_lib.tcl]
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $results/6_eco.def
+eco_read_layout $results/6_eco.def
 
 lassign [eco_trunk_neighbours $reports/6_eco_round_drc.rpt] violations repair
 puts "Router violations after the last round: $violations"

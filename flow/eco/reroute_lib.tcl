@@ -56,6 +56,24 @@ proc eco_reroute { source repair target reports stem } {
     puts "DEF with no net routed again: $target"
     return
   }
+  # A net that a round before routed into the same violation is kept off Metal4 and Metal5, the
+  # trunk's layers, since the router sees the trunk with its tapers and takes the same track again.
+  set history $reports/6_eco_rerouted.txt
+  set before {}
+  if { [file exists $history] } {
+    set channel [open $history]
+    set before [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  set again [lmap name $repair { expr { [lsearch -exact $before $name] >= 0 ? [$block findNet $name] : [continue] } }]
+  if { $again != {} } {
+    layout_net_layers $again Metal2-Metal3
+    puts "Nets kept below the trunk's layers: [llength $again]"
+  }
+  set channel [open $history a]
+  puts $channel [join $repair "\n"]
+  close $channel
+
   foreach name $repair {
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
@@ -63,12 +81,32 @@ proc eco_reroute { source repair target reports stem } {
     -output_drc $reports/${stem}_route_drc.rpt
   set rerouted [file rootname $target]_rerouted.def
   write_def $rerouted
+  set names {}
+  dict for {name statement} [eco_def_nets $rerouted] {
+    if { [string first "NONDEFAULTRULE clock_trunk" $statement] < 0 } {
+      lappend names $name
+    }
+  }
+  eco_splice_nets $source $rerouted $names $target
+}
 
-  set routed [dict create]
-  set rerouted_def [open $rerouted]
+# Layout read from a DEF with the flow's LEFs
+proc eco_read_layout { def } {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $def
+}
+
+# Statements of the NETS section by net name
+proc eco_def_nets { path } {
+  set nets [dict create]
+  set channel [open $path]
   set statement ""
   set section ""
-  while { [gets $rerouted_def line] >= 0 } {
+  while { [gets $channel line] >= 0 } {
     set section [def_section $line $section]
     if { $section == "nets" && $statement == "" && [regexp {^\s*- (\S+)} $line -> name] } {
       set statement $line
@@ -76,13 +114,24 @@ proc eco_reroute { source repair target reports stem } {
       append statement "\n" $line
     }
     if { $statement != "" && [regexp {;\s*$} $line] } {
-      if { [string first "NONDEFAULTRULE clock_trunk" $statement] < 0 } {
-        dict set routed [unescaped $name] $statement
-      }
+      dict set nets [unescaped $name] $statement
       set statement ""
     }
   }
-  close $rerouted_def
+  close $channel
+  return $nets
+}
+
+# The named nets' statements from a routed DEF put into a copy of the source DEF. A net that the
+# source lacks is added at the end of its NETS section, and the section's count follows.
+proc eco_splice_nets { source routed names target } {
+  set routed_nets [eco_def_nets $routed]
+  set taken [dict create]
+  foreach name $names {
+    dict set taken [unescaped $name] [dict get $routed_nets [unescaped $name]]
+  }
+  set source_nets [eco_def_nets $source]
+  set added [lmap name [dict keys $taken] { expr { [dict exists $source_nets $name] ? [continue] : $name } }]
 
   set spliced $target.part
   set source_def [open $source]
@@ -93,7 +142,15 @@ proc eco_reroute { source repair target reports stem } {
   set original ""
   while { [gets $source_def line] >= 0 } {
     set section [def_section $line $section]
-    if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed [unescaped $name]] } {
+    if { [regexp {^NETS (\d+) ;} $line -> count] } {
+      set line "NETS [expr { $count + [llength $added] }] ;"
+    }
+    if { [regexp {^END NETS} $line] } {
+      foreach name $added {
+        puts $target_def [dict get $taken $name]
+      }
+    }
+    if { $section == "nets" && !$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $taken [unescaped $name]] } {
       set skipping 1
       set original $line
     } elseif { $skipping } {
@@ -102,7 +159,7 @@ proc eco_reroute { source repair target reports stem } {
     if { $skipping } {
       if { [regexp {;\s*$} $line] } {
         set skipping 0
-        set replacement [dict get $routed [unescaped $name]]
+        set replacement [dict get $taken [unescaped $name]]
         if { $replacement != $original } {
           incr changed
         }
@@ -115,5 +172,5 @@ proc eco_reroute { source repair target reports stem } {
   close $source_def
   close $target_def
   file rename -force $spliced $target
-  puts "DEF with $changed signal nets routed again: $target"
+  puts "DEF with $changed nets routed again and [llength $added] added: $target"
 }

@@ -2,6 +2,7 @@
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+file delete $reports/6_eco_rerouted.txt
 set_thread_count $::env(NUM_CORES)
 source [file join $::env(CFR_ROOT) tools layout.tcl]
 source [file join [file dirname [info script]] reroute_lib.tcl]
@@ -48,12 +49,7 @@ close $source_def
 close $target_def
 puts "Trunk pieces untapered on Metal4 and Metal5: $untapered, $slivers of them shorter than the rule's width"
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $results/6_eco_untapered.def
+eco_read_layout $results/6_eco_untapered.def
 
 # Spacing against the wide pieces
 lassign [eco_trunk_neighbours $reports/6_eco_untapered_drc.rpt] violations repair
