@@ -526,8 +526,13 @@ def check_chains(design, report):
         ok_all = ok_all and ok
     scan_flops = [c for c, e in design.components.items() if is_scan_flop(e["master"])]
     left = [c for c in scan_flops if c not in chained]
-    report.check(not left, "every scan flop in a chain", f"{len(chained)} of {len(scan_flops)}"
-                 + (f", such as {unescape(left[0])} left out" if left else ""))
+    # Spare flops stay off the chains until a metal-only change puts them to use
+    spares = [c for c in left if unescape(c).startswith("spare_")
+              and not netlist.loads(netlist.net_of.get((c, "Q"), ""))]
+    left = [c for c in left if c not in spares]
+    report.check(not left, "every scan flop in a chain", f"{len(chained)} of {len(scan_flops) - len(spares)}"
+                 + (f", such as {unescape(left[0])} left out" if left else "")
+                 + f", {len(spares)} unused spare flops off the chains")
 
 
 # Routing layers

@@ -35,6 +35,9 @@ def test_bad_floorplan_fails():
     ]
     for label in expected:
         assert any(label in line for line in misses), label
+    assert any("every scan flop in a chain" in line and "spare_r0c0_dff1" in line for line in misses)
+    assert "spare_r0c0_dff0" not in result.stdout
+    assert "1 unused spare flops off the chains" in result.stdout
     assert "core_clk, reg_clk" in result.stdout
     assert "synchronizer first stage" in result.stdout
 

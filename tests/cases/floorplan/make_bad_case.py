@@ -46,6 +46,9 @@ def build_def():
         ("u_reg_port.b_q$_DFF_P_", FLOP, 1500.0, 300.0),
         ("u_req_sync.stage1$_DFF_PP0_", FLOP, 1400.0, 700.0),
         ("u_stray", "sg13g2_inv_1", 1900.0, 1500.0),
+        ("spare_r0c0_dff0", FLOP, 800.0, 700.0),
+        ("spare_r0c0_dff1", FLOP, 810.0, 700.0),
+        ("u_spare_load", "sg13g2_inv_1", 820.0, 700.0),
     ]
     pins = [
         ("core_clk", "INPUT", "Metal3", 0.0, 800.0, "E"),
@@ -62,6 +65,8 @@ def build_def():
          "TopMetal1 ( 900000 800000 ) ( 1500000 * )"),
         ("chain_b", [("u_reg_port.b_q$_DFF_P_", "Q"), ("u_req_sync.stage1$_DFF_PP0_", "SCD")], None),
         ("scan_out[0]", [("u_req_sync.stage1$_DFF_PP0_", "Q"), ("PIN", "scan_out[0]")], None),
+        # An unused spare flop may stay off the chains, one that drives logic may not
+        ("spare_used", [("spare_r0c0_dff1", "Q"), ("u_spare_load", "A")], None),
     ]
 
     def esc(name):
