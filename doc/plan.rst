@@ -382,7 +382,15 @@ macro's open side, which halves the wire that runs around it. A clock port
 with more than 8 loads gets one more level of buffers, and the root of each
 tree is the largest buffer, since the first level of ``core_clk`` spans half
 the die from the west edge. The SRAM clock pins
-are about 0.3 ns ahead of the register mean. ``reg_clk`` has a small tree in the southeast. Clock gates
+are about 0.3 ns ahead of the register mean. ``reg_clk`` has a small tree in the southeast.
+
+The tree builder splits sinks by halves of their spread, as if the macros were
+not there. Before the tree is built, every clock sink in a bay of a macro pair
+(above, between or below the two macros) therefore hangs on a buffer at the
+bay's mouth, a gate of 64 registers or more sits at the centre of its sinks,
+and a gate gets a copy at a bay's mouth for its 16 or more registers in a bay
+where it does not sit. The top levels then reach each bay at its mouth and
+no branch runs around a macro and back (``runs/routing.rst``, Release 1.3). Clock gates
 (``sg13g2_slgcp_1``) cut the clock to the FFT data path, each clipper lane, the
 output stage and the loader when they are idle, and to the tone class table
 but while it is written; their test enable is
@@ -459,6 +467,84 @@ reason in ``runs/power.rst``:
   holds that word, and the register port, the only other user, is shut out
   while a transform runs. The inverse transform keeps one entry for up to 128
   issues in a row.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers carry spare cells, so that a late fix can be
+made by changing metal and vias alone (``doc/integration.rst``, Metal-only
+changes). They go in as a step of the flow after global placement and timing
+repair (``flow/spares.tcl``), in groups on a grid, and the legalizer places
+them with the rest.
+
+Kinds. A late fix most often adds or changes a register field, an enable or
+a decode term, and inverts or buffers a signal. Each group therefore holds
+the design's flip-flop with its reset (``sg13g2_sdfrbpq_1``, the scan twin, so
+that a spare register can keep the scan chain), MUX2 for a field's next state,
+AOI22 for its read path, NAND2, NOR2, AOI21 and OAI21 for decode, XOR2 and
+XNOR2 for compares, and inverters and buffers. Every kind comes in the size
+that the design uses most (the X1 cells, ``runs/area.rst``). No spare clock
+gate is included. A gate's output would start a new branch of the tree
+behind a leaf net, unbalanced against its neighbours by the gate's own delay,
+while a MUX2 holding the field costs only power and keeps the field on the
+balanced tree.
+
+Reach. A spare some distance away adds that much wire on its inputs and as
+much again on its output. The X1 cells load at about 5.5 ns/pF at the slow
+corner and the signal wire holds 0.173 fF/um, so each micron of wire costs
+about 0.95 ps on each side, and the slower edge costs the next cell about a
+third more: 2.5 ps for every micron between a fix and its spares. A register
+fix touches the register file, the register port and the sequencer. In
+release 1.2 (run 8, sign-off's slow-corner parasitics) the register inputs of
+these units had at least 1.29 ns of setup slack (the register file; nine in
+ten of them 1.83 ns or more, the sequencer 3.29 ns, the register port
+6.33 ns). We let a fix spend 1.05 ns on wire, which leaves 0.24 ns on the
+worst of these paths, so a spare reaches 420 um (Manhattan) from the logic it
+joins.
+
+Spacing. The standard cells lie in the band between the macro rows, in the
+bays above, between and below the macro pairs, and in the register port's
+strip east of the south row. Five columns over the core's width (436 um
+apart) and three rows over the band (402 um apart) place 15 groups, none on
+a macro, and a sixteenth group sits in the register port's strip. From any
+point of the band the four groups around it lie within 218 + 201 = 419 um.
+
+Count. A group holds a quarter of a 32-bit register field, since four groups
+are within reach of any point: 8 flip-flops, 8 MUX2, 8 AOI22 (each merges the
+field's bit into the read multiplexer), and 2 NAND2, 2 NOR2, 2 inverters,
+2 buffers, 1 AOI21, 1 OAI21, 1 XOR2 and 1 XNOR2 for the address decode, the
+fan-out of the write enable and the read select to 32 loads, and small fixes.
+That is 36 cells and 842 um2 a group, 576 cells in all.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 576 in 16 groups
+   * - area
+     - 13,470 um2, 1.9% of release 1.2's 712,188 um2 of standard cells
+   * - tie cells for their 1,888 inputs (8 pins a tie)
+     - 236 cells, 1,713 um2
+   * - leakage
+     - 0.18 uW at the typical corner, 0.73 uW at the slow one (Liberty)
+   * - die by the outline rule, spares counted
+     - 2201.28 x 1693.44 um, 3,727,776 um2 (release 1.2: 3,694,909 um2)
+
+Every input of a spare is tied low through the shared tie cells (Tie cells,
+above), within their span and fan-out, and every output is left open. The
+spare gates are held from repair, so nothing sizes or removes them. The
+spare flip-flops stay off the clock tree and the scan chains, clock, data,
+scan and reset tied low, so the tree and the chains are the same as without
+them and cost nothing. The tree builder stops on a flip-flop that it may not
+touch, so the flip-flops are not held; no repair touches a register whose
+output is open. A fix that uses a spare register hangs its clock on a leaf
+net of its own gate with room under the fan-out limit and joins its scan
+input and output into the chain in place of the register it replaces. The
+final layout's spares are listed in the hand-off view
+``cfr_top_spares.tsv`` (instance, kind, master, place, group), which is
+written from the final DEF and read back against it.
 
 Test
 ----
