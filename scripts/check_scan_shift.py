@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[1]
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 SPARE = re.compile(r"spare_")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 # Cells that may sit on a scan path between two flops: input pin, output pin, inverting
 PASS_CELLS = [
     (re.compile(r"sg13g2_buf_\d+$"), "A", "X", False),
@@ -204,16 +205,22 @@ def trace_chains(netlist, count):
         chains.append(chain)
     orphans = sorted(name for name, master in netlist.masters.items()
                      if isinstance(name, str) and SCAN_FLOP.match(master) and name not in used)
-    spares = [name for name in orphans if unused_spare(netlist, name)]
-    return chains, [name for name in orphans if name not in spares], spares
+    spares = [name for name in orphans if SPARE.match(name) and drives_nothing(netlist, name)]
+    tied_off = [name for name in orphans if name not in spares and drives_nothing(netlist, name)
+                and clock_tied(netlist, name)]
+    return chains, [name for name in orphans if name not in spares + tied_off], spares, tied_off
 
 
-def unused_spare(netlist, name):
-    """A spare flop stays off the chains until a metal-only change puts it to use."""
-    if not SPARE.match(name):
-        return False
+# A spare flop stays off the chains until a metal-only change puts it to use, and the register that
+# such a change moves onto a spare is left with its clock tied and its output open.
+def drives_nothing(netlist, name):
     output = netlist.pins[name].get("Q")
     return not output or not any(load[0] != name for load in netlist.loads.get(output, []))
+
+
+def clock_tied(netlist, name):
+    driver = netlist.drivers.get(netlist.pins[name].get("CLK", ""))
+    return bool(driver) and TIE.match(netlist.master(driver[0]))
 
 
 # Testbench
@@ -359,7 +366,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     netlist_path = args.netlist or netlist_from_def(args.def_path, work)
     netlist = Netlist(netlist_path, args.top)
-    chains, orphans, spares = trace_chains(netlist, args.chains)
+    chains, orphans, spares, tied_off = trace_chains(netlist, args.chains)
 
     # Stimulus: chain i on bit i, zeros after its pattern
     sent = patterns(args.chains)
@@ -398,7 +405,9 @@ def main():
               f"{length if length is not None else '-':>8} {'yes' if chain['inverted'] else 'no':>8} "
               f"{chain['cells']:>8} {wrong if wrong is not None else '-':>10}  {verdict}")
     print(f"  scan flops: {sum(len(c['flops']) for c in chains)} on chains, {len(orphans)} on none, "
-          f"{len(spares)} unused spares")
+          f"{len(spares)} unused spares, {len(tied_off)} tied off")
+    for name in tied_off[:10]:
+        print(f"    tied off, clock tied and output open: {name}")
     for name in orphans[:10]:
         print(f"    not on a chain: {name}")
     if orphans:

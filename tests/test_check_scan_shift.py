@@ -57,6 +57,8 @@ def test_broken_chains_fail(tmp_path):
     assert "not on a chain: chain4_flop2" in result.stdout
     assert "not on a chain: spare_r0c0_dff1" in result.stdout
     assert "not on a chain: spare_r0c0_dff0" not in result.stdout
+    assert "not on a chain: u_idle_q" in result.stdout
+    assert "tied off, clock tied and output open: u_moved_q" in result.stdout
 
 
 def test_swapped_inputs_fail(tmp_path):

@@ -196,4 +196,6 @@ module cfr_top (core_clk, core_rst_n, reg_clk, reg_rst_n, frm_valid, frm_ready, 
   sg13g2_sdfrbpq_1 spare_r0c0_dff0 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
   sg13g2_sdfrbpq_1 spare_r0c0_dff1 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q(spare_r0c0_dff1_q));
   sg13g2_inv_1 spare_load_inv (.A(spare_r0c0_dff1_q), .Y(spare_load));
+  sg13g2_sdfrbpq_1 u_moved_q (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
+  sg13g2_sdfrbpq_1 u_idle_q (.CLK(core_leaf), .D(spare_tie), .RESET_B(core_rst_n), .SCD(spare_tie), .SCE(spare_tie), .Q());
 endmodule

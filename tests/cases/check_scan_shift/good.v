@@ -195,4 +195,5 @@ module cfr_top (core_clk, core_rst_n, reg_clk, reg_rst_n, frm_valid, frm_ready, 
   sg13g2_tielo spare_tie_cell (.L_LO(spare_tie));
   sg13g2_sdfrbpq_1 spare_r0c0_dff0 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
   sg13g2_sdfrbpq_1 spare_r0c0_dff1 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
+  sg13g2_sdfrbpq_1 u_moved_q (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
 endmodule

@@ -8,7 +8,9 @@ paths also pass a pair of inverters, a hold buffer and an inverted flop output
 with an inverter after it. bad.v is the same netlist with two faults: the scan
 data pin of the third flop of chain 4 takes a functional net, and the scan
 enable of the second flop of chain 6 is tied low. Both hold two tied spare flops off the
-chains, and in bad.v one of them drives logic, which makes it a flop missing from its chain. Run this script again after
+chains, and in bad.v one of them drives logic, which makes it a flop missing from its chain.
+Both hold a register with its clock tied and its output open, as a metal-only change leaves one,
+and bad.v another with its output open that still takes the clock. Run this script again after
 changing it or the ports, and never edit the netlists by hand; --check compares
 them with what it would write.
 """
@@ -91,6 +93,14 @@ def build(bad):
                      f".SCD(spare_tie), .SCE(spare_tie), {output});")
     if bad:
         lines.append("  sg13g2_inv_1 spare_load_inv (.A(spare_r0c0_dff1_q), .Y(spare_load));")
+
+    # A register left behind by a metal-only change: clock tied, output open. In bad.v a second one
+    # still takes the clock, so it is a flop missing from its chain.
+    lines.append("  sg13g2_sdfrbpq_1 u_moved_q (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), "
+                 ".SCD(spare_tie), .SCE(spare_tie), .Q());")
+    if bad:
+        lines.append("  sg13g2_sdfrbpq_1 u_idle_q (.CLK(core_leaf), .D(spare_tie), .RESET_B(core_rst_n), "
+                     ".SCD(spare_tie), .SCE(spare_tie), .Q());")
     lines.append("endmodule")
     return HEADER + "\n".join(lines) + "\n"
 
