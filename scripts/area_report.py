@@ -28,6 +28,8 @@ ANY_CELL = r"sg13g2_\w+"
 RULES = [
     ("fillers", r"sg13g2_(fill|decap)_\d+", None),
     ("macros", r"RM_IHPSG13_\w+", None),
+    # From flow/spares.tcl
+    ("spare cells", ANY_CELL, r"spare_\w+"),
     ("antenna diodes", r"sg13g2_antennanp", None),
     ("tie cells", r"sg13g2_tie(hi|lo)", None),
     ("scan flip-flops", r"sg13g2_sdf\w+", None),
@@ -66,6 +68,7 @@ ROWS = [
     "hold buffers",
     "hold delay cells",
     "antenna diodes",
+    "spare cells",
     OTHER,
 ]
 FLOPS = ("plain flip-flops", "scan flip-flops")
