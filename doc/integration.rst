@@ -12,13 +12,13 @@ it.
 Outline
 -------
 
-The die is 2191.68 x 1685.88 um (``DIEAREA`` of the final DEF), with the origin
+The die is 2201.28 x 1693.44 um (``DIEAREA`` of the final DEF), with the origin
 at the south-west corner. The block uses Metal1 to TopMetal1, and its abstract
 obstructs those six layers over the whole outline apart from the keep-out.
 TopMetal2 belongs to the chip, and the block has nothing on it.
 
-The 200 x 200 um corner in the north-east (x from 1991.68 to 2191.68 um, y from
-1485.88 to 1685.88 um) is kept free for the chip's process and aging monitor.
+The 200 x 200 um corner in the north-east (x from 2001.28 to 2201.28 um, y from
+1493.44 to 1693.44 um) is kept free for the chip's process and aging monitor.
 The block has no cells, pins, wires or straps there on any layer. The abstract
 leaves the corner open on every layer and gives the L-shaped outline on the
 OVERLAP layer, for tools that check overlaps by it.
@@ -26,8 +26,8 @@ OVERLAP layer, for tools that check overlaps by it.
 The chip may use the corner as it likes: the monitor, its supply and signal
 wiring on any layer, TopMetal2 straps across it, and metal fill. Its shapes
 must keep the kit's spacing from the corner's two inner edges, because the
-abstract's obstructions end at those edges, and the six TopMetal1 straps of
-the block that run up to the corner stop at y = 1484.24 um, 1.64 um short of
+abstract's obstructions end at those edges, and the five TopMetal1 straps of
+the block that run up to the corner stop at y = 1491.80 um, 1.64 um short of
 it.
 
 Pins
@@ -48,20 +48,20 @@ micrometres between layouts. The LEF is the reference.
    * - core clock and reset, symbol strobe
      - ``core_clk``, ``core_rst_n``, ``sym_strobe``
      - west, Metal3
-     - y 773 to 777
+     - y 777 to 779
    * - framer stream
      - ``frm_valid``, ``frm_ready``, ``frm_last``, ``frm_data[31:0]``
      - west, Metal3
-     - y 775 to 828
+     - y 803 to 848
    * - modulator stream
      - ``mod_valid``, ``mod_first``, ``mod_env[15:0]``, ``mod_phase[15:0]``
      - east, Metal3
-     - y 773 to 853
+     - y 777 to 844
    * - register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:2]``,
        ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``, ``reg_err``
      - south, Metal2
-     - x 1904 to 2105
+     - x 1904 to 2119
    * - test controls, scan outputs
      - ``test_mode``, ``scan_en``, ``scan_out[8:0]``
      - south, Metal2
@@ -69,17 +69,17 @@ micrometres between layouts. The LEF is the reference.
    * - scan inputs
      - ``scan_in[8:0]``
      - south, Metal2
-     - x 1921 to 1928 (``scan_in[4:0]``), 2168 to 2171 (``scan_in[8:5]``)
+     - x 2159 to 2177 (``scan_in[4:0]``), 2178 to 2181 (``scan_in[8:5]``)
 
 The 168 signal pins and the two supply pins are all the block has. Every
 output is driven by a buffer at its pin, and each scan output has one of its
 own (``scan_out_buffer_0`` to ``scan_out_buffer_8``) after the last flop of its
 chain. Every input meets one buffer or inverter, apart from ``reg_clk``, which
 drives the two buffers at the root of its tree, and ``scan_en``, which drives
-two buffers and an inverter. At ``frm_data[2]``, ``frm_data[3]`` and
-``frm_data[5]`` that buffer was added by the hold repair and drives the input
-buffer. ``scan_en``, ``sym_strobe`` and ``frm_last`` also carry an antenna
-diode.
+a buffer and an inverter. At 12 of the ``frm_data`` inputs (bits 0 to 7, 9,
+14, 17 and 28) that cell was added by the hold repair and drives the input
+buffer, and ``sym_strobe`` meets a buffer from the timing repair. Only
+``sym_strobe`` carries an antenna diode.
 
 Power
 -----
@@ -98,21 +98,20 @@ um. The pins are the straps themselves.
    * - VSS
      - 29
      - 23.68 + 75.6 k, k = 0 to 28
-     - 10.71 to 1675.17
+     - 10.71 to 1682.73
    * - VDD
      - 29
      - 61.48 + 75.6 k, k = 0 to 28
-     - 11.12 to 1674.76
+     - 11.12 to 1682.32
 
-The five straps east of x = 1991.68 um (two VSS, three VDD) stop at y =
-1484.24 um, below the keep-out, and so does the VSS strap at x = 1989.28 um,
-whose east edge is 1.30 um short of that line. Inside the block the straps
+The five straps east of x = 2001.28 um (two VSS, three VDD) stop at y =
+1491.80 um, below the keep-out. Inside the block the straps
 feed the Metal1 rails directly, east-west Metal5 straps in pairs every 37.8 um,
 and the Metal5 straps over each SRAM.
 
 The chip feeds the straps from east-west TopMetal2 straps that cross them,
 with a TopVia2 array at every crossing of the same net. At the workload's
-55.6 mW (the sign-off power figure, typical corner, release 1.2) each rail
+55.7 mW (the sign-off power figure, typical corner, release 1.3) each rail
 carries 46 mA, or 0.97 uA for every micrometre of the 29 VDD straps. A 2.2 um
 strap has 9.5 mohm/um (0.021 ohm per square), so fed every P micrometres it
 drops i r P^2 / 8 midway between two feeds: 0.03 mV at P = 150 um and 0.10 mV
@@ -159,17 +158,17 @@ feed points, and the drop of the chip's grid and package comes on top of it.
      - block's static drop, from the feed points
      - left for the chip's grid and package
    * - VDD
-     - 0.97 mV (0.081%) at ``clkbuf_2_0_0__00535_`` (1375.2, 649.7 um)
-     - 35.0 mV
+     - 1.37 mV (0.115%) at ``clkbuf_detour37170`` (448.1, 1027.7 um)
+     - 34.6 mV
    * - VSS
-     - 1.33 mV (0.111%) at ``clkbuf_2_1_0__00535_`` (1379.0, 691.4 um)
-     - 34.7 mV
+     - 0.82 mV (0.068%) at ``clkbuf_3_0_0__00536_`` (719.8, 774.5 um)
+     - 35.2 mV
 
 The figures are those of the sign-off run at the release commit,
-``runs/signoff.rst``, run 8 (release 1.2), with the workload's power at the
-typical corner. The worst drop on each rail sits at a buffer of the tree
-behind the output stage's clock gate. The flow's own estimate of the drop is 11 (VSS) to 19 (VDD)
-times higher, because it loads wire resistances meant for signal estimates and
+``runs/signoff.rst``, run 9 (release 1.3), with the workload's power at the
+typical corner. The worst drop on VDD sits at the clock repeater beside the
+west pair, and on VSS at a buffer of the FFT engine's gated tree. On the release 1.2 layout the flow's own estimate of the drop was 11 (VSS)
+to 19 (VDD) times higher, because it loads wire resistances meant for signal estimates and
 a default switching activity. ``runs/signoff.rst`` compares the two.
 
 Metal fill
@@ -225,24 +224,26 @@ Clocks and resets
      - registers
    * - ``core_clk``
      - 8.398 ns (119.07 MHz)
-     - 1.50 to 1.94 / 0.94 to 1.29 / 0.65 to 0.94
+     - 1.85 to 2.12 / 1.13 to 1.30 / 0.77 to 0.90
      - all registers and the ten SRAMs, apart from the register port's
        ``reg_clk`` side
    * - ``reg_clk``
      - 20 ns (50 MHz)
-     - 0.33 to 0.34 / 0.21 to 0.22 / 0.15
+     - 0.33 to 0.36 / 0.20 to 0.22 / 0.14 to 0.15
      - the register port's ``reg_clk`` side
 
-The arrivals are those of sign-off at the release commit, late and with the
-block's own derates (at the slow corner 1.113, the 5% on-chip variation and
-the 6% aging), in release 1.2 (run 8; release 1.1 gave 1.53 to 1.86 /
-0.94 to 1.17 / 0.63 to 0.80 for ``core_clk``). The clock pins of eight SRAMs
-are built about 0.3 ns ahead of the register mean at the slow corner (0.22 to
-0.41 ns in the flow's report of the final layout). Those of ``u_polar0`` and
-``u_polar1`` are 0.19 ns ahead, because their clock passes a repeater beside
-the macros. Release 1.2 adds 202 clock gates that synthesis made, each
-driving up to six registers; the registers behind them arrive within the
-same ranges.
+The arrivals are late, with the block's own derates (at the slow corner
+1.113, the 5% on-chip variation and the 6% aging), read with the timer from
+the final DEF and sign-off's parasitics of run 9 (release 1.3). Read the same
+way, release 1.2's layout gives 1.61 to 2.08 / 0.99 to 1.35 / 0.68 to 0.98 for
+``core_clk``: sign-off's latency rose from 1.605 to 1.895 ns at the slow
+corner and the registers lie closer together (``runs/routing.rst``, Release 1.3). The clock pins of the
+ten SRAMs are built about 0.3 ns ahead of the register mean at the slow
+corner (0.29 to 0.44 ns in the flow's report of the final layout). Release 1.2
+added 202 clock gates that synthesis made, each driving up to six registers,
+and release 1.3 adds six copies of the RTL's gates and three buffers at the
+mouths of the bays beside the macro pairs; the registers behind them all
+arrive within the same ranges.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 block has no path from port to port, and every port is timed against one
@@ -428,7 +429,7 @@ results at the release commit.
    * - check
      - result
    * - LEF outline against the DEF's die
-     - 2191.68 x 1685.88 um both
+     - 2201.28 x 1693.44 um both
    * - LEF pins
      - 168 signal pins, the netlist's ports; VDD 29 and VSS 29 straps, all on
        TopMetal1
@@ -438,7 +439,9 @@ results at the release commit.
      - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
        arc
    * - ``core_clk`` to ``mod_valid`` at 20 fF
-     - 3.405 ns slow, 1.987 ns typical, 1.285 ns fast
+     - 3.664 ns slow, 2.139 ns typical, 1.384 ns fast
+   * - spare list against the final DEF
+     - 576 spares in 16 groups, every one tied and free
    * - constraints, each mode, against the netlist
      - no warning; both clocks at the mode's period; ``test_mode`` and
        ``scan_en`` at 0 (func) or 1 (shift); 172 input and 156 output delays
@@ -446,6 +449,50 @@ results at the release commit.
 With several corners in one session the fast view would get the slow
 corner's clock-to-output. Here the fast figure is well under half the slow
 one, so each view holds its own corner alone.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers carry 576 spare cells in 16 groups of 36: 15 on a grid over
+the band between the macro rows and one in the register port's strip east of
+the south row ("Spikenard-CFR plan", Spare cells). The view
+``cfr_top_spares.tsv`` lists every spare of the final layout, one line each,
+written from the final DEF and read back against it by ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - ``spare_<group>_<kind><n>``, for example ``spare_r0c3_dff0``
+   * - ``kind``
+     - ``inv``, ``buf``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``,
+       ``a22oi``, ``xor2``, ``xnor2``, ``mux2`` or ``dff``
+   * - ``master``
+     - the library cell (X1 sizes; ``dff`` is ``sg13g2_sdfrbpq_1``)
+   * - ``x_um``, ``y_um``, ``orient``
+     - lower-left corner and orientation
+   * - ``group``
+     - ``r<row>c<column>`` on the grid, rows from the south, or ``strip``
+
+Every spare input is tied low through a shared tie cell and every output is
+open. The spare flip-flops are off the clock tree and the scan chains, with
+clock, data, scan and reset tied low.
+
+A metal-only change is made with ``make spare-eco ECO_CHANGES=LIST
+ECO_VARIANT=NAME`` on the routed release layout (``runs/eco.rst`` gives the
+statements and the steps). It checks the list first, routes only the nets
+that the list touches, holds every other wire, the clock trunk among them,
+and writes the GDS and the views of the changed layout into
+``build/views_NAME/``. To sign the change off, copy
+``signoff/cfr_trial.toml`` to ``signoff/cfr_NAME.toml``, keep its frozen
+section (start at the release layout; base layers, pins and outline kept) and
+run ``make spare-eco-signoff ECO_VARIANT=NAME``. A spare register that takes
+over a register of the RTL under another name is listed as moved in that
+file, since the register check pairs registers by name. A change to the
+function needs the RTL changed and synthesized again, and the equivalence
+check of the changed layout then reads the new synthesis.
 
 What was not run
 ----------------

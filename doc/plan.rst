@@ -530,7 +530,7 @@ That is 36 cells and 842 um2 a group, 576 cells in all.
    * - leakage
      - 0.18 uW at the typical corner, 0.73 uW at the slow one (Liberty)
    * - die by the outline rule, spares counted
-     - 2201.28 x 1693.44 um, 3,727,776 um2 (release 1.2: 3,694,909 um2)
+     - 2201.28 x 1693.44 um, 3,727,736 um2 (release 1.2: 3,694,909 um2)
 
 Every input of a spare is tied low through the shared tie cells (Tie cells,
 above), within their span and fan-out, and every output is left open. The

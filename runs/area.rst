@@ -433,3 +433,85 @@ first copy's long ones did. The two cells of the other row are
 no rule of the report takes. The report counted the gates that synthesis adds
 only from this release on: their names hold a dollar sign, which its netlist
 reader had not taken (fixed, with a test case).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the netlist of release 1.2 and adds 576 spare cells after
+placement repair ("Spikenard-CFR plan", Spare cells). The area report, which
+now counts the spares as a kind of their own, gives on the layout of run 9:
+
+.. list-table:: Cells by kind at the end
+   :header-rows: 1
+
+   * - kind
+     - release 1.2
+     - release 1.3
+   * - logic
+     - 25,209
+     - 25,187
+   * - synthesis buffers and inverters
+     - 2,604
+     - 2,616
+   * - flip-flops (scan and plain)
+     - 5,477
+     - 5,477
+   * - clock gates
+     - 207
+     - 213
+   * - tie cells
+     - 876
+     - 1,130
+   * - port buffers
+     - 164
+     - 164
+   * - scan-enable tree buffers
+     - 813
+     - 816
+   * - fan-out and slew repair buffers
+     - 2,913
+     - 2,654
+   * - timing repair buffers and inverters, rebuilt logic
+     - 1,505
+     - 1,776
+   * - clock-tree buffers and inverters
+     - 945
+     - 1,078
+   * - hold buffers and delay cells
+     - 1,135
+     - 997
+   * - antenna diodes and other
+     - 3
+     - 2
+   * - spare cells
+     - none
+     - 576
+   * - total, fillers and macros aside
+     - 41,851
+     - 42,686 (42,110 without the spares)
+
+.. list-table:: Standard-cell area at each stage (um2)
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - release 1.3
+   * - synthesis
+     - 555,422
+     - 555,422
+   * - floorplan
+     - 681,311
+     - 681,311
+   * - detailed placement
+     - 680,209
+     - 691,950 (spares included)
+   * - final
+     - 712,188
+     - 728,699 (715,229 without the spares)
+
+The six more clock gates are the copies of the RTL's gates at the macro
+bays' mouths (``runs/routing.rst``). The tree has 133 more buffers: the
+three bay buffers, and a buffer that the tree builder now puts behind almost
+every gate that synthesis made. The 254 more tie cells serve the spares'
+1,888 inputs. The spares take 13,470 um2, 1.85% of the final standard-cell
+area; with their ties about 2.1%.

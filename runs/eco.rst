@@ -223,3 +223,138 @@ The trunk check of run 8 finds every trunk piece on Metal4 or Metal5 at the
 rule's width, none below double spacing apart from pin access, and 29
 pin-access patches below 0.42 um (0.304 um and up; 21 in release 1.1), more
 because the trunk now also reaches the 63 gates with a buffer behind them.
+
+Release 1.3: metal-only changes on the spares
+---------------------------------------------
+
+Release 1.3 carries spare cells in its base layers ("Spikenard-CFR plan",
+Spare cells), and ``make spare-eco`` changes the routed release layout by
+metal and vias alone. It takes a change list (``ECO_CHANGES``, by default
+``tests/cases/spare_eco/trial.txt``) of five kinds of statement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - meaning
+   * - ``spare INSTANCE``
+     - claims a spare from the spare list
+   * - ``net NAME``
+     - a new net, for a join between new pins
+   * - ``connect INSTANCE PIN NET``
+     - a pin onto a net; a spare's input leaves its tie net
+   * - ``disconnect INSTANCE PIN``
+     - an output taken off its net and left open
+   * - ``tie INSTANCE PIN low|high``
+     - an input onto a tie net of that level
+
+The stage runs in a flow variant of its own (``ECO_VARIANT``, ``trial`` by
+default):
+
+#. ``scripts/check_change_list.py`` checks the list against the final DEF
+   and the spare list: every spare claimed once and still free, every pin
+   and net real, no output left with two drivers, no touched net without a
+   load or over the fan-out limit of 8, a spare register's clock on a leaf
+   net that already clocks registers. It names each tie's net (the nearest
+   tie cell of that level with room for a pin, within 80 um) and writes the
+   touched nets. Its test shows each of these faults failing once.
+#. ``flow/eco/spare_eco.tcl`` reads the release DEF and applies the list.
+   Every net that the list does not touch becomes special, its wires and vias
+   special shapes, so the router takes them as fixed. The router then routes
+   the touched nets alone, and their statements go into a copy of the
+   release DEF, whose cells, special nets and other nets stay as they were.
+#. The router's check and the wiring check (``flow/eco/check.tcl``), the
+   netlist, the GDS, the trunk check and the views, the spare list among
+   them.
+
+No cell is added or moved, and the trunk is not touched, so the trunk rule
+holds as on the release layout. ``make spare-eco-signoff`` runs the whole
+sign-off on the result with ``signoff/cfr_trial.toml``, whose frozen
+section takes the release layout as the start and keeps its base layers,
+pins and outline, and then the project's own checks.
+
+Trial on the release 1.3 layout
+...............................
+
+The trial moves a logic gate and a register bit onto the spares of group
+``r0c3`` beside them and keeps the function: the NAND2 ``_32595_`` (8 um from
+the group) and bit 16 of the tone class table,
+``u_reg_file.class_table[16]`` (11 um). The spare register takes its clock
+from the leaf net of the class table's gate that the bit hung on
+(``clknet_leaf_27__00534_``, 8 sinks before and after), its reset and scan
+enable from the bit's own nets, and the bit's place in the scan chain
+(``SCD`` from ``class_table[469]``, ``Q`` onto the net that the next flop's
+``SCD`` reads). The cells left behind have every input tied low and their
+outputs open. The list has 20 statements; the check passed it and named 12
+touched nets::
+
+    CHANGE LIST PASSED: 2 spares, 12 nets touched
+
+    _00860_  _03642_  _03709_  clknet_leaf_27__00534_  net33418  net34890
+    net39716  tie_shared_780_net  tie_shared_804_net  tie_shared_811_net
+    u_reg_file.class_table[16]  u_reg_file.class_table[469]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial
+   * - nets held as special wiring, nets routed
+     - 42,561 and 12
+   * - detailed routing of the touched nets
+     - 2 s on 8 threads (3 s in the working build; the whole stage, views
+       included, 48 s there)
+   * - nets that differ from the release DEF
+     - the 12 touched nets; components and special nets the same
+   * - router violations, wiring faults, trunk check
+     - 0, 0, pass
+   * - frozen check: base layers, pins, outline
+     - 0, 0 and 0 changes
+   * - frozen figures: cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 12
+   * - setup and hold slack, slow and fast, func
+     - +0.516 ns and +0.064 ns, as on the release layout
+   * - wire length
+     - 2,548,503 um, 108 um more than the release layout
+   * - power, workload
+     - 55.72 mW, as on the release layout
+
+``make spare-eco-signoff`` ran in the release clone of run 9 (the commit of
+the release with the trial's configuration entry below). Sign-off passed
+every check on the trial layout, the frozen one included::
+
+    PASS  frozen       3 of 3 items passed, 154 s
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF PASS cfr-trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The trial layout's own checks passed: clock trunk, clock slew, derates,
+reset and scan shift, and its views were written and read back, the spare
+list with the two used spares allowed. The scan shift check ran 5,472 flops
+on 9 chains with the spare register in bit 16's place, counted 127 unused
+spare flops and listed the tied-off original apart::
+
+    scan flops: 5472 on chains, 0 on none, 127 unused spares, 1 tied off
+      tied off, clock tied and output open: u_reg_file.class_table[16]$_DFFE_PP0P_
+    scan shift check: PASS
+
+At first it failed, taking the tied-off original for a flop missing from its
+chain; the check now lists a register whose clock is tied and whose output
+is open apart, and its bad case still fails on a flop whose output is open
+but which takes the clock. The trial's figures are in ``runs/signoff.csv``
+under ``cfr-trial``.
+
+The first sign-off of the trial in the working build failed the register
+check on 6 registers, 1 clock and 1 reset, all bit 16 and what it feeds: the
+check pairs registers by name, and paired the tied-off original, which keeps
+the name ``u_reg_file.class_table[16]``, with the RTL's bit, while the spare
+that does its work had no partner. The equivalence check against the
+synthesized netlist passed, since it pairs registers by function. The
+trial's configuration now lists the bit as moved (``[[retimed]]``, with the
+reason), as for a register that the back end retimes; what it feeds rests
+on the check's random runs, and the check passed (436 of 19,699 points on
+random cycles, against 449 on the release layout). In the release clone the
+first trial run also failed the record check, because the configuration had
+no record yet; it was run again with ``--record``. Its own checks were first
+cut short by that second run, which emptied the parasitics folder that the
+clock slew check was reading, and were run again after it.

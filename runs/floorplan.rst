@@ -275,3 +275,50 @@ unchanged (124 cells, 5,525 um2). Tie cells were shared after placement
 repair (2,639 before, 882 after, 6,266 tied pins) and again at global
 routing (2,410 before, 876 after). ``scripts/check_floorplan.py`` passes on
 the placed DEF, with all 5,472 scan flops in a chain.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the netlist of release 1.2 and counts the spare cells and
+the tie cells for their inputs as cells ("Spikenard-CFR plan", Spare cells).
+The outline script printed, in the working build and in release run 9
+alike::
+
+    standard cells              555422.3 um2
+    shared ties (  808)             5864.1 um2
+    scan twins ( 5472 flops)      79427.2 um2
+    spare cells                  13470.1 um2
+    their tie cells               1712.8 um2
+    macros                     1221684.9 um2
+    total                      1877581.5 um2
+    core 2181.12 x 1670.76 um (442 rows), die 2201.28 x 1693.44 um, ratio 1.300
+    utilization over core less keep-out 52.04%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - core
+     - 2171.52 x 1663.20 um, 440 rows
+     - 2181.12 x 1670.76 um, 442 rows
+   * - die
+     - 2191.68 x 1685.88 um, 3,694,909 um2
+     - 2201.28 x 1693.44 um, 3,727,736 um2 (target at most 3,730,000)
+   * - spare cells
+     - none
+     - 576 in 16 groups, 13,470 um2
+   * - tie cells after sharing at placement
+     - 882 for 6,266 pins
+     - 1,136 for 8,154 pins
+
+The first flow on this outline also added the 36 spares' ties with the
+clock pins of the spare flops left out (the outline read 220 ties for them
+instead of 236, because a clock pin is not a signal pin in the LEF); the
+rule now counts every input, and the die did not change.
+
+The spares go in after placement repair, each group in rows about its grid
+point, and the legalizer moved them into boxes of at most 63 x 38 um around
+it. ``scripts/check_floorplan.py`` passes on the placed DEF with all 5,472
+scan flops in a chain and the 128 spare flops counted apart.

@@ -556,3 +556,133 @@ the derated capacity (150 on 41 in release 1.1), 132 of them on Metal2, with
 usage of 27.5%, 28.3%, 20.5% and 18.0% on Metal2 to Metal5. Detailed routing
 ended clean. The flow from synthesis to the routed GDS took about 5 minutes
 on 8 threads, 3 of them in synthesis.
+
+Release 1.3
+-----------
+
+In run 8 the clipper lane's 2,078 registers, all behind one RTL gate, took
+their clock between 1.471 and 1.765 ns, and all registers of ``core_clk``
+between 1.395 and 1.765 ns. Walking the lane's tree on run 8's layout with
+sign-off's parasitics showed where the spread came from:
+
+* The gate sat at the north-west corner of ``u_polar1`` (placement puts a
+  gate by its enable logic, not by its 2,078 sinks), while the sinks spread
+  over 1,470 x 900 um, from x = 608 um to the east edge and from below
+  ``u_polar0`` to above ``u_polar1``. About 120 of them (the tag delay
+  line's bit 10 and the clipped results) lie beside the polar store's pins,
+  in the channel between the polar macros and below ``u_polar0``.
+* The tree builder splits sinks by halves of their spread, as if the macros
+  were not there. One quadrant took the channel and the bay below together,
+  with its driver in the channel. Its path ran from the gate west around
+  ``u_polar1`` into the channel, east to x = 1,929 um, back west around
+  ``u_polar0`` and east again below it: two macro repeaters and about
+  2.2 mm of clock wire, so those registers came 0.33 ns after the rest of
+  the lane (1.718 to 1.941 ns against 1.550 to 1.612 ns).
+* The other branches of the lane, eight levels deep under the gate, were
+  balanced within 0.06 ns. The polar store's synthesis gates and SRAMs sat
+  behind the same repeater beside the east pair.
+
+The fix is in the tree's set-up (``flow/clock_bays.tcl``, before the tree
+is built; "Spikenard-CFR plan", Clocks). A bay is the room above, between or
+below the two macros of a pair. A gate of 64 registers or more moves to the
+centre of its sinks, and a gate with 16 or more registers in a bay where it
+does not sit gets a copy at that bay's mouth, which takes them. Then every
+clock sink in a bay (registers, gates and copies, not the SRAMs) hangs on a
+buffer at the bay's mouth. The tree's top levels reach a bay only at its
+mouth, and nothing in a bay is driven from across a macro.
+
+.. list-table:: Trials at the tree step, from one placement
+   :header-rows: 1
+
+   * - build
+     - all registers (ns)
+     - clipper lane (ns)
+     - macro repeaters
+     - what it showed
+   * - release 1.2's rules
+     - 1.415 to 1.767
+     - 1.488 to 1.767
+     - 12
+     - the lane's bay branch behind two repeaters
+   * - gate copies in bays, gates left where placed
+     - 1.937 to 2.146
+     - 1.995 to 2.095
+     - not recorded
+     - spread within target, latency 0.5 ns higher, 13 levels
+   * - copies only across a macro from the gate
+     - 1.485 to 1.770
+     - 1.519 to 1.757
+     - not recorded
+     - the gate sat west of ``u_polar0``, so no copy was made
+   * - gates at their sinks' centre, copies in every other bay
+     - 1.665 to 1.886
+     - 1.693 to 1.732
+     - not recorded
+     - kept; after the spares went in it read 1.843 to 2.154 ns
+   * - the same, and bay buffers for every sink in a bay
+     - 1.627 to 1.827
+     - 1.743 to 1.827
+     - 3
+     - kept: release 1.3
+
+The fourth row met both targets at the tree step on release 1.2's
+placement. On the placement with the spares it spread 0.311 ns after
+routing: 11 macro repeaters, one branch crossing ``u_polar1`` twice, because
+the top levels still ran from the channel over the upper macro and back. The
+bay buffers took that away.
+
+On the final layout of release 1.3, extracted, the flow's report gives at
+the slow corner (run 9, ``runs/signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - release 1.2 (ns)
+     - release 1.3 (ns)
+   * - all registers of ``core_clk``
+     - 1.395 to 1.765 (0.370), mean 1.526
+     - 1.651 to 1.897 (0.246), mean 1.817
+   * - clipper lane, RTL gate and its three copies
+     - 1.471 to 1.765 (0.294)
+     - 1.769 to 1.856 (0.087)
+   * - FFT data path, RTL gate and its two copies
+     - 1.511 to 1.560
+     - 1.800 to 1.867
+   * - output stage, RTL gate and its copy
+     - 1.463 to 1.534
+     - 1.776 to 1.872
+   * - class table, RTL gate
+     - 1.532 to 1.552
+     - 1.840 to 1.866
+   * - free clock
+     - 1.395 to 1.644
+     - 1.652 to 1.855
+   * - synthesis gates at the polar store
+     - 1.540 to 1.707 (+0.118 against the mean)
+     - 1.807 to 1.897 (+0.025 and +0.018)
+   * - synthesis gates at the banks
+     - 1.455 to 1.604
+     - 1.651 to 1.855
+   * - SRAM clock pins, lead on the register mean
+     - 0.186 to 0.408
+     - 0.290 to 0.436
+
+Both targets are met: 0.246 ns over all registers (at most 0.28) and
+0.087 ns in the lane (at most 0.15). The polar store's gates no longer trail
+(+0.025 ns against +0.118 ns). The SRAM clock pins are built 0.3 ns ahead as
+before; they came out between 0.290 and 0.436 ns ahead (``u_bank1``'s
+``B_CLK`` the most), against 0.186 to 0.408 ns in release 1.2.
+
+The cost is latency: the mean rose from 1.526 to 1.817 ns. The bay buffers
+add a level, and the tree builder now puts a buffer behind 212 of the 213
+gates that synthesis made (63 of 207 in release 1.2), which moves 477 nets of
+``core_clk`` above the leaf level (325). The tree has 1,059 buffers against
+916 and 11 levels as before. The clock network draws 6.08 mW on the workload
+against 5.97 mW. The worst clock-pin slew is 0.297 ns at the slow corner
+(0.217 ns; limit 0.4 ns), at the leaf below the bay buffer of ``u_polar0``.
+
+The trunk ECO's first rounds left one net that the router put against the
+same trunk piece in every round (``net37631``, beside
+``clknet_leaf_2_core_clk``). A net that a round routes into a trunk violation
+a second time is now kept on Metal2 and Metal3; the second round cleared it.

@@ -23,3 +23,8 @@ power attempt 3,74b106e,GDS after trunk ECO and whole sign-off in the working bu
 power attempt 5,uncommitted (1c8ca49 without the nesting rule),GDS after trunk ECO and whole sign-off in the working build (55.75 mW),+0.453,0,+0.030,,0 (router); 0 (DRC main deck),,runs/power.rst
 signoff run 8 (release 1.2),1c8ca49,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views; --release (55.59 mW),+0.342,0,+0.063,134 tracks on 29 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1933873,runs/signoff.rst
 drc extra rules release 1.2 layout,1c8ca49,DRC extra rules (--only drc),,,,,0 markers in all rules of the main deck and extra rules in 3428 s at -j 2 on a loaded machine,,runs/drc_extra.rst
+spares build 1,uncommitted (spares and gate copies),GDS after trunk ECO; sign-off slack and electrical in the working build (slew 0.818 ns on a register's output net),+0.694,0,+0.048,,0 (router),,runs/signoff.rst
+spares build 2,uncommitted (build 1 and a 10% slew margin),GDS after trunk ECO; sign-off electrical failed (slew 0.949 ns); register clocks 0.311 ns apart,,,,,0 (router),,runs/routing.rst
+spares build 3,uncommitted (build 2 and bay buffers),GDS after trunk ECO; sign-off electrical failed (slew 0.897 ns behind a hold delay cell); register clocks 0.253 ns apart,,,,,0 (router),,runs/routing.rst
+spares build 4,uncommitted (build 3 and slew repair after the hold repair),GDS after trunk ECO; sign-off slack electrical clocks passed,+0.516,0,+0.064,,0 (router),,runs/signoff.rst
+signoff run 9 (release 1.3),f7625c7,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views (55.72 mW),+0.516,0,+0.064,135 tracks on 27 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst

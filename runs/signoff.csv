@@ -2,17 +2,34 @@ name,figure,value
 cfr,bench_clip_lanes,1
 cfr,bench_iteration_cycles,8349
 cfr,bench_iterations,64
-cfr,cell_area_um2,712188
-cfr,core_area_um2,3.61167e+06
-cfr,die_area_um2,3.69491e+06
+cfr,cell_area_um2,728699
+cfr,core_area_um2,3.64413e+06
+cfr,die_area_um2,3.72774e+06
 cfr,excepted_endpoints,2438
 cfr,exceptions,8
-cfr,hold_slack_ns,0.062767
+cfr,hold_slack_ns,0.063839
 cfr,iteration_budget,9349
 cfr,max_delays_ns,8
 cfr,period_ns,8.398
-cfr,power_mw,55.5895
-cfr,setup_slack_ns,0.342461
+cfr,power_mw,55.7196
+cfr,setup_slack_ns,0.515616
 cfr,synth_cells,34647
-cfr,timed_endpoints,25076
-cfr,wire_length_um,2.54918e+06
+cfr,timed_endpoints,25082
+cfr,wire_length_um,2.54839e+06
+cfr-trial,bench_clip_lanes,1
+cfr-trial,bench_iteration_cycles,8349
+cfr-trial,bench_iterations,64
+cfr-trial,cell_area_um2,728699
+cfr-trial,core_area_um2,3.64413e+06
+cfr-trial,die_area_um2,3.72774e+06
+cfr-trial,excepted_endpoints,2438
+cfr-trial,exceptions,8
+cfr-trial,hold_slack_ns,0.063839
+cfr-trial,iteration_budget,9349
+cfr-trial,max_delays_ns,8
+cfr-trial,period_ns,8.398
+cfr-trial,power_mw,55.7196
+cfr-trial,setup_slack_ns,0.515616
+cfr-trial,synth_cells,34647
+cfr-trial,timed_endpoints,25082
+cfr-trial,wire_length_um,2.5485e+06
