@@ -509,6 +509,55 @@ now counts the spares as a kind of their own, gives on the layout of run 9:
      - 712,188
      - 728,699 (715,229 without the spares)
 
+.. list-table:: Spare cells by kind, release 1.3 (16 groups)
+   :header-rows: 1
+
+   * - kind
+     - master
+     - a group
+     - in all
+     - area (um2)
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 8
+     - 128
+     - 8,129
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 8
+     - 128
+     - 2,322
+   * - AOI22
+     - ``sg13g2_a22oi_1``
+     - 8
+     - 128
+     - 1,393
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 32 each
+     - 464
+   * - inverter, buffer
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - 2 each
+     - 32 each
+     - 406
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 16 each
+     - 290
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 16 each
+     - 464
+   * - all
+     -
+     - 36
+     - 576
+     - 13,470
+
 The six more clock gates are the copies of the RTL's gates at the macro
 bays' mouths (``runs/routing.rst``). The tree has 133 more buffers: the
 three bay buffers, and a buffer that the tree builder now puts behind almost

@@ -405,3 +405,13 @@ LU.c and LU.c1 included, ran clean::
 It took 25 minutes, against 57 minutes for release 1.2 at ``-j 2`` on a
 machine loaded above its core count and 26 minutes for release 1.1 at
 ``-j 4`` on an idle one.
+
+The density rules ran on the release 1.3 layout too, in 18 minutes at
+``-j 4``, with the row of ``signoff/pending`` in place::
+
+    OPEN  drc          3 of 16 items passed, 1055 s
+    SIGNOFF PARTIAL cfr-density (not signed off): 0 passed; open: drc
+
+The same rules miss as before. Over the die the deck read Activ 32.16%,
+GatPoly 23.74%, Metal1 25.22%, Metal2 15.86%, Metal3 18.64%, Metal4 19.49%,
+Metal5 10.70% and TopMetal1 5.66%.
