@@ -247,8 +247,15 @@ polar store from a polar pass that is still finishing. While ``mod_valid`` is lo
 Phase steps. For each stream sample ``j >= 1`` the output stage forms the
 difference of its phase and the phase of sample ``j - 1``, modulo 65,536, as a
 signed 16-bit number ``d``. If ``|d|`` (0 to 32,768) is greater than
-``PHASE_LIMIT``, ``PHASE_STEPS`` counts one. The first sample of a stream is not
-compared with the previous stream.
+``PHASE_LIMIT``, ``PHASE_STEPS`` counts one and ``STATUS.phase_alarm`` is set.
+The first sample of a stream is not compared with the previous stream.
+
+``PHASE_STEPS`` can miss a step, because it saturates and because a
+clear_steps in the same cycle wins. The alarm misses none. It is set by every
+step over the limit, counted or not, and stays set until software writes 1 to
+``STATUS[6]`` or the core is reset. clear_steps does not clear it. Software
+that must know whether any step has occurred since it last looked reads
+``STATUS`` and then writes 1 to bit 6.
 
 Register port
 -------------
@@ -290,7 +297,9 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
      - R, W1C
      - 0x1
      - [0] idle (R); [1] overrun; [2] underrun; [3] frame_err (sticky, write
-       1 to clear); [4] streaming (R); [5] symbol waiting, a full tone half (R)
+       1 to clear); [4] streaming (R); [5] symbol waiting, a full tone half (R);
+       [6] phase_alarm, a phase step over ``PHASE_LIMIT`` (sticky, write 1 to
+       clear)
    * - 0x0C
      - ``ITERATIONS``
      - RW
@@ -345,7 +354,8 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
      - ``CONFIG``
      - R
      - constant
-     - [3:0] clipper lanes
+     - [3:0] clipper lanes; [7:4] metal revision, 1 from release 1.4 (0 in
+       release 1.3)
 
 Unused bits read 0 and ignore writes. An access to any other address, and a
 write to a read-only register (``ID``, ``ITER_MAX``, ``ITER_COUNT``,
@@ -392,7 +402,10 @@ Where requests meet
      - returns the count at the cycle the core serves the read; a step in the
        same cycle is counted after it
    * - clear_steps against a step in the same cycle
-     - the clear wins and that step is not counted
+     - the clear wins and that step is not counted, but it sets
+       ``STATUS.phase_alarm``
+   * - ``STATUS[6]`` written with 1 against a step in the same cycle
+     - the step wins and ``STATUS.phase_alarm`` stays 1
    * - ``CTRL.run`` cleared during a symbol
      - the symbol finishes, then the sequencer goes idle
    * - ``ITERATIONS`` written during a symbol

@@ -3,7 +3,8 @@
 // after stream_start, and the reader fetches each sample once the one before
 // it has gone out. Engine writes always take their macro, so a waiting read
 // holds reader_wait high and takes the first cycle its macro is free. Phase
-// steps over the limit are counted on the way out.
+// steps over the limit are counted on the way out, and each is shown to the
+// register file for its phase alarm.
 module cfr_output (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,6 +19,7 @@ module cfr_output (
   input  logic [15:0]           phase_limit,
   input  logic                  clear_steps,
   output logic [31:0]           phase_steps,
+  output logic                  phase_step,
   output logic                  stream_active,
   output logic [11:0]           stream_pos,
   input  logic                  polar_wr_valid,
@@ -180,6 +182,9 @@ module cfr_output (
       over_q <= step_check_q & step_over;
     end
   end
+
+  // The step that the count takes, whether or not the count can take it
+  assign phase_step = over_q;
 
   // Saturating count; a clear in the same cycle wins
   always_ff @(posedge gclk or negedge rst_n) begin

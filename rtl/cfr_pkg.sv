@@ -33,6 +33,9 @@ package cfr_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4346_5231;
 
+  // Metal revision, CONFIG[7:4]: 0 in release 1.3, 1 from release 1.4, whose change is made in metal only
+  localparam logic [3:0] METAL_REV = 4'd1;
+
   // Tone classes
   localparam logic [1:0] CLASS_UNUSED   = 2'd0;
   localparam logic [1:0] CLASS_DATA     = 2'd1;

@@ -34,6 +34,7 @@ module cfr_reg_file (
   input  logic [7:0]  iter_count,
   input  logic [15:0] iter_cycles,
   input  logic [31:0] phase_steps,
+  input  logic        phase_step,
   input  logic [7:0]  class_index,
   output logic [1:0]  class_value,
   output logic        tbl_req,
@@ -56,6 +57,8 @@ module cfr_reg_file (
   logic             overrun;
   logic             underrun;
   logic             frame_err;
+  logic             phase_alarm;
+  logic             status_write;
   logic [9:0]       table_addr;
   logic [255:0][1:0] class_table;
   logic             class_write;
@@ -116,7 +119,7 @@ module cfr_reg_file (
   // Read mux and refusals
   assign iter_max_value = 8'(ITER_MAX);
   assign lanes_value = 4'(CLIP_LANES);
-  assign status_value = {26'd0, symbol_waiting, streaming, frame_err, underrun, overrun, idle};
+  assign status_value = {25'd0, phase_alarm, symbol_waiting, streaming, frame_err, underrun, overrun, idle};
 
   always_comb begin
     read_value = 32'd0;
@@ -168,7 +171,7 @@ module cfr_reg_file (
         access_err = ~table_open;
       end
       ADDR_CONFIG: begin
-        read_value = {28'd0, lanes_value};
+        read_value = {24'd0, METAL_REV, lanes_value};
         access_err = cmd_we;
       end
       default: begin
@@ -261,26 +264,37 @@ module cfr_reg_file (
   end
 
   // Sticky status, a new event wins over a clear in the same cycle
+  // The phase alarm takes every step that the output stage sees over the limit, also those that
+  // PHASE_STEPS can't count (saturated, or a clear_steps in the same cycle). Its flop has an enable
+  // of its own and no clock gate, so it takes a step whatever the register file is doing.
+  assign status_write = execute & cmd_we & (cmd_addr == ADDR_STATUS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun <= 1'b0;
       underrun <= 1'b0;
       frame_err <= 1'b0;
+      phase_alarm <= 1'b0;
     end else begin
       if (overrun_set) begin
         overrun <= 1'b1;
-      end else if (execute && cmd_we && cmd_addr == ADDR_STATUS && cmd_wdata[1]) begin
+      end else if (status_write && cmd_wdata[1]) begin
         overrun <= 1'b0;
       end
       if (underrun_set) begin
         underrun <= 1'b1;
-      end else if (execute && cmd_we && cmd_addr == ADDR_STATUS && cmd_wdata[2]) begin
+      end else if (status_write && cmd_wdata[2]) begin
         underrun <= 1'b0;
       end
       if (frame_err_set) begin
         frame_err <= 1'b1;
-      end else if (execute && cmd_we && cmd_addr == ADDR_STATUS && cmd_wdata[3]) begin
+      end else if (status_write && cmd_wdata[3]) begin
         frame_err <= 1'b0;
+      end
+      if (phase_step) begin
+        phase_alarm <= 1'b1;
+      end else if (status_write && cmd_wdata[6]) begin
+        phase_alarm <= 1'b0;
       end
     end
   end

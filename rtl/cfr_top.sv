@@ -68,6 +68,7 @@ module cfr_top (
   logic [7:0]  iter_count;
   logic [15:0] iter_cycles;
   logic [31:0] phase_steps;
+  logic        phase_step;
 
   // Engine command port
   logic        cmd_valid;
@@ -206,6 +207,7 @@ module cfr_top (
     .iter_count(iter_count),
     .iter_cycles(iter_cycles),
     .phase_steps(phase_steps),
+    .phase_step(phase_step),
     .class_index(class_index),
     .class_value(class_value),
     .tbl_req(tbl_req),
@@ -453,6 +455,7 @@ module cfr_top (
     .phase_limit(phase_limit),
     .clear_steps(clear_steps),
     .phase_steps(phase_steps),
+    .phase_step(phase_step),
     .stream_active(stream_active),
     .stream_pos(stream_pos),
     .polar_wr_valid(polar_wr_valid),
