@@ -7,12 +7,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from lefdef import Design, Library, unescape
-from spare_list import (TIE_CELLS, connections, missing_files, read_list, signal_pins, spare_name, spare_state,
-                        tie_nets)
+from lefdef import Design, Library
+from spare_list import (TIE_CELLS, connections, missing_files, parse_changes, read_list, signal_pins, spare_name,
+                        spare_state, tie_nets)
 
-FIELDS = {"spare": 2, "net": 2, "connect": 4, "disconnect": 3, "tie": 4}
-CELL_CHANGES = {"add", "insert", "remove", "delete", "move", "place", "swap", "resize", "size", "replace"}
 FLOP = re.compile(r"sg13g2_s?df\w*$")
 
 
@@ -81,25 +79,6 @@ def nearest_tie(design, cells, model, inst, level):
     return distances[0] if distances else (None, None)
 
 
-def parse(path, fault):
-    statements = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        words = line.split("#", 1)[0].split()
-        if not words:
-            continue
-        keyword = words[0]
-        if keyword not in FIELDS:
-            note = " (a metal-only ECO never adds, removes or moves a cell)" if keyword in CELL_CHANGES else ""
-            fault(number, f"unknown keyword {keyword}{note}")
-        elif len(words) != FIELDS[keyword]:
-            fault(number, f"{keyword} has {len(words) - 1} fields, {FIELDS[keyword] - 1} expected")
-        elif keyword == "tie" and words[3] not in ("low", "high"):
-            fault(number, f"tie level {words[3]} is neither low nor high")
-        else:
-            statements.append((number, keyword, [unescape(word) for word in words[1:]]))
-    return statements
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--changes", required=True, help="change list")
@@ -119,7 +98,7 @@ def main():
     missing = missing_files([args.changes, args.def_path, args.spares, *args.lef])
     if missing:
         return finish([([0], text) for text in missing], args)
-    statements = parse(args.changes, fault)
+    statements = parse_changes(args.changes, fault)
     if not statements and not faults:
         faults.append(([0], f"{args.changes}: no statements"))
     spares, list_faults = read_list(args.spares)
@@ -158,14 +137,43 @@ def main():
                 made[name] = number
                 model.members[name] = set()
 
+    # Renames, checked once every claim is known
+    asked = {fields[0] for _, keyword, fields in statements if keyword == "spare"}
+    renamed = {}
+    targets = {}
+    for number, keyword, fields in statements:
+        if keyword != "rename":
+            continue
+        name, new_name = fields
+        if name not in asked:
+            fault(number, f"rename of {name}, which no spare statement claims")
+        elif name in renamed:
+            fault(number, f"spare {name} renamed twice (first on line {renamed[name]})")
+        else:
+            renamed[name] = number
+        if new_name in design.masters:
+            fault(number, f"new name {new_name} is already an instance of the layout")
+        elif new_name in targets:
+            fault(number, f"new name {new_name} is already given to {targets[new_name][1]} on line "
+                          f"{targets[new_name][0]}")
+        elif new_name.startswith("spare_"):
+            fault(number, f"new name {new_name} begins with spare_, so the cell would still read as a free spare")
+        else:
+            targets[new_name] = (number, name)
+
     # Pin statements in order
     resolved = {}
     changed = {}
     spare_outputs = []
     for number, keyword, fields in statements:
-        if keyword in ("spare", "net"):
+        if keyword in ("spare", "net", "rename"):
             continue
         inst, pin = fields[0], fields[1]
+        if inst in targets:
+            line, name = targets[inst]
+            fault(number, f"{inst} is the new name of spare {name} (line {line}); pin statements use the spare's "
+                          f"name, since the rename comes last")
+            continue
         master = design.masters.get(inst)
         macro = library.macros.get(master)
         if master is None:
@@ -268,7 +276,8 @@ def main():
                   f"(not a leaf net of the clock tree)")
 
     if not faults:
-        print(f"CHANGE LIST PASSED: {len(claimed)} spares, {len(model.touched)} nets touched")
+        renames = f", {len(renamed)} renamed" if renamed else ""
+        print(f"CHANGE LIST PASSED: {len(claimed)} spares{renames}, {len(model.touched)} nets touched")
         if args.touched:
             Path(args.touched).write_text("".join(f"{net}\n" for net in sorted(model.touched)))
         if args.resolved:

@@ -9,7 +9,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from lefdef import Design, Library
+from lefdef import Design, Library, unescape
 
 KINDS = ["inv", "buf", "nand2", "nor2", "a21oi", "o21ai", "a22oi", "xor2", "xnor2", "mux2", "dff"]
 # The count may follow the kind directly (inv0) or after an underscore (nand2_1).
@@ -18,6 +18,10 @@ MASTERS = {kind: re.compile(rf"sg13g2_{kind}_\d+$") for kind in KINDS}
 MASTERS["dff"] = re.compile(r"sg13g2_sdfrbpq_1$")
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "high"), "sg13g2_tielo": ("L_LO", "low")}
 HEADER = ["instance", "kind", "master", "x_um", "y_um", "orient", "group"]
+
+# Change list statements, each with its word count
+FIELDS = {"spare": 2, "net": 2, "connect": 4, "disconnect": 3, "tie": 4, "rename": 3}
+CELL_CHANGES = {"add", "insert", "remove", "delete", "move", "place", "swap", "resize", "size", "replace"}
 
 
 def kit_lef():
@@ -119,6 +123,26 @@ def read_list(path):
             continue
         rows[row["instance"]] = row
     return rows, faults
+
+
+def parse_changes(path, fault):
+    # (line, keyword, names without escapes) of each statement; lines that do not parse go to fault
+    statements = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword not in FIELDS:
+            note = " (a metal-only ECO never adds, removes or moves a cell)" if keyword in CELL_CHANGES else ""
+            fault(number, f"unknown keyword {keyword}{note}")
+        elif len(words) != FIELDS[keyword]:
+            fault(number, f"{keyword} has {len(words) - 1} fields, {FIELDS[keyword] - 1} expected")
+        elif keyword == "tie" and words[3] not in ("low", "high"):
+            fault(number, f"tie level {words[3]} is neither low nor high")
+        else:
+            statements.append((number, keyword, [unescape(word) for word in words[1:]]))
+    return statements
 
 
 def missing_files(paths):

@@ -1,4 +1,5 @@
-"""The change-list check passes a list that moves a NAND2 and a flop onto spares, and fails each broken list."""
+"""The change-list check passes a list that moves a NAND2 and a flop onto spares, and one that makes a spare flop a
+new register under its RTL name, and fails each broken list."""
 
 import subprocess
 import sys
@@ -16,7 +17,7 @@ BAD = {
     "unknown_keyword": ["line 2: unknown keyword move (a metal-only ECO never adds, removes or moves a cell)",
                         "line 3: unknown keyword conect"],
     "field_count": ["line 1: connect has 2 fields, 3 expected", "line 2: spare has 0 fields, 1 expected",
-                    "line 3: disconnect has 3 fields, 2 expected"],
+                    "line 3: disconnect has 3 fields, 2 expected", "line 4: rename has 1 fields, 2 expected"],
     "tie_level": ["line 1: tie level medium is neither low nor high"],
     "not_spare": ["line 1: u_inv_0 is not a spare (not in the spare list)",
                   "line 2: spare_r2c2_inv_0 is not a spare (not in the spare list)"],
@@ -44,6 +45,14 @@ BAD = {
     "flop_clock": ["line 17: flop spare spare_r0c0_dff_0 has CLK on core_clk, which drives no other flop's CLK "
                    "(not a leaf net of the clock tree)"],
     "empty": [f"{CASE / 'empty.txt'}: no statements"],
+    "rename_unclaimed": ["line 2: rename of spare_r0c0_dff_0, which no spare statement claims"],
+    "rename_twice": ["line 15: spare spare_r0c1_dff_0 renamed twice (first on line 2)"],
+    "rename_instance": ["line 2: new name u_ff_0 is already an instance of the layout"],
+    "rename_taken": ["line 15: new name u_core.alarm_q[0]$_DFF_PN0_ is already given to spare_r0c1_dff_0 on line 2"],
+    "rename_spare_name": ["line 2: new name spare_r0c1_alarm_0 begins with spare_, so the cell would still read as a "
+                          "free spare"],
+    "rename_pin": ["line 10: u_core.alarm_q[0]$_DFF_PN0_ is the new name of spare spare_r0c1_dff_0 (line 2); pin "
+                   "statements use the spare's name, since the rename comes last"],
     "fanout": ["line 2: spare spare_r0c0_nand2_0 output Y drives nothing",
                "line 3: spare spare_r0c0_inv_0 output Y drives nothing",
                "line 4: spare spare_r0c1_nand2_0 output Y drives nothing",
@@ -129,3 +138,24 @@ def test_tie_beyond_reach_fails(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert any("nearest tie-low cell with room lies" in line for line in misses(result))
+
+
+def test_renamed_register_passes(tmp_path):
+    touched, resolved = tmp_path / "touched.txt", tmp_path / "resolved.txt"
+    result = run(CASE / "good_rename.txt", touched, extra=("--resolved", str(resolved)))
+    assert result.returncode == 0
+    assert result.stdout.splitlines() == ["CHANGE LIST PASSED: 2 spares, 1 renamed, 7 nets touched"]
+    assert touched.read_text().splitlines() == ["clk_leaf", "eco_alarm", "eco_buf_0", "n_nand", "rst_n",
+                                                "tie_hi_0_net", "tie_lo_1_net"]
+    lines = resolved.read_text().splitlines()
+    assert lines[0] == "rename spare_r0c1_dff_0 u_core.alarm_q[0]$_DFF_PN0_"
+    assert len(lines) == 12
+
+
+def test_rename_is_written_without_escapes(tmp_path):
+    changes = tmp_path / "changes.txt"
+    changes.write_text((CASE / "good_rename.txt").read_text().replace("alarm_q[0]", "alarm_q\\[0\\]"))
+    resolved = tmp_path / "resolved.txt"
+    result = run(changes, tmp_path / "touched.txt", extra=("--resolved", str(resolved)))
+    assert result.returncode == 0
+    assert "rename spare_r0c1_dff_0 u_core.alarm_q[0]$_DFF_PN0_" in resolved.read_text().splitlines()
