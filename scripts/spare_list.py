@@ -78,13 +78,16 @@ def spare_state(design, inst, kind, pins, ties):
     return faults, uses
 
 
-def layout_spares(design):
-    # Rows of the placed spares, sorted by group and instance, and faults of names and placement
+def layout_spares(design, renamed=None):
+    # Rows of the placed spares, sorted by group and instance, and faults of names and placement.
+    # A spare renamed by the change list keeps the kind and group of its old name.
+    renamed = renamed or {}
     rows, faults = [], []
     for inst, master in design.masters.items():
-        if not inst.startswith("spare_"):
+        name = renamed.get(inst, inst)
+        if not name.startswith("spare_"):
             continue
-        parsed = spare_name(inst)
+        parsed = spare_name(name)
         if parsed is None:
             faults.append(f"{inst}: name is not spare_<group>_<kind><count>")
             continue
@@ -145,17 +148,64 @@ def parse_changes(path, fault):
     return statements
 
 
+def renamed_spares(path, design):
+    # New name to old name of every spare that the change list renames, and the faults of its renames
+    faults = []
+
+    def fault(number, text):
+        faults.append(f"{path} line {number}: {text}")
+
+    renamed, lines, given = {}, {}, {}
+    for number, keyword, fields in parse_changes(path, fault):
+        if keyword != "rename":
+            continue
+        name, new_name = fields
+        if not spare_name(name):
+            fault(number, f"{name} is renamed but is not a spare")
+        elif name in lines:
+            fault(number, f"spare {name} renamed twice (first on line {lines[name]})")
+        elif new_name in given:
+            fault(number, f"new name {new_name} is already given on line {given[new_name]}")
+        elif new_name.startswith("spare_"):
+            fault(number, f"new name {new_name} begins with spare_")
+        elif new_name not in design.masters:
+            still = f" ({name} still is)" if name in design.masters else ""
+            fault(number, f"{new_name}, the new name of {name}, is not in the layout{still}")
+        elif name in design.masters:
+            fault(number, f"{name} is in the layout beside its new name {new_name}")
+        else:
+            renamed[new_name] = name
+        lines.setdefault(name, number)
+        given.setdefault(new_name, number)
+    return renamed, faults
+
+
+def usage(rows, used):
+    # Spares, used and free by group, then by kind
+    table = []
+    for title, order in (("group", natural), ("kind", KINDS.index)):
+        counts = Counter(row[title] for row in rows)
+        taken = Counter(row[title] for row in rows if row["instance"] in used)
+        table.append(f"  {title:<7} {'spares':>6} {'used':>6} {'free':>6}")
+        for value in sorted(counts, key=order):
+            table.append(f"  {value:<7} {counts[value]:>6} {taken[value]:>6} {counts[value] - taken[value]:>6}")
+    table.append(f"  {'all':<7} {len(rows):>6} {len(used):>6} {len(rows) - len(used):>6}")
+    return table
+
+
 def missing_files(paths):
     return [f"{path}: no such file" for path in paths if not Path(path).is_file()]
 
 
 def write(args):
-    faults = missing_files([args.def_path, *(args.lef or [])])
+    faults = missing_files([args.def_path, *(args.lef or []), *([args.changes] if args.changes else [])])
     if faults:
         return faults
     library = Library(args.lef or [])
     design = Design(args.def_path, library)
-    rows, faults = layout_spares(design)
+    renamed, faults = renamed_spares(args.changes, design) if args.changes else ({}, [])
+    rows, layout_faults = layout_spares(design, renamed)
+    faults += layout_faults
     if not rows:
         faults.append(f"{args.def_path}: no spare cells")
     digits = max(0, math.ceil(math.log10(design.dbu)))
@@ -179,17 +229,21 @@ def write(args):
             width, height = library.sizes[row["master"]]
             area += width * height
         print(f"  area {area:.2f} um2")
+    for new_name, name in sorted(renamed.items()):
+        print(f"  {new_name} is spare {name}")
     return faults
 
 
 def check(args):
     lefs = args.lef or [kit_lef()]
-    faults = missing_files([args.def_path, args.list, *lefs])
+    faults = missing_files([args.def_path, args.list, *lefs, *([args.changes] if args.changes else [])])
     if faults:
         return faults
     listed, faults = read_list(args.list)
     design = Design(args.def_path, Library(lefs))
-    rows, layout_faults = layout_spares(design)
+    renamed, rename_faults = renamed_spares(args.changes, design) if args.changes else ({}, [])
+    faults += rename_faults
+    rows, layout_faults = layout_spares(design, renamed)
     faults += layout_faults
     placed = {row["instance"]: row for row in rows}
     tolerance = 0.5 / design.dbu + 1e-9
@@ -215,7 +269,7 @@ def check(args):
     # Connections
     pins = connections(design)
     ties = tie_nets(design)
-    used = 0
+    used = set()
     for row in rows:
         inst = row["instance"]
         if not MASTERS[row["kind"]].match(row["master"]):
@@ -223,16 +277,20 @@ def check(args):
         state, uses = spare_state(design, inst, row["kind"], pins, ties)
         faults += [f"{inst}: {text}" for text in state]
         if uses:
-            used += 1
+            used.add(inst)
             if args.allow_used:
                 print(f"  used {inst}: {'; '.join(uses)}")
             else:
                 faults.append(f"{inst}: used, {'; '.join(uses)}")
+        elif inst in renamed:
+            faults.append(f"{inst}: renamed from {renamed[inst]} but not connected")
+    if rows:
+        print("\n".join(usage(rows, used)))
     if faults:
         return faults
     groups = {row["group"] for row in rows}
     if used:
-        print(f"  {used} spares used")
+        print(f"  {len(used)} spares used")
     print(f"SPARE LIST PASSED {len(rows)} spares in {len(groups)} groups")
     return []
 
@@ -244,11 +302,13 @@ def main():
     writer.add_argument("--def", dest="def_path", required=True)
     writer.add_argument("--out", required=True, help="spare list to write (TSV)")
     writer.add_argument("--lef", action="append", help="LEF for the spares' area")
+    writer.add_argument("--changes", help="change list whose renamed spares are listed under their new names")
     checker = commands.add_parser("check", help="compare a spare list with a final DEF")
     checker.add_argument("--def", dest="def_path", required=True)
     checker.add_argument("--list", required=True, help="spare list (TSV)")
     checker.add_argument("--lef", action="append", help="LEF with the cells' pins (default: the kit's)")
     checker.add_argument("--allow-used", action="store_true", help="accept spares that an ECO used")
+    checker.add_argument("--changes", help="change list whose renamed spares are taken under their new names")
     args = parser.parse_args()
 
     faults = write(args) if args.command == "write" else check(args)
