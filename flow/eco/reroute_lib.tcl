@@ -174,3 +174,38 @@ proc eco_splice_nets { source routed names target } {
   file rename -force $spliced $target
   puts "DEF with $changed nets routed again and [llength $added] added: $target"
 }
+
+# Cells renamed in a DEF, in their COMPONENTS statement and in every pin reference. The DEF keeps
+# a bus bit's brackets escaped, so the new names are escaped the same way.
+proc eco_rename_cells { path renames } {
+  if { [dict size $renames] == 0 } {
+    return
+  }
+  set escaped [dict create]
+  dict for { old new } $renames {
+    dict set escaped $old [string map {[ \\[ ] \\]} $new]
+  }
+  set source [open $path]
+  set target [open $path.part w]
+  set count 0
+  while { [gets $source line] >= 0 } {
+    if { [regexp {^(\s*- )(\S+)( .*)$} $line -> head name tail] && [dict exists $escaped [unescaped $name]] } {
+      set line "$head[dict get $escaped [unescaped $name]]$tail"
+      incr count
+    }
+    if { [string first "( " $line] >= 0 } {
+      dict for { old new } $escaped {
+        set pattern "( [string map {[ \\[ ] \\]} $old] "
+        if { [string first $pattern $line] >= 0 } {
+          set line [string map [list $pattern "( $new "] $line]
+          incr count
+        }
+      }
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file rename -force $path.part $path
+  puts "Cells renamed: [dict size $renames] ([expr { $count }] statements changed)"
+}

@@ -28,10 +28,14 @@ set channel [open $::env(ECO_CHANGES)]
 set statements [split [string trim [read $channel]] "\n"]
 close $channel
 set freed {}
+set renames [dict create]
 foreach statement $statements {
   lassign $statement keyword name pin net
   switch $keyword {
     spare {}
+    rename {
+      dict set renames $name $pin
+    }
     net {
       odb::dbNet_create $block $name
     }
@@ -56,6 +60,12 @@ foreach statement $statements {
 }
 foreach inst $freed {
   $inst setDoNotTouch 1
+}
+
+# A spare that takes the place of an RTL register takes its name too, so that the register pairs
+# by name in the equivalence checks. Only the name changes, never the cell or its place.
+dict for { old new } $renames {
+  [eco_find Inst $old] rename $new
 }
 puts "Changes applied: [llength $statements]"
 
@@ -103,10 +113,13 @@ foreach net [$block getNets] {
 puts "Nets held: [llength $held], nets to route: [llength $touched]"
 
 # Touched nets
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The clock trunk on Metal4 and Metal5 needs twice the spacing, which the router does not see once
+# the trunk is held as special wiring, so the touched nets stay on the layers below it.
+set top_layer Metal3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
 global_route -guide_file $results/eco_route.guide
 set start [clock seconds]
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $top_layer \
   -output_drc $reports/6_eco_spare_drc.rpt
 puts "Detailed routing of the touched nets: [expr { [clock seconds] - $start }] s"
 
@@ -122,3 +135,4 @@ write_def $results/6_eco_spare_routed.def
 
 # The touched nets' statements go into the release DEF, which keeps every other net's wiring as it was.
 eco_splice_nets $::env(ECO_SOURCE_DEF) $results/6_eco_spare_routed.def $touched $results/6_eco.def
+eco_rename_cells $results/6_eco.def $renames
