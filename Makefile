@@ -146,10 +146,34 @@ $(BUILD)/stamps/eco.done: $(BUILD)/stamps/route.done $(ECO_SCRIPTS)
 .PHONY: eco
 eco: $(BUILD)/stamps/eco.done
 
-# Metal-only ECO: a change list onto the spares of the routed layout, checked, then only the nets it
-# touches routed, the trunk rule checked again, and the GDS and views written for the ECO's variant
-ECO_CHANGES ?= tests/cases/spare_eco/trial.txt
-ECO_VARIANT ?= trial
+# Release 1.3's layout: the base layers of every later release, whose changes are made in metal.
+# It is built from the tree of the commit that released it, so that no later edit of the RTL or
+# the flow reaches it, and its final DEF must match the checksum recorded at that release.
+BASE_COMMIT := f7625c7
+BASE_TREE = $(BUILD)/base
+BASE_RESULTS = $(CURDIR)/$(BASE_TREE)/build/flow/results/ihp-sg13g2/cfr/base
+BASE_DEF = $(BASE_RESULTS)/6_final.def
+
+$(BASE_TREE)/.extracted:
+	@git rev-parse -q --verify "$(BASE_COMMIT)^{commit}" > /dev/null \
+	  || { echo "commit $(BASE_COMMIT) (release 1.3) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	touch $@
+
+.PHONY: base
+base: $(BUILD)/stamps/base.stamp
+
+$(BUILD)/stamps/base.stamp: $(BASE_TREE)/.extracted FORCE
+	$(MAKE) --no-print-directory -C $(BASE_TREE) eco BUILD=build FLOW_VARIANT=base
+	cd $(BASE_RESULTS) && sha256sum --check --strict $(CURDIR)/flow/eco/release_1.3.sha256
+	@scripts/content_stamp.sh $@ $(BASE_DEF)
+
+# Metal-only ECO: a change list onto the spares of the base layout, checked, then only the nets it
+# touches routed, the trunk rule checked again, and the GDS written for the ECO's variant
+ECO_CHANGES ?= flow/eco/release_1.4.txt
+ECO_VARIANT ?= rel14
 ECO_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/$(ECO_VARIANT)
 ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
@@ -157,16 +181,24 @@ ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_TOOL_VARS) \
   -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+ECO_DONE = $(BUILD)/stamps/spare_eco_$(ECO_VARIANT).done
+ECO_INPUTS = $(ECO_CHANGES) flow/eco/spare_eco.tcl flow/eco/reroute_lib.tcl flow/eco/check.tcl flow/eco/netlist.tcl \
+  scripts/check_change_list.py scripts/spare_list.py scripts/lefdef.py flow/config.mk tools/layout.tcl
 
 .PHONY: spare-eco
-spare-eco: eco
-	$(MAKE) --no-print-directory $(BUILD)/views/cfr_top_spares.tsv
-	rm -rf $(ECO_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/cfr/$(ECO_VARIANT))
+spare-eco: $(ECO_DONE)
+
+$(BUILD)/stamps/eco_inputs_$(ECO_VARIANT).stamp: FORCE
+	@scripts/content_stamp.sh $@ $(ECO_INPUTS)
+
+$(ECO_DONE): $(BUILD)/stamps/base.stamp $(BUILD)/stamps/eco_inputs_$(ECO_VARIANT).stamp
+	rm -rf $(ECO_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/cfr/$(ECO_VARIANT)) $@
 	mkdir -p $(ECO_RESULTS)
-	python3 scripts/check_change_list.py --changes $(ECO_CHANGES) --def $(FINAL_DEF) --spares $(BUILD)/views/cfr_top_spares.tsv \
+	python3 scripts/spare_list.py write --def $(BASE_DEF) --out $(ECO_RESULTS)/base_spares.tsv --lef $(SPARE_LEFS)
+	python3 scripts/check_change_list.py --changes $(ECO_CHANGES) --def $(BASE_DEF) --spares $(ECO_RESULTS)/base_spares.tsv \
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --touched $(ECO_RESULTS)/touched.txt --resolved $(ECO_RESULTS)/changes.txt
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_SOURCE_DEF=$(FINAL_DEF) ECO_CHANGES=$(ECO_RESULTS)/changes.txt ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_SOURCE_DEF=$(BASE_DEF) ECO_CHANGES=$(ECO_RESULTS)/changes.txt ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_eco.tcl RUN_LOG_NAME_STEM=6_eco_spare > $(BUILD)/flow/spare_eco.log 2>&1 \
 	  || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
 	for step in check netlist; do \
@@ -175,67 +207,75 @@ spare-eco: eco
 	done
 	$(ECO_FLOW) do-gds >> $(BUILD)/flow/spare_eco.log 2>&1 || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
 	python3 scripts/check_clock_nets.py --def $(ECO_RESULTS)/6_final.def --report $(BUILD)/checks/$(ECO_VARIANT)/clock_nets.txt
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(BUILD)/views_$(ECO_VARIANT) \
-	  SPARE_CHECK_FLAGS=--allow-used
+	touch $@
 
-# Whole sign-off of the ECO layout against the layout it started from, and the own checks on it
-.PHONY: spare-eco-signoff
-spare-eco-signoff: spare-eco
-	signoff run signoff/cfr_$(ECO_VARIANT).toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_VARIANT) || true
-	$(MAKE) --no-print-directory checks FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(BUILD)/signoff/$(ECO_VARIANT) \
-	  CHECKS_DIR=$(BUILD)/checks/$(ECO_VARIANT)
-	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/$(ECO_VARIANT)/report.json \
-	  || { echo "ECO layout not signed off: see $(BUILD)/signoff/$(ECO_VARIANT)/report.json"; exit 1; }
+# Equivalence across the change, which must fail on the changed registers alone: the release 1.3
+# layout against the RTL in the tree, and the ECO layout against the release 1.3 RTL
+CROSS_OUT = $(BUILD)/signoff/cross
+CROSS_REGISTERS = u_reg_file.resp_rdata[4] u_reg_file.resp_rdata[6]
 
-# Whole sign-off from a clean checkout: every level to GDS, the command, then the own checks
+.PHONY: cross-equiv
+cross-equiv: spare-eco
+	signoff run signoff/cfr_base.toml -j $(SIGNOFF_CORES) --only rtl --out $(CROSS_OUT)/base_rtl14 || true
+	cd $(BASE_TREE) && signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) -D layout=$(ECO_RESULTS) --only rtl \
+	  --out $(CURDIR)/$(CROSS_OUT)/eco_rtl13 || true
+	python3 scripts/expect_differ.py --report $(CROSS_OUT)/base_rtl14/report.json --check rtl \
+	  --registers $(CROSS_REGISTERS) --unpaired u_reg_file.phase_alarm
+	python3 scripts/expect_differ.py --report $(CROSS_OUT)/eco_rtl13/report.json --check rtl \
+	  --registers $(CROSS_REGISTERS) --unpaired u_reg_file.phase_alarm
+
+# Whole sign-off of the release, the ECO layout against the base layout it started from, then
+# the own checks and the hand-off views
 SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
 SIGNOFF_ALL_CORES ?= 12
+RELEASE_FLAGS = FLOW_VARIANT=$(ECO_VARIANT) VIEWS_LAYOUT=$(ECO_DONE)
 
-signoff: eco
+signoff: spare-eco synth
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory checks $(RELEASE_FLAGS)
+	$(MAKE) --no-print-directory views $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
+	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt"
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
 
 # The kit's extra DRC rules, on their own: about half an hour on this die
 DRC_EXTRA_CORES ?= 4
 DRC_EXTRA_OUT ?= $(BUILD)/signoff/extra
 .PHONY: drc-extra
-drc-extra: eco
+drc-extra: spare-eco
 	signoff run signoff/cfr_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA_OUT)
 
 # The kit's density rules, on their own: the block's metal densities before the chip's fill
 DRC_DENSITY_OUT ?= $(BUILD)/signoff/density
 .PHONY: drc-density
-drc-density: eco
+drc-density: spare-eco
 	signoff run signoff/cfr_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
 
 # Timing and electrical checks between layouts
-signoff-layout: eco
+signoff-layout: spare-eco
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/layout
 
 # Picture of the final layout for the run records, reduced to 32 colours
 .PHONY: picture
-picture: eco
+picture: spare-eco
 	mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/picture/cfr_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/picture/cfr_routed.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
 	convert $(BUILD)/picture/cfr_routed.png -colors 32 runs/img/cfr_routed.png
 
 # Cells and area by kind at synthesis, floorplan, placement and the end
 .PHONY: area
-area: eco
+area: spare-eco
 	mkdir -p $(BUILD)/area
-	python3 scripts/area_report.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	  --final $(FINAL_DEF) --out $(BUILD)/area/area.rst
+	python3 scripts/area_report.py --netlist $(BASE_TREE)/build/synth/cfr_top.v --floorplan $(BASE_RESULTS)/2_1_floorplan.odb.def \
+	  --placed $(BASE_RESULTS)/3_5_place_dp.odb.def --final $(ECO_RESULTS)/6_final.def --out $(BUILD)/area/area.rst
 
 # Power of the last sign-off run by kind, unit and clock gate, with the gates' and SRAMs' duties
 .PHONY: power-report
 power-report:
 	mkdir -p $(BUILD)/power
 	python3 scripts/power_report.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
-	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(ECO_RESULTS)/6_final.v \
 	  $(foreach lib,$(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib)),--liberty $(lib)) --out $(BUILD)/power/power.rst
 
 # Own checks beside sign-off, on the final layout

@@ -4,6 +4,7 @@ VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SOURCE ?= $(FLOW_RESULTS)
 VIEWS_CORES ?= 2
+VIEWS_LAYOUT ?= $(BUILD)/stamps/eco.done
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
 
@@ -35,13 +36,13 @@ views: $(VIEWS_DIR)/cfr_top.gds $(VIEWS_SDCS) $(VIEWS_DIR)/cfr_top_spares.tsv $(
 views-check: $(VIEWS_CHECKS)
 
 # Layout
-$(VIEWS_DIR)/cfr_top.gds: $(BUILD)/stamps/eco.done
+$(VIEWS_DIR)/cfr_top.gds: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SOURCE)/6_final.gds $@
 
 # Netlist, parasitics and abstract
 $(VIEWS_DIR)/cfr_top.v $(VIEWS_DIR)/cfr_top.lef $(VIEWS_SPEFS) &: \
-    $(BUILD)/stamps/eco.done flow/views/layout.tcl flow/plan.tcl
+    $(VIEWS_LAYOUT) flow/views/layout.tcl flow/plan.tcl
 	mkdir -p $(VIEWS_WORK)/logs
 	$(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views/layout.tcl RUN_LOG_NAME_STEM=layout > /dev/null \
 	  || { tail -30 $(VIEWS_WORK)/logs/layout.log; exit 1; }
@@ -83,12 +84,14 @@ $(VIEWS_WORK)/check_sdc_%.txt: $(VIEWS_DIR)/cfr_top_%.sdc $(VIEWS_DIR)/cfr_top.v
 # Spare cells: every spare of the final layout, read back against it
 SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_CHECK_FLAGS ?=
+# An ECO layout's change list, which names the spares it renames
+SPARE_LIST_FLAGS ?=
 
-$(VIEWS_DIR)/cfr_top_spares.tsv: $(BUILD)/stamps/eco.done scripts/spare_list.py scripts/lefdef.py
+$(VIEWS_DIR)/cfr_top_spares.tsv: $(VIEWS_LAYOUT) scripts/spare_list.py scripts/lefdef.py
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/spare_list.py write --def $(VIEWS_SOURCE)/6_final.def --out $@ --lef $(SPARE_LEFS)
+	python3 scripts/spare_list.py write --def $(VIEWS_SOURCE)/6_final.def --out $@ --lef $(SPARE_LEFS) $(SPARE_LIST_FLAGS)
 
 $(VIEWS_WORK)/check_spares.txt: $(VIEWS_DIR)/cfr_top_spares.tsv
 	mkdir -p $(VIEWS_WORK)
 	python3 scripts/spare_list.py check --def $(VIEWS_SOURCE)/6_final.def --list $< --lef $(SPARE_LEFS) \
-	  $(SPARE_CHECK_FLAGS) > $@ || { cat $@; exit 1; }
+	  $(SPARE_LIST_FLAGS) $(SPARE_CHECK_FLAGS) > $@ || { cat $@; exit 1; }
