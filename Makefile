@@ -232,10 +232,19 @@ RELEASE_FLAGS = FLOW_VARIANT=$(ECO_VARIANT) VIEWS_LAYOUT=$(ECO_DONE)
 
 signoff: spare-eco synth
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
-	$(MAKE) --no-print-directory checks $(RELEASE_FLAGS)
+	$(MAKE) --no-print-directory checks check-touched-paths $(RELEASE_FLAGS)
 	$(MAKE) --no-print-directory views $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
 	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt"
+	$(MAKE) --no-print-directory cross-equiv
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
+
+# Worst setup and hold path through each net that the change touched, from the sign-off run's
+# netlist and parasitics of the ECO layout
+.PHONY: check-touched-paths
+check-touched-paths:
+	TOUCHED_NETS=$(ECO_RESULTS)/touched.txt TOUCHED_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  TOUCHED_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/touched_paths \
+	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
 
 # The kit's extra DRC rules, on their own: about half an hour on this die
 DRC_EXTRA_CORES ?= 4
