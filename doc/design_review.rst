@@ -185,3 +185,36 @@ Cases of the second reading
        about 120 cycles, ahead of the reader.
      - ``late``: directed case, strobe 690,000 cycles on, symbol streamed
        and compared.
+
+Change after release 1.3
+------------------------
+
+The block's users asked for one change after release 1.3. It is listed here
+in the same form, with the tests that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Software that polls ``PHASE_STEPS`` can't tell whether a phase step
+       over the mask limit occurred since it last looked: a
+       ``CTRL.clear_steps`` in the cycle of a step wins and loses it, and the
+       count stops at 2^32 - 1. Nor can it read the metal revision of the
+       block it runs on.
+     - serious
+     - ``STATUS[6]`` phase_alarm is set by every step over ``PHASE_LIMIT``,
+       counted or not, and is cleared only by a write of 1 or a core reset;
+       a step in the cycle of the write wins. ``CONFIG[7:4]`` reads the metal
+       revision, 1 from release 1.4. Both are made in metal on the release
+       1.3 layout.
+     - ``alarm``: set, held, cleared, a write of 1 and ``clear_steps`` aimed
+       at a step's cycle, the first sample of a stream, a step with the
+       register port idle, a core reset, ``CONFIG``; unit benches of the
+       register file and the output stage, the latter with the count
+       forced near saturation.

@@ -331,19 +331,22 @@ resets high, for the whole shift.
    * - 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
-     - 658 each
+     - 674 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 653
+     - 675
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``reg_clk``
      - 80
 
-The 5,339 scan flops are muxed-D flops on the rising edge, and no chain
+The 5,473 scan flops are muxed-D flops on the rising edge, and no chain
 crosses a clock domain. The SRAMs and the first stages of the five
-synchronizers are not in any chain.
+synchronizers are not in any chain, and neither are the 127 spare flip-flops
+that are still free. Release 1.4 adds the phase alarm register to chain 7,
+which held 674 flops in release 1.3. The lengths are those that the scan
+shift check traced on the release layout.
 
 In scan shift both clocks run at 40 ns (25 MHz), and every scan port has a
 budget of 12 ns. ``cfr_top_shift.sdc`` holds these constraints, with
@@ -476,23 +479,23 @@ written from the final DEF and read back against it by ``make views``:
    * - ``group``
      - ``r<row>c<column>`` on the grid, rows from the south, or ``strip``
 
-Every spare input is tied low through a shared tie cell and every output is
-open. The spare flip-flops are off the clock tree and the scan chains, with
-clock, data, scan and reset tied low.
+Every free spare has its inputs tied low through a shared tie cell and its
+outputs open. The free spare flip-flops are off the clock tree and the scan
+chains, with clock, data, scan and reset tied low. A spare that a release has
+used is listed with its kind and group under the name it now has, since a
+spare flip-flop that becomes a register of the RTL takes that register's
+name.
 
 A metal-only change is made with ``make spare-eco ECO_CHANGES=LIST
-ECO_VARIANT=NAME`` on the routed release layout (``runs/eco.rst`` gives the
-statements and the steps). It checks the list first, routes only the nets
+ECO_VARIANT=NAME`` on the base layout of release 1.3 (``runs/eco.rst`` gives
+the statements and the steps). It checks the list first, routes only the nets
 that the list touches, holds every other wire, the clock trunk among them,
-and writes the GDS and the views of the changed layout into
-``build/views_NAME/``. To sign the change off, copy
-``signoff/cfr_trial.toml`` to ``signoff/cfr_NAME.toml``, keep its frozen
-section (start at the release layout; base layers, pins and outline kept) and
-run ``make spare-eco-signoff ECO_VARIANT=NAME``. A spare register that takes
-over a register of the RTL under another name is listed as moved in that
-file, since the register check pairs registers by name. A change to the
-function needs the RTL changed and synthesized again, and the equivalence
-check of the changed layout then reads the new synthesis.
+and writes the GDS of the changed layout. ``make signoff`` does this for the
+release's own list and variant (``flow/eco/release_1.4.txt``, ``rel14``) and
+signs the result off against the base with the base layers, pins and outline
+frozen. A change to the function needs the RTL changed and synthesized again,
+and the equivalence check of the changed layout then reads the new synthesis
+("Spikenard-CFR plan", Metal-only releases).
 
 What was not run
 ----------------

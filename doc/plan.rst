@@ -598,3 +598,50 @@ highest effort with area as the goal (``runs/area.rst``).
 
 Changes to the RTL after the freeze need a reason from a report, a review or a
 failing test, and are listed with that reason in the README.
+
+Release 1.4 reopens the RTL for a functional change that the block's users
+request: ``STATUS[6]`` phase_alarm, set by every phase step over
+``PHASE_LIMIT``, and the metal revision in ``CONFIG[7:4]`` ("Spikenard-CFR
+interface", Registers). The base layers of release 1.3 are taped out, so the
+change is made in metal alone (Metal-only releases, below).
+
+Metal-only releases
+-------------------
+
+A release after 1.3 keeps the base layers of the release 1.3 layout and
+changes only metal and via masks, by reconnecting spare cells. The 1.3 layout
+is therefore the base of every later release, and it must stay buildable once
+the RTL in the tree has moved on. We build it from the tree of the commit that
+released it, ``f7625c7``: ``make base`` unpacks that commit with
+``git archive`` into ``build/base/`` and runs its own flow there, so no later
+edit of the RTL, the constraints or the flow scripts can reach the base. Its
+final DEF must match the SHA-256 recorded at release 1.3
+(``flow/eco/release_1.3.sha256``), and the build stops if it does not. This
+needs the clone's history. Committing a netlist was the other choice, but the
+repository keeps no netlists, and a netlist alone would not fix the flow that
+lays it out. Release 1.3 also stays buildable on its own from ``f7625c7``.
+
+A change list for a release is derived, not guessed:
+
+#. The new RTL is synthesized with the release flow's settings.
+#. The release 1.3 layout is compared with that netlist by the sign-off
+   equivalence check (``signoff/cfr_base.toml``). The registers whose next
+   states differ, and the registers without a partner, are the change.
+#. The new netlist's logic for each of them is mapped by hand onto nets of
+   the 1.3 layout that carry the same signals, found by tracing the old
+   cones and, for decodes, by the truth table of each candidate net over the
+   address bits, and onto free spares within their reach of 420 um (Spare
+   cells, above).
+#. A new register takes the RTL's register name, so that it pairs by name in
+   both equivalence checks, and only the name of the spare changes. Its clock
+   comes from a leaf net whose gate is open whenever the register can change,
+   with room under the fan-out limit and a driver that keeps the clock slew
+   under the limit with the extra wire. Its reset comes from the same reset
+   tree as the registers beside it, and it joins the nearest scan chain.
+#. The stage routes the touched nets on Metal2 and Metal3 only, below the
+   clock trunk, whose double spacing the router can't see while the trunk is
+   held as special wiring.
+
+The sign-off of such a release compares its layout with the base in the
+``[frozen]`` section of ``signoff/cfr.toml`` (base layers, pins and outline
+kept), its netlist with the new synthesis (equiv) and the new RTL (rtl).
