@@ -229,7 +229,7 @@ Release 1.3: metal-only changes on the spares
 
 Release 1.3 carries spare cells in its base layers ("Spikenard-CFR plan",
 Spare cells), and ``make spare-eco`` changes the routed release layout by
-metal and vias alone. It takes a change list (``ECO_CHANGES``, by default
+metal and vias alone. It takes a change list (``ECO_CHANGES``; at 1.3 by default
 ``tests/cases/spare_eco/trial.txt``) of five kinds of statement:
 
 .. list-table::
@@ -249,7 +249,7 @@ metal and vias alone. It takes a change list (``ECO_CHANGES``, by default
      - an input onto a tie net of that level
 
 The stage runs in a flow variant of its own (``ECO_VARIANT``, ``trial`` by
-default):
+default at 1.3):
 
 #. ``scripts/check_change_list.py`` checks the list against the final DEF
    and the spare list: every spare claimed once and still free, every pin
@@ -268,7 +268,7 @@ default):
    them.
 
 No cell is added or moved, and the trunk is not touched, so the trunk rule
-holds as on the release layout. ``make spare-eco-signoff`` runs the whole
+holds as on the release layout. ``make spare-eco-signoff`` ran the whole
 sign-off on the result with ``signoff/cfr_trial.toml``, whose frozen
 section takes the release layout as the start and keeps its base layers,
 pins and outline, and then the project's own checks.
@@ -358,3 +358,181 @@ first trial run also failed the record check, because the configuration had
 no record yet; it was run again with ``--record``. Its own checks were first
 cut short by that second run, which emptied the parasitics folder that the
 clock slew check was reading, and were run again after it.
+
+Release 1.4 made the trial's sign-off configuration and ``make
+spare-eco-signoff`` obsolete, since the trial keeps the function of 1.3 and
+the RTL in the tree is 1.4. Both stand at commit ``0b5f19a``, from which the
+trial is rebuilt and signed off.
+
+Release 1.4: the phase alarm in metal
+-------------------------------------
+
+Release 1.4 adds ``STATUS[6]`` phase_alarm and the metal revision in
+``CONFIG[7:4]`` ("Spikenard-CFR interface", Registers) on the release 1.3
+layout, whose base layers are taped out. ``make base`` builds that layout
+from the tree of commit ``f7625c7`` and checks its final DEF against the
+recorded SHA-256 ("Spikenard-CFR plan", Metal-only releases).
+``make spare-eco`` applies ``flow/eco/release_1.4.txt`` to it in the variant
+``rel14``, and ``make signoff`` signs the result off against it.
+
+The change list has a sixth statement for this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - meaning
+   * - ``rename SPARE NAME``
+     - the claimed spare takes the name of the RTL register that it becomes,
+       applied after every connection, so pin statements name the spare;
+       the new name may not exist in the layout or begin with ``spare_``
+
+Derivation
+..........
+
+We synthesized the 1.4 RTL with the release settings (33,623 logic cells,
+5,478 registers) and compared the release 1.3 layout with that netlist by the
+equivalence check (``signoff/cfr_base.toml``). It failed on exactly what the
+change needs::
+
+    FAIL  equiv        5 of 6 items passed, 44 s
+        fail registers: 2 of 5477 registers' next states differ from the synthesised netlist:
+             u_reg_file.resp_rdata[4], u_reg_file.resp_rdata[6]
+        note: 1 registers of the synthesised netlist have no partner: u_reg_file.phase_alarm
+
+In the new netlist the alarm register ``u_reg_file.phase_alarm$_DFFE_PP0P_``
+sits on the free core clock, and its next state is
+NAND2(OAI21(~status_write, ~cmd_wdata[6], alarm), ~over_q), which is
+``over_q | (alarm & ~(status_write & cmd_wdata[6]))``. The read data gains
+``alarm`` ANDed with the ``STATUS`` decode in bit 6, and bit 4 gains the
+``CONFIG`` decode. Synthesis had folded ``CONFIG[7:4]``'s zeros into the read
+logic, so the 1.3 layout has no tie on those bits to rewire. In bit 4 the
+1.4 read value is 1 for ``ID`` (0x43465231), ``ITER_MAX`` (81) and ``CONFIG``
+(0x11) alike, and the 1.3 layout already holds a net with exactly that decode.
+
+We traced the 1.3 cones of ``resp_rdata[4]``, ``resp_rdata[6]`` and the
+sticky ``overrun`` bit, whose set and clear have the alarm's form, and found
+each decode net by its truth table over the six ``cmd_addr`` bits with the
+other registers at random values. Every net below is the one signal it is
+named for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.3 net
+     - signal
+     - driver, and its distance from the spare that reads it
+   * - ``_04329_``
+     - ~(execute & cmd_we & cmd_addr == STATUS)
+     - NAND2B ``_33282_``, 213 um
+   * - ``_04328_``
+     - cmd_addr == STATUS
+     - INV ``_33281_``, 194 um
+   * - ``net37459``
+     - ~cmd_wdata[6]
+     - INV4 ``rebuffer37459``, 364 um
+   * - ``_00885_``
+     - ~u_output.over_q (the step that ``PHASE_STEPS`` counts)
+     - INV ``_29838_``, 274 um
+   * - ``_28739_``
+     - read value bit 6 of 1.3
+     - NAND4 ``_57693_``, 144 um
+   * - ``_28727_``
+     - read value bit 4 of 1.3
+     - NAND3 ``_57681_``, 159 um
+   * - ``_12390_``
+     - cmd_addr in {ID, ITER_MAX, CONFIG}
+     - OAI21 ``_41344_``, 166 um
+
+Group ``r0c4`` lies at the east end of the register file's logic and holds
+every kind that the cones need. Seven of its spares take the change. The
+plan's reach of 420 um bounds what a spare's X1 output drives, and the
+farthest load of any of them is 165 um away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - group
+     - becomes
+     - farthest load
+   * - ``spare_r0c4_dff0``
+     - r0c4
+     - the alarm register, renamed ``u_reg_file.phase_alarm$_DFFE_PP0P_``
+     - 65 um (the OAI21)
+   * - ``spare_r0c4_o21ai0``
+     - r0c4
+     - alarm & ~(status write & wdata[6]), inverted
+     - 23 um
+   * - ``spare_r0c4_nand20``
+     - r0c4
+     - the alarm's next state, with ``~over_q``
+     - 41 um (the register's D)
+   * - ``spare_r0c4_a21oi0``
+     - r0c4
+     - ~(read value bit 6 | STATUS & alarm)
+     - 9 um
+   * - ``spare_r0c4_inv0``
+     - r0c4
+     - the new read value bit 6, into AOI22 ``_57694_`` B2
+     - 132 um
+   * - ``spare_r0c4_nor20``
+     - r0c4
+     - ~(read value bit 4 | the ``CONFIG`` decode)
+     - 10 um
+   * - ``spare_r0c4_inv1``
+     - r0c4
+     - the new read value bit 4, into AOI22 ``_57682_`` B1
+     - 165 um
+
+The register's other pins:
+
+* Clock: the alarm changes on a step, when the output stage's gate is open,
+  and on a write of 1, when the register file's gates for ``STATUS`` are, so
+  it needs a leaf that no gate closes. We first hung it on the leaf of the
+  other sticky ``STATUS`` bits (``clknet_leaf_14_clknet_bay_u_polar0_below``,
+  a BUF1 with 3 sinks). The 160 um that the leaf grew raised its four clock
+  pins to 0.190 ns at the typical corner, over sign-off's 0.15 ns
+  (``clocks`` failed on them). It now hangs on the free leaf of the request
+  arming flops, ``clknet_leaf_3_clknet_bay_u_polar0_below``, a BUF4 with 7
+  sinks (8 with the alarm, the fan-out limit). Its nearest sink lies 215 um
+  from the spare, and the clock check passes.
+* Reset: ``net38434``, the core reset net of ``overrun``, ``underrun`` and
+  ``frame_err`` (6 loads, then 7).
+* Scan: chain 7, the nearest, whose link from
+  ``u_clipper.lanes[0].u_lane.clipped_q[27]`` to ``u_output.step_q[1]``
+  passes over the spare (20 um and 44 um). The spare takes ``SCD`` from
+  ``clipped_q[27]``, and ``step_q[1]`` now reads the alarm. Scan enable
+  comes from ``scan_en_tree_0_515`` (4 loads, then 5). Chain 7 grows from
+  674 to 675 flops, and the chains hold 5,473 (``doc/integration.rst``).
+
+No hold delay and no repeater was needed (timing below).
+
+Stage and router
+................
+
+The list has 42 statements. The check passed it::
+
+    CHANGE LIST PASSED: 7 spares, 1 renamed, 25 nets touched
+
+The 25 nets are the seven new ones, the eleven 1.3 nets whose pins change
+(the seven in the table above, the clock leaf, the reset net, the scan enable
+net and ``clipped_q[27]``), and the seven tie nets that the spares' inputs
+leave. The first run routed ``_00885_`` on Metal4 within
+0.22 um of a clock trunk piece, and the trunk check failed: the router does
+not see the trunk's double spacing once the trunk is held as special wiring.
+The stage now keeps the touched nets on Metal2 and Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+   * - nets held as special wiring, nets routed
+     - 42,555 and 25
+   * - detailed routing of the touched nets
+     - 2 s on 8 threads; the stage, GDS included, 26 s
+   * - nets that differ from the base DEF
+     - 18 routed again and 7 added; one cell renamed
+   * - router violations, wiring faults, trunk check
+     - 0, 0, pass
