@@ -328,3 +328,7 @@ def phase_steps(stream_phase, limit):
     step = (phase[1:] - phase[:-1]) & 0xFFFF
     step = step - ((step & 0x8000) << 1)
     return int(np.count_nonzero(np.abs(step) > limit))
+
+
+def phase_alarm(stream_phase, limit):
+    return phase_steps(stream_phase, limit) > 0

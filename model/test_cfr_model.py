@@ -314,6 +314,29 @@ def test_stream_and_phase_steps():
     assert model.phase_steps(steps, 0x8000) == 0
 
 
+def test_phase_alarm():
+    steps = np.array([0, 0x2000, 0x4001, 0x4001, 0xC001, 0x4001, 0x1000, 0xFFFF, 0x1FFF])
+    assert model.phase_alarm(steps, 0x2000)
+    assert model.phase_alarm(steps, 0x7FFF)
+    assert not model.phase_alarm(steps, 0x8000)
+
+    # One step of 0x2001 at the end, none before it
+    assert model.phase_alarm(np.array([0x1000, 0x3000, 0x5001]), 0x2000)
+    assert not model.phase_alarm(np.array([0x1000, 0x3000, 0x5000]), 0x2000)
+
+    # Steps wrap at a full turn
+    assert not model.phase_alarm(np.array([0xFFF0, 0x0010]), 0x20)
+    assert model.phase_alarm(np.array([0xFFF0, 0x0010]), 0x1F)
+
+    # Each stream is judged alone: the jump from one stream's last sample to the next one's first
+    # is no step
+    first = np.array([0x1000, 0x1100, 0x1200])
+    second = np.array([0x9000, 0x9100])
+    assert not model.phase_alarm(first, 0x100) and not model.phase_alarm(second, 0x100)
+    assert model.phase_alarm(np.concatenate([first, second]), 0x100)
+    assert not model.phase_alarm(np.array([0x8000]), 0)
+
+
 # Vector generator
 
 def test_iteration_limit_parse():
