@@ -69,6 +69,7 @@ module tb;
   logic [7:0]  iter_count = 8'h5A;
   logic [15:0] iter_cycles = 16'h1234;
   logic [31:0] phase_steps = 32'hCAFE_0001;
+  logic        phase_step = 1'b0;
   logic [7:0]  class_index = 8'd0;
 
   // Bench state
@@ -163,6 +164,7 @@ module tb;
     .iter_count(iter_count),
     .iter_cycles(iter_cycles),
     .phase_steps(phase_steps),
+    .phase_step(phase_step),
     .class_index(class_index),
     .class_value(class_value),
     .tbl_req(tbl_req),
@@ -492,6 +494,77 @@ module tb;
     frame_err_set = 1'b0;
   endtask
 
+  // Phase step from the output stage, one cycle high
+  task automatic pulse_step();
+    @(negedge core_clk);
+    phase_step = 1'b1;
+    @(negedge core_clk);
+    phase_step = 1'b0;
+  endtask
+
+  // A step one cycle before (-1), in (0) or one cycle after (1) the cycle in which a write of 1 to
+  // STATUS[6] takes effect. The step is driven from the falling edge, so it meets the rising edge
+  // that ends the chosen cycle.
+  task automatic step_against_clear(input int offset, input logic [31:0] want);
+    pulse_step();
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+    fork
+      expect_access(1'b1, ADDR_STATUS, 32'h40, OK, 32'd0);
+      begin
+        @(negedge core_clk);
+        while (offset < 0 ? !(u_file.serve && hold_addr == ADDR_STATUS) : !u_file.status_write) begin
+          @(negedge core_clk);
+        end
+        repeat (offset > 0 ? offset : 0) @(negedge core_clk);
+        phase_step = 1'b1;
+        @(negedge core_clk);
+        phase_step = 1'b0;
+      end
+    join
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, want);
+  endtask
+
+  // STATUS.phase_alarm: set by a step, held, cleared by writing 1, a step wins over the clear, resets
+  task automatic check_phase_alarm();
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h01);
+    pulse_step();
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+    repeat (3) expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+
+    // Other bits written as 1, and clear_steps, leave it set
+    expect_access(1'b1, ADDR_STATUS, 32'hFFFF_FFBF, OK, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+    expect_access(1'b1, ADDR_CTRL, 32'h2, OK, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+    expect_access(1'b1, ADDR_STATUS, 32'h40, OK, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h01);
+    expect_access(1'b1, ADDR_STATUS, 32'h40, OK, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h01);
+
+    // Steps around the cycle of a clear
+    step_against_clear(-1, 32'h01);
+    step_against_clear(0, 32'h41);
+    step_against_clear(1, 32'h41);
+
+    // Another sticky bit set with it, and both cleared together
+    pulse_status(2);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h45);
+    expect_access(1'b1, ADDR_STATUS, 32'h4, OK, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+    pulse_status(2);
+    expect_access(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, OK, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h01);
+
+    // A register-port reset keeps it; a core reset clears it
+    pulse_step();
+    reset_pulse(1'b0, 1'b1, RESET_NS, 0.0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
+    reset_pulse(1'b1, 1'b0, RESET_NS, 0.0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, ERR, 32'd0);
+    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h01);
+    expect_access(1'b1, ADDR_TABLE_ADDR, 32'd0, OK, 32'd0);
+  endtask
+
   // Register map, reset values, refusals and W1C
   task automatic check_register_map();
     logic [31:0] value;
@@ -510,7 +583,7 @@ module tb;
     expect_access(1'b0, ADDR_PHASE_LIMIT, 32'd0, OK, 32'h2000);
     expect_access(1'b0, ADDR_PHASE_STEPS, 32'd0, OK, 32'hCAFE_0001);
     expect_access(1'b0, ADDR_TABLE_ADDR, 32'd0, OK, 32'd0);
-    expect_access(1'b0, ADDR_CONFIG, 32'd0, OK, 32'(CLIP_LANES));
+    expect_access(1'b0, ADDR_CONFIG, 32'd0, OK, {24'd0, 4'd1, 4'(CLIP_LANES)});
 
     // Read-write registers keep only their own bits
     value = $urandom;
@@ -715,6 +788,9 @@ module tb;
     expect_access(1'b1, ADDR_TABLE_ADDR, 32'd767, OK, 32'd0);
     expect_access(1'b0, ADDR_TABLE_DATA, 32'd0, OK, 32'd0);
     expect_access(1'b1, ADDR_TABLE_ADDR, 32'd0, OK, 32'd0);
+
+    check_phase_alarm();
+    $display("reg_port_tb: phase alarm done at %0t", $time);
 
     // While the core is held in reset every access ends with an error at once
     core_rst_n = 1'b0;
