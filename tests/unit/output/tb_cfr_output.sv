@@ -23,6 +23,7 @@ module tb;
   logic [15:0] phase_limit = 16'h2000;
   logic clear_steps = 1'b0;
   logic [31:0] phase_steps;
+  logic phase_step;
   logic stream_active;
   logic [11:0] stream_pos;
   logic polar_wr_valid = 1'b0;
@@ -52,6 +53,7 @@ module tb;
     .phase_limit(phase_limit),
     .clear_steps(clear_steps),
     .phase_steps(phase_steps),
+    .phase_step(phase_step),
     .stream_active(stream_active),
     .stream_pos(stream_pos),
     .polar_wr_valid(polar_wr_valid),
@@ -115,6 +117,7 @@ module tb;
   int samples_seen = 0;
   int reader_waits = 0;
   int steps_expected = 0;
+  int saturated_steps = 0;
   bit step_due [3];
   bit stream_done = 1'b0;
 
@@ -201,13 +204,20 @@ module tb;
       samples_seen++;
     end
 
-    // Phase steps count two edges after the sample is seen; a clear wins
+    // Phase steps count two edges after the sample is seen, up to all ones; a clear wins. The step
+    // shows on phase_step in the cycle before, counted or not.
     if (phase_steps != 32'(steps_expected)) begin
       fail($sformatf("phase_steps %0d, expected %0d", phase_steps, steps_expected));
     end
+    if (phase_step !== step_due[1]) begin
+      fail($sformatf("phase_step %0b, expected %0b", phase_step, step_due[1]));
+    end
+    if (step_due[1] && 32'(steps_expected) == '1) begin
+      saturated_steps++;
+    end
     if (clear_steps) begin
       steps_expected = 0;
-    end else if (step_due[1]) begin
+    end else if (step_due[1] && 32'(steps_expected) != '1) begin
       steps_expected++;
     end
     step_due[1] = step_due[0];
@@ -426,6 +436,13 @@ module tb;
     $display("full stream: %0d samples, %0d steps counted, engine held %0d cycles", samples_seen, phase_steps,
              engine_stalls);
 
+    // The count two short of saturation, which no stream reaches in a simulation
+    @(negedge clk);
+    force dut.phase_steps = 32'hFFFF_FFFE;
+    steps_expected = -2;
+    @(negedge clk);
+    release dut.phase_steps;
+
     // First sample on time while a polar pass writes the prefix's macro back to back
     phase_limit = 16'h0100;
     run_engine(N_POINTS / 2, N_POINTS - 1, 1'b0);
@@ -468,9 +485,12 @@ module tb;
     // The clock stops once the stream and the step count are done
     repeat (4) @(posedge clk);
     idle_clock_check();
+    if (phase_steps != '1 || saturated_steps < 3) begin
+      fail($sformatf("phase_steps %h with %0d steps while saturated", phase_steps, saturated_steps));
+    end
 
-    $display("%0d samples checked, reader waited %0d cycles, engine held %0d cycles, %0d errors", samples_seen,
-             reader_waits, engine_stalls, errors);
+    $display("%0d samples checked, reader waited %0d cycles, engine held %0d cycles, %0d steps while saturated, %0d errors",
+             samples_seen, reader_waits, engine_stalls, saturated_steps, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
