@@ -299,6 +299,17 @@ module cfr_tb;
   longint      steps_before_sample = 0;
   longint      last_sample_cycle = -1000;
   longint      last_sample_any = -1000;
+  int          steps_slack = 0;
+  bit          clear_race = 1'b0;
+
+  // STATUS.phase_alarm: 0 clear, 1 set, 2 either, after a write of 1 that met a step
+  int          alarm_value = 0;
+  int          alarm_before_step = 0;
+  longint      alarm_step_cycle = -1000;
+
+  // Core cycles at which the current transfer's request rose and its reg_ack was seen
+  longint      transfer_request_cycle = 0;
+  longint      transfer_ack_cycle = 0;
 
   // Register writes in flight that the sequencer reads at a strobe
   int          config_pending = 0;
@@ -365,6 +376,10 @@ module cfr_tb;
     last_strobe = cycle;
     steps_count = 0;
     steps_before_sample = 0;
+    steps_slack = 0;
+    alarm_value = 0;
+    alarm_before_step = 0;
+    alarm_step_cycle = -1000;
   endfunction
 
   initial begin
@@ -601,6 +616,12 @@ module cfr_tb;
     return 0;
   endfunction
 
+  // A step reaches STATUS.phase_alarm a few cycles after its sample leaves the block
+  function automatic int alarm_state();
+    if (cycle - alarm_step_cycle < 8 && alarm_before_step != 1) return 2;
+    return alarm_value;
+  endfunction
+
   // Read value and known bits of a register now
   function automatic void register_expectation(int address, output logic [31:0] value, output logic [31:0] mask);
     int state;
@@ -619,6 +640,9 @@ module cfr_tb;
         state = streaming_state();
         if (state == 2) mask[4] = 1'b0;
         else value[4] = state[0];
+        state = alarm_state();
+        if (state == 2) mask[6] = 1'b0;
+        else value[6] = state[0];
       end
       ADDR_ITERATIONS:  value = model_iterations;
       ADDR_ITER_MAX: begin
@@ -645,7 +669,7 @@ module cfr_tb;
         if (model_table_addr_known && model_table_addr >= 512 && model_table_addr < 768) mask[31:2] = '1;
       end
       ADDR_CONFIG: begin
-        value = clip_lanes;
+        value = {24'd0, 4'd1, 4'(clip_lanes)};
         if (!clip_lanes_known) mask = 32'hFFFF_FFF0;
       end
       default:          mask = '0;
@@ -685,7 +709,8 @@ module cfr_tb;
       ADDR_CTRL: begin
         model_run = data[0];
         if (data[1]) begin
-          if (cycle - last_sample_any < 40) fail("test: clear_steps written while a sample was due");
+          if (clear_race) steps_slack = 1;
+          else if (cycle - last_sample_any < 40) fail("test: clear_steps written while a sample was due");
           steps_count = 0;
           steps_before_sample = 0;
         end
@@ -694,6 +719,14 @@ module cfr_tb;
         if (data[1]) expect_overrun = 1'b0;
         if (data[2]) expect_underrun = 1'b0;
         if (data[3]) expect_frame_err = 1'b0;
+
+        // A step sampled after reg_ack came after the clear. One from a few cycles before the request
+        // on may have come before it or with it.
+        if (data[6]) begin
+          if (alarm_step_cycle >= transfer_ack_cycle) alarm_value = 1;
+          else if (alarm_step_cycle >= transfer_request_cycle - 8) alarm_value = 2;
+          else alarm_value = 0;
+        end
       end
       ADDR_ITERATIONS:  model_iterations = data[7:0];
       ADDR_CLIP_PEAK: begin
@@ -816,7 +849,12 @@ module cfr_tb;
       if (difference < 0) difference = -difference;
       steps_before_sample = steps_count;
       last_sample_cycle = cycle;
-      if (difference > model_phase_limit) steps_count++;
+      if (difference > model_phase_limit) begin
+        steps_count++;
+        alarm_before_step = alarm_value;
+        alarm_value = 1;
+        alarm_step_cycle = cycle;
+      end
     end
     previous_phase = mod_phase;
     samples_checked++;
@@ -986,6 +1024,7 @@ module cfr_tb;
     reg_addr = address[7:2];
     reg_wdata = data;
     started_at = $realtime;
+    transfer_request_cycle = cycle;
     core_resets = core_reset_count;
     core_low_at_request = !core_rst_n;
     error_request = expected_error(write, address);
@@ -1012,6 +1051,7 @@ module cfr_tb;
       end
     end
     seen_at = $realtime;
+    transfer_ack_cycle = cycle;
     read_data = reg_rdata;
     error = reg_err;
     error_ack = expected_error(write, address);
@@ -1067,8 +1107,8 @@ module cfr_tb;
     if (write) begin
       model_write(address, data);
     end else if (address == ADDR_PHASE_STEPS) begin
-      if (longint'(read_data) < steps_low || longint'(read_data) > steps_high)
-        fail($sformatf("PHASE_STEPS reads %0d, expected %0d to %0d", read_data, steps_low, steps_high));
+      if (longint'(read_data) < steps_low || longint'(read_data) > steps_high + steps_slack)
+        fail($sformatf("PHASE_STEPS reads %0d, expected %0d to %0d", read_data, steps_low, steps_high + steps_slack));
     end else begin
       mask = mask_request & mask_ack & ~(value_request ^ value_ack);
       if (((read_data ^ value_request) & mask) != 0)
@@ -1197,7 +1237,8 @@ module cfr_tb;
     reg_read(ADDR_CONFIG, value);
     clip_lanes = value[3:0];
     clip_lanes_known = 1'b1;
-    if (value[31:4] != 0 || clip_lanes < 1 || clip_lanes > 2) fail($sformatf("CONFIG reads %08h, expected 1 or 2 lanes", value));
+    if (value[31:8] != 0 || value[7:4] != 4'd1 || clip_lanes < 1 || clip_lanes > 2)
+      fail($sformatf("CONFIG reads %08h, expected metal revision 1 and 1 or 2 lanes", value));
   endtask
 
   task automatic load_tables();
