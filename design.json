@@ -71,7 +71,8 @@
       "+test=framer",
       "+test=framer +seed=2 +gaps=25",
       "+test=schedule",
-      "+test=late"
+      "+test=late",
+      "+test=alarm"
     ]
   },
   "spec": "doc/interface.rst",

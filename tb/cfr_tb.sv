@@ -1335,6 +1335,184 @@ module cfr_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Transfers aimed at a phase step
+  // ---------------------------------------------------------------------
+
+  // The block samples reg_req at a reg_clk rising edge, and all it does with the request follows from
+  // the core edges after that one. A request is therefore named by the first core edge after the
+  // rising edge that sampled it, in the stream checker's cycle labels, and its offset from a step is
+  // the number of cycles from that edge to the one at which the checker sees the step's sample.
+  realtime reg_rise_time = 0.0;
+  longint  request_sample_cycle = -1;
+  bit      request_seen = 1'b0;
+
+  always @(posedge reg_clk) begin
+    reg_rise_time = $realtime;
+    if (reg_req === 1'b1 && !request_seen) request_sample_cycle = cycle;
+    request_seen = reg_req === 1'b1;
+  end
+
+  function automatic logic [15:0] stream_phase(int position);
+    int sample;
+    logic [31:0] word;
+    sample = (position < PREFIX) ? 1936 + position : position - PREFIX;
+    word = expected_of(symbol_case[stream_symbol], symbol_index[stream_symbol], sample);
+    return word[15:0];
+  endfunction
+
+  function automatic int phase_distance(logic [15:0] from, logic [15:0] to);
+    logic [15:0] step;
+    int size;
+    step = to - from;
+    size = int'(step);
+    return (size >= 32768) ? 65536 - size : size;
+  endfunction
+
+  // A step over PHASE_LIMIT at a position of the running stream, from the vectors
+  function automatic bit step_ahead(int position);
+    if (stream_symbol < 0 || position < 1 || position >= STREAM) return 1'b0;
+    return phase_distance(stream_phase(position - 1), stream_phase(position)) > model_phase_limit;
+  endfunction
+
+  function automatic int next_step(int position);
+    while (position < STREAM && !step_ahead(position)) position++;
+    return position;
+  endfunction
+
+  // Label of the first core edge after time t; -1 within 0.4 ps of a core edge, where it is unsafe to
+  // call. Only valid between core edges.
+  function automatic longint edge_after(realtime t);
+    real span, rest;
+    longint edges;
+    span = t - core_edge_time;
+    edges = longint'($floor(span / core_period));
+    rest = span - real'(edges) * core_period;
+    if (rest < 0.0004 || core_period - rest < 0.0004) return -1;
+    return cycle + edges;
+  endfunction
+
+  // The first reg_clk rising edge from earliest on whose next core edge lies offset cycles ahead of a
+  // step of the running stream; rise is 0 if none comes within 4,000 reg_clk cycles
+  task automatic find_aim(int offset, realtime earliest, output realtime rise, output longint step_cycle);
+    realtime at;
+    longint next_edge, from_start;
+    @(negedge core_clk);
+    rise = 0.0;
+    step_cycle = -1;
+    if (earliest < $realtime + REG_PERIOD) earliest = $realtime + REG_PERIOD;
+    at = reg_rise_time + REG_PERIOD;
+    while (at < earliest) at += REG_PERIOD;
+    for (int n = 0; n < 4000; n++) begin
+      next_edge = edge_after(at);
+      from_start = next_edge + offset - stream_start - LEAD;
+      if (next_edge >= 0 && from_start > 0 && from_start % SPACING == 0 && step_ahead(int'(from_start / SPACING))) begin
+        rise = at;
+        step_cycle = next_edge + offset;
+        return;
+      end
+      at += REG_PERIOD;
+    end
+  endtask
+
+  // The request rises at the falling edge ahead of rise, and the bench checks that it was sampled
+  // ahead of the core edge aimed at
+  task automatic aimed_transfer(bit write, int address, logic [31:0] data, realtime rise, longint aimed_edge,
+                                output logic [31:0] read_data);
+    bit error, cut;
+    if (rise == 0.0 || $realtime > rise - 0.8 * REG_PERIOD) fail("test: no time left to aim a request");
+    else #(rise - 0.75 * REG_PERIOD - $realtime);
+    reg_transfer(write, address, data, read_data, error, cut);
+    if (error || cut) fail($sformatf("aimed %s of %02h refused", write ? "write" : "read", address));
+    if (request_sample_cycle != aimed_edge)
+      fail($sformatf("test: request sampled ahead of core edge %0d, aimed at %0d", request_sample_cycle, aimed_edge));
+  endtask
+
+  function automatic string offset_name(int offset, int same);
+    string side;
+    int distance;
+    if (offset == same) return "in";
+    side = "after";
+    distance = same - offset;
+    if (offset > same) begin
+      side = "ahead of";
+      distance = offset - same;
+    end
+    if (distance == 1) return {"1 cycle ", side};
+    return $sformatf("%0d cycles %s", distance, side);
+  endfunction
+
+  // PHASE_STEPS read at an offset from a step: counted or not
+  task automatic race_read(int offset, output bit counted);
+    realtime rise;
+    longint step_cycle;
+    logic [31:0] value;
+    string outcome;
+    find_aim(offset, 0.0, rise, step_cycle);
+    aimed_transfer(1'b0, ADDR_PHASE_STEPS, '0, rise, step_cycle - offset, value);
+    if (cycle <= step_cycle) wait_until(step_cycle + 1);
+    if (alarm_step_cycle != step_cycle) fail($sformatf("test: the step aimed at in cycle %0d was not the last one seen", step_cycle));
+    counted = longint'(value) == steps_count;
+    if (!counted && longint'(value) != steps_count - 1)
+      fail($sformatf("PHASE_STEPS reads %0d around a step, expected %0d or %0d", value, steps_count - 1, steps_count));
+    outcome = "missed";
+    if (counted) outcome = "counted";
+    note($sformatf("PHASE_STEPS read at offset %0d from a step: %s", offset, outcome));
+  endtask
+
+  // Write of 1 to STATUS[6] at an offset from a step, same being the offset of a read served in the
+  // step's cycle
+  task automatic race_alarm_clear(int offset, int same, bit expected);
+    realtime rise;
+    longint step_cycle;
+    logic [31:0] value;
+    find_aim(offset, 0.0, rise, step_cycle);
+    aimed_transfer(1'b1, ADDR_STATUS, 32'h40, rise, step_cycle - offset, value);
+    reg_read(ADDR_STATUS, value);
+    if (alarm_step_cycle != step_cycle) fail($sformatf("test: another step came after the one aimed at in cycle %0d", step_cycle));
+    if (value[6] !== expected)
+      fail($sformatf("STATUS.phase_alarm reads %b after a write of 1 served %s the cycle of a step, expected %b",
+                     value[6], offset_name(offset, same), expected));
+    note($sformatf("write of 1 to STATUS[6] served %s the cycle of a step: STATUS.phase_alarm %b", offset_name(offset, same),
+                   value[6]));
+    alarm_value = expected;
+    alarm_before_step = expected;
+  endtask
+
+  // clear_steps at an offset from a step, with the alarm cleared after the step before it: count is
+  // what PHASE_STEPS then holds, 0 if the clear won
+  task automatic race_steps_clear(int offset, int same, output int count);
+    realtime rise;
+    longint step_cycle, previous;
+    logic [31:0] value;
+    find_aim(offset, $realtime + 400 * core_period, rise, step_cycle);
+    previous = step_cycle - SPACING + 10;
+    if (previous > cycle) wait_until(previous);
+    reg_write(ADDR_STATUS, 32'h40);
+    if (alarm_state() != 0) fail("test: STATUS.phase_alarm not known to be clear ahead of the step aimed at");
+    clear_race = 1'b1;
+    aimed_transfer(1'b1, ADDR_CTRL, {30'd0, 1'b1, model_run}, rise, step_cycle - offset, value);
+    clear_race = 1'b0;
+    reg_read(ADDR_PHASE_STEPS, value);
+    count = int'(value);
+    steps_count = value;
+    steps_before_sample = value;
+    steps_slack = 0;
+    reg_read(ADDR_STATUS, value);
+    if (alarm_step_cycle != step_cycle) fail($sformatf("test: another step came after the one aimed at in cycle %0d", step_cycle));
+    if (value[6] !== 1'b1)
+      fail($sformatf("STATUS.phase_alarm reads 0 after a step that met a clear_steps served %s the cycle of a read",
+                     offset_name(offset, same)));
+    note($sformatf("clear_steps served %s the cycle of a step: PHASE_STEPS %0d, STATUS.phase_alarm %b",
+                   offset_name(offset, same), count, value[6]));
+  endtask
+
+  task automatic expect_alarm(bit expected, string where);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (value[6] !== expected) fail($sformatf("STATUS.phase_alarm reads %b %s, expected %b", value[6], where, expected));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------
 
@@ -2008,6 +2186,143 @@ module cfr_tb;
     if (cut_samples != 1) fail($sformatf("test: %0d samples due after a strobe, expected 1", cut_samples));
   endtask
 
+  // STATUS.phase_alarm against steps, clears and resets; CONFIG's metal revision
+  task automatic test_alarm();
+    longint first, cut_first, second, cut_second, third;
+    logic [31:0] value;
+    logic [15:0] last_phase;
+    bit counted;
+    int step, low, high, middle, same, count, clear_same;
+    bring_up();
+
+    // CONFIG: metal revision 1 over the lane count, read-only
+    reg_expect(ADDR_CONFIG, {24'd0, 4'd1, 4'(clip_lanes)});
+    reg_refused(1'b1, ADDR_CONFIG, 32'hFFFF_FFFF);
+    reg_refused(1'b1, ADDR_CONFIG, 32'h0000_0000);
+    reg_expect(ADDR_CONFIG, {24'd0, 4'd1, 4'(clip_lanes)});
+    reg_expect(ADDR_STATUS, 32'h1);
+
+    load_tables();
+    configure(CASE_NONE);
+    reg_write(ADDR_CTRL, 1);
+    frame_sync();
+    frame_symbol(CASE_NONE, 0);
+    wait_waiting(1, 4000);
+
+    // First stream, none 0, cut after position 16. No step up to there is over the limit, and the
+    // first sample after reset is compared with nothing.
+    first = cycle + 100;
+    strobe_at(first);
+    strobe_at(first + 8000);
+    cut_first = first + 8000 + LEAD + SPACING * 16 + 100;
+    strobe_at(cut_first);
+    wait_until(first + 8000 + 2);
+    frame_symbol(CASE_NONE, 0);
+    if (next_step(1) <= 26) fail($sformatf("test: none 0 steps over the limit at position %0d", next_step(1)));
+    last_phase = stream_phase(16);
+    if (phase_distance(last_phase, stream_phase(0)) <= model_phase_limit)
+      fail("test: none 0 does not start beyond the limit from its own position 16");
+    wait_until(first + 8000 + LEAD + SPACING * 8 + 10);
+    expect_alarm(1'b0, "after the first samples after reset");
+
+    // Second stream, none 0 again, starts 32,100 units from the first one's last sample
+    second = cut_first + 8000;
+    strobe_at(second);
+    wait_until(second + 2);
+    frame_symbol(CASE_NONE, 1);
+    wait_until(second + LEAD + SPACING * 10 + 10);
+    expect_alarm(1'b0, "after the first sample of a stream far from the last one");
+    reg_expect(ADDR_PHASE_STEPS, 0);
+
+    // Set by the first step over the limit and held over reads
+    step = next_step(1);
+    wait_until(second + LEAD + SPACING * step - 150);
+    expect_alarm(1'b0, "ahead of the first step");
+    wait_until(second + LEAD + SPACING * step + 20);
+    expect_alarm(1'b1, "after a step");
+    reg_expect(ADDR_PHASE_STEPS, 1);
+    repeat (3) expect_alarm(1'b1, "over reads after a step");
+
+    // Writes of 1 to other bits and clear_steps leave it, a write of 1 to it clears it
+    reg_write(ADDR_STATUS, 32'hFFFF_FFBF);
+    expect_alarm(1'b1, "after a write of 1 to every other bit");
+    reg_write(ADDR_CTRL, 32'h3);
+    reg_expect(ADDR_PHASE_STEPS, 0);
+    expect_alarm(1'b1, "after clear_steps");
+    reg_write(ADDR_STATUS, 32'h40);
+    expect_alarm(1'b0, "after a write of 1 between steps");
+
+    // The next step comes with no register traffic in flight
+    step = next_step(step + 1);
+    wait_until(second + LEAD + SPACING * step + 20);
+    expect_alarm(1'b1, "after a step with the register port idle");
+
+    // Muted: a register-port reset keeps it, a write of 1 clears it
+    cut_second = cycle + 200;
+    strobe_at(cut_second);
+    wait_until(cut_second + 10);
+    pulse_reg_reset(RESET_NS);
+    expect_alarm(1'b1, "after a register-port reset");
+    reg_write(ADDR_STATUS, 32'h40);
+    expect_alarm(1'b0, "after a write of 1 while muted");
+    expect_alarm(1'b0, "over reads while muted");
+
+    // Third stream, none 1, with a limit that nearly every sample steps over
+    reg_write(ADDR_PHASE_LIMIT, 32'h0100);
+    third = cut_second + 8000;
+    strobe_at(third);
+    wait_until(third + LEAD + SPACING * 4);
+
+    // The offset at which a PHASE_STEPS read is served in the cycle of a step: the interface counts
+    // such a step after the read, so it is the smallest offset whose read misses the step
+    low = -8;
+    high = 24;
+    race_read(low, counted);
+    if (!counted) fail("test: a PHASE_STEPS read 8 cycles after a step missed it");
+    race_read(high, counted);
+    if (counted) fail("test: a PHASE_STEPS read 24 cycles ahead of a step counted it");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      race_read(middle, counted);
+      if (counted) low = middle;
+      else high = middle;
+    end
+    same = high;
+    race_read(same - 1, counted);
+    if (!counted) fail("a PHASE_STEPS read one cycle after the cycle of a step missed it");
+    race_read(same, counted);
+    if (counted) fail("a PHASE_STEPS read in the cycle of a step counted it");
+    note($sformatf("a request at offset %0d from a step is served in its cycle", same));
+
+    // A write of 1 to the alarm one cycle after, in and one cycle before the cycle of a step
+    race_alarm_clear(same - 1, same, 1'b0);
+    race_alarm_clear(same, same, 1'b1);
+    race_alarm_clear(same + 1, same, 1'b1);
+
+    // clear_steps from late to early: while it wins the step is lost to the count, never to the alarm
+    clear_same = same - 2;
+    count = 0;
+    for (int offset = same - 1; offset <= same + 6 && count == 0; offset++) begin
+      race_steps_clear(offset, same, count);
+      if (count == 0) clear_same = offset;
+    end
+    if (clear_same < same - 1) fail("test: a clear_steps one cycle after the cycle of a step did not win over it");
+    if (count == 0) fail("test: every clear_steps up to six cycles ahead of a step won over it");
+    note($sformatf("the earliest clear_steps that wins over a step is served %s its cycle", offset_name(clear_same, same)));
+
+    // A core reset clears it
+    expect_alarm(1'b1, "while steps come");
+    wait_until(cycle + 100);
+    pulse_core_reset(RESET_NS);
+    wait_cycles(500);
+    reg_expect(ADDR_STATUS, 32'h1);
+
+    expect_streamed(0, CASE_NONE, 0);
+    expect_streamed(1, CASE_NONE, 0);
+    expect_streamed(2, CASE_NONE, 1);
+    if (streamed.size() != 3) fail($sformatf("%0d streams, expected 3", streamed.size()));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":  test_workload();
@@ -2016,6 +2331,7 @@ module cfr_tb;
       "framer":    test_framer();
       "schedule":  test_schedule();
       "late":      test_late();
+      "alarm":     test_alarm();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
