@@ -1506,10 +1506,13 @@ module cfr_tb;
                    offset_name(offset, same), count, value[6]));
   endtask
 
-  task automatic expect_alarm(bit expected, string where);
+  // A read may carry any write data, which must change nothing
+  task automatic expect_alarm(bit expected, string where, logic [31:0] noise = '0);
     logic [31:0] value;
-    reg_read(ADDR_STATUS, value);
-    if (value[6] !== expected) fail($sformatf("STATUS.phase_alarm reads %b %s, expected %b", value[6], where, expected));
+    bit error, cut;
+    reg_transfer(1'b0, ADDR_STATUS, noise, value, error, cut);
+    if (error || cut) fail("read of STATUS refused");
+    else if (value[6] !== expected) fail($sformatf("STATUS.phase_alarm reads %b %s, expected %b", value[6], where, expected));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2241,31 +2244,30 @@ module cfr_tb;
     wait_until(second + LEAD + SPACING * step + 20);
     expect_alarm(1'b1, "after a step");
     reg_expect(ADDR_PHASE_STEPS, 1);
-    repeat (3) expect_alarm(1'b1, "over reads after a step");
+    repeat (3) expect_alarm(1'b1, "over reads after a step", 32'hFFFF_FFFF);
 
-    // Writes of 1 to other bits and clear_steps leave it, a write of 1 to it clears it
+    // Writes of 1 to other bits, clear_steps and a register-port reset leave it
     reg_write(ADDR_STATUS, 32'hFFFF_FFBF);
     expect_alarm(1'b1, "after a write of 1 to every other bit");
     reg_write(ADDR_CTRL, 32'h3);
     reg_expect(ADDR_PHASE_STEPS, 0);
     expect_alarm(1'b1, "after clear_steps");
-    reg_write(ADDR_STATUS, 32'h40);
-    expect_alarm(1'b0, "after a write of 1 between steps");
+    pulse_reg_reset(RESET_NS);
+    expect_alarm(1'b1, "after a register-port reset");
 
-    // The next step comes with no register traffic in flight
+    // The next step comes with no register traffic in flight since a write of 1
+    reg_write(ADDR_STATUS, 32'h40);
     step = next_step(step + 1);
     wait_until(second + LEAD + SPACING * step + 20);
-    expect_alarm(1'b1, "after a step with the register port idle");
+    expect_alarm(1'b1, "after a step with the register port idle since a write of 1");
 
-    // Muted: a register-port reset keeps it, a write of 1 clears it
+    // Muted: a write of 1 clears it
     cut_second = cycle + 200;
     strobe_at(cut_second);
     wait_until(cut_second + 10);
-    pulse_reg_reset(RESET_NS);
-    expect_alarm(1'b1, "after a register-port reset");
     reg_write(ADDR_STATUS, 32'h40);
     expect_alarm(1'b0, "after a write of 1 while muted");
-    expect_alarm(1'b0, "over reads while muted");
+    expect_alarm(1'b0, "over reads while muted", 32'hFFFF_FFFF);
 
     // Third stream, none 1, with a limit that nearly every sample steps over
     reg_write(ADDR_PHASE_LIMIT, 32'h0100);
