@@ -227,6 +227,10 @@ def compare(args, names):
                                    args.threads)
         else:
             difference = region(store, before, layer_before) ^ region(store, after, layer_after)
+
+        # Deep mode cuts polygons apart and the tiles cut them at their borders, so the small XOR is flattened
+        # and merged to count alike in both modes
+        difference = difference.flatten().merged()
         polygons = difference.count()
         moved = text_difference(before, after, layer_before, layer_after)
         name = names.get(key, "")
