@@ -235,8 +235,17 @@ signoff: spare-eco synth
 	$(MAKE) --no-print-directory checks check-touched-paths $(RELEASE_FLAGS)
 	$(MAKE) --no-print-directory views $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
 	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt"
-	$(MAKE) --no-print-directory cross-equiv
+	$(MAKE) --no-print-directory cross-equiv mask-diff
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
+
+# Masks of the ECO layout against the base: only metal and via layers may differ
+PYTHON_EXE ?= python3
+MASK_DIFF_OUT = $(CHECKS_DIR)/mask_diff
+
+.PHONY: mask-diff
+mask-diff: spare-eco
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(BASE_RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
+	  --top cfr_top --out $(MASK_DIFF_OUT)
 
 # Worst setup and hold path through each net that the change touched, from the sign-off run's
 # netlist and parasitics of the ECO layout
