@@ -402,7 +402,8 @@ Where requests meet
      - returns the count at the cycle the core serves the read; a step in the
        same cycle is counted after it
    * - clear_steps against a step in the same cycle
-     - the clear wins and that step is not counted, but it sets
+     - the clear acts in the cycle after the core serves the ``CTRL`` write;
+       it wins and a step in that cycle is not counted, but the step sets
        ``STATUS.phase_alarm``
    * - ``STATUS[6]`` written with 1 against a step in the same cycle
      - the step wins and ``STATUS.phase_alarm`` stays 1
