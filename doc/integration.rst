@@ -442,9 +442,10 @@ results at the release commit.
      - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
        arc
    * - ``core_clk`` to ``mod_valid`` at 20 fF
-     - 3.664 ns slow, 2.139 ns typical, 1.384 ns fast
+     - 3.665 ns slow, 2.139 ns typical, 1.384 ns fast (1.3: 3.664 ns slow)
    * - spare list against the final DEF
-     - 576 spares in 16 groups, every one tied and free
+     - 576 spares in 16 groups, 7 used by release 1.4 in group ``r0c4``, the
+       others tied and free
    * - constraints, each mode, against the netlist
      - no warning; both clocks at the mode's period; ``test_mode`` and
        ``scan_en`` at 0 (func) or 1 (shift); 172 input and 156 output delays
@@ -496,6 +497,58 @@ signs the result off against the base with the base layers, pins and outline
 frozen. A change to the function needs the RTL changed and synthesized again,
 and the equivalence check of the changed layout then reads the new synthesis
 ("Spikenard-CFR plan", Metal-only releases).
+
+Release 1.4
+-----------
+
+Release 1.4 changes the block's function for software and keeps the base
+layers of release 1.3, so a chip that was laid out with 1.3 takes 1.4 by its
+metal and via masks alone. Its ports, pin shapes and outline are those of
+1.3 (sign-off's frozen check, 0 changes).
+
+Software sees two additions ("Spikenard-CFR interface", Registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.3
+     - release 1.4
+   * - ``STATUS[6]``
+     - reads 0
+     - phase_alarm: set by every phase step over ``PHASE_LIMIT``, also those
+       that ``PHASE_STEPS`` does not count; cleared by a write of 1 to the
+       bit or a core reset, and not by ``CTRL.clear_steps``
+   * - ``CONFIG[7:4]``
+     - reads 0
+     - the metal revision, 1
+   * - ``STATUS`` after reset
+     - 0x1
+     - 0x1
+
+Software can tell the two releases apart by ``CONFIG``, which reads 0x01 on
+1.3 and 0x11 on 1.4. A write of 1 to ``STATUS[6]`` is ignored on 1.3.
+
+Only metal and via masks change. ``make mask-diff`` compares the GDS of the
+1.4 layout with that of 1.3 layer by layer: of 35 layers, Metal2, Metal3,
+Metal4, Metal5 and Via1 to Via4 differ, all inside x 1497 to 1995 um and y
+161 to 529 um, and no front-end layer, contact or TopMetal layer does. The
+new wiring lies on Metal2, Metal3, Via1 and Via2. On Metal4, Metal5, Via3 and
+Via4 only shapes of the nets routed again were removed.
+
+The change used 7 spares of group ``r0c4`` (a flip-flop, an OAI21, a NAND2,
+an AOI21, a NOR2 and two inverters). 569 spares are left for later changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - free in each
+   * - ``r0c0`` to ``r0c3``, ``r1c0`` to ``r2c4``, ``strip``
+     - 36 (all)
+   * - ``r0c4``
+     - 29: 7 flip-flops, 8 MUX2, 8 AOI22, one NAND2, one NOR2, two buffers,
+       one XOR2, one XNOR2; no inverter, AOI21 or OAI21 left
 
 What was not run
 ----------------
