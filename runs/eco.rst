@@ -536,3 +536,162 @@ The stage now keeps the touched nets on Metal2 and Metal3.
      - 18 routed again and 7 added; one cell renamed
    * - router violations, wiring faults, trunk check
      - 0, 0, pass
+
+Timing through the touched nets
+...............................
+
+``make check-touched-paths`` reads sign-off's netlist and parasitics of the
+release run (run 10) and reports the worst path through each touched net,
+setup at the slow corner and hold at the fast one, in both modes. The seven
+tie nets and the scan enable net carry constants and time no path. For a
+clock net the report takes the worst path that the net's registers launch or
+capture. Worst over both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - setup, ns
+     - worst setup path
+     - hold, ns
+     - worst hold path
+   * - ``clknet_leaf_3_clknet_bay_u_polar0_below``
+     - +2.823
+     - ``scan_in[1]`` to ``u_bank3.wr_en_q`` SCD
+     - +0.103
+     - ``u_req_sync.stage1`` to ``u_req_sync.q``
+   * - ``_12390_``
+     - +3.297
+     - ``cmd_addr[4]`` to ``resp_rdata[0]``
+     - +0.720
+     - ``cmd_addr[3]`` to ``resp_err``
+   * - ``_28727_``, ``eco_config4_n``, ``eco_config4``
+     - +3.621
+     - ``u_output.active_q`` to ``resp_rdata[4]``
+     - +0.532
+     - ``u_output.phase_steps[4]`` to ``resp_rdata[4]``
+   * - ``_28739_``
+     - +3.815
+     - ``cmd_addr[2]`` to ``resp_rdata[6]``
+     - +0.549
+     - ``u_output.phase_steps[6]`` to ``resp_rdata[6]``
+   * - ``eco_status6_n``, ``eco_status6``
+     - +3.815
+     - ``cmd_addr[2]`` to ``resp_rdata[6]``
+     - +0.405
+     - ``phase_alarm`` to ``resp_rdata[6]``
+   * - ``_00885_``
+     - +4.019
+     - ``u_output.over_q`` to ``u_output.phase_steps[15]``
+     - +0.398
+     - ``u_output.over_q`` to ``phase_alarm``
+   * - ``_04328_``
+     - +4.075
+     - ``cmd_addr[2]`` to ``resp_rdata[4]``
+     - +0.733
+     - ``cmd_addr[0]`` to ``resp_rdata[6]``
+   * - ``_04329_``
+     - +4.454
+     - ``cmd_addr[2]`` to ``phase_alarm``
+     - +0.589
+     - ``execute`` to ``overrun``
+   * - ``eco_alarm_hold_n``, ``eco_alarm_next``
+     - +4.454
+     - ``cmd_addr[2]`` to ``phase_alarm``
+     - +0.289
+     - ``phase_alarm`` to itself
+   * - ``net38434``
+     - +4.830 (shift)
+     - ``core_rst_n`` to ``class_table[134]`` RESET_B
+     - +0.523
+     - ``u_core_reset.stage2`` to ``table_addr[3]`` RESET_B
+   * - ``net37459``
+     - +5.770
+     - ``cmd_wdata[6]`` to ``u_twiddle0.wdata_q[6]``
+     - +0.397
+     - ``cmd_wdata[6]`` to ``u_twiddle1.wdata_q[6]``
+   * - ``u_reg_file.phase_alarm``
+     - +6.215
+     - ``phase_alarm`` to ``resp_rdata[6]``
+     - +0.165
+     - ``phase_alarm`` to ``u_output.step_q[1]`` SCD
+   * - ``u_clipper.lanes[0].u_lane.clipped_q[27]``
+     - +7.307
+     - ``clipped_q[27]`` to ``phase_alarm`` SCD
+     - +0.174
+     - ``clipped_q[27]`` to ``phase_alarm`` SCD
+
+Registers without a unit prefix are in ``u_reg_file``. The whole layout's
+worst slacks are those of release 1.3: setup +0.515 ns and hold +0.064 ns
+functional, +4.114 ns and +0.080 ns in shift.
+
+Sign-off of the change
+......................
+
+Sign-off of the release run compared the ECO layout with the base::
+
+    PASS  frozen       3 of 3 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  rtl          7 of 7 items passed, 571 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen figure
+     - release 1.4
+   * - base layers, pins, outline
+     - 0, 0 and 0 changes
+   * - cells added, removed, resized, moved
+     - 1, 1, 0, 0: the renamed spare, which the check counts by name as one
+       cell removed and one added at the same place
+   * - nets rerouted
+     - 25
+
+``equiv`` compares with the resynthesized 1.4 netlist and ``rtl`` with the
+1.4 RTL. The alarm register pairs by its name in both, and the configuration
+needs no ``[[retimed]]`` or ``except`` entry. ``make mask-diff`` compared the
+GDS of the two layouts layer by layer (deep mode, 116 s): 8 of 35 layers
+changed, all metal or via, none of the base::
+
+    metal  Metal2.drawing   10/0  xor 184.5867 um2 in 131 polygons
+    via    Via1.drawing     19/0  xor 1.1654 um2 in 46 polygons
+    via    Via2.drawing     29/0  xor 5.2136 um2 in 154 polygons
+    metal  Metal3.drawing   30/0  xor 522.0230 um2 in 81 polygons
+    via    Via3.drawing     49/0  xor 0.7220 um2 in 20 polygons
+    metal  Metal4.drawing   50/0  xor 74.5955 um2 in 14 polygons
+    via    Via4.drawing     66/0  xor 0.5415 um2 in 15 polygons
+    metal  Metal5.drawing   67/0  xor 129.5140 um2 in 7 polygons
+    MASK DIFF PASSED: only metal and via layers changed (8 layers)
+
+Metal4, Metal5, Via3 and Via4 only lost shapes, those of the touched nets'
+old wiring (a separate split of the XOR into removed and added parts found
+nothing added there).
+
+Equivalence across the change
+.............................
+
+Two runs must fail, and ``make cross-equiv`` runs and judges both. They ran
+once in the release clone of run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the release 1.3 netlist (base layout) against the 1.4 RTL,
+       ``signoff/cfr_base.toml --only rtl``
+     - FAIL in 74 s: next states of ``u_reg_file.resp_rdata[4]`` and
+       ``u_reg_file.resp_rdata[6]`` differ (2 of 5,774 registers); the RTL's
+       ``u_reg_file.phase_alarm`` has no partner. Ports, all 69 outputs,
+       clocks, resets and macro inputs equal.
+   * - the 1.4 ECO netlist against the release 1.3 RTL, the base tree's own
+       configuration with ``-D layout=`` the ECO layout, ``--only rtl``
+     - FAIL in 74 s: the same two registers differ; the netlist's
+       ``u_reg_file.phase_alarm`` has no partner. Ports, all 69 outputs,
+       clocks, resets and macro inputs equal.
+
+The outputs are equal in both, since ``reg_rdata`` is registered and the
+difference shows only in the next state of the response registers.
+``scripts/expect_differ.py`` passes each report only if the check failed on
+exactly those registers with every other item passing, and its tests show it
+rejecting a passing run, other registers and a failing output.

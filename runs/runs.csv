@@ -28,3 +28,4 @@ spares build 2,uncommitted (build 1 and a 10% slew margin),GDS after trunk ECO; 
 spares build 3,uncommitted (build 2 and bay buffers),GDS after trunk ECO; sign-off electrical failed (slew 0.897 ns behind a hold delay cell); register clocks 0.253 ns apart,,,,,0 (router),,runs/routing.rst
 spares build 4,uncommitted (build 3 and slew repair after the hold repair),GDS after trunk ECO; sign-off slack electrical clocks passed,+0.516,0,+0.064,,0 (router),,runs/signoff.rst
 signoff run 9 (release 1.3),f7625c7,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views (55.72 mW),+0.516,0,+0.064,135 tracks on 27 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 10 (release 1.4),9be675f,metal-only ECO on the release 1.3 base built from f7625c7; whole sign-off from a fresh clone with base layers pins and outline frozen; own checks views cross equivalence and mask comparison (55.73 mW),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst

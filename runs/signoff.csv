@@ -5,17 +5,17 @@ cfr,bench_iterations,64
 cfr,cell_area_um2,728699
 cfr,core_area_um2,3.64413e+06
 cfr,die_area_um2,3.72774e+06
-cfr,excepted_endpoints,2438
+cfr,excepted_endpoints,2440
 cfr,exceptions,8
-cfr,hold_slack_ns,0.063839
+cfr,hold_slack_ns,0.063841
 cfr,iteration_budget,9349
 cfr,max_delays_ns,8
 cfr,period_ns,8.398
-cfr,power_mw,55.7196
-cfr,setup_slack_ns,0.515616
-cfr,synth_cells,34647
-cfr,timed_endpoints,25082
-cfr,wire_length_um,2.54839e+06
+cfr,power_mw,55.7276
+cfr,setup_slack_ns,0.515342
+cfr,synth_cells,34456
+cfr,timed_endpoints,25088
+cfr,wire_length_um,2.55059e+06
 cfr-trial,bench_clip_lanes,1
 cfr-trial,bench_iteration_cycles,8349
 cfr-trial,bench_iterations,64
