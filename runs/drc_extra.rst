@@ -415,3 +415,25 @@ The density rules ran on the release 1.3 layout too, in 18 minutes at
 The same rules miss as before. Over the die the deck read Activ 32.16%,
 GatPoly 23.74%, Metal1 25.22%, Metal2 15.86%, Metal3 18.64%, Metal4 19.49%,
 Metal5 10.70% and TopMetal1 5.66%.
+
+Release 1.4 layout
+------------------
+
+``make drc-extra`` ran on the ECO layout of the release run 10 (commit
+``9be675f``) in its own clone, at ``-j 4`` beside that run's ``--release``
+check, which held ten cores. All 862 rules, LU.c and LU.c1 included, ran
+clean::
+
+    PASS  drc          3 of 3 items passed, 1449 s
+    SIGNOFF PARTIAL cfr-extra (not signed off): 1 passed; not run: ...
+
+The density rules ran on it too, in 17 minutes at ``-j 4``, with the row of
+``signoff/pending`` in place::
+
+    OPEN  drc          3 of 16 items passed, 1043 s
+    SIGNOFF PARTIAL cfr-density (not signed off): 0 passed; open: drc
+
+The same rules miss as on release 1.3. The change moved no layer's density
+by more than 0.02 points: Activ 32.16%, GatPoly 23.74%, Metal1 25.22%,
+Metal2 15.86%, Metal3 18.66%, Metal4 19.48%, Metal5 10.69% and TopMetal1
+5.66% over the die.
