@@ -1,6 +1,7 @@
 {
   "top": "cfr_top",
   "files": [
+    "rtl/product/cfr.sv",
     "rtl/cfr_pkg.sv",
     "rtl/cfr_sync.sv",
     "rtl/cfr_reset_sync.sv",

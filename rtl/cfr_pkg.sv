@@ -1,8 +1,8 @@
 // Shared sizes, register map and table codes
 package cfr_pkg;
 
-  // Clipper lanes, set from the first synthesis to come nearest the planned size
-  localparam int CLIP_LANES = 1;
+  // Product constants, from the product's own package file (rtl/product/LEVEL.sv)
+  localparam int CLIP_LANES = cfr_product_pkg::CLIP_LANES;
 
   // Transform
   localparam int N_POINTS = 2048;
@@ -12,7 +12,7 @@ package cfr_pkg;
   localparam int SAMPLE_SPACING = 320;
 
   // Largest iteration count that still finishes before the next strobe
-  localparam int ITER_MAX = (CLIP_LANES == 1) ? 81 : 92;
+  localparam int ITER_MAX = cfr_product_pkg::ITER_MAX;
   localparam int ITER_RESET = 64;
 
   // Register word addresses, reg_addr[7:2]
@@ -33,8 +33,8 @@ package cfr_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4346_5231;
 
-  // Metal revision, CONFIG[7:4]: 0 in release 1.3, 1 from release 1.4, whose change is made in metal only
-  localparam logic [3:0] METAL_REV = 4'd1;
+  // Function revision, CONFIG[7:4]
+  localparam logic [3:0] METAL_REV = cfr_product_pkg::METAL_REV;
 
   // Tone classes
   localparam logic [1:0] CLASS_UNUSED   = 2'd0;

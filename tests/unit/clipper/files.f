@@ -1,5 +1,6 @@
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/product/cfr.sv
 rtl/cfr_pkg.sv
 rtl/cfr_clock_gate.sv
 rtl/cfr_cordic_vector.sv

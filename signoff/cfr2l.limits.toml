@@ -1,0 +1,102 @@
+# Spikenard-CFR crest limiter, two-lane derivative: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+# Ceiling on the synthesized logic cells: twice the specification's estimate for
+# two clipper lanes (about 28,500 + 6,500), since synthesis settings alone move
+# the count by half
+cells = 70000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_slew_ns = 0.8
+max_delay_ns = 8.0
+
+# Clocks by mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.398
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# Framer stream and symbol strobe, west edge
+[[timing.port]]
+name = ["frm_*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+# Modulator stream, east edge
+[[timing.port]]
+name = ["mod_*"]
+modes = ["func"]
+output_ns = [0.0, 4.6]
+
+# Register port, south edge
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Other ports in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Scan shift from the tester
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Throughput with two clipper lanes: 8,000 cycles an iteration, 64 iterations a symbol
+[[goal]]
+figure = "bench_clip_lanes"
+min = 2
+max = 2
+
+[[goal]]
+figure = "bench_iteration_cycles"
+max = 8000
+
+[[goal]]
+figure = "bench_iterations"
+min = 64
