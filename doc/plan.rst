@@ -301,8 +301,9 @@ pass up to sample 1936.
 Largest iteration count. A symbol must be ready by its next strobe. The
 polar pass can reach sample 1936 no sooner than 1,937 cycles after the final
 transform, so ``ITER_MAX = floor((691,200 - 520 - 3,126 - 1,937 - 50) / T)``
-for an iteration of ``T`` cycles, with 50 cycles of margin. With ``T`` near
-8,350 that is 81. The RTL sets ``ITER_MAX`` from its measured ``T``.
+with 50 cycles of margin. ``T`` is the measured start-to-start period of an
+iteration (``ITER_CYCLES``), not the estimate above. Each product sets its own
+``ITER_MAX`` (Two-lane derivative, below).
 
 Floorplan
 ---------
@@ -645,3 +646,133 @@ A change list for a release is derived, not guessed:
 The sign-off of such a release compares its layout with the base in the
 ``[frozen]`` section of ``signoff/cfr.toml`` (base layers, pins and outline
 kept), its netlist with the new synthesis (equiv) and the new RTL (rtl).
+
+Two-lane derivative
+-------------------
+
+``cfr2l`` is the same RTL built with two clipper lanes (``CLIP_LANES`` = 2).
+It is a level of its own, laid out from scratch on its own outline, and it
+will be released as 2.0. Release 1.4 stays the one-lane product ``cfr``, and
+the same ``make signoff`` still builds and signs it off.
+
+Product constants. The lane count, ``ITER_MAX`` and the function revision
+differ between the products, so they sit in a package file per product,
+``rtl/product/cfr.sv`` and ``rtl/product/cfr2l.sv``. Each level's design file
+(``design.json`` for ``cfr``, ``designs/cfr2l.json`` for ``cfr2l``) lists its
+own package file. Both products use every other RTL file as it is, and no
+build edits any of them. Every stage writes to a folder of its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - output
+   * - synthesis
+     - ``build/synth/LEVEL``
+   * - layout
+     - ``build/flow/results/ihp-sg13g2/LEVEL/...``
+   * - sign-off
+     - ``build/signoff/LEVEL``
+   * - views
+     - ``build/views/LEVEL``
+   * - layout picture
+     - ``runs/img/LEVEL_routed.png``
+
+Common RTL. Release 1.4's own sign-off compares its ECO layout with the
+one-lane RTL of the tree, resynthesized, so a change to the common RTL that
+alters the one-lane function fails it. Every change to the common RTL
+therefore runs that sign-off. Once 2.0 is released, its layout is rebuilt
+from its release commit and checked against a recorded SHA-256, as the 1.3
+base is (Metal-only releases, above). Later 2.x changes are made in metal
+alone on that layout.
+
+Clip pass. Lane ``l`` takes the positions ``p`` with ``p mod 2 = l``, so in
+each cycle the two lanes read positions ``2k`` and ``2k+1`` and write them
+back one lane latency later. The two positions differ only in ``p[0]``, which
+moves the bank by 2 (Bank mapping, under Transforms). The pair therefore never
+meets on one bank's port, neither when it is read at port A nor when it is
+written at port B. For example, positions 6 and 7 lie in banks 3 and 1. The
+clip pass uses two of the four legs of the read and write crossbars that a
+butterfly already uses, so it needs no new bank bandwidth and no wider
+crossbar. Both lanes have the same latency, which keeps the write pair in
+step. The polar pass keeps lane 0.
+
+Iteration count. An iteration is two transforms (6,252 cycles), the clip pass
+and 49 cycles of lane latency and control. Two lanes halve the clip pass.
+``ITER_MAX`` follows from the rule in Schedule and throughput, which reduces
+to ``floor(685,567 / T)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cfr``, one lane
+     - ``cfr2l``, two lanes
+   * - iteration
+     - 6,252 + 2,048 + 49
+     - 6,252 + 1,024 + 49
+   * - ``T`` (``ITER_CYCLES``)
+     - 8,349, release 1.4 sign-off (run 10)
+     - 7,325, the locked testbench on ``cfr2l``
+   * - limit on ``T``
+     - 9,000
+     - 8,000
+   * - ``floor(685,567 / T)``
+     - 82
+     - 93
+   * - ``ITER_MAX``
+     - 81
+     - 93
+
+The rule gives 82 for one lane, but ``cfr`` keeps 81, because the value is
+frozen with release 1.4, whose layout is taped out. Both products must run at
+least 64 iterations a symbol.
+
+Size. Release 1.4 synthesizes to 33,805 logic cells with one lane, and a lane
+measured 8,999 cells at release 1.1, so we expect the derivative near 43,000.
+It synthesizes to @@SYNTH_CELLS@@ logic cells. Sign-off caps synthesis at
+70,000, twice the requirements' estimate of 28,500 + 6,500.
+
+Outline. The rule is the one-lane block's (Floorplan and RTL freeze, above).
+The outline is 1.3:1 with the long side east-west, at 52% over the core less
+the 200 x 200 um keep-out in the northeast corner. Standard cells, the tie
+cells that stay, the scan twins, the spares and the macros are counted, and
+``flow/outline.tcl`` derives it from the netlist. The second lane should add
+about 330,000 um2 of core, for a die near 2,290 x 1,760 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - ``cfr2l``
+   * - die
+     - 2201.28 x 1693.44 um
+     - @@DIE_W@@ x @@DIE_H@@ um
+   * - die area
+     - 3,727,736 um2
+     - @@DIE_AREA@@ um2
+
+Placement. The macro ring keeps its order and its orientations, and the rows
+and pairs move out with the outline. The two lanes sit side by side between
+the centre and the polar pair, with each lane's registers held in one region.
+Every ``cfr_clip_lane`` has its own ``cfr_clock_gate``, so each lane's gate
+then drives a compact group of leaves. The register port's strip stays along
+the south edge, and the pins stay on their sides.
+
+Clock tree. The tree must hold release 1.3's spread of register arrivals at
+the slow corner, as the flow's clock report gives it: at most 0.28 ns over the
+core registers and at most 0.15 ns within each lane. The trunk rule, the
+clock slew limit of 0.4 ns and the SRAM clock lead (Clocks, above) apply as on
+the one-lane block.
+
+Scan. The eight ``core_clk`` chains are balanced within one flop, at about
+930 flops each with two lanes (@@SCAN_CHAIN@@ on the layout). The ``reg_clk``
+chain holds that domain alone, under 90 flops. Nine chains balanced within one
+flop cannot hold, because no chain crosses a domain and the ``reg_clk`` domain
+is that small.
+
+Spares. The rule of Spare cells (above) is derived again for the new outline.
+The groups stand on a grid such that the four around any point of the band
+lie within the 420 um reach, and they take about 1.85% of the cell area. On
+``cfr2l`` that gives @@SPARES@@.
