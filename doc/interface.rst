@@ -5,7 +5,9 @@ This page gives everything that is seen at the ports of ``cfr_top`` and in its
 registers, so that the block can be verified from it. The data path and the
 arithmetic are in the plan (``doc/plan.rst``). All times are counted in cycles
 of the clock of the port concerned. "Sampled at an edge" means the value that a
-flip-flop clocked by that edge captures.
+flip-flop clocked by that edge captures. It holds for both products built
+from the RTL, ``cfr`` (release 1.4, one clipper lane) and ``cfr2l`` (two
+lanes, release 2.0), apart from the differences listed under Products.
 
 Ports
 -----
@@ -308,7 +310,7 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
    * - 0x10
      - ``ITER_MAX``
      - R
-     - constant
+     - 81 (``cfr``), 93 (``cfr2l``)
      - [7:0] the saturation limit of ``ITERATIONS``
    * - 0x14
      - ``ITER_COUNT``
@@ -353,9 +355,9 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
    * - 0x34
      - ``CONFIG``
      - R
-     - constant
-     - [3:0] clipper lanes; [7:4] metal revision, 1 from release 1.4 (0 in
-       release 1.3)
+     - 0x11 (``cfr``), 0x12 (``cfr2l``)
+     - [3:0] clipper lanes, 1 on ``cfr`` and 2 on ``cfr2l``; [7:4] function
+       revision, 1 from release 1.4 on both products (0 in release 1.3)
 
 Unused bits read 0 and ignore writes. An access to any other address, and a
 write to a read-only register (``ID``, ``ITER_MAX``, ``ITER_COUNT``,
@@ -435,3 +437,42 @@ Neither reset alone repeats or loses a register access.
   a ``TABLE_ADDR`` write has completed. A write cut by that reset may or may not
   have reached the table, so the requester must set the address again before
   it repeats the write.
+
+Products
+--------
+
+``cfr`` and ``cfr2l`` have the same ports, clocks, resets, modes and budgets.
+``CONFIG[7:4]`` reads function revision 1 on both, because 2.0 starts from the
+release 1.4 function that software sees. Software tells the products apart by
+the lane count in ``CONFIG[3:0]``.
+
+For the same inputs, with ``ITERATIONS`` at most 81 and strobes at which both
+products have finished, the two stream the same samples. A symbol of ``n``
+iterations started with no stream running is ready about
+``520 + n T + 3,126 + 1,937`` cycles after its strobe, where ``T`` is the
+period that ``ITER_CYCLES`` reports. These are the differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cfr``
+     - ``cfr2l``
+   * - ``CONFIG[3:0]``
+     - 1
+     - 2
+   * - ``ITER_MAX``
+     - 81
+     - 93
+   * - ``ITER_CYCLES`` for the same work
+     - 8,349
+     - 7,325
+   * - iterations run when ``ITERATIONS`` is above 81
+     - 81
+     - the lesser of ``ITERATIONS`` and 93, so the streamed samples differ
+   * - ``frm_ready`` low for the last forward stage of iteration ``n``
+     - as in release 1.4
+     - 1,024 ``n`` cycles earlier than on ``cfr``
+   * - earliest next strobe without overrun, 64 iterations
+     - about 539,900 cycles
+     - about 474,400 cycles
