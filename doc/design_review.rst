@@ -218,3 +218,80 @@ in the same form, with the tests that cover it.
        register port idle, a core reset, ``CONFIG``; unit benches of the
        register file and the output stage, the latter with the count
        forced near saturation.
+
+Cases of the two-lane derivative
+--------------------------------
+
+The two-lane derivative ``cfr2l`` is built from the same RTL tree as release
+1.4 ("Spikenard-CFR plan", Two-lane derivative). Cases D1 to D5 arise from
+that, and are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One RTL tree serves two products. A later one-lane metal fix that
+       raises a revision constant common to both products would make ``make signoff`` lay out
+       ``cfr2l`` again from the tree, on base layers that were never taped
+       out, and overwrite the views of 2.0. A two-lane change to a common
+       constant would make the resynthesis of 1.4 differ from its ECO layout.
+     - serious
+     - The product constants sit in a package file per product. The own
+       sign-off of 1.4, which checks the equivalence of its ECO layout with
+       the resynthesized one-lane RTL, guards every change to the common RTL. At the
+       2.0 release its layout is built from its release commit and checked
+       by SHA-256, and later 2.x changes are made in metal alone on it.
+     - ``make signoff`` of 1.4 after each change to the common RTL ("Whole sign-off
+       runs", Run 11). Not yet run: the 2.0 release run from a clean clone
+       and the base checksum at the first 2.x change, both due at release
+       2.0.
+   * - D2
+     - A design file cannot set ``CLIP_LANES``, a localparam of the common
+       package, and ``cfr_top`` has no parameter. A design file over the
+       tree's files builds one lane, ``CONFIG`` reads 0x11 and the goals
+       fail. The build outputs of the two levels collide.
+     - serious
+     - The product package file, listed by each level's design file. A build
+       folder per level for every stage.
+     - The locked testbench on ``cfr2l``, which prints ``clip_lanes`` 2; the
+       sign-off design check on both levels; both levels built in one
+       ``make signoff``.
+   * - D3
+     - "Bit-identical apart from ``CONFIG`` and ``ITER_MAX``" is false. With
+       ``ITERATIONS`` = 90 the one-lane block runs 81 iterations and the
+       derivative 90. ``ITER_CYCLES``, the ``frm_ready`` low windows and the
+       earliest strobe without overrun differ too.
+     - minor
+     - Equality is claimed only for ``ITERATIONS`` at most 81 and strobes at
+       which both products have finished. The interface lists the
+       differences ("Spikenard-CFR interface", Products).
+     - The locked testbench on both levels; the interface's table of
+       differences against the testbench's figures. On ``cfr2l`` the late
+       run streams the saturated vector case (``ITERATIONS`` = 255) at
+       ``ITER_MAX``, while its locked expected samples were made at 81
+       iterations, so that run fails on ``cfr2l`` at 93. It stays an open
+       item of release 2.0.
+   * - D4
+     - The ``ITER_MAX`` rule gives 82 for one lane (8,349 cycles) against 81
+       in the RTL, and 93 for two lanes against the 92 planned earlier.
+     - minor
+     - ``T`` is the measured start-to-start period of an iteration. 81 stays
+       frozen with 1.4, and the two-lane value is derived from the two-lane
+       measurement.
+     - The testbench's ``ITER_MAX`` fit check on ``cfr2l`` (``ITER_MAX`` x
+       ``ITER_CYCLES`` within the period's budget); the plan's table of
+       ``T`` and ``ITER_MAX`` per product; the model's tests of the rule.
+   * - D5
+     - Nine chains "balanced within one flop" cannot hold. The ``reg_clk``
+       domain has under 90 flops against about 930 in each ``core_clk``
+       chain at two lanes.
+     - minor
+     - Eight ``core_clk`` chains balanced within one flop. The ``reg_clk``
+       chain holds its own domain.
+     - The scan shift check and the floorplan and scan check on ``cfr2l``.
