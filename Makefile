@@ -3,6 +3,14 @@
 SHELL := /bin/bash
 BUILD := build
 
+# Level: cfr is the one-lane product (release 1.4), cfr2l the two-lane derivative. Each has its own
+# design file, sign-off configuration and build folders, so that neither reads the other's files.
+LEVELS := cfr cfr2l
+LEVEL ?= cfr
+DESIGN_FILE := $(if $(filter cfr,$(LEVEL)),design.json,designs/$(LEVEL).json)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+STAMPS := $(BUILD)/stamps/$(LEVEL)
+
 include tools/tools.mk
 
 .PHONY: all ci model-test cases-check units bench-signoff synth place early equiv floorplan-check script-tests clean FORCE
@@ -23,11 +31,11 @@ ci:
 
 # Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
 # after real edits and not after a checkout that only touched dates.
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk tools/layout.tcl
 
-$(BUILD)/stamps/synth.stamp: FORCE
-	@scripts/content_stamp.sh $@ $(RTL_FILES) design.json constraints/cfr.sdc tools/synth.tcl
+$(STAMPS)/synth.stamp: FORCE
+	@scripts/content_stamp.sh $@ $(RTL_FILES) $(DESIGN_FILE) constraints/cfr.sdc tools/synth.tcl
 
 $(BUILD)/stamps/flow.stamp: FORCE
 	@scripts/content_stamp.sh $@ $(FLOW_SCRIPTS)
@@ -63,7 +71,7 @@ units:
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 bench-signoff:
-	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/$(LEVEL)-bench
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -74,27 +82,28 @@ clean:
 # Layout flow through placement
 FLOW_CORES ?= 4
 FLOW_VARIANT ?= base
-FLOW_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/$(FLOW_VARIANT)
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
+FLOW_LOGS = $(BUILD)/flow/$(LEVEL)
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk CFR_LEVEL=$(LEVEL) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(LAYOUT_TOOL_VARS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.odb.def
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.odb.def
 
-$(BUILD)/stamps/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
+$(STAMPS)/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
 	# The flow is told its netlist is old, so it never redoes a stage by date: start the variant afresh.
-	rm -rf $(FLOW_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/cfr/$(FLOW_VARIANT))
-	mkdir -p $(BUILD)/flow $(FLOW_RESULTS)
+	rm -rf $(FLOW_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT))
+	mkdir -p $(FLOW_LOGS) $(FLOW_RESULTS) $(STAMPS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/cfr.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(FLOW) place > $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
-	$(FLOW) 2_1_floorplan.odb.def 3_5_place_dp.odb.def >> $(BUILD)/flow/place.log 2>&1 || { tail -30 $(BUILD)/flow/place.log; exit 1; }
-	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_placed.tcl > $(BUILD)/flow/placed_gate.log 2>&1
-	python3 scripts/flow_log_check.py $(BUILD)/flow/placed_gate.log
+	$(FLOW) place > $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
+	$(FLOW) 2_1_floorplan.odb.def 3_5_place_dp.odb.def >> $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
+	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_placed.tcl > $(FLOW_LOGS)/placed_gate.log 2>&1
+	python3 scripts/flow_log_check.py $(FLOW_LOGS)/placed_gate.log
 	touch $@
 
-place: $(BUILD)/stamps/place.done
+place: $(STAMPS)/place.done
 
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk
@@ -103,7 +112,7 @@ equiv: place
 	$(MAKE) --no-print-directory equiv-placed
 
 early: place
-	signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/$(LEVEL)-early
 
 # Own scripts' tests, each with the bad input it must reject
 script-tests:
@@ -114,37 +123,37 @@ ROUTE_CORES ?= 8
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FLOW_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk CFR_LEVEL=$(LEVEL) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_TOOL_VARS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(BUILD)/stamps/route.done: $(BUILD)/stamps/place.done
-	$(FLOW_ROUTE) cts route finish gds > $(BUILD)/flow/route.log 2>&1 || { tail -30 $(BUILD)/flow/route.log; exit 1; }
+$(STAMPS)/route.done: $(STAMPS)/place.done
+	$(FLOW_ROUTE) cts route finish gds > $(FLOW_LOGS)/route.log 2>&1 || { tail -30 $(FLOW_LOGS)/route.log; exit 1; }
 	touch $@
 
 .PHONY: route signoff signoff-layout
-route: $(BUILD)/stamps/route.done
+route: $(STAMPS)/route.done
 
 # Clock trunk ECO: the trunk's Metal4 and Metal5 pieces at the rule's width, and the GDS streamed again
 ECO_SCRIPTS = flow/eco/trunk.tcl flow/eco/reroute_lib.tcl flow/eco/reroute.tcl flow/eco/check.tcl
 
-$(BUILD)/stamps/eco.done: $(BUILD)/stamps/route.done $(ECO_SCRIPTS)
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_SCRIPTS)
 	# Keep the routed layout as it left the flow, once after each route.
-	if [ ! -f $(FLOW_RESULTS)/6_final_pre_eco.def ] || [ $(BUILD)/stamps/route.done -nt $(FLOW_RESULTS)/6_final_pre_eco.def ]; then \
+	if [ ! -f $(FLOW_RESULTS)/6_final_pre_eco.def ] || [ $(STAMPS)/route.done -nt $(FLOW_RESULTS)/6_final_pre_eco.def ]; then \
 	  for ext in def odb gds; do cp $(FLOW_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/6_final_pre_eco.$$ext; done; \
 	fi
-	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk > $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
+	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk > $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
 	# Up to four more rounds for neighbours that the router moved against a wide trunk piece
 	for round in 2 3 4 5; do \
-	  $(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_eco_round_$$round >> $(BUILD)/flow/eco.log 2>&1 \
-	    || { tail -30 $(BUILD)/flow/eco.log; exit 1; }; \
+	  $(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_eco_round_$$round >> $(FLOW_LOGS)/eco.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }; \
 	done
-	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/check.tcl RUN_LOG_NAME_STEM=6_eco_check >> $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
-	$(FLOW_ROUTE) do-gds >> $(BUILD)/flow/eco.log 2>&1 || { tail -30 $(BUILD)/flow/eco.log; exit 1; }
+	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/check.tcl RUN_LOG_NAME_STEM=6_eco_check >> $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
+	$(FLOW_ROUTE) do-gds >> $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
 	touch $@
 
 .PHONY: eco
-eco: $(BUILD)/stamps/eco.done
+eco: $(STAMPS)/eco.done
 
 # Release 1.3's layout: the base layers of every later release, whose changes are made in metal.
 # It is built from the tree of the commit that released it, so that no later edit of the RTL or
@@ -211,7 +220,7 @@ $(ECO_DONE): $(BUILD)/stamps/base.stamp $(BUILD)/stamps/eco_inputs_$(ECO_VARIANT
 
 # Equivalence across the change, which must fail on the changed registers alone: the release 1.3
 # layout against the RTL in the tree, and the ECO layout against the release 1.3 RTL
-CROSS_OUT = $(BUILD)/signoff/cross
+CROSS_OUT = $(BUILD)/signoff/cfr-cross
 CROSS_REGISTERS = u_reg_file.resp_rdata[4] u_reg_file.resp_rdata[6]
 
 .PHONY: cross-equiv
@@ -224,19 +233,36 @@ cross-equiv: spare-eco
 	python3 scripts/expect_differ.py --report $(CROSS_OUT)/eco_rtl13/report.json --check rtl \
 	  --registers $(CROSS_REGISTERS) --unpaired u_reg_file.phase_alarm
 
-# Whole sign-off of the release, the ECO layout against the base layout it started from, then
-# the own checks and the hand-off views
-SIGNOFF_OUT ?= $(BUILD)/signoff/cfr
+# Whole sign-off of both levels from a clean checkout: release 1.4 (cfr), then the two-lane
+# derivative (cfr2l) from the tree. Each level alone: make signoff-cfr or make signoff-cfr2l.
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ALL_CORES ?= 12
 RELEASE_FLAGS = FLOW_VARIANT=$(ECO_VARIANT) VIEWS_LAYOUT=$(ECO_DONE)
 
-signoff: spare-eco synth
-	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
-	$(MAKE) --no-print-directory checks check-touched-paths $(RELEASE_FLAGS)
-	$(MAKE) --no-print-directory views $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
+.PHONY: signoff signoff-cfr signoff-cfr2l
+signoff:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level LEVEL=$$level || status=1; \
+	done; exit $$status
+
+# Release 1.4: the ECO layout against the base layout it started from, then the own checks, the
+# hand-off views, the equivalence runs across the change and the mask comparison
+signoff-cfr:
+	$(MAKE) --no-print-directory spare-eco synth LEVEL=cfr
+	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr || true
+	$(MAKE) --no-print-directory checks check-touched-paths LEVEL=cfr $(RELEASE_FLAGS)
+	$(MAKE) --no-print-directory views LEVEL=cfr $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
 	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt"
-	$(MAKE) --no-print-directory cross-equiv mask-diff
-	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "not signed off: see $(SIGNOFF_OUT)/report.json"; exit 1; }
+	$(MAKE) --no-print-directory cross-equiv mask-diff LEVEL=cfr
+	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr/report.json || { echo "cfr not signed off: see $(BUILD)/signoff/cfr/report.json"; exit 1; }
+
+# The derivative: its own layout from the tree, then the own checks and the hand-off views
+signoff-cfr2l:
+	$(MAKE) --no-print-directory eco synth LEVEL=cfr2l
+	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true
+	$(MAKE) --no-print-directory checks LEVEL=cfr2l
+	$(MAKE) --no-print-directory views LEVEL=cfr2l VIEWS_LAYOUT=$(BUILD)/stamps/cfr2l/eco.done
+	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; exit 1; }
 
 # Masks of the ECO layout against the base: only metal and via layers may differ
 PYTHON_EXE ?= python3
@@ -257,29 +283,33 @@ check-touched-paths:
 
 # The kit's extra DRC rules, on their own: about half an hour on this die
 DRC_EXTRA_CORES ?= 4
-DRC_EXTRA_OUT ?= $(BUILD)/signoff/extra
+DRC_EXTRA_OUT ?= $(BUILD)/signoff/cfr-extra
 .PHONY: drc-extra
 drc-extra: spare-eco
 	signoff run signoff/cfr_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA_OUT)
 
 # The kit's density rules, on their own: the block's metal densities before the chip's fill
-DRC_DENSITY_OUT ?= $(BUILD)/signoff/density
+DRC_DENSITY_OUT ?= $(BUILD)/signoff/cfr-density
 .PHONY: drc-density
 drc-density: spare-eco
 	signoff run signoff/cfr_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
 
 # Timing and electrical checks between layouts
-signoff-layout: spare-eco
-	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/layout
+# The level's final layout: release 1.4's ECO layout, or the derivative's own
+LAYOUT_DONE = $(if $(filter cfr,$(LEVEL)),$(ECO_DONE),$(STAMPS)/eco.done)
+LAYOUT_RESULTS = $(if $(filter cfr,$(LEVEL)),$(ECO_RESULTS),$(FLOW_RESULTS))
+
+signoff-layout: $(LAYOUT_DONE)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/$(LEVEL)-layout
 
 # Picture of the final layout for the run records, reduced to 32 colours
 .PHONY: picture
-picture: spare-eco
+picture: $(LAYOUT_DONE)
 	mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/picture/cfr_routed.png \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
-	convert $(BUILD)/picture/cfr_routed.png -colors 32 runs/img/cfr_routed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/picture/$(LEVEL)_routed.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture/$(LEVEL).log 2>&1 \
+	  || { tail -20 $(BUILD)/picture/$(LEVEL).log; exit 1; }
+	convert $(BUILD)/picture/$(LEVEL)_routed.png -colors 32 runs/img/$(LEVEL)_routed.png
 
 # Cells and area by kind at synthesis, floorplan, placement and the end
 .PHONY: area
@@ -297,7 +327,7 @@ power-report:
 	  $(foreach lib,$(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib)),--liberty $(lib)) --out $(BUILD)/power/power.rst
 
 # Own checks beside sign-off, on the final layout
-CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks/$(LEVEL)
 
 .PHONY: checks check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
 checks: check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
@@ -314,7 +344,7 @@ check-derate:
 	python3 scripts/check_derate.py --out $(CHECKS_DIR)/derate
 
 check-reset-x:
-	SIMULATE="$(SIMULATE)" CHECK_OUT=$(CHECKS_DIR)/reset_x scripts/check_reset_x.sh
+	SIMULATE="$(SIMULATE)" CHECK_OUT=$(CHECKS_DIR)/reset_x scripts/check_reset_x.sh $(DESIGN_FILE)
 
 check-scan-shift:
 	SIMULATE="$(SIMULATE)" python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_shift

@@ -1,10 +1,10 @@
 # Hand-off views of cfr_top for the chip integrator, from the routed layout
 
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR = $(BUILD)/views/$(LEVEL)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SOURCE ?= $(FLOW_RESULTS)
 VIEWS_CORES ?= 2
-VIEWS_LAYOUT ?= $(BUILD)/stamps/eco.done
+VIEWS_LAYOUT ?= $(STAMPS)/eco.done
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
 
@@ -18,7 +18,7 @@ VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)
 # A session runs a script in the flow's environment (libraries, LEFs, rules), with the layout tool
 # unless OPENROAD_EXE names another.
 VIEWS_SESSION = $(VIEWS_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(VIEWS_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk CFR_LEVEL=$(LEVEL) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(VIEWS_CORES) \
   $(LAYOUT_TOOL_VARS) LOG_DIR=$(abspath $(VIEWS_WORK)/logs) run
 
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).lib)

@@ -5,11 +5,13 @@ export CFR_FLOW := $(CFR_ROOT)/flow
 
 # Design
 export DESIGN_NAME = cfr_top
-export DESIGN_NICKNAME = cfr
+# The level names the build folders: cfr (one lane) or cfr2l (two lanes)
+export CFR_LEVEL ?= cfr
+export DESIGN_NICKNAME = $(CFR_LEVEL)
 export PLATFORM = ihp-sg13g2
 export WORK_HOME ?= $(CFR_ROOT)/build/flow
 
-export SYNTH_NETLIST_FILES ?= $(CFR_ROOT)/build/synth/cfr_top.v
+export SYNTH_NETLIST_FILES ?= $(CFR_ROOT)/build/synth/$(CFR_LEVEL)/cfr_top.v
 export SDC_FILE ?= $(CFR_ROOT)/constraints/cfr.sdc
 # The flow unsets SDC_FILE after synthesis; the clock-tree hook reads it under this name.
 export CFR_SDC := $(SDC_FILE)
@@ -43,6 +45,12 @@ export REMOVE_ABC_BUFFERS = 0
 # Macros are placed by macros.tcl; the platform's halo only feeds the macro placer, which then finds
 # nothing to move.
 export MACRO_PLACE_HALO = 15 8
+
+# The derivative's wider core takes six columns of spare groups, so that four lie within reach
+# of any point (Spikenard-CFR plan, Two-lane derivative).
+ifeq ($(CFR_LEVEL),cfr2l)
+export CFR_SPARE_COLUMNS = 6
+endif
 
 # Placement
 # Pin constraints are not kept in the database, so they are set just before the pins are placed.

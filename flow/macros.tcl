@@ -128,3 +128,39 @@ foreach inst $members {
   $group addInst $inst
 }
 puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" {*}$corner [llength $members] $member_area]
+
+# Clipper lanes
+# With two lanes, each lane's cells keep to a region of their own, side by side between the centre
+# and the polar pair, so that each lane's clock gate drives a compact group of leaves. Lane 0, which
+# also runs the polar pass, sits next to the polar pair.
+set lane_names {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_clipper\.lanes\[(\d+)\]\.} [$inst getName] -> lane] } {
+    dict lappend lane_names $lane $inst
+  }
+}
+if { [dict size $lane_names] > 1 } {
+  set lane_y0 [snap_up_y [expr { $south_pin_y + $::plan_pin_band }]]
+  set lane_y1 [snap_down_y [expr { $north_pin_y - $::plan_pin_band }]]
+  set lane_x1 [expr { $east_x - $::plan_halo_x }]
+  foreach lane [lsort -integer [dict keys $lane_names]] {
+    set members [dict get $lane_names $lane]
+    set member_area 0.0
+    foreach inst $members {
+      lassign [plan_master_size $inst] w h
+      set member_area [expr { $member_area + $w * $h }]
+    }
+    set width [expr { $member_area / $::plan_lane_utilization / ($lane_y1 - $lane_y0) }]
+    set lane_x0 [expr { $cx0 + floor(($lane_x1 - $width - $cx0) / $::plan_site_x) * $::plan_site_x }]
+    set region [odb::dbRegion_create $block "u_clipper_lane$lane"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [plan_dbu $lane_x0] [plan_dbu $lane_y0] [plan_dbu $lane_x1] [plan_dbu $lane_y1]
+    set group [odb::dbGroup_create $region "u_clipper_lane$lane"]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts [format "  region lane %d     %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" \
+      $lane $lane_x0 $lane_y0 $lane_x1 $lane_y1 [llength $members] $member_area]
+    set lane_x1 $lane_x0
+  }
+}

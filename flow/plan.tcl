@@ -14,6 +14,9 @@ set ::plan_register_band 25.0
 set ::plan_halo_x 15.0
 set ::plan_halo_y 8.0
 
+# Clipper lanes of the two-lane derivative, each in a region filled to this fraction
+set ::plan_lane_utilization 0.55
+
 # Tie cells: the library's fan-out limit, and the half-perimeter of the pins that one tie serves
 set ::plan_tie_fanout 8
 set ::plan_tie_span 80.0
@@ -21,9 +24,10 @@ set ::plan_tie_cells {{sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}}
 
 # Spare cells: groups on a grid of columns over the core and rows over the band between the macro
 # rows, one more in the register port's strip; a group holds a quarter of a 32-bit register field
-set ::plan_spare_columns 5
+set ::plan_spare_columns [expr { [info exists ::env(CFR_SPARE_COLUMNS)] ? $::env(CFR_SPARE_COLUMNS) : 5 }]
 set ::plan_spare_rows 3
 set ::plan_spare_row_width 40.0
+set ::plan_spare_reach 420.0
 set ::plan_spare_group {
   {dff sg13g2_sdfrbpq_1 8}
   {mux2 sg13g2_mux2_1 8}

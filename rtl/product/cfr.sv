@@ -1,4 +1,4 @@
-// Product constants of cfr, the one-lane block (release 1.4); every other RTL file is shared
+// Product constants of cfr, the one-lane block (release 1.4)
 package cfr_product_pkg;
 
   // Clipper lanes

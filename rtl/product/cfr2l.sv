@@ -1,4 +1,4 @@
-// Product constants of cfr2l, the two-lane derivative (release 2.0); every other RTL file is shared
+// Product constants of cfr2l, the two-lane derivative (release 2.0)
 package cfr_product_pkg;
 
   // Clipper lanes
