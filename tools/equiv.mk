@@ -3,10 +3,10 @@
 # eqcheck refuses any path through a symbolic link, and build/ is one, so every folder it sees is
 # resolved first. It also refuses inputs that lie in its working folder, so each run keeps its files
 # one folder below EQUIV_DIR.
-EQUIV_DIR := $(shell realpath -m build)/equiv
+EQUIV_DIR := $(shell realpath -m build)/equiv/$(LEVEL)
 # Hints of the synthesis run: its stages and the clock gates it made
 EQUIV_STAGES := $(shell realpath -m $(SYNTH_DIR)/hints)
-EQUIV_RESULTS = $(shell realpath -m build)/flow/results/ihp-sg13g2/cfr/$(FLOW_VARIANT)
+EQUIV_RESULTS = $(shell realpath -m build)/flow/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
 EQUIV_PLACED_SOURCE ?= $(EQUIV_RESULTS)/3_place.odb
 EQUIV_ROUTED_SOURCE ?= $(EQUIV_RESULTS)/6_final.odb
 EQUIV_THREADS ?= $(TOOL_THREADS)
@@ -15,7 +15,7 @@ EQUIV_THREADS ?= $(TOOL_THREADS)
 EQUIV_WALL_S ?= 300
 
 # Slow-corner Liberty of the cells and memories
-EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))' 2>/dev/null)
 EQUIV_LIB_DIR := $(shell realpath -m $(PDK_ROOT)/ihp-sg13g2/libs.ref)
 EQUIV_LIBS = $(EQUIV_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
