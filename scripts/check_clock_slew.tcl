@@ -29,7 +29,8 @@ set spef [setting CLOCK_SLEW_SPEF ""]
 set sdc [file normalize [setting CLOCK_SLEW_SDC [file join $root constraints cfr.sdc]]]
 set top [setting CLOCK_SLEW_TOP cfr_top]
 set out [file normalize [setting CHECK_OUT [file join $root build checks clock_slew]]]
-set pdk [file join [setting PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
+set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
+set sram_lib [file join [setting PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref sg13g2_sram lib]
 
 if {$netlist eq ""} {
   puts "CLOCK_SLEW_NETLIST names no netlist"
@@ -107,9 +108,12 @@ set at [lsearch -exact $corners $role]
 set corner [lindex $corners [expr {$at + 1}]]
 set sram_corner [lindex $corners [expr {$at + 2}]]
 
-read_liberty [file join $pdk sg13g2_stdcell lib sg13g2_stdcell_${corner}.lib]
+# Sign-off and the layout flow time the standard cells with the platform's copy (revision 0.1.3), not
+# with the kit's newer libs.ref copy (0.1.4), whose pin capacitance ranges differ. The memories come
+# from libs.ref, as in sign-off.
+read_liberty [file join $platform sg13g2_stdcell_${corner}.lib]
 foreach macro $macros {
-  read_liberty [file join $pdk sg13g2_sram lib ${macro}_${sram_corner}.lib]
+  read_liberty [file join $sram_lib ${macro}_${sram_corner}.lib]
 }
 read_verilog $netlist
 link_design $top

@@ -39,7 +39,7 @@ def test_weak_tree_fails(tmp_path):
     assert "clock slew check: FAIL" in result.stdout
     for miss in ("MISS slow/func:", "MISS slow/shift:", "MISS fast/func:"):
         assert miss in result.stdout, miss
-    assert "worst 0.899 ns at core_flop_0/CLK" in result.stdout
+    assert "worst 0.846 ns at core_flop_0/CLK" in result.stdout
     report = (tmp_path / "slow_func.tsv").read_text()
     assert "\tu_reg_gate/GCLK\tsg13g2_slgcp_1" in report
     assert "\tu_reg_leaf/A\tsg13g2_buf_1" in report
