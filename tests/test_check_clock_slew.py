@@ -1,4 +1,4 @@
-"""The clock slew check passes a buffered stand-in tree and fails, per corner and mode, where one weak buffer drives every register."""
+"""The clock slew check passes a buffered stand-in tree, and fails where one weak buffer drives every register or where the netlist, the parasitics or the platform's Liberty is missing."""
 
 import os
 import subprocess
@@ -10,9 +10,10 @@ CASE = ROOT / "tests" / "cases" / "check_clock_slew"
 CHECK = ROOT / "scripts" / "check_clock_slew.tcl"
 
 
-def run(tmp_path, name):
+def run(tmp_path, name, **settings):
     env = dict(os.environ, CLOCK_SLEW_NETLIST=str(CASE / f"{name}.v"), CHECK_OUT=str(tmp_path))
     env.pop("CLOCK_SLEW_SPEF", None)
+    env.update(settings)
     result = subprocess.run([env.get("STA", "sta"), "-no_init", "-no_splash", "-exit", str(CHECK)],
                             capture_output=True, text=True, cwd=ROOT, env=env)
     print(result.stdout, result.stderr)
@@ -43,3 +44,25 @@ def test_weak_tree_fails(tmp_path):
     report = (tmp_path / "slow_func.tsv").read_text()
     assert "\tu_reg_gate/GCLK\tsg13g2_slgcp_1" in report
     assert "\tu_reg_leaf/A\tsg13g2_buf_1" in report
+
+
+def test_missing_parasitics_fail(tmp_path):
+    result = run(tmp_path / "out", "good", CLOCK_SLEW_SPEF=str(tmp_path / "parasitics"))
+    assert result.returncode == 1
+    assert "MISS slow/func: the timer gave no result" in result.stdout
+    assert "clock slew check: FAIL" in result.stdout
+
+
+def test_missing_netlist_fails(tmp_path):
+    result = run(tmp_path / "out", "absent")
+    assert result.returncode == 1
+    assert "clock slew check: FAIL" in result.stdout
+
+
+def test_missing_platform_liberty_fails(tmp_path):
+    # With no platform copy the check must stop, not fall back to the kit's libs.ref copy.
+    result = run(tmp_path / "out", "good", FLOW_HOME=str(tmp_path / "flow"))
+    assert result.returncode == 1
+    assert "MISS slow/func: the timer gave no result" in result.stdout
+    assert "sg13g2_stdcell_slow_1p08V_125C.lib" in result.stdout
+    assert "clock slew check: FAIL" in result.stdout
