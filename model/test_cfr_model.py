@@ -339,15 +339,39 @@ def test_phase_alarm():
 
 # Vector generator
 
-def test_iteration_limit_parse():
-    text = ("  localparam int CLIP_LANES = 2;\n"
-            "  localparam int ITER_MAX = (CLIP_LANES == 1) ? 81 : 92;\n")
-    assert gen_cases.parse_iteration_limit(text) == 92
-    assert gen_cases.parse_iteration_limit(text.replace("= 2;", "= 1;")) == 81
+ONE_LANE = ("  // Clipper lanes\n"
+            "  localparam int CLIP_LANES = 1;\n"
+            "  localparam int ITER_MAX = 81;\n")
+
+
+def test_product_parse():
+    assert gen_cases.parse_product(ONE_LANE) == (1, 81)
+    assert gen_cases.parse_product(ONE_LANE.replace("= 81;", "= 81;  // frozen")) == (1, 81)
+
+
+@pytest.mark.parametrize("text", [
+    ONE_LANE.replace("= 81;", "= (CLIP_LANES == 1) ? 81 : 92;"),
+    ONE_LANE.replace("= 81;", "= 'd81;"),
+    ONE_LANE.replace("  localparam int ITER_MAX = 81;\n", ""),
+    ONE_LANE + "  localparam int ITER_MAX = 82;\n",
+    ONE_LANE.replace("CLIP_LANES = 1", "CLIP_LANES = 2"),
+])
+def test_product_parse_rejects(text):
     with pytest.raises(ValueError):
-        gen_cases.parse_iteration_limit("localparam int ITER_MAX = 81;\n")
-    with pytest.raises(ValueError):
-        gen_cases.parse_iteration_limit("localparam int CLIP_LANES = 1;\nlocalparam int ITER_MAX = 81;\n")
+        gen_cases.parse_product(text)
+
+
+def test_product_file_unreadable(tmp_path):
+    bad = tmp_path / "cfr.sv"
+    bad.write_text(ONE_LANE.replace("= 81;", "= (CLIP_LANES == 1) ? 81 : 92;"))
+    with pytest.raises(SystemExit):
+        gen_cases.product_constants(bad)
+    with pytest.raises(SystemExit):
+        gen_cases.product_constants(tmp_path / "missing.sv")
+
+
+def test_product_file():
+    assert gen_cases.product_constants() == (1, 81)
 
 
 def test_vectors_current(tmp_path):
