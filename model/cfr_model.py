@@ -17,7 +17,7 @@ CORDIC_STEPS = 16
 CORDIC_SCALE = 39797
 
 
-# Integer helpers
+# Integer arithmetic
 
 def sat16(value):
     return np.clip(value, -32768, 32767)
@@ -277,6 +277,59 @@ def clip(x, peak, floor):
     result = x.copy()
     result[changed] = rotation(target[changed], theta[changed])
     return result
+
+
+# Clip pass in lane order
+
+# Lane latency, from the clipper input to its output
+CLIP_LATENCY = 37
+
+
+def lane_order(lanes):
+    """Positions read in each cycle of the clip pass, row c holding position lanes * c + l for lane l."""
+    return np.arange(N_POINTS, dtype=np.int64).reshape(-1, lanes)
+
+
+def clip_pass(x, peak, floor, read, write=None, latency=CLIP_LATENCY):
+    """Working array after a clip pass run cycle by cycle.
+
+    Lane l reads position read[c, l] in cycle c and, latency cycles later, writes its result
+    to write[c, l] (the position it read by default) if the sample changed.
+    """
+    def clamp(samples):
+        magnitude, theta = vectoring(samples)
+        target, high, low = clip_target(magnitude, peak & 0xFFFF, floor & 0xFFFF)
+        return high | low, rotation(target, theta)
+
+    x = np.array(x, dtype=np.int64)
+    read = np.asarray(read, dtype=np.int64)
+    write = read if write is None else np.asarray(write, dtype=np.int64)
+
+    # Clamp every starting sample at once; a sample read after a write-back is clamped alone
+    changed, result = clamp(x)
+    untouched = np.ones(len(x), dtype=bool)
+    pending = {}
+    for cycle in range(len(read) + latency):
+        if cycle < len(read):
+            writes = []
+            for source, target in zip(read[cycle], write[cycle]):
+                if untouched[source]:
+                    change, value = changed[source], result[source]
+                else:
+                    change, value = (part[0] for part in clamp(x[source:source + 1]))
+                if change:
+                    writes.append((target, value))
+            pending[cycle + latency] = writes
+        for target, value in pending.pop(cycle, []):
+            x[target] = value
+            untouched[target] = False
+    return x
+
+
+def bank_conflicts(order, bank_map=bank):
+    """Cycles in which two lanes use one bank port; writes follow the reads' order."""
+    banks = np.sort(bank_map(order), axis=1)
+    return np.flatnonzero(np.any(banks[:, 1:] == banks[:, :-1], axis=1))
 
 
 # Polar pass and output

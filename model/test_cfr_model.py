@@ -163,9 +163,28 @@ def test_radix2_cycles_conflict_free():
     assert np.all(banks == np.arange(4))
 
 
-def test_clip_lanes_conflict_free():
+def assert_pairs_apart(bank_map):
     even = np.arange(0, model.N_POINTS, 2)
-    assert np.all(model.bank(even) != model.bank(even + 1))
+    assert np.all((bank_map(even + 1) - bank_map(even)) % 4 == 2)
+    assert len(model.bank_conflicts(model.lane_order(2), bank_map)) == 0
+
+
+def test_clip_pairs_banks_apart():
+    assert_pairs_apart(model.bank)
+
+
+def test_clip_pairs_colliding_map():
+    def without_p0(p):
+        return (model.bank(p) - 2 * (np.asarray(p) & 1)) % 4
+
+    def one_apart(p):
+        return (model.bank(p) - (np.asarray(p) & 1)) % 4
+
+    with pytest.raises(AssertionError):
+        assert_pairs_apart(without_p0)
+    with pytest.raises(AssertionError):
+        assert_pairs_apart(one_apart)
+    assert len(model.bank_conflicts(model.lane_order(2), without_p0)) == model.N_POINTS // 2
 
 
 def test_load_pass_conflict_free():
@@ -227,6 +246,80 @@ def test_clip_bounds(peak, floor):
     assert np.all(np.abs(turned) <= 4 + 4 * 65536 / (2 * np.pi * peak))
     if peak < 0xFFFF:
         assert 0 < np.count_nonzero(high) < len(x) and 0 < np.count_nonzero(low) < len(x)
+
+
+# Clip lanes
+
+def edge_samples(seed, peak, floor):
+    """Samples at and next to both bounds, zeros and full-scale corners, shuffled."""
+    rng = np.random.default_rng(seed)
+    pool = random_samples(seed, peak + 200, 300000)
+    magnitude, _ = model.vectoring(pool)
+    near = np.zeros(len(pool), dtype=bool)
+    for bound in (peak, floor):
+        for offset in (-1, 0, 1):
+            chosen = np.flatnonzero(magnitude == bound + offset)[:100]
+            assert len(chosen) > 0, (bound, offset)
+            near[chosen] = True
+    corners = np.array([[0, 0], [-32768, -32768], [32767, 32767], [-32768, 32767], [32767, -32768],
+                        [-32768, 0], [0, -32768], [32767, 0], [0, 32767], [1, 0], [0, -1]])
+    edges = np.concatenate([pool[near], np.repeat(corners, 8, axis=0)])
+    x = np.concatenate([edges, pool[:model.N_POINTS - len(edges)]])
+    return x[rng.permutation(model.N_POINTS)]
+
+
+def assert_same_as_one_lane(x, peak, floor, read, write=None, latency=model.CLIP_LATENCY):
+    one = model.clip_pass(x, peak, floor, model.lane_order(1), latency=latency)
+    assert np.array_equal(one, model.clip(x, peak, floor))
+    two = model.clip_pass(x, peak, floor, read, write, latency)
+    assert np.array_equal(two, one)
+
+
+def test_lane_order():
+    assert np.array_equal(model.lane_order(1)[:, 0], POSITIONS)
+    order = model.lane_order(2)
+    assert order.shape == (model.N_POINTS // 2, 2)
+    assert np.array_equal(order[:, 0], np.arange(0, model.N_POINTS, 2))
+    assert np.array_equal(order[:, 1], np.arange(1, model.N_POINTS, 2))
+    assert np.array_equal(np.sort(order, axis=None), POSITIONS)
+
+
+@pytest.mark.parametrize("seed,peak,floor,latency", [
+    (20, 3200, 300, model.CLIP_LATENCY),
+    (21, 2000, 1000, model.CLIP_LATENCY),
+    (22, 3200, 300, 1),
+    (23, 0xFFFF, 0, model.CLIP_LATENCY),
+    (24, 0, 0xFFFF, model.CLIP_LATENCY),
+])
+def test_two_lanes_random(seed, peak, floor, latency):
+    x = random_samples(seed, 4000)
+    assert_same_as_one_lane(x, peak, floor, model.lane_order(2), latency=latency)
+
+
+@pytest.mark.parametrize("peak,floor", [(3000, 300), (1500, 1499)])
+def test_two_lanes_edges(peak, floor):
+    x = edge_samples(25, peak, floor)
+    magnitude, _ = model.vectoring(x)
+    for value in (peak, peak + 1, floor - 1, floor, 0):
+        assert np.any(magnitude[0::2] == value) and np.any(magnitude[1::2] == value), value
+    result = model.clip_pass(x, peak, floor, model.lane_order(2))
+    assert not np.array_equal(result, x)
+    assert_same_as_one_lane(x, peak, floor, model.lane_order(2))
+
+
+def test_two_lanes_bad_order():
+    x = random_samples(26, 4000)
+    order = model.lane_order(2)
+    even = order[:, :1]
+    overlap = np.hstack([even, (even + 2) % model.N_POINTS])
+    # lane 1 on lane 0's positions, on the next pair's, on lane 0's 64 cycles after their write-back,
+    # and the pair's results written to each other's positions
+    for read, write in [(np.hstack([even, even]), None),
+                        (overlap, None),
+                        (np.hstack([even, np.roll(even, 64, axis=0)]), None),
+                        (order, order[:, ::-1])]:
+        with pytest.raises(AssertionError):
+            assert_same_as_one_lane(x, 3200, 300, read, write)
 
 
 # Load and projection
