@@ -82,6 +82,7 @@ module tb;
   int errors = 0;
   int checked = 0;
   int written = 0;
+  int lane_checked [LANES];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -121,6 +122,7 @@ module tb;
     expect_write = polar ? 1'b1 : vector_write(n);
     expect_data = polar ? vector_polar(n) : vector_clip(n);
     checked++;
+    lane_checked[lane]++;
     if (latency != (polar ? POLAR_LATENCY : CLIP_LATENCY)) begin
       fail($sformatf("lane %0d vector %0d: latency %0d", lane, n, latency));
     end
@@ -147,27 +149,29 @@ module tb;
     return 1'b1;
   endfunction
 
+  // Gated clock edges of each lane
+  int clock_edges [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : clock_count
+    always @(posedge dut.lanes[lane].u_lane.gclk) begin
+      clock_edges[lane]++;
+    end
+  end
+
   // Wait for the lanes to drain, then check that their clocks have stopped
   task automatic drain();
-    int edges;
-
     while (!lanes_empty()) begin
       @(negedge clk);
     end
     repeat (3) @(negedge clk);
-    edges = 0;
-    fork
-      begin
-        repeat (10) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      clock_edges[lane] = 0;
+    end
+    repeat (10) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (clock_edges[lane] != 0) begin
+        fail($sformatf("lane %0d clock ran %0d times while idle", lane, clock_edges[lane]));
       end
-      forever begin
-        @(posedge dut.lanes[0].u_lane.gclk);
-        edges++;
-      end
-    join_any
-    disable fork;
-    if (edges != 0) begin
-      fail($sformatf("lane 0 clock ran %0d times while idle", edges));
     end
   endtask
 
@@ -209,6 +213,7 @@ module tb;
     for (int lane = 0; lane < LANES; lane++) begin
       pending_head[lane] = 0;
       pending_tail[lane] = 0;
+      lane_checked[lane] = 0;
     end
     for (int n = 0; n < MAX_VECTORS; n++) begin
       vectors[n] = '0;
@@ -234,6 +239,12 @@ module tb;
     run_pass(1'b0);
 
     $display("%0d lanes, %0d vectors, %0d outputs checked, %0d written", LANES, vector_count, checked, written);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d outputs checked", lane, lane_checked[lane]);
+      if (lane_checked[lane] == 0) begin
+        fail($sformatf("lane %0d took no vector", lane));
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
