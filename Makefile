@@ -17,16 +17,18 @@ include tools/tools.mk
 
 all: ci
 
-# Landing checks, in the order of their cost
-CI_STEPS = model-test cases-check script-tests units bench-signoff place floorplan-check early equiv
+# Landing checks, in the order of their cost; STEP@LEVEL runs a step for one level
+LEVEL_STEPS = bench-signoff place floorplan-check early equiv
+CI_STEPS = model-test cases-check script-tests units $(foreach level,$(LEVELS),$(addsuffix @$(level),$(LEVEL_STEPS)))
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  case $$step in *@*) target=$${step%@*}; level=LEVEL=$${step#*@};; *) target=$$step; level=;; esac; \
+	  if $(MAKE) --no-print-directory $$target $$level; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
@@ -53,6 +55,7 @@ cases-check:
 UNIT_BENCHES = \
   tests/unit/fft/files.f:tb_fft \
   tests/unit/clipper/files.f:tb \
+  tests/unit/clipper/files_2l.f:tb \
   tests/unit/output/files.f:tb \
   tests/unit/control/reg_port.f:tb \
   tests/unit/control/loader.f:tb \

@@ -145,10 +145,10 @@ proc petal_chains { insts count pole band } {
     lappend keyed [polar_key $inst $pole]
   }
   set keyed [by_bearing $keyed]
-  set size [expr { int(ceil(double([llength $keyed]) / $count)) }]
+  set total [llength $keyed]
   set chains {}
   for { set i 0 } { $i < $count } { incr i } {
-    set wedge [lrange $keyed [expr { $i * $size }] [expr { ($i + 1) * $size - 1 }]]
+    set wedge [lrange $keyed [expr { $i * $total / $count }] [expr { ($i + 1) * $total / $count - 1 }]]
     set half [expr { [llength $wedge] / 2 }]
     set out [sweep [lrange $wedge 0 [expr { $half - 1 }]] $band 1]
     set back [sweep [lrange $wedge $half end] $band 0]

@@ -506,6 +506,7 @@ def check_chains(design, report):
     print("Scan chains")
     netlist = Netlist(design)
     chained = set()
+    core_lengths = []
     ok_all = True
     for index in range(CORE_CHAINS + 1):
         flops, problem = trace_chain(netlist, index)
@@ -513,6 +514,8 @@ def check_chains(design, report):
             report.check(False, f"chain {index}", problem)
             ok_all = False
             continue
+        if index < CORE_CHAINS:
+            core_lengths.append(len(flops))
         clocks = sorted({clock_of(netlist, f) for f in flops})
         first_stages = [unescape(f) for f in flops if SYNC_FIRST_STAGE.search(unescape(f))]
         chained.update(flops)
@@ -524,6 +527,11 @@ def check_chains(design, report):
             detail += f", synchronizer first stage {first_stages[0]}"
         report.check(ok, f"chain {index} on {CHAIN_CLOCKS[index]}", detail)
         ok_all = ok_all and ok
+    # The core_clk chains share the shift cycles, so they must be balanced within one flop.
+    balanced = len(core_lengths) == CORE_CHAINS and max(core_lengths) - min(core_lengths) <= 1
+    report.check(balanced, "core_clk chains balanced within one flop",
+                 f"{len(core_lengths)} of {CORE_CHAINS} traced"
+                 + (f", {min(core_lengths)} to {max(core_lengths)} flops" if core_lengths else ""))
     scan_flops = [c for c, e in design.components.items() if is_scan_flop(e["master"])]
     left = [c for c in scan_flops if c not in chained]
     # Spare flops stay off the chains until a metal-only change puts them to use

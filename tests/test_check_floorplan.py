@@ -30,6 +30,7 @@ def test_bad_floorplan_fails():
         "modulator on the east edge",
         "chain 0 on core_clk",
         "chain 8",
+        "core_clk chains balanced within one flop",
         "MAX_ROUTING_LAYER",
         "no signal wire above Metal5",
     ]
