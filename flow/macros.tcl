@@ -132,19 +132,72 @@ puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" 
 # Clipper lanes
 # With two lanes, each lane's cells keep to a region of their own, side by side between the centre
 # and the polar pair, so that each lane's clock gate drives a compact group of leaves. Lane 0, which
-# also runs the polar pass, sits next to the polar pair.
-set lane_names {}
+# also runs the polar pass, sits next to the polar pair. Synthesis leaves the combinational cells
+# without their unit's name, so a lane takes every such cell in the fan-in of its own registers that
+# no other register or macro reaches. The placer keeps other cells out of a region, and a lane's logic
+# left outside would be pulled away from its registers.
+proc lane_sequential { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [$master isSequential] || [string match *lgcp* [$master getName]] }]
+}
+
+proc lane_fanin { start_insts } {
+  set seen [dict create]
+  set stack {}
+  foreach inst $start_insts {
+    lappend stack $inst
+  }
+  while { [llength $stack] > 0 } {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
+        }
+        set source [$driver getInst]
+        if { [lane_sequential $source] || [dict exists $seen [$source getName]] } {
+          continue
+        }
+        dict set seen [$source getName] $source
+        lappend stack $source
+      }
+    }
+  }
+  return $seen
+}
+
+set lane_registers [dict create]
+set other_registers {}
 foreach inst [$block getInsts] {
-  if { [regexp {^u_clipper\.lanes\[(\d+)\]\.} [$inst getName] -> lane] } {
-    dict lappend lane_names $lane $inst
+  if { ![lane_sequential $inst] } {
+    continue
+  }
+  if { [regexp {^u_clipper\.lanes\\?\[(\d+)\\?\]\.} [$inst getName] -> lane] } {
+    dict lappend lane_registers $lane $inst
+  } else {
+    lappend other_registers $inst
   }
 }
-if { [dict size $lane_names] > 1 } {
+if { [dict size $lane_registers] > 1 && $::plan_lane_utilization > 0 } {
+  set other_cone [lane_fanin $other_registers]
   set lane_y0 [snap_up_y [expr { $south_pin_y + $::plan_pin_band }]]
   set lane_y1 [snap_down_y [expr { $north_pin_y - $::plan_pin_band }]]
   set lane_x1 [expr { $east_x - $::plan_halo_x }]
-  foreach lane [lsort -integer [dict keys $lane_names]] {
-    set members [dict get $lane_names $lane]
+  foreach lane [lsort -integer [dict keys $lane_registers]] {
+    set members [dict get $lane_registers $lane]
+    dict for {name inst} [lane_fanin $members] {
+      if { ![dict exists $other_cone $name] } {
+        lappend members $inst
+      }
+    }
     set member_area 0.0
     foreach inst $members {
       lassign [plan_master_size $inst] w h
@@ -159,8 +212,8 @@ if { [dict size $lane_names] > 1 } {
     foreach inst $members {
       $group addInst $inst
     }
-    puts [format "  region lane %d     %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" \
-      $lane $lane_x0 $lane_y0 $lane_x1 $lane_y1 [llength $members] $member_area]
+    puts [format "  region lane %d     %8.2f %8.2f %8.2f %8.2f, %d cells (%d registers), %.0f um2" \
+      $lane $lane_x0 $lane_y0 $lane_x1 $lane_y1 [llength $members] [llength [dict get $lane_registers $lane]] $member_area]
     set lane_x1 $lane_x0
   }
 }

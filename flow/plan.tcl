@@ -15,7 +15,7 @@ set ::plan_halo_x 15.0
 set ::plan_halo_y 8.0
 
 # Clipper lanes of the two-lane derivative, each in a region filled to this fraction
-set ::plan_lane_utilization 0.55
+set ::plan_lane_utilization [expr { [info exists ::env(CFR_LANE_UTILIZATION)] ? $::env(CFR_LANE_UTILIZATION) : 0.60 }]
 
 # Tie cells: the library's fan-out limit, and the half-perimeter of the pins that one tie serves
 set ::plan_tie_fanout 8

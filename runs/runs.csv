@@ -1,31 +1,31 @@
-run,commit,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),routing overflow,DRC markers,area (um2),record
-synthesis 1,5eebc9f,synthesis,+0.18 (layout estimate); -1.09 (no repair buffers),-186 (no repair buffers),not timed,,,1803048 (cells and macros),runs/synthesis.rst
-placement stand-in,7e1578a,global route,+1.00,0,,0,,,runs/floorplan.rst
-placement real first,7e1578a,global route,+0.12,0,,0,,,runs/floorplan.rst
-placement real final,9da8d28,global route,+0.29 (placement); +0.83 (after stock tree and global route),0,-0.69 before the tree; met after,0,,,runs/floorplan.rst
-routing run 1,5f26e24,GDS,+0.477,0,+0.020,0,0 (router),1966685,runs/routing.rst
-routing run 2,5f26e24,GDS,+0.471,0,+0.062,0,0 (router),1966930,runs/routing.rst
-routing run 6,5f26e24,GDS,+0.379 (flow -0.12),-5.6 (flow),+0.079,0,0 (router),1979126,runs/routing.rst
-routing run 7,897366d,GDS,+0.432,0,+0.081,0,0 (router),1979126,runs/routing.rst
-routing run 8,897366d,GDS,+0.400,0,+0.054,0,0 (router; main DRC deck clean),1972297,runs/routing.rst
-signoff run 4,fdef092,GDS and whole sign-off,+0.400,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/signoff.rst
-eco and signoff run 5,a6f3c8a,GDS after trunk ECO and whole sign-off,+0.398,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/eco.rst and runs/signoff.rst
-signoff run 6 (release 1.0),e1d8da5,GDS after trunk ECO and whole sign-off from a fresh clone,+0.408,0,+0.080,0,0 (router); 0 (DRC main deck),1978669,runs/signoff.rst
-drc extra rules run 5 layout,a6f3c8a,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
-drc extra rules run 6 layout,e1d8da5,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
-drc density run 6 layout,e1d8da5,DRC density rules (--only drc),,,,,density minima missed on Activ and Metal1 to TopMetal2 (no metal fill),,runs/drc_extra.rst
-signoff run 7 attempt 1 (release 1.1),1b8b8e6,whole sign-off from a fresh clone; stopped at the own trunk check,+0.307,0,+0.056,62 tracks on 40 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1923141,runs/signoff.rst
-signoff run 7 attempt 2 (release 1.1),dc979a5,whole sign-off from a fresh clone; stopped at the own clock slew check,,,,,0 (router); 0 (DRC main deck),,runs/signoff.rst
-signoff run 7 (release 1.1),a9fef28,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views,+0.436,0,+0.072,150 tracks on 41 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1924883,runs/signoff.rst
-drc extra rules run 6 layout second run,e1d8da5,DRC extra rules (--only drc) with a 5.5-hour time-out; finished,,,,,0 markers in all 862 rules in 10668 s; LU.c and LU.c1 finished in 10329 s,,runs/drc_extra.rst
-drc extra rules release 1.1 layouts,1b8b8e6 dc979a5 a9fef28,DRC extra rules (--only drc),,,,,0 markers in all 862 rules on each of the three layouts (26 to 27 minutes),,runs/drc_extra.rst
-power attempt 3,74b106e,GDS after trunk ECO and whole sign-off in the working build (57.30 mW),+0.201,0,+0.052,,0 (router); 0 (DRC main deck),,runs/power.rst
-power attempt 5,uncommitted (1c8ca49 without the nesting rule),GDS after trunk ECO and whole sign-off in the working build (55.75 mW),+0.453,0,+0.030,,0 (router); 0 (DRC main deck),,runs/power.rst
-signoff run 8 (release 1.2),1c8ca49,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views; --release (55.59 mW),+0.342,0,+0.063,134 tracks on 29 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1933873,runs/signoff.rst
-drc extra rules release 1.2 layout,1c8ca49,DRC extra rules (--only drc),,,,,0 markers in all rules of the main deck and extra rules in 3428 s at -j 2 on a loaded machine,,runs/drc_extra.rst
-spares build 1,uncommitted (spares and gate copies),GDS after trunk ECO; sign-off slack and electrical in the working build (slew 0.818 ns on a register's output net),+0.694,0,+0.048,,0 (router),,runs/signoff.rst
-spares build 2,uncommitted (build 1 and a 10% slew margin),GDS after trunk ECO; sign-off electrical failed (slew 0.949 ns); register clocks 0.311 ns apart,,,,,0 (router),,runs/routing.rst
-spares build 3,uncommitted (build 2 and bay buffers),GDS after trunk ECO; sign-off electrical failed (slew 0.897 ns behind a hold delay cell); register clocks 0.253 ns apart,,,,,0 (router),,runs/routing.rst
-spares build 4,uncommitted (build 3 and slew repair after the hold repair),GDS after trunk ECO; sign-off slack electrical clocks passed,+0.516,0,+0.064,,0 (router),,runs/signoff.rst
-signoff run 9 (release 1.3),f7625c7,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views (55.72 mW),+0.516,0,+0.064,135 tracks on 27 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
-signoff run 10 (release 1.4),9be675f,metal-only ECO on the release 1.3 base built from f7625c7; whole sign-off from a fresh clone with base layers pins and outline frozen; own checks views cross equivalence and mask comparison (55.73 mW),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+run,level,commit,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),routing overflow,DRC markers,area (um2),record
+synthesis 1,cfr,5eebc9f,synthesis,+0.18 (layout estimate); -1.09 (no repair buffers),-186 (no repair buffers),not timed,,,1803048 (cells and macros),runs/synthesis.rst
+placement stand-in,cfr,7e1578a,global route,+1.00,0,,0,,,runs/floorplan.rst
+placement real first,cfr,7e1578a,global route,+0.12,0,,0,,,runs/floorplan.rst
+placement real final,cfr,9da8d28,global route,+0.29 (placement); +0.83 (after stock tree and global route),0,-0.69 before the tree; met after,0,,,runs/floorplan.rst
+routing run 1,cfr,5f26e24,GDS,+0.477,0,+0.020,0,0 (router),1966685,runs/routing.rst
+routing run 2,cfr,5f26e24,GDS,+0.471,0,+0.062,0,0 (router),1966930,runs/routing.rst
+routing run 6,cfr,5f26e24,GDS,+0.379 (flow -0.12),-5.6 (flow),+0.079,0,0 (router),1979126,runs/routing.rst
+routing run 7,cfr,897366d,GDS,+0.432,0,+0.081,0,0 (router),1979126,runs/routing.rst
+routing run 8,cfr,897366d,GDS,+0.400,0,+0.054,0,0 (router; main DRC deck clean),1972297,runs/routing.rst
+signoff run 4,cfr,fdef092,GDS and whole sign-off,+0.400,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/signoff.rst
+eco and signoff run 5,cfr,a6f3c8a,GDS after trunk ECO and whole sign-off,+0.398,0,+0.054,0,0 (router); 0 (DRC main deck),1972297,runs/eco.rst and runs/signoff.rst
+signoff run 6 (release 1.0),cfr,e1d8da5,GDS after trunk ECO and whole sign-off from a fresh clone,+0.408,0,+0.080,0,0 (router); 0 (DRC main deck),1978669,runs/signoff.rst
+drc extra rules run 5 layout,cfr,a6f3c8a,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
+drc extra rules run 6 layout,cfr,e1d8da5,DRC extra rules (--only drc),,,,,0 markers in 290 rules; LU.c and LU.c1 not finished (time-out),,runs/drc_extra.rst
+drc density run 6 layout,cfr,e1d8da5,DRC density rules (--only drc),,,,,density minima missed on Activ and Metal1 to TopMetal2 (no metal fill),,runs/drc_extra.rst
+signoff run 7 attempt 1 (release 1.1),cfr,1b8b8e6,whole sign-off from a fresh clone; stopped at the own trunk check,+0.307,0,+0.056,62 tracks on 40 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1923141,runs/signoff.rst
+signoff run 7 attempt 2 (release 1.1),cfr,dc979a5,whole sign-off from a fresh clone; stopped at the own clock slew check,,,,,0 (router); 0 (DRC main deck),,runs/signoff.rst
+signoff run 7 (release 1.1),cfr,a9fef28,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views,+0.436,0,+0.072,150 tracks on 41 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1924883,runs/signoff.rst
+drc extra rules run 6 layout second run,cfr,e1d8da5,DRC extra rules (--only drc) with a 5.5-hour time-out; finished,,,,,0 markers in all 862 rules in 10668 s; LU.c and LU.c1 finished in 10329 s,,runs/drc_extra.rst
+drc extra rules release 1.1 layouts,cfr,1b8b8e6 dc979a5 a9fef28,DRC extra rules (--only drc),,,,,0 markers in all 862 rules on each of the three layouts (26 to 27 minutes),,runs/drc_extra.rst
+power attempt 3,cfr,74b106e,GDS after trunk ECO and whole sign-off in the working build (57.30 mW),+0.201,0,+0.052,,0 (router); 0 (DRC main deck),,runs/power.rst
+power attempt 5,cfr,uncommitted (1c8ca49 without the nesting rule),GDS after trunk ECO and whole sign-off in the working build (55.75 mW),+0.453,0,+0.030,,0 (router); 0 (DRC main deck),,runs/power.rst
+signoff run 8 (release 1.2),cfr,1c8ca49,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views; --release (55.59 mW),+0.342,0,+0.063,134 tracks on 29 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1933873,runs/signoff.rst
+drc extra rules release 1.2 layout,cfr,1c8ca49,DRC extra rules (--only drc),,,,,0 markers in all rules of the main deck and extra rules in 3428 s at -j 2 on a loaded machine,,runs/drc_extra.rst
+spares build 1,cfr,uncommitted (spares and gate copies),GDS after trunk ECO; sign-off slack and electrical in the working build (slew 0.818 ns on a register's output net),+0.694,0,+0.048,,0 (router),,runs/signoff.rst
+spares build 2,cfr,uncommitted (build 1 and a 10% slew margin),GDS after trunk ECO; sign-off electrical failed (slew 0.949 ns); register clocks 0.311 ns apart,,,,,0 (router),,runs/routing.rst
+spares build 3,cfr,uncommitted (build 2 and bay buffers),GDS after trunk ECO; sign-off electrical failed (slew 0.897 ns behind a hold delay cell); register clocks 0.253 ns apart,,,,,0 (router),,runs/routing.rst
+spares build 4,cfr,uncommitted (build 3 and slew repair after the hold repair),GDS after trunk ECO; sign-off slack electrical clocks passed,+0.516,0,+0.064,,0 (router),,runs/signoff.rst
+signoff run 9 (release 1.3),cfr,f7625c7,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views (55.72 mW),+0.516,0,+0.064,135 tracks on 27 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 10 (release 1.4),cfr,9be675f,metal-only ECO on the release 1.3 base built from f7625c7; whole sign-off from a fresh clone with base layers pins and outline frozen; own checks views cross equivalence and mask comparison (55.73 mW),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
