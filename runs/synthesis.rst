@@ -245,3 +245,99 @@ first 488 gates for 1,776 bits, of which 256 two-bit gates sat on the class
 table, then 239 for 1,285 bits once the class table had a gate of its own in
 the RTL, and 202 for 1,088 once registers behind the RTL's gates took no
 second gate.
+
+Two-lane derivative
+-------------------
+
+The derivative ``cfr2l`` is the RTL of the tree built with its own product
+package (two lanes, ``ITER_MAX`` 93), by the same synthesis script and
+settings as release 1.4. Both netlists came from ``make synth`` and
+``make synth-units`` with ``LEVEL=cfr`` and ``LEVEL=cfr2l`` on commit
+``b80abeb``'s RTL, which differs from ``36f2799``'s only in comments. The
+one-lane netlist is byte for byte the one that release 1.4's RTL gave before
+the product constants moved out of the common package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cfr``, one lane
+     - ``cfr2l``, two lanes
+   * - logic cells, flat netlist
+     - 33,623
+     - 42,371
+   * - registers, flat netlist
+     - 5,478
+     - 7,159
+   * - cells by the sign-off size check (limit)
+     - 34,456 (57,000)
+     - 43,439 (70,000)
+   * - standard-cell area, flat netlist (um2)
+     - 554,053
+     - 712,238
+
+By unit, from the build that keeps each unit's boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``cfr`` cells
+     - ``cfr2l`` cells
+     - ``cfr2l`` registers
+   * - ``cfr_fft_engine``
+     - 18,546
+     - 19,185
+     - 1,480
+   * - ``cfr_clipper``
+     - 8,963
+     - 17,530
+     - 3,749
+   * - ``cfr_reg_file``
+     - 3,267
+     - 3,290
+     - 665
+   * - ``cfr_output``
+     - 691
+     - 715
+     - 125
+   * - ``cfr_polar_mem``
+     - 486
+     - 486
+     - 408
+   * - ``cfr_loader``
+     - 416
+     - 404
+     - 103
+   * - ``cfr_sequencer``
+     - 363
+     - 372
+     - 86
+   * - ``cfr_reg_port``
+     - 263
+     - 288
+     - 83
+   * - ``cfr_table_mem``
+     - 284
+     - 188
+     - 152
+   * - ``cfr_bank_mem``
+     - 102
+     - 102
+     - 85
+   * - ``cfr_top``
+     - 51
+     - 57
+     - 4
+   * - total
+     - 33,432
+     - 42,617
+     - 6,940
+
+The second lane costs 8,567 cells in the clipper, close to the 8,999 that a
+lane measured at release 1.1, and the FFT engine, which holds the bank
+crossbars, grows by 639 cells. The derivative lands within
+1% of the plan's estimate of about 43,000 cells and at 62% of the ceiling
+of 70,000. Against the requirements' own estimate of 35,000 cells for two
+lanes it is 21% larger, as the one-lane block is 18% above 28,500, and the
+clipper and the FFT engine hold most of the difference, as at release 1.0.
