@@ -94,6 +94,34 @@ foreach port {core_clk reg_clk} {
   }
 }
 
+# Long trunk levels
+# The tree builder sized some long trunk levels small: on the two-lane die a buf_2 drove 700 um to
+# the next level, and its slew after routing was 0.58 ns against the clock limit of 0.4 ns. Every
+# trunk buffer whose net spans more than 200 um becomes the largest.
+set upsized 0
+foreach net [clock_trunk_nets] {
+  set xs {}
+  set ys {}
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    lassign [plan_inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $span > 200.0 && [[$driver getMaster] getName] != "sg13g2_buf_16" } {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    incr upsized
+  }
+}
+puts "Trunk buffers upsized for their span: $upsized"
+
 # Port buffers
 # The scan chains are stitched after the ports got their buffers, so a chain whose first flop sits
 # by its port starts straight at the port. Every data input that meets logic gets its buffer here.

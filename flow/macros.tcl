@@ -190,7 +190,9 @@ if { [dict size $lane_registers] > 1 && $::plan_lane_utilization > 0 } {
   set other_cone [lane_fanin $other_registers]
   set lane_y0 [snap_up_y [expr { $south_pin_y + $::plan_pin_band }]]
   set lane_y1 [snap_down_y [expr { $north_pin_y - $::plan_pin_band }]]
-  set lane_x1 [expr { $east_x - $::plan_halo_x }]
+  # Half a channel stays free west of the polar pair, where the modulator channel's wires and the
+  # polar stores' pins meet; with the lane against the macros' halo, 130 tracks too few were left there.
+  set lane_x1 [expr { $east_x - $::plan_halo_x - $half_channel }]
   foreach lane [lsort -integer [dict keys $lane_registers]] {
     set members [dict get $lane_registers $lane]
     dict for {name inst} [lane_fanin $members] {
