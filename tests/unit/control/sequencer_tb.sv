@@ -210,6 +210,9 @@ module tb;
         fail("idle while a symbol is computed");
       end
       if (streaming != stream_active) fail("streaming");
+      if (int'(iter_count) != last_iter_count) begin
+        fail($sformatf("ITER_COUNT %0d, expected %0d", iter_count, last_iter_count));
+      end
       ready_unstreamed = symbol_ready(cur) && !sym_streamed[cur];
 
       // Registered results of the previous decision
@@ -507,6 +510,11 @@ module tb;
     wait_cycles(5);
     rst_n = 1'b1;
     wait_cycles(5);
+
+    // Command outputs at their reset values, none unknown
+    if (cmd_valid !== 1'b0 || cmd_op !== 3'(OP_LOAD) || cmd_half !== 1'b0 || cmd_abort !== 1'b0) begin
+      fail($sformatf("command %b op %0d half %b abort %b after reset", cmd_valid, cmd_op, cmd_half, cmd_abort));
+    end
 
     // Run cleared: strobes start nothing and report nothing
     if (!idle) fail("not idle after reset");

@@ -235,6 +235,22 @@ module tb_fft;
     for (int s = 1; s < 5; s++) allow_history[s] <= allow_history[s-1];
   end
 
+  // A bank's macro is enabled only in the cycle after a request to it
+  for (genvar b = 0; b < 4; b++) begin : g_enable_check
+    logic rd_req_q = 1'b0;
+    logic wr_req_q = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst_n && (g_bank[b].u_bank.u_macro.A_MEN !== rd_req_q || g_bank[b].u_bank.u_macro.B_MEN !== wr_req_q)) begin
+        $error("bank %0d macro enabled %b %b after requests %b %b", b, g_bank[b].u_bank.u_macro.A_MEN,
+               g_bank[b].u_bank.u_macro.B_MEN, rd_req_q, wr_req_q);
+        errors++;
+      end
+      rd_req_q <= rst_n && g_bank[b].u_bank.rd_req;
+      wr_req_q <= rst_n && g_bank[b].u_bank.wr_req;
+    end
+  end
+
   // Bank access from the testbench
   function automatic logic [1:0] bank_of(input int position);
     logic [10:0] p;
