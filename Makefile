@@ -340,8 +340,8 @@ power-report:
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks/$(LEVEL)
 
-.PHONY: checks check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
-checks: check-clock-nets check-clock-slew check-derate check-reset-x check-scan-shift
+.PHONY: checks check-clock-nets check-clock-slew check-clock-spread check-derate check-reset-x check-scan-shift
+checks: check-clock-nets check-clock-slew check-clock-spread check-derate check-reset-x check-scan-shift
 
 check-clock-nets:
 	python3 scripts/check_clock_nets.py --def $(FINAL_DEF) --report $(CHECKS_DIR)/clock_nets.txt
@@ -350,6 +350,11 @@ check-clock-nets:
 check-clock-slew:
 	CLOCK_SLEW_NETLIST=$(FINAL_NETLIST) CLOCK_SLEW_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/clock_slew \
 	  sta -no_init -no_splash -exit scripts/check_clock_slew.tcl
+
+# Spread of the registers' clock arrival over the core and within each clipper lane
+check-clock-spread:
+	CLOCK_SPREAD_NETLIST=$(FINAL_NETLIST) CLOCK_SPREAD_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/clock_spread \
+	  sta -no_init -no_splash -exit scripts/check_clock_spread.tcl
 
 check-derate:
 	python3 scripts/check_derate.py --out $(CHECKS_DIR)/derate

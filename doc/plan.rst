@@ -730,15 +730,19 @@ least 64 iterations a symbol.
 
 Size. Release 1.4 synthesizes to 33,805 logic cells with one lane, and a lane
 measured 8,999 cells at release 1.1, so we expect the derivative near 43,000.
-It synthesizes to @@SYNTH_CELLS@@ logic cells. Sign-off caps synthesis at
+It synthesizes to 42,371 (``runs/synthesis.rst``, Two-lane derivative) logic cells. Sign-off caps synthesis at
 70,000, twice the requirements' estimate of 28,500 + 6,500.
 
 Outline. The rule is the one-lane block's (Floorplan and RTL freeze, above).
 The outline is 1.3:1 with the long side east-west, at 52% over the core less
 the 200 x 200 um keep-out in the northeast corner. Standard cells, the tie
 cells that stay, the scan twins, the spares and the macros are counted, and
-``flow/outline.tcl`` derives it from the netlist. The second lane should add
-about 330,000 um2 of core, for a die near 2,290 x 1,760 um.
+``flow/outline.tcl`` derives it from the netlist. We expected the second
+lane to add about 330,000 um2 of core, for a die near 2,290 x 1,760 um. The
+two-lane netlist has 712,379 um2 of standard cells, 1,015 shared ties and
+7,154 scan twins, and with spares and macros it totals 2,063,307 um2, so the
+rule gives a core of 2284.32 x 1750.14 um (463 rows) at 52.08%
+(``runs/cfr2l.rst``, Outline and lane regions).
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +752,10 @@ about 330,000 um2 of core, for a die near 2,290 x 1,760 um.
      - ``cfr2l``
    * - die
      - 2201.28 x 1693.44 um
-     - @@DIE_W@@ x @@DIE_H@@ um
+     - 2304.48 x 1772.82 um
    * - die area
      - 3,727,736 um2
-     - @@DIE_AREA@@ um2
+     - 4,085,428 um2
 
 Placement. The macro ring keeps its order and its orientations, and the rows
 and pairs move out with the outline. The two lanes sit side by side between
@@ -767,7 +771,7 @@ clock slew limit of 0.4 ns and the SRAM clock lead (Clocks, above) apply as on
 the one-lane block.
 
 Scan. The eight ``core_clk`` chains are balanced within one flop, at about
-930 flops each with two lanes (@@SCAN_CHAIN@@ on the layout). The ``reg_clk``
+930 flops each with two lanes (884 or 885 on the layout, 7,074 flops in all). The ``reg_clk``
 chain holds that domain alone, under 90 flops. Nine chains balanced within one
 flop cannot hold, because no chain crosses a domain and the ``reg_clk`` domain
 is that small.
@@ -775,4 +779,8 @@ is that small.
 Spares. The rule of Spare cells (above) is derived again for the new outline.
 The groups stand on a grid such that the four around any point of the band
 lie within the 420 um reach, and they take about 1.85% of the cell area. On
-``cfr2l`` that gives @@SPARES@@.
+``cfr2l`` five columns would leave 444 um from a point of the band to the
+four groups around it, so the grid has six columns (381 um apart) and three
+rows (431 um apart), 406 um, and the strip's group makes 19. That is 684
+cells and 15,996 um2, 2.2% of the standard-cell area, a little above the
+one-lane share because the columns come in whole numbers.

@@ -58,7 +58,12 @@ foreach gate [$block getInsts] {
       incr count
     }
   }
-  if { $count >= $largest_leaf } {
+  # A gate that drives a leaf itself does so with its own small output, so a gate more than
+  # 40 um from its sinks' centre moves there: on the two-lane die one drove five registers 275 um
+  # away, at 0.21 ns of clock slew at the typical corner against 0.15 ns.
+  lassign [plan_inst_center $gate] gx gy
+  set far [expr { abs($gx - $sinks_x / max($count, 1)) + abs($gy - $sinks_y / max($count, 1)) > 40.0 }]
+  if { $count >= $largest_leaf || ($count > 0 && $far) } {
     lassign [plan_master_size $gate] width height
     $gate setLocation [plan_dbu [expr { $sinks_x / $count - $width / 2.0 }]] [plan_dbu [plan_snap_y [expr { $sinks_y / $count }]]]
   }
@@ -110,6 +115,68 @@ foreach gate [$block getInsts] {
     incr copies
   }
 }
+
+# Lane gate copies
+# A clipper lane of the two-lane derivative fills a column 1,100 um tall, and the tree under its one
+# gate ran 0.19 ns from its first to its last register, against 0.15 ns for a lane. The gate gets a
+# copy for every band of about 400 um of its column, each at the middle of its band's registers.
+set lane_copies 0
+foreach gate [$block getInsts] {
+  if { ![regexp {^u_clipper\.lanes\\?\[(\d+)\\?\]\.u_lane\.u_clock_gate} [$gate getName] -> lane]
+       || ![string match *lgcp* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list [lindex [plan_inst_center [$iterm getInst]] 1] $iterm]
+    }
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set low [lindex $sinks 0 0]
+  set high [lindex $sinks end 0]
+  if { $::plan_lane_gate_band <= 0 } {
+    continue
+  }
+  set bands [expr { int(ceil(($high - $low) / $::plan_lane_gate_band)) }]
+  if { $bands < 2 } {
+    continue
+  }
+  set total [llength $sinks]
+  for { set band 0 } { $band < $bands } { incr band } {
+    set members [lrange $sinks [expr { $band * $total / $bands }] [expr { ($band + 1) * $total / $bands - 1 }]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [plan_inst_center [[lindex $member 1] getInst]] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / [llength $members] }]
+    set y [plan_snap_y [expr { $sum_y / [llength $members] }]]
+    if { $band == 0 } {
+      $gate setLocation [plan_dbu $x] [plan_dbu $y]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_band$band"]
+    set branch [odb::dbNet_create $block "[$output getName]_band$band"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $branch
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $copy setLocation [plan_dbu $x] [plan_dbu $y]
+    $copy setPlacementStatus PLACED
+    incr lane_copies
+  }
+  puts [format "Clock gate %s of lane %s: %d bands over %.0f um" [$gate getName] $lane $bands [expr { $high - $low }]]
+}
+puts "Lane gate copies: $lane_copies"
 
 # Bay buffers
 # The tree builder's top levels span the die as if the macros were not there, and one branch went

@@ -14,7 +14,12 @@ set ::plan_register_band 25.0
 set ::plan_halo_x 15.0
 set ::plan_halo_y 8.0
 
-# Clipper lanes of the two-lane derivative, each in a region filled to this fraction
+# Skew that the tree builder may spend on the sinks of a tree
+set ::plan_tree_skew [expr { [info exists ::env(CFR_TREE_SKEW)] ? $::env(CFR_TREE_SKEW) : 0.2 }]
+
+# Clipper lanes of the two-lane derivative, each in a region filled to this fraction, and its clock
+# gate copied for every band of this height of the region (0 for none)
+set ::plan_lane_gate_band [expr { [info exists ::env(CFR_LANE_GATE_BAND)] ? $::env(CFR_LANE_GATE_BAND) : 0 }]
 set ::plan_lane_utilization [expr { [info exists ::env(CFR_LANE_UTILIZATION)] ? $::env(CFR_LANE_UTILIZATION) : 0.60 }]
 
 # Tie cells: the library's fan-out limit, and the half-perimeter of the pins that one tie serves

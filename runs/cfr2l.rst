@@ -1,0 +1,156 @@
+Two-lane derivative runs
+========================
+
+``cfr2l`` is the RTL of the tree with the two-lane product package, laid out
+from scratch by the same flow as the one-lane block with the level's own
+settings (``LEVEL=cfr2l``). Every figure here names its run. The experiments
+ran in variants of their own (``build/flow/results/ihp-sg13g2/cfr2l/VARIANT``)
+from the same netlist, through placement, the clock tree and global routing.
+
+Bench
+-----
+
+The locked testbench ran on ``cfr2l`` with ``signoff run signoff/cfr2l.toml
+--only lock,design,bench`` on commit ``27f5798``. It printed
+``clip_lanes 2``, 7,325 cycles an iteration and 64 iterations, and nine of its
+ten runs passed. The late run fails::
+
+    fail run/test=late: BENCH FAIL at 6016961.2 ns, cycle 716475: symbol #1 (saturate 0)
+      stream position 0 (sample 1936): env 042b phase 1e34, expected env 0439 phase 1ec8
+
+That run streams the vector case ``saturate``, whose ``ITERATIONS`` of 255
+saturates at ``ITER_MAX``. The case's expected samples were made with 81
+iterations, the one-lane value, and ``cfr2l`` runs 93, the value that its own
+measured period gives (Spikenard-CFR plan, Two-lane derivative). The model
+gives 1,943 of the symbol's 2,048 body samples different between 81 and 93
+iterations. The vectors and the bench are locked, so the run stays a listed
+miss (``signoff/pending``). The sign-off command measures coverage and mutants
+only when every run passes, so ``signoff/cfr2l_coverage.toml`` measures them
+on the nine runs that pass: lines 98.80% (984 of 996), branches 98.29% (402 of
+409), mutants 26 of 30 over all modules and 16 of 20 in control. The eight
+survivors are written up in ``tb/README.rst``, Two-lane draw. The clipper's
+unit bench passes at two lanes (``tests/unit/clipper/files_2l.f``).
+
+Outline and lane regions
+------------------------
+
+The outline script printed, for the two-lane netlist::
+
+    standard cells              712378.8 um2
+    shared ties ( 1015)             7366.5 um2
+    scan twins ( 7154 flops)     103841.7 um2
+    spare cells                  15995.8 um2
+    their tie cells               2039.4 um2
+    macros                     1221684.9 um2
+    total                      2063307.1 um2
+    core 2284.32 x 1750.14 um (463 rows), die 2304.48 x 1772.82 um, ratio 1.300
+    utilization over core less keep-out 52.08%
+    north row 1847.62 um long, 231.78 um short of the keep-out's halo
+
+The die is 4,085,428 um2, 357,692 um2 more than release 1.4's. Six columns of
+spare groups keep the four groups around any point within 406 um (five would
+give 444 um, over the reach of 420 um): 684 spare cells in 19 groups,
+15,996 um2, 2.2% of the standard-cell area.
+
+Each lane's logic sits in a region of its own. Synthesis names the registers
+of a lane but not its combinational cells, and the first placements showed
+what follows from that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - lane regions
+     - global routing demand (tracks)
+     - congestion (overflow sum)
+     - result
+   * - ``free``
+     - none
+     - 415,955
+     - 84
+     - routed; the lanes' registers spread over the whole band
+   * - first ``base``
+     - registers and named cells (4,125 and 3,311), 55%
+     - 711,733
+     - 52,732
+     - failed global routing at the polar pair's west side
+   * - ``l70``
+     - the same at 70%
+     - 698,604
+     - 61,550
+     - failed
+   * - ``cone70``
+     - each lane's fan-in cone too (10,970 and 10,150 cells), 70%
+     - 509,938
+     - 7,199
+     - failed
+   * - ``cone60``
+     - the same at 60%
+     - 514,990
+     - 4,454
+     - routed globally, 130 tracks short at the modulator channel's mouth in detailed routing
+   * - ``gap80``
+     - the same, ending half a channel (80 um) west of the polar pair
+     - 504,179
+     - 21
+     - routed
+
+The placer keeps other cells out of a region, so with the registers alone the
+lanes' own logic was pushed out of its regions and away from its registers
+(1,627 long-wire buffers east of the polar pair's west edge against 390
+without regions). A lane now takes every combinational cell in the fan-in of
+its registers that no other register or macro reaches. Against the polar pair
+the lane's region filled the mouth of the modulator channel, where the polar
+stores' pins and the output wires meet, so the region now ends half a channel
+short of it. The regions of the final variant, from the floorplan log::
+
+    region lane 0      1084.80   332.64  1414.60  1436.40, 10970 cells (2079 registers), 218316 um2
+    region lane 1       798.24   332.64  1084.80  1436.40, 10150 cells (1672 registers), 189478 um2
+
+Placed timing at the slow corner, with scan flops, clock gates, the derates
+and the uncertainty in the constraints and the flow's placement estimate
+(``3_detailed_place.rpt``), was +0.06 ns of worst setup slack in the final
+variant, +0.24 ns on ``free``, +0.05 ns on ``l70`` and -0.18 ns on ``cone60``
+(total -2.55 ns), all within the 5% of the period (0.42 ns) that the placed
+design may miss by. After the clock tree the flow's repair left +0.021 ns on the first
+``base`` and +0.108 ns on ``free``; the worst paths were the register
+port's write-data registers from the scan inputs, which the flow's single
+constraint set times in one mode and sign-off's modes never time. No RTL
+change was needed for timing.
+
+Scan
+----
+
+The chains are cut at ``i * n / 8`` of the flops in order of bearing. The
+first placement cut them at multiples of the rounded-up eighth, which gave
+885 flops on seven chains and 879 on the last, and the floorplan check now
+fails chains more than one flop apart. The final placement has chains of 884
+and 885 flops (7,074 ``core_clk`` flops) and the ``reg_clk`` chain of 80.
+
+First full pass, cfr2l run 1
+----------------------------
+
+``make eco LEVEL=cfr2l`` on commit ``0f8a37f`` took 2 minutes 36 seconds on
+10 cores from the netlist to the GDS with the trunk rule applied, and the
+router ended with 0 violations. ``signoff run signoff/cfr2l.toml -j 10``
+then took 11 minutes::
+
+    PASS  equiv        6 of 6 items passed, 95 s
+    PASS  slack        39 of 39 items passed, 120 s
+    FAIL  clocks       14 of 16 items passed, 213 s
+            fail slew/func/typ_1p20V_25C: 214.94 ps (at most 150), u_twiddle1.we_q$_DFFE_PP_/CLK; 32 of 7159 pins over
+    FAIL  gatesim      18 of 20 items passed, 328 s
+            fail synth/test=late, final/test=late (the bench's late run)
+    PASS  ir           2 of 2 items passed, 533 s
+    PASS  drc          3 of 3 items passed, 641 s
+    PASS  goals        4 of 4 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cfr2l: run once with --record, and commit it
+    SIGNOFF FAIL cfr2l (not signed off): 24 passed; failed: gatesim, clocks, record; open: bench, coverage, mutants
+
+LVS, DRC on the main deck, antenna, routing, grid, IR, power, equivalence,
+crossings, placement, parasitics, corners and the timing checks passed. The
+own clock spread check (``make check-clock-spread``, late arrivals at the slow
+corner) read 0.654 ns over the core registers (1.760 ns at
+``u_bank1.wr_en_q`` to 2.415 ns in lane 1), 0.241 ns in lane 0 and 0.230 ns in
+lane 1, against 0.28 and 0.15 ns.
