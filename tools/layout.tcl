@@ -5,8 +5,8 @@
 # inside the port budgets' window around the mean clock arrival. With -latency_as_skew the builder
 # turns the pin latencies into real skew and then removes them; any other tree builder would keep
 # them and time the pins as ideal.
-proc layout_tree_options { lead_ns } {
-  append ::env(CTS_ARGS) " -max_skew 0.2 -latency_as_skew"
+proc layout_tree_options { lead_ns {max_skew_ns 0.2} } {
+  append ::env(CTS_ARGS) " -max_skew $max_skew_ns -latency_as_skew"
   set pins [get_pins -of_objects [get_cells -hierarchical *.u_macro] -filter "name =~ *_CLK && name !~ *BIST*"]
   set_clock_latency [expr { -$lead_ns }] $pins
   puts "Memory clock pins built $lead_ns ns early: [llength $pins]"
