@@ -52,6 +52,14 @@ ifeq ($(CFR_LEVEL),cfr2l)
 export CFR_SPARE_COLUMNS = 6
 endif
 
+# On cfr2l the tree builder left the lanes' gated branches 0.3 ns behind the ungated registers, so
+# the standing tree is evened out before timing repair, in rounds judged by skew toward 0.15 ns
+# (a register spread of 0.54 ns fell to 0.34 ns in the flow's report, runs/cfr2l.rst).
+ifeq ($(CFR_LEVEL),cfr2l)
+export CFR_TREE_EVEN = skew
+export CFR_TREE_EVEN_SKEW = 0.15
+endif
+
 # Placement
 # Pin constraints are not kept in the database, so they are set just before the pins are placed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl
@@ -78,7 +86,7 @@ export SLEW_MARGIN = 10
 # CTS_ARGS replaces the flow's separate tree settings, so Liberty's fanout limit of 8 is repeated here
 # as a flag. The tree builder needs no buffer distance on this kit; at 100 um it built core_clk 34
 # levels deep. The trunk gets its own rule in cts.tcl, so the builder applies none.
-export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none $(CFR_CTS_ARGS)
 export PRE_CTS_TCL = $(CFR_FLOW)/cts_setup.tcl
 # Hold into the SRAMs needs a margin beyond the flow's estimate.
 export HOLD_SLACK_MARGIN = 0.1

@@ -250,6 +250,10 @@ puts "Clock repeaters beside macros: $repeaters"
 set ::clock_tree_built 1
 read_sdc $::env(CFR_SDC)
 estimate_parasitics -placement
+if { $::plan_tree_even != "none" } {
+  layout_even_tree $::plan_tree_even_skew $::plan_tree_even 4
+  clock_report
+}
 repair_timing_helper
 detailed_placement
 

@@ -14,8 +14,11 @@ set ::plan_register_band 25.0
 set ::plan_halo_x 15.0
 set ::plan_halo_y 8.0
 
-# Skew that the tree builder may spend on the sinks of a tree
+# Skew that the tree builder may spend on the sinks of a tree, and what the rounds that even the
+# standing tree out are judged by (none for no such rounds)
 set ::plan_tree_skew [expr { [info exists ::env(CFR_TREE_SKEW)] ? $::env(CFR_TREE_SKEW) : 0.2 }]
+set ::plan_tree_even [expr { [info exists ::env(CFR_TREE_EVEN)] ? $::env(CFR_TREE_EVEN) : "none" }]
+set ::plan_tree_even_skew [expr { [info exists ::env(CFR_TREE_EVEN_SKEW)] ? $::env(CFR_TREE_EVEN_SKEW) : $::plan_tree_skew }]
 
 # Clipper lanes of the two-lane derivative, each in a region filled to this fraction, and its clock
 # gate copied for every band of this height of the region (0 for none)

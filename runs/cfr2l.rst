@@ -154,3 +154,92 @@ own clock spread check (``make check-clock-spread``, late arrivals at the slow
 corner) read 0.654 ns over the core registers (1.760 ns at
 ``u_bank1.wr_en_q`` to 2.415 ns in lane 1), 0.241 ns in lane 0 and 0.230 ns in
 lane 1, against 0.28 and 0.15 ns.
+
+Two causes of pass 1's misses went into the flow before the next pass. A
+clock gate that synthesis made for five registers of ``u_twiddle1`` stood
+275 um from them and drove the leaf with its own small output, hence the
+clock slew at the typical corner: every clock gate more than 40 um from its
+registers' centre now moves there before the tree is built. We also tried,
+in variants through global routing, copies of each lane's gate for every
+400 um band of its column and a tighter skew limit for the tree builder
+(0.08 ns). Neither brought the lanes' spread under 0.15 ns in the flow's
+report (0.165 to 0.33 ns), so both stay off.
+
+First full pass, cfr2l run 2
+----------------------------
+
+``make signoff-cfr2l SIGNOFF_ALL_CORES=12`` on commit ``102ad86`` rebuilt the
+layout (2 minutes 27 seconds on 10 cores, 0 router violations), ran the whole
+sign-off (12 minutes), the own checks and the hand-off views::
+
+    FAIL  clocks       15 of 16 items passed, 172 s
+            fail port_skew/func/slow_1p08V_125C/core_clk: 0.55913 ns (at most 0.5),
+              u_loader.dropping$_DFF_PP1_/CLK at 1.23, mean 1.789; 1 of 149 port registers over
+    OPEN  gatesim      18 of 20 items passed, 228 s
+    ERROR record       0 of 1 items passed, 0 s  [open: no run of cfr2l is recorded yet]
+    SIGNOFF FAIL cfr2l (not signed off): 24 passed; failed: clocks; open: bench, coverage, mutants, gatesim, record
+
+The clock slew at the typical corner now passes (139 ps against 150). The
+own checks gave::
+
+    clock trunk check: PASS (0 segments outside the rule, 0 pieces below double spacing)
+    MISS slow/func: 2 clock pins over 0.4 ns, worst 0.425 ns at clkbuf_leaf_0_core_clk/A
+    clock slew check: FAIL
+    MISS core_clk: spread 0.9100 ns over 0.280 ns, u_loader.dropping$_DFF_PP1_/CLK to
+      u_clipper.lanes[0].u_lane.u_vector.step[9].x_q[5]$_DFF_P_/CLK
+    MISS lane 0: spread 0.2937 ns over 0.150 ns
+    MISS lane 1: spread 0.2249 ns over 0.150 ns
+    clock spread check: FAIL
+    derate check: PASS
+    reset check: PASS (log build/checks/cfr2l/reset_x/sim.log)
+    scan shift check: PASS
+
+and the views were written and read back (LEF, Liberty, both modes' SDC, and
+the spare list with 684 spares in 19 groups).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+   * - setup slack, slow, func; shift
+     - +0.459 ns; +3.009 ns
+     - +0.326 ns; +2.674 ns
+   * - hold slack, fast, func; shift
+     - +0.041 ns; +0.085 ns
+     - +0.046 ns; +0.060 ns
+   * - clock latency, skew, port-register skew (sign-off, slow)
+     - 2.022, 0.612, 0.317 ns
+     - 1.789, 0.851, 0.559 ns
+   * - worst register clock slew, typical (sign-off)
+     - 215 ps
+     - 139 ps
+   * - spread, core and lanes 0 and 1 (own check, late arrival)
+     - 0.654, 0.241, 0.230 ns
+     - 0.910, 0.294, 0.225 ns
+   * - placed cells, standard-cell area
+     - 53,896, 931,455 um2
+     - 54,102, 934,567 um2
+   * - utilization of the core (sign-off)
+     - 53.86%
+     - 53.93%
+   * - wire length
+     - 3,537,326 um
+     - 3,545,668 um
+   * - power, workload (clock)
+     - 55.23 mW (6.02 mW)
+     - 55.43 mW (6.23 mW)
+   * - IR drop, VDD
+     - 1.61 mV (0.134%)
+     - 1.85 mV (0.154%)
+   * - DRC main deck, LVS, router violations
+     - clean, clean, 0
+     - clean, clean, 0
+
+The clock's misses have one cause: the tree builder leaves the lanes' gated
+branches late and the ungated registers early. The root's first net runs
+from the clock pin at the west edge to two buffers at x = 1,418 um that feed
+the lane, engine and polar-pair gates early, so its far end reaches 0.425 ns
+of slew at the slow corner, and the loader's port register ``dropping``,
+on an ungated branch near the pin, is clocked 0.56 ns before the mean.
