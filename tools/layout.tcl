@@ -12,6 +12,12 @@ proc layout_tree_options { lead_ns {max_skew_ns 0.2} } {
   puts "Memory clock pins built $lead_ns ns early: [llength $pins]"
 }
 
+# The standing tree evened out toward the skew limit, each round judged by judge (skew or
+# worst_slack), before timing repair
+proc layout_even_tree { max_skew_ns judge rounds } {
+  repair_clock_tree -max_skew $max_skew_ns -judge_by $judge -rounds $rounds -more_rounds
+}
+
 # Routing layers of single nets, held by the global and the detailed router
 proc layout_net_layers { nets layers } {
   set_net_routing -layers $layers [get_nets [lmap net $nets { $net getName }]]
