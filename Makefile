@@ -153,7 +153,12 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_SCRIPTS)
 	if [ ! -f $(FLOW_RESULTS)/6_final_pre_eco.def ] || [ $(STAMPS)/route.done -nt $(FLOW_RESULTS)/6_final_pre_eco.def ]; then \
 	  for ext in def odb gds; do cp $(FLOW_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/6_final_pre_eco.$$ext; done; \
 	fi
-	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk > $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
+	# A second attempt keeps the router's tapers on trunk nets whose own pieces broke a rule in the first.
+	rm -f $(FLOW_RESULTS)/6_eco_keep_tapered.txt
+	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk > $(FLOW_LOGS)/eco.log 2>&1 \
+	  || { test -f $(FLOW_RESULTS)/6_eco_keep_tapered.txt \
+	       && $(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk_again >> $(FLOW_LOGS)/eco.log 2>&1; } \
+	  || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
 	# Up to four more rounds for neighbours that the router moved against a wide trunk piece
 	for round in 2 3 4 5; do \
 	  $(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_eco_round_$$round >> $(FLOW_LOGS)/eco.log 2>&1 \
@@ -268,12 +273,15 @@ signoff-cfr:
 	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr/report.json || { echo "cfr not signed off: see $(BUILD)/signoff/cfr/report.json"; exit 1; }
 
 # The derivative: its own layout from the tree, then the own checks and the hand-off views
+# Every own check and the views run even where one check fails, since the derivative is not closed.
 signoff-cfr2l:
 	$(MAKE) --no-print-directory eco synth LEVEL=cfr2l
 	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true
-	$(MAKE) --no-print-directory checks LEVEL=cfr2l
-	$(MAKE) --no-print-directory views LEVEL=cfr2l VIEWS_LAYOUT=$(BUILD)/stamps/cfr2l/eco.done
-	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks LEVEL=cfr2l || { status=1; echo "cfr2l: an own check failed"; }; \
+	$(MAKE) --no-print-directory views LEVEL=cfr2l VIEWS_LAYOUT=$(BUILD)/stamps/cfr2l/eco.done || status=1; \
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
+	exit $$status
 
 # Masks of the ECO layout against the base: only metal and via layers may differ
 PYTHON_EXE ?= python3

@@ -64,7 +64,7 @@ endif
 # Pin constraints are not kept in the database, so they are set just before the pins are placed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(CFR_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(CFR_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CFR_FLOW)/global_placed.tcl
 # Spare cells go in after placement repair, and ties.tcl then shares the tie cells by place, since
 # placement repair leaves many with a single pin.
 export POST_RESIZE_TCL = $(CFR_FLOW)/placed.tcl

@@ -251,7 +251,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CFR_SDC)
 estimate_parasitics -placement
 if { $::plan_tree_even != "none" } {
-  layout_even_tree $::plan_tree_even_skew $::plan_tree_even 4
+  # Register clock pins at most 0.2 ns at the slow corner keep them under sign-off's 0.15 ns at the
+  # typical one; the rounds without this bound left 16 pins at 0.159 ns.
+  layout_even_tree $::plan_tree_even_skew 0.2 $::plan_tree_even 4
   clock_report
 }
 repair_timing_helper

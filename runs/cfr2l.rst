@@ -243,3 +243,39 @@ from the clock pin at the west edge to two buffers at x = 1,418 um that feed
 the lane, engine and polar-pair gates early, so its far end reaches 0.425 ns
 of slew at the slow corner, and the loader's port register ``dropping``,
 on an ungated branch near the pin, is clocked 0.56 ns before the mean.
+
+Run 3: the tree evened out
+--------------------------
+
+The router's rounds that even out a standing clock tree (``layout_even_tree``
+in ``tools/layout.tcl``) ran after the tree was built and before timing
+repair, judged by skew toward 0.15 ns. In variants through global routing the
+flow's report at the tree went from 1.248 to 1.788 ns over the core registers
+(no rounds) to 1.534 to 1.875 ns (toward 0.15 ns); toward 0.1 ns gave 1.503 to
+1.874 ns, and a tree builder limit of 0.1 or 0.15 ns as well raised the
+latency to 2.26 ns and left -0.6 ns of setup after repair. ``make
+signoff-cfr2l`` on commit ``06a35ba``::
+
+    FAIL  electrical   17 of 19 items passed, 81 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst rebuffer50100/A 0.9272 ns (at most 0.8)
+    FAIL  clocks       14 of 16 items passed, 150 s
+            fail slew/func/typ_1p20V_25C: 158.93 ps (at most 150),
+              u_clipper.lanes[0].u_lane.u_vector.step[0].x_q[0]$_DFF_P_/CLK; 16 of 7159 pins over
+    SIGNOFF FAIL cfr2l (not signed off): 23 passed; failed: clocks, electrical; open: bench, coverage, mutants, gatesim, record
+    MISS slow/func: 3 clock pins over 0.4 ns, worst 0.404 ns at clkbuf_2_1_0__00536__u_polar0_channel/A
+    MISS core_clk: spread 0.6889 ns; lane 0 0.2747 ns; lane 1 0.2504 ns
+
+Port-register skew passed (0.421 ns) and sign-off's skew fell from 0.851 to
+0.644 ns, but the rounds resized leaf buffers for delay, and 16 register
+clock pins of lane 0 came to 159 ps at the typical corner. The data slew miss
+is an inverter of timing repair at x = 1,421 um, east of lane 0's region,
+driving 632 um to the next one at x = 789 um, west of lane 1's: the placer
+keeps cells that belong to no group out of a region, so a repair buffer on a
+net across the lanes could only stand outside them. Setup was +0.289 ns,
+hold +0.069 ns, power 54.47 mW (clock 5.27 mW).
+
+For the next run the lanes' regions are released once global placement has
+placed their logic (``flow/global_placed.tcl``), and the rounds hold the
+register clock pins to 0.2 ns at the slow corner. The own checks and the
+views now all run when one of them fails, and ``make signoff-cfr2l`` fails at
+the end.

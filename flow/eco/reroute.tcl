@@ -11,7 +11,10 @@ source [file join [file dirname [info script]] reroute_lib.tcl]
 
 eco_read_layout $results/6_eco.def
 
-lassign [eco_trunk_neighbours $reports/6_eco_round_drc.rpt] violations repair
+lassign [eco_trunk_neighbours $reports/6_eco_round_drc.rpt] violations repair trunk_only
+if { $trunk_only != {} } {
+  error "Trunk violations with no signal net to move, on $trunk_only"
+}
 puts "Router violations after the last round: $violations"
 if { $violations > 0 } {
   puts "Signal nets routed again beside the trunk: [llength $repair] ($repair)"

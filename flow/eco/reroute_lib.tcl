@@ -20,12 +20,14 @@ proc eco_trunk_neighbours { report } {
   set violations [layout_route_check $report]
   set block [ord::get_db_block]
   set repair {}
+  set trunk_only {}
   set channel [open $report]
   while { [gets $channel line] >= 0 } {
     if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
       continue
     }
     set signal {}
+    set rule {}
     foreach source $sources {
       if { ![regexp {^net:(.+)$} $source -> name] } {
         continue
@@ -33,15 +35,20 @@ proc eco_trunk_neighbours { report } {
       set net [$block findNet $name]
       if { $net != "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] == "NULL" } {
         lappend signal $name
+      } elseif { $net != "NULL" && [$net getNonDefaultRule] != "NULL" } {
+        lappend rule $name
       }
     }
+    if { $signal == {} && $rule == {} } {
+      error "Trunk violation with no signal or trunk net: $line"
+    }
     if { $signal == {} } {
-      error "Trunk violation with no signal net to move: $line"
+      lappend trunk_only {*}$rule
     }
     lappend repair {*}$signal
   }
   close $channel
-  return [list $violations [lsort -unique $repair]]
+  return [list $violations [lsort -unique $repair] [lsort -unique $trunk_only]]
 }
 
 # Neighbours routed again
