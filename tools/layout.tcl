@@ -13,9 +13,9 @@ proc layout_tree_options { lead_ns {max_skew_ns 0.2} } {
 }
 
 # The standing tree evened out toward the skew limit, each round judged by judge (skew or
-# worst_slack), before timing repair
-proc layout_even_tree { max_skew_ns judge rounds } {
-  repair_clock_tree -max_skew $max_skew_ns -judge_by $judge -rounds $rounds -more_rounds
+# worst_slack), with the register clock pins held to max_slew_ns, before timing repair
+proc layout_even_tree { max_skew_ns max_slew_ns judge rounds } {
+  repair_clock_tree -max_skew $max_skew_ns -max_slew $max_slew_ns -judge_by $judge -rounds $rounds -more_rounds
 }
 
 # Routing layers of single nets, held by the global and the detailed router
