@@ -764,11 +764,27 @@ Every ``cfr_clip_lane`` has its own ``cfr_clock_gate``, so each lane's gate
 then drives a compact group of leaves. The register port's strip stays along
 the south edge, and the pins stay on their sides.
 
+A region holds the lane's registers and every cell in their fan-in that no
+other register or macro reaches, since synthesis names a lane's registers but
+not its combinational cells. It is filled to 60%, spans the band between the
+pin bands of the macro rows, and lane 0's ends half a channel (80 um) west of
+the polar pair, where the modulator channel's wires and the polar stores'
+pins meet. The placer keeps every other cell out of a region, tree and repair
+buffers included, so the regions are released once global placement has
+placed the lanes' logic. With the lanes' registers alone in the regions, or
+with the regions kept to the end, routing overflowed or the lanes' clock and
+data wires ran around them (``runs/cfr2l.rst``).
+
 Clock tree. The tree must hold release 1.3's spread of register arrivals at
-the slow corner, as the flow's clock report gives it: at most 0.28 ns over the
+the slow corner, as the project's clock spread check measures it: at most 0.28 ns over the
 core registers and at most 0.15 ns within each lane. The trunk rule, the
 clock slew limit of 0.4 ns and the SRAM clock lead (Clocks, above) apply as on
-the one-lane block.
+the one-lane block. The tree builder leaves the lanes' gated branches later
+than the ungated registers, so on ``cfr2l`` the standing tree is evened out
+before timing repair, toward 0.15 ns with register clock pins held to 0.2 ns
+at the slow corner. The project's clock spread check measures the spread
+from late arrivals at the slow corner, which reads about 0.02 ns above
+sign-off's skew figure (the mean of early and late arrivals).
 
 Scan. The eight ``core_clk`` chains are balanced within one flop, at about
 930 flops each with two lanes (884 or 885 on the layout, 7,074 flops in all). The ``reg_clk``

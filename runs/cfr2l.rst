@@ -279,3 +279,120 @@ placed their logic (``flow/global_placed.tcl``), and the rounds hold the
 register clock pins to 0.2 ns at the slow corner. The own checks and the
 views now all run when one of them fails, and ``make signoff-cfr2l`` fails at
 the end.
+
+Run 4: lane regions released after global placement
+----------------------------------------------------
+
+``make signoff-cfr2l`` on commit ``ceac6cb`` (its flow, sign-off, own checks
+and views) took 13 minutes for the sign-off part. The first attempt of the
+trunk ECO stopped on a Metal4 spacing notch between two widened pieces of one
+trunk net, with no signal net to move; the stage now writes such nets to a
+file and runs again with their tapers kept. The second attempt kept
+``clknet_4_1__f_clknet_bay_u_polar0_below`` tapered and ended with 0 router
+violations::
+
+    PASS  electrical   19 of 19 items passed, 77 s
+    PASS  slack        39 of 39 items passed, 78 s
+    PASS  clocks       16 of 16 items passed, 142 s
+    OPEN  gatesim      18 of 20 items passed, 242 s
+    SIGNOFF OPEN cfr2l (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, record
+
+Every check that fails is on the pending list: the late run and, through it,
+coverage, mutants and gate simulation, and the missing record. The own
+checks::
+
+    MISS clknet_4_1__f_clknet_bay_u_polar0_below trunk (1541.76 523.32) to (1541.76 523.74): narrow: 0.200 um below 0.400
+    clock trunk check: FAIL (4 segments outside the rule, 0 pieces below double spacing)
+    clock slew check: PASS
+    MISS core_clk: spread 0.3047 ns over 0.280 ns, u_bank2.wr_addr_q[6]$_DFFE_PP_/CLK to u_twiddle0.addr_q[2]$_DFFE_PP_/CLK
+      lane 0 0.0526 ns, lane 1 0.0414 ns (ok)
+    clock spread check: FAIL
+    derate check: PASS
+    reset check: PASS (log build/checks/cfr2l/reset_x/sim.log)
+    scan shift check: PASS
+    LEF CHECK PASSED
+    LIBERTY CHECK PASSED
+    SDC CHECK PASSED (func)
+    SDC CHECK PASSED (shift)
+    SPARE LIST PASSED 684 spares in 19 groups
+
+The lanes' named cells stay in their columns (x = 768 to 1,440 um in the final
+DEF), while the tree and repair buffers that serve them now stand among them.
+That alone took the lanes' spread from 0.27 and 0.25 ns to 0.05 and 0.04 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+     - run 3
+     - run 4
+   * - sign-off verdict
+     - FAIL: clocks (typical slew), gatesim, record
+     - FAIL: clocks (port skew)
+     - FAIL: clocks (typical slew), electrical
+     - OPEN
+   * - setup slack, slow, func
+     - +0.459 ns
+     - +0.326 ns
+     - +0.289 ns
+     - +0.367 ns
+   * - hold slack, fast, func
+     - +0.041 ns
+     - +0.046 ns
+     - +0.069 ns
+     - +0.067 ns
+   * - shift setup and hold
+     - +3.009, +0.085 ns
+     - +2.674, +0.060 ns
+     - +3.192, +0.087 ns
+     - +2.866, +0.104 ns
+   * - clock latency, skew, port-register skew (sign-off)
+     - 2.022, 0.612, 0.317 ns
+     - 1.789, 0.851, 0.559 ns
+     - 1.920, 0.644, 0.421 ns
+     - 2.135, 0.284, 0.137 ns
+   * - worst register clock slew, typical (sign-off)
+     - 215 ps
+     - 139 ps
+     - 159 ps
+     - 127 ps
+   * - spread, core and lanes (own check)
+     - 0.654, 0.241, 0.230 ns
+     - 0.910, 0.294, 0.225 ns
+     - 0.689, 0.275, 0.250 ns
+     - 0.305, 0.053, 0.041 ns
+   * - worst clock pin slew, slow (own check)
+     - not run
+     - 0.425 ns
+     - 0.404 ns
+     - 0.294 ns
+   * - placed cells
+     - 53,896
+     - 54,102
+     - 54,326
+     - 54,387
+   * - wire length
+     - 3,537,326 um
+     - 3,545,668 um
+     - 3,559,565 um
+     - 3,181,551 um
+   * - power, workload (clock)
+     - 55.23 mW (6.02)
+     - 55.43 mW (6.23)
+     - 54.47 mW (5.27)
+     - 54.84 mW (5.66)
+   * - IR drop, VDD
+     - 0.134%
+     - 0.154%
+     - 0.107%
+     - 0.077%
+
+Run 4 is the first full pass that the records of the derivative stand on.
+Its die is 2304.48 x 1772.82 um (4,085,428 um2), its utilization 53.96% of the
+core after repair, and DRC on the main deck and LVS are clean. The workload
+draws 54.84 mW against release 1.4's 55.73 mW on the same workload run; we
+have not broken the difference down by unit. Not run on ``cfr2l``: the kit's extra DRC
+rules and its density rules, the stricter antenna deck, the integration notes'
+figures (which describe release 1.4) and a release run.

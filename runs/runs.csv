@@ -29,3 +29,16 @@ spares build 3,cfr,uncommitted (build 2 and bay buffers),GDS after trunk ECO; si
 spares build 4,cfr,uncommitted (build 3 and slew repair after the hold repair),GDS after trunk ECO; sign-off slack electrical clocks passed,+0.516,0,+0.064,,0 (router),,runs/signoff.rst
 signoff run 9 (release 1.3),cfr,f7625c7,GDS after trunk ECO and whole sign-off from a fresh clone; own checks and views (55.72 mW),+0.516,0,+0.064,135 tracks on 27 edges (derated capacity; free tracks),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
 signoff run 10 (release 1.4),cfr,9be675f,metal-only ECO on the release 1.3 base built from f7625c7; whole sign-off from a fresh clone with base layers pins and outline frozen; own checks views cross equivalence and mask comparison (55.73 mW),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 11 (release 1.4 after the product constants moved),cfr,d6970b5,metal-only ECO on the release 1.3 base (kept); whole sign-off in the working build; own checks views cross equivalence and mask comparison (55.73 mW),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+bench cfr2l,cfr2l,27f5798,locked testbench on the two-lane RTL (7325 cycles; late run fails on the one-lane saturate vector),,,,,,,runs/cfr2l.rst
+synthesis cfr2l,cfr2l,b80abeb,synthesis (42371 logic cells 7159 registers),,,,,,1933923 (cells and macros),runs/synthesis.rst
+placement cfr2l free,cfr2l,uncommitted (no lane regions),global route,+0.24 (placement estimate),0,,84 (congestion sum),,,runs/cfr2l.rst
+placement cfr2l base 1,cfr2l,uncommitted (lane regions of registers and named cells at 55%),global route failed,,,,52732 (congestion sum),,,runs/cfr2l.rst
+placement cfr2l l70,cfr2l,uncommitted (the same at 70%),global route failed,+0.05 (placement estimate),0,,61550 (congestion sum),,,runs/cfr2l.rst
+placement cfr2l cone70,cfr2l,uncommitted (lane regions with fan-in cones at 70%),global route failed,,,,7199 (congestion sum),,,runs/cfr2l.rst
+placement cfr2l cone60,cfr2l,uncommitted (the same at 60%),detailed route with 149 violations (stopped),-0.18 (placement estimate),-2.55,,4454 (congestion sum),,,runs/cfr2l.rst
+placement cfr2l gap80,cfr2l,uncommitted (regions half a channel off the polar pair),global route,+0.06 (placement estimate),0,,21 (congestion sum),,,runs/cfr2l.rst
+cfr2l run 1 (first full pass),cfr2l,0f8a37f,GDS after trunk ECO and whole sign-off: FAIL clocks (typical clock slew 215 ps) gatesim record,+0.459,0,+0.041,0,0 (router); 0 (DRC main deck),2153140,runs/cfr2l.rst
+cfr2l run 2,cfr2l,102ad86,GDS and whole sign-off with own checks and views: FAIL clocks (port skew 0.559 ns); own clock slew and spread miss,+0.326,0,+0.046,0,0 (router); 0 (DRC main deck),2156252,runs/cfr2l.rst
+cfr2l run 3,cfr2l,06a35ba,GDS and whole sign-off: FAIL clocks (typical clock slew 159 ps) electrical (slew 0.927 ns); own clock slew and spread miss,+0.289,0,+0.069,0,0 (router); 0 (DRC main deck),2154463,runs/cfr2l.rst
+cfr2l run 4 (first full pass of record),cfr2l,ceac6cb,GDS and whole sign-off: OPEN (every miss pending); own checks: spread 0.305 ns and 4 tapered trunk pieces miss,+0.367,0,+0.067,0,0 (router); 0 (DRC main deck),2157237,runs/cfr2l.rst
