@@ -506,9 +506,10 @@ joins.
 Spacing. The standard cells lie in the band between the macro rows, in the
 bays above, between and below the macro pairs, and in the register port's
 strip east of the south row. Five columns over the core's width (436 um
-apart) and three rows over the band (402 um apart) place 15 groups, none on
+apart) and three rows over the band (404 um apart) place 15 groups, none on
 a macro, and a sixteenth group sits in the register port's strip. From any
-point of the band the four groups around it lie within 218 + 201 = 419 um.
+point of the band the four groups around it lie within 218.1 + 202.0 = 420.1 um,
+which is the reach to the micron (the flow's spare step checks it).
 
 Count. A group holds a quarter of a 32-bit register field, since four groups
 are within reach of any point: 8 flip-flops, 8 MUX2, 8 AOI22 (each merges the

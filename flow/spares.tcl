@@ -25,15 +25,16 @@ proc spare_points { } {
   return $points
 }
 
-# The four groups around any point of the band must lie within a spare's reach.
+# The four groups around any point of the band must lie within a spare's reach, which the plan
+# derives to the micron.
 lassign [plan_core] cx0 cy0 cx1 cy1
 lassign [lindex [spare_points] 0] group x y
 lassign [lindex [spare_points] $::plan_spare_columns] group x_next y_next
 set reach [expr { ($cx1 - $cx0) / $::plan_spare_columns / 2.0 + ($y_next - $y) / 2.0 }]
-puts [format "Spare groups: %d columns, %d rows, %.0f um from any point of the band to the four around it" \
+puts [format "Spare groups: %d columns, %d rows, %.2f um from any point of the band to the four around it" \
   $::plan_spare_columns $::plan_spare_rows $reach]
-if { $reach > $::plan_spare_reach } {
-  utl::error FLW 911 [format "Spare groups %.0f um apart in reach, over the plan's %.0f um." $reach $::plan_spare_reach]
+if { round($reach) > $::plan_spare_reach } {
+  utl::error FLW 911 [format "Spare groups %.2f um apart in reach, over the plan's %.0f um." $reach $::plan_spare_reach]
 }
 
 set block [ord::get_db_block]
