@@ -56,8 +56,8 @@ endif
 # the standing tree is evened out before timing repair, in rounds judged by skew toward 0.15 ns
 # (a register spread of 0.54 ns fell to 0.34 ns in the flow's report, runs/cfr2l.rst).
 ifeq ($(CFR_LEVEL),cfr2l)
-export CFR_TREE_EVEN = skew
-export CFR_TREE_EVEN_SKEW = 0.15
+export CFR_TREE_EVEN ?= skew
+export CFR_TREE_EVEN_SKEW ?= 0.15
 endif
 
 # Placement
