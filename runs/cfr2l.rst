@@ -126,6 +126,12 @@ first placement cut them at multiples of the rounded-up eighth, which gave
 885 flops on seven chains and 879 on the last, and the floorplan check now
 fails chains more than one flop apart. The final placement has chains of 884
 and 885 flops (7,074 ``core_clk`` flops) and the ``reg_clk`` chain of 80.
+``make floorplan-check LEVEL=cfr2l`` passes on the placed design in CI
+(a fresh clone of commit ``fa38140``)::
+
+    ok   utilization over core less keep-out     52.92%
+    ok   core_clk chains balanced within one flop 8 of 8 traced, 884 to 885 flops
+    PASS: floorplan and scan targets met
 
 First full pass, cfr2l run 1
 ----------------------------
@@ -319,6 +325,16 @@ checks::
 The lanes' named cells stay in their columns (x = 768 to 1,440 um in the final
 DEF), while the tree and repair buffers that serve them now stand among them.
 That alone took the lanes' spread from 0.27 and 0.25 ns to 0.05 and 0.04 ns.
+
+The SRAM clock pins lead the register mean by 0.187 ns (``u_polar0``) to
+0.388 ns (``u_bank2``) in the flow's final report, against the 0.3 ns that the
+tree is asked for; release 1.3 had 0.290 to 0.436 ns. Global routing ended
+with 6 tracks of overflow against its derated capacity (Metal2 4, Metal3 2),
+which detailed routing resolved with 0 violations; release 1.3 had 135::
+
+    Metal2          249223         71007           28.49%             0 /  2 /  4
+    Metal3          435943        135504           31.08%             1 /  0 /  2
+    Total          1943217        461740           23.76%             1 /  2 /  6
 
 .. list-table::
    :header-rows: 1
