@@ -412,3 +412,10 @@ draws 54.84 mW against release 1.4's 55.73 mW on the same workload run; we
 have not broken the difference down by unit. Not run on ``cfr2l``: the kit's extra DRC
 rules and its density rules, the stricter antenna deck, the integration notes'
 figures (which describe release 1.4) and a release run.
+
+Run 4 again from a fresh clone
+------------------------------
+
+``make signoff`` in a fresh clone of commit ``05231d4`` (``runs/signoff.rst``,
+run 12) rebuilt ``cfr2l`` from the tree: its final DEF equals run 4's byte for
+byte, and its sign-off verdict, figures and own checks are run 4's.

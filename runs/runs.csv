@@ -42,3 +42,5 @@ cfr2l run 1 (first full pass),cfr2l,0f8a37f,GDS after trunk ECO and whole sign-o
 cfr2l run 2,cfr2l,102ad86,GDS and whole sign-off with own checks and views: FAIL clocks (port skew 0.559 ns); own clock slew and spread miss,+0.326,0,+0.046,0,0 (router); 0 (DRC main deck),2156252,runs/cfr2l.rst
 cfr2l run 3,cfr2l,06a35ba,GDS and whole sign-off: FAIL clocks (typical clock slew 159 ps) electrical (slew 0.927 ns); own clock slew and spread miss,+0.289,0,+0.069,0,0 (router); 0 (DRC main deck),2154463,runs/cfr2l.rst
 cfr2l run 4 (first full pass of record),cfr2l,ceac6cb,GDS and whole sign-off: OPEN (every miss pending); own checks: spread 0.305 ns and 4 tapered trunk pieces miss,+0.367,0,+0.067,0,0 (router); 0 (DRC main deck),2157237,runs/cfr2l.rst
+signoff run 12 (both levels from a fresh clone),cfr,05231d4,release 1.4 from the base and change list (SIGNOFF PASS) then cfr2l from the tree (SIGNOFF OPEN); 43 minutes on 13 cores,+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 12 (both levels from a fresh clone),cfr2l,05231d4,GDS and whole sign-off: OPEN; DEF equal to run 4's,+0.367,0,+0.067,6 tracks (derated capacity); 0 (router),0 (router); 0 (DRC main deck),2157237,runs/cfr2l.rst
