@@ -100,3 +100,8 @@ max = 8000
 [[goal]]
 figure = "bench_iterations"
 min = 64
+
+# Outline at the derivative's RTL freeze: die 2304.48 x 1772.82 um, 52% utilization over the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 4086000
