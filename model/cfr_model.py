@@ -343,7 +343,7 @@ def iteration_limit(iterations, limit):
     return min(iterations & 0xFF, limit)
 
 
-def symbol(points, classes, iterations, peak, floor, trace=None):
+def symbol(points, classes, iterations, peak, floor, trace=None, lanes=1):
     """Envelope and phase of body samples 0 to 2047; trace collects (name, positions)."""
     def keep(name, x):
         if trace is not None:
@@ -358,7 +358,7 @@ def symbol(points, classes, iterations, peak, floor, trace=None):
         for stage, y in enumerate((inverse_stages or [])[:-1]):
             keep(f"{count}_inverse_stage{stage}", y)
         keep(f"{count}_inverse", x)
-        x = clip(x, peak, floor)
+        x = clip(x, peak, floor) if lanes == 1 else clip_pass(x, peak, floor, lane_order(lanes))
         keep(f"{count}_clip", x)
         x = fft(x, forward_stages)
         for stage, y in enumerate((forward_stages or [])[:-1]):

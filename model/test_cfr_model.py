@@ -3,6 +3,7 @@ import numpy as np
 import pytest
 
 import cfr_model as model
+import cfr_product
 import gen_cases
 
 POSITIONS = np.arange(model.N_POINTS)
@@ -465,6 +466,23 @@ def test_product_file_unreadable(tmp_path):
 
 def test_product_file():
     assert gen_cases.product_constants() == (1, 81)
+
+
+def test_two_lane_product():
+    two_lanes = ONE_LANE.replace("CLIP_LANES = 1", "CLIP_LANES = 2").replace("= 81;", "= 93;")
+    assert gen_cases.parse_product(two_lanes, 2) == (2, 93)
+    with pytest.raises(ValueError):
+        gen_cases.parse_product(ONE_LANE, 2)
+    product = cfr_product.PRODUCTS["cfr2l"]
+    assert gen_cases.product_constants(product.path, product.lanes) == (2, 93)
+
+
+def test_symbol_two_lanes():
+    classes = classes_example()
+    points = gen_cases.symbol_points(np.random.RandomState(16), classes)
+    one = model.symbol(points, classes, 2, 3200, 300)
+    two = model.symbol(points, classes, 2, 3200, 300, lanes=2)
+    assert all(np.array_equal(a, b) for a, b in zip(one, two))
 
 
 def test_vectors_current(tmp_path):
