@@ -60,20 +60,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/cfr2l"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=registers",
-      "+test=resets",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=resets +verilator+rand+reset+0",
-      "+test=framer",
-      "+test=framer +seed=2 +gaps=25",
-      "+test=schedule",
-      "+test=late",
-      "+test=alarm"
+      "+test=workload +cases=tests/cases/cfr2l/",
+      "+test=registers +cases=tests/cases/cfr2l/",
+      "+test=resets +cases=tests/cases/cfr2l/",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=tests/cases/cfr2l/",
+      "+test=resets +verilator+rand+reset+0 +cases=tests/cases/cfr2l/",
+      "+test=framer +cases=tests/cases/cfr2l/",
+      "+test=framer +seed=2 +gaps=25 +cases=tests/cases/cfr2l/",
+      "+test=schedule +cases=tests/cases/cfr2l/",
+      "+test=late +cases=tests/cases/cfr2l/",
+      "+test=alarm +cases=tests/cases/cfr2l/"
     ]
   },
   "spec": "doc/interface.rst",

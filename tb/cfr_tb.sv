@@ -187,14 +187,16 @@ module cfr_tb;
   endfunction
 
   task automatic load_vectors();
+    string cases = "tests/cases/";
     string folder;
+    void'($value$plusargs("cases=%s", cases));
     for (int i = 0; i < CASES * CASE_POINTS; i++) point_vector[i] = '0;
     for (int i = 0; i < CASES * CASE_SAMPLES; i++) expected_vector[i] = '0;
     for (int i = 0; i < CASES * 3; i++) case_steps[i] = '0;
-    $readmemh("tests/cases/twiddle.hex", twiddle_vector);
-    $readmemh("tests/cases/classes.hex", class_vector);
+    $readmemh({cases, "twiddle.hex"}, twiddle_vector);
+    $readmemh({cases, "classes.hex"}, class_vector);
     for (int c = 0; c < CASES; c++) begin
-      folder = {"tests/cases/", case_name(c), "/"};
+      folder = {cases, case_name(c), "/"};
       for (int i = 0; i < 5; i++) config_line[i] = '0;
       $readmemh({folder, "config.hex"}, config_line);
       case_iterations[c] = int'(config_line[0]);
@@ -210,7 +212,7 @@ module cfr_tb;
       $readmemh({folder, "expected.hex"}, expected_vector, c * CASE_SAMPLES, c * CASE_SAMPLES + 2048 * case_symbols[c] - 1);
       $readmemh({folder, "steps.hex"}, case_steps, c * 3, c * 3 + case_symbols[c] - 1);
     end
-    if (twiddle_vector[0] !== 32'h7FFF0000) fail("tests/cases/twiddle.hex: entry 0 is not {0x7FFF, 0}");
+    if (twiddle_vector[0] !== 32'h7FFF0000) fail({cases, "twiddle.hex: entry 0 is not {0x7FFF, 0}"});
   endtask
 
   function automatic logic [31:0] point_of(int case_id, int index, int tone);
