@@ -70,19 +70,14 @@ units:
 	  tail -1 $(BUILD)/units/$$name.log | grep -q "BENCH PASS" || { tail -20 $(BUILD)/units/$$name.log; exit 1; }; \
 	done
 
-# Testbench, coverage and mutants on the RTL, by the sign-off command. On cfr2l the late run fails
-# (signoff/pending), and the command then measures neither coverage nor mutants, so they come from
-# the nine runs that pass (signoff/cfr2l_coverage.toml).
+# Testbench, coverage and mutants on the RTL, by the sign-off command. Each level's bench reads
+# its own vectors (tests/cases, tests/cases/cfr2l).
 BENCH_CHECKS_cfr = lock,design,bench,coverage,mutants
-BENCH_CHECKS_cfr2l = lock,design,bench
+BENCH_CHECKS_cfr2l = lock,design,bench,coverage,mutants
 SIGNOFF_ONLY ?= $(BENCH_CHECKS_$(LEVEL))
 SIGNOFF_CORES ?= 8
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/$(LEVEL)-bench
-ifeq ($(LEVEL),cfr2l)
-	signoff run signoff/cfr2l_coverage.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/cfr2l-coverage
-endif
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
