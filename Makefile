@@ -56,6 +56,7 @@ UNIT_BENCHES = \
   tests/unit/fft/files.f:tb_fft \
   tests/unit/clipper/files.f:tb \
   tests/unit/clipper/files_2l.f:tb \
+  tests/unit/clipper/cordic_vector.f:tb_cordic_vector \
   tests/unit/output/files.f:tb \
   tests/unit/control/reg_port.f:tb \
   tests/unit/control/loader.f:tb \

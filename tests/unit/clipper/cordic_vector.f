@@ -1,0 +1,2 @@
+rtl/cfr_cordic_vector.sv
+tests/unit/clipper/tb_cfr_cordic_vector.sv
