@@ -18,11 +18,14 @@ proc untaper { source target keep } {
   set source_def [open $source]
   set target_def [open $target w]
   set trunk_width 0
+  set trunk_spacing 0
   set trunk_net 0
   set untapered 0
   set slivers 0
+  set patches 0
+  set statement {}
   while { [gets $source_def line] >= 0 } {
-    regexp {^\s*\+ LAYER Metal4 WIDTH (\d+) SPACING} $line -> trunk_width
+    regexp {^\s*\+ LAYER Metal4 WIDTH (\d+) SPACING (\d+)} $line -> trunk_width trunk_spacing
     if { [regexp {^\s*- (\S+)} $line -> name] } {
       set trunk_net 0
     }
@@ -44,11 +47,92 @@ proc untaper { source target keep } {
       }
       incr untapered
     }
-    puts $target_def $line
+    if { !$trunk_net } {
+      puts $target_def $line
+      continue
+    }
+    lappend statement $line
+    if { [regexp {;\s*$} $line] } {
+      set filled [notch_fill $statement $trunk_width $trunk_spacing]
+      incr patches [expr { [llength $filled] - [llength $statement] }]
+      puts $target_def [join $filled "\n"]
+      set statement {}
+    }
   }
   close $source_def
   close $target_def
   puts "Trunk pieces untapered on Metal4 and Metal5: $untapered, $slivers of them shorter than the rule's width"
+  puts "Notches between a trunk net's own wide pieces filled: $patches"
+}
+
+# Notches between wide pieces of one net
+# Where the router tapped a pin one track beside its own trunk, the tap and the trunk both become
+# wide, and the gap between them is narrower than the layer allows and has no other net in it. The
+# gap is filled with a patch of the net's own metal over the length that the two pieces share.
+proc notch_fill { statement width spacing } {
+  set pieces {}
+  foreach line $statement {
+    if { ![regexp {(?:\+ ROUTED|NEW) (Metal[45]) \( ([-0-9]+) ([-0-9]+)( 0)? \) \( ([-0-9*]+) ([-0-9*]+)( 0)? \)} \
+             $line -> layer x0 y0 ext0 x1 y1 ext1] || [string first TAPER $line] >= 0 } {
+      continue
+    }
+    set x1 [expr { $x1 eq "*" ? $x0 : $x1 }]
+    set y1 [expr { $y1 eq "*" ? $y0 : $y1 }]
+    set half [expr { $width / 2 }]
+    set extension [expr { $ext0 eq "" ? $half : 0 }]
+    if { $y0 == $y1 } {
+      lappend pieces [list $layer [expr { min($x0, $x1) - $extension }] [expr { $y0 - $half }] \
+        [expr { max($x0, $x1) + $extension }] [expr { $y0 + $half }]]
+    } else {
+      lappend pieces [list $layer [expr { $x0 - $half }] [expr { min($y0, $y1) - $extension }] \
+        [expr { $x0 + $half }] [expr { max($y0, $y1) + $extension }]]
+    }
+  }
+  set patches {}
+  set count [llength $pieces]
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [lindex $pieces $i] layer ax0 ay0 ax1 ay1
+    for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+      lassign [lindex $pieces $j] other bx0 by0 bx1 by1
+      if { $other ne $layer } {
+        continue
+      }
+      set gap_x [expr { max($bx0 - $ax1, $ax0 - $bx1) }]
+      set gap_y [expr { max($by0 - $ay1, $ay0 - $by1) }]
+      if { $gap_x > 0 && $gap_x < $spacing && $gap_y < 0 } {
+        set px0 [expr { min($ax1, $bx1) }]
+        set px1 [expr { max($ax0, $bx0) }]
+        set py0 [expr { max($ay0, $by0) }]
+        set py1 [expr { min($ay1, $by1) }]
+      } elseif { $gap_y > 0 && $gap_y < $spacing && $gap_x < 0 } {
+        set px0 [expr { max($ax0, $bx0) }]
+        set px1 [expr { min($ax1, $bx1) }]
+        set py0 [expr { min($ay1, $by1) }]
+        set py1 [expr { max($ay0, $by0) }]
+      } else {
+        continue
+      }
+      set key [list $layer $px0 $py0 $px1 $py1]
+      if { [lsearch -exact $patches $key] < 0 } {
+        lappend patches $key
+      }
+    }
+  }
+  if { $patches == {} } {
+    return $statement
+  }
+  set last [lindex $statement end]
+  set body [lrange $statement 0 end-1]
+  regexp {^(.*?)(\s*;\s*)$} $last -> last_line ending
+  if { [string trim $last_line] ne "" } {
+    lappend body $last_line
+  }
+  foreach patch $patches {
+    lassign $patch layer px0 py0 px1 py1
+    lappend body "      NEW $layer ( $px0 $py0 ) RECT ( 0 0 [expr { $px1 - $px0 }] [expr { $py1 - $py0 }] )"
+  }
+  lset body end "[lindex $body end]$ending"
+  return $body
 }
 
 # A violation between pieces of the trunk alone, such as a notch that two wide pieces of one net
