@@ -13,8 +13,78 @@ source [file join [file dirname [info script]] ties.tcl]
 detailed_placement
 global_route -end_incremental
 
+# Global routes again from the start
+# The updates after slew repair and tie sharing reroute some 1,560 nets in up to three passes, and on
+# the two-lane die they left 3 to 7 tracks over the adjusted capacity at the west corners of the
+# polar pair. A full route with rounds against congestion alone, which lets a critical net take a
+# longer way round those corners, left 2. The cells at a gcell that is still over capacity then get
+# two free sites on each side, which moves their pins and local wires out of it, and the nets are
+# routed again.
+proc congestion_boxes { report } {
+  set boxes {}
+  set channel [open $report]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+# The router keeps a gcell edge over capacity as a marker, and leaves the last route's markers in
+# place when a route has none, so they are cleared ahead of each route.
+proc congested_edges { args } {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if { $category != "NULL" } {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route {*}$args
+  set category [$block findMarkerCategory "Global route"]
+  return [expr { $category == "NULL" ? 0 : [$category getMarkerCount] }]
+}
+
+set report $::env(REPORTS_DIR)/congestion_final.rpt
+set block [ord::get_db_block]
+foreach round {1 2 3 4} {
+  set edges [congested_edges -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $report]
+  puts "Full global route, round $round: $edges gcell edges over capacity"
+  if { $edges == 0 || $round == 4 } {
+    break
+  }
+  set padded {}
+  foreach box [congestion_boxes $report] {
+    lassign $box x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$inst isFixed] || [$master isBlock] || [$master getType] != "CORE" } {
+        continue
+      }
+      lassign [plan_inst_center $inst] x y
+      if { $x >= $x0 - 3.6 && $x <= $x1 + 3.6 && $y >= $y0 - 3.6 && $y <= $y1 + 3.6 } {
+        lappend padded [$inst getName]
+      }
+    }
+  }
+  puts "Cells given room at congested gcells: [llength $padded]"
+  if { $padded == {} } {
+    break
+  }
+  set_placement_padding -instances [get_cells $padded] -left 2 -right 2
+  detailed_placement
+}
+
 # A margin below the rules' ratios covers what the detailed routes add beyond the guides.
 repair_antennas sg13g2_antennanp -ratio_margin 30
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Overflow left for the detailed router
+global_route -start_incremental
+set edges [congested_edges -end_incremental -congestion_report_file $report]
+if { $edges > 0 } {
+  error "Global routing ends with $edges gcell edges over the adjusted capacity: $report"
+}
+puts "Global routing ends with no gcell edge over the adjusted capacity"

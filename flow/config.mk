@@ -60,6 +60,20 @@ export CFR_TREE_EVEN ?= skew
 export CFR_TREE_EVEN_SKEW ?= 0.15
 endif
 
+# After the evening the loader's and the twiddle requests' free registers and bank 2's write port
+# still came 0.19 ns ahead of the register median, and set the core spread at 0.305 ns against 0.28.
+# A branch more than 0.09 ns ahead gets a buffer in front of it (clock_pad.tcl, runs/cfr2l.rst).
+ifeq ($(CFR_LEVEL),cfr2l)
+export CFR_PAD_HALF ?= 0.09
+endif
+
+# Every wire between the modulator channel and the logic below the polar pair passes the pair's west
+# end, and global routing ended a few tracks over capacity at that column, where Metal4 carries the
+# vertical wires. Metal4 and Metal5 are a fifth used, so their reserve is cut from 0.15 to 0.05.
+ifeq ($(CFR_LEVEL),cfr2l)
+export CFR_UPPER_RESERVE ?= 0.05
+endif
+
 # Placement
 # Pin constraints are not kept in the database, so they are set just before the pins are placed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl

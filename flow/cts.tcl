@@ -256,6 +256,16 @@ if { $::plan_tree_even != "none" } {
   layout_even_tree $::plan_tree_even_skew 0.2 $::plan_tree_even 4
   clock_report
 }
+if { $::plan_pad_half > 0 } {
+  source [file join [file dirname [info script]] clock_pad.tcl]
+  foreach round {1 2 3} {
+    if { [clock_pad $::plan_pad_half sg13g2_buf_2] == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  clock_report
+}
 repair_timing_helper
 detailed_placement
 

@@ -20,6 +20,13 @@ set ::plan_tree_skew [expr { [info exists ::env(CFR_TREE_SKEW)] ? $::env(CFR_TRE
 set ::plan_tree_even [expr { [info exists ::env(CFR_TREE_EVEN)] ? $::env(CFR_TREE_EVEN) : "none" }]
 set ::plan_tree_even_skew [expr { [info exists ::env(CFR_TREE_EVEN_SKEW)] ? $::env(CFR_TREE_EVEN_SKEW) : $::plan_tree_skew }]
 
+# Half window below the register median under which a branch of the tree gets a buffer ahead of it
+# (0 for none)
+set ::plan_pad_half [expr { [info exists ::env(CFR_PAD_HALF)] ? $::env(CFR_PAD_HALF) : 0 }]
+
+# Global routing capacity held back on Metal4 and Metal5
+set ::plan_upper_reserve [expr { [info exists ::env(CFR_UPPER_RESERVE)] ? $::env(CFR_UPPER_RESERVE) : 0.15 }]
+
 # Clipper lanes of the two-lane derivative, each in a region filled to this fraction, and its clock
 # gate copied for every band of this height of the region (0 for none)
 set ::plan_lane_gate_band [expr { [info exists ::env(CFR_LANE_GATE_BAND)] ? $::env(CFR_LANE_GATE_BAND) : 0 }]
