@@ -142,7 +142,7 @@ $(STAMPS)/route.done: $(STAMPS)/place.done
 route: $(STAMPS)/route.done
 
 # Clock trunk ECO: the trunk's Metal4 and Metal5 pieces at the rule's width, and the GDS streamed again
-ECO_SCRIPTS = flow/eco/trunk.tcl flow/eco/reroute_lib.tcl flow/eco/reroute.tcl flow/eco/check.tcl
+ECO_SCRIPTS = flow/eco/trunk.tcl flow/eco/reroute_lib.tcl flow/eco/reroute.tcl flow/eco/check.tcl scripts/gds_dates.py
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_SCRIPTS)
 	# Keep the routed layout as it left the flow, once after each route.
@@ -162,6 +162,8 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_SCRIPTS)
 	done
 	$(FLOW_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco/check.tcl RUN_LOG_NAME_STEM=6_eco_check >> $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
 	$(FLOW_ROUTE) do-gds >> $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
+	# Fixed stream dates, so that a rebuild of the commit gives the same GDS bytes
+	python3 scripts/gds_dates.py $(FINAL_GDS)
 	touch $@
 
 .PHONY: eco
@@ -274,7 +276,8 @@ signoff-cfr2l:
 	$(MAKE) --no-print-directory eco synth LEVEL=cfr2l
 	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true
 	@status=0; \
-	$(MAKE) --no-print-directory -k checks LEVEL=cfr2l || { status=1; echo "cfr2l: an own check failed"; }; \
+	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr2l \
+	  || { status=1; echo "cfr2l: an own check failed"; }; \
 	$(MAKE) --no-print-directory views LEVEL=cfr2l VIEWS_LAYOUT=$(BUILD)/stamps/cfr2l/eco.done || status=1; \
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
 	exit $$status
@@ -293,6 +296,18 @@ mask-diff: spare-eco
 .PHONY: check-touched-paths
 check-touched-paths:
 	TOUCHED_NETS=$(ECO_RESULTS)/touched.txt TOUCHED_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  TOUCHED_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/touched_paths \
+	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
+
+# The derivative's own metal ECO, the trunk stage: masks of the routed layout before and after it, and
+# the worst paths through every net that it changed
+.PHONY: mask-diff-trunk check-touched-paths-trunk
+mask-diff-trunk:
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(FLOW_RESULTS)/6_final_pre_eco.gds --after $(FINAL_GDS) \
+	  --top cfr_top --out $(MASK_DIFF_OUT)
+
+check-touched-paths-trunk:
+	TOUCHED_NETS=$(FLOW_RESULTS)/6_eco_touched.txt TOUCHED_NETLIST=$(FINAL_NETLIST) \
 	  TOUCHED_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/touched_paths \
 	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
 

@@ -17,6 +17,21 @@ if { $faults > 0 } {
   error "ECO layout has $faults wiring faults"
 }
 
+# Nets that the ECO changed against the routed layout it started from, for the path check
+if { [file exists $results/6_final_pre_eco.def] } {
+  set before [eco_def_nets $results/6_final_pre_eco.def]
+  set touched {}
+  dict for {name statement} [eco_def_nets $results/6_eco.def] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $statement } {
+      lappend touched $name
+    }
+  }
+  set channel [open $results/6_eco_touched.txt w]
+  puts $channel [join $touched "\n"]
+  close $channel
+  puts "Nets changed by the ECO: [llength $touched]"
+}
+
 write_db $results/6_final.odb
 file copy -force $results/6_eco.def $results/6_final.def
 puts "ECO layout clean: 6_final.def and 6_final.odb written"
