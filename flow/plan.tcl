@@ -24,6 +24,9 @@ set ::plan_tree_even_skew [expr { [info exists ::env(CFR_TREE_EVEN_SKEW)] ? $::e
 # (0 for none)
 set ::plan_pad_half [expr { [info exists ::env(CFR_PAD_HALF)] ? $::env(CFR_PAD_HALF) : 0 }]
 
+# Least lead of every SRAM clock pin on the register mean, in the flow's final report
+set ::plan_sram_lead [expr { [info exists ::env(CFR_SRAM_LEAD)] ? $::env(CFR_SRAM_LEAD) : 0.1 }]
+
 # Global routing capacity held back on Metal4 and Metal5
 set ::plan_upper_reserve [expr { [info exists ::env(CFR_UPPER_RESERVE)] ? $::env(CFR_UPPER_RESERVE) : 0.15 }]
 
