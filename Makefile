@@ -299,6 +299,10 @@ check-touched-paths:
 	  TOUCHED_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/touched_paths \
 	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
 
+# The level's final layout: release 1.4's ECO layout, or the derivative's own
+LAYOUT_DONE = $(if $(filter cfr,$(LEVEL)),$(ECO_DONE),$(STAMPS)/eco.done)
+LAYOUT_RESULTS = $(if $(filter cfr,$(LEVEL)),$(ECO_RESULTS),$(FLOW_RESULTS))
+
 # The derivative's own metal ECO, the trunk stage: masks of the routed layout before and after it, and
 # the worst paths through every net that it changed
 .PHONY: mask-diff-trunk check-touched-paths-trunk
@@ -307,27 +311,24 @@ mask-diff-trunk:
 	  --top cfr_top --out $(MASK_DIFF_OUT)
 
 check-touched-paths-trunk:
-	TOUCHED_NETS=$(FLOW_RESULTS)/6_eco_touched.txt TOUCHED_NETLIST=$(FINAL_NETLIST) \
+	TOUCHED_NETS=$(FLOW_RESULTS)/6_eco_touched.txt TOUCHED_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	  TOUCHED_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/touched_paths \
 	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
 
-# The kit's extra DRC rules, on their own: about half an hour on this die
+# The kit's extra DRC rules, on their own, on the level's final layout: about half an hour on either die
 DRC_EXTRA_CORES ?= 4
-DRC_EXTRA_OUT ?= $(BUILD)/signoff/cfr-extra
+DRC_EXTRA_OUT ?= $(BUILD)/signoff/$(LEVEL)-extra
 .PHONY: drc-extra
-drc-extra: spare-eco
-	signoff run signoff/cfr_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA_OUT)
+drc-extra: $(LAYOUT_DONE)
+	signoff run signoff/$(LEVEL)_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA_OUT)
 
 # The kit's density rules, on their own: the block's metal densities before the chip's fill
-DRC_DENSITY_OUT ?= $(BUILD)/signoff/cfr-density
+DRC_DENSITY_OUT ?= $(BUILD)/signoff/$(LEVEL)-density
 .PHONY: drc-density
-drc-density: spare-eco
-	signoff run signoff/cfr_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
+drc-density: $(LAYOUT_DONE)
+	signoff run signoff/$(LEVEL)_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
 
 # Timing and electrical checks between layouts
-# The level's final layout: release 1.4's ECO layout, or the derivative's own
-LAYOUT_DONE = $(if $(filter cfr,$(LEVEL)),$(ECO_DONE),$(STAMPS)/eco.done)
-LAYOUT_RESULTS = $(if $(filter cfr,$(LEVEL)),$(ECO_RESULTS),$(FLOW_RESULTS))
 
 signoff-layout: $(LAYOUT_DONE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/$(LEVEL)-layout

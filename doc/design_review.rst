@@ -295,3 +295,71 @@ that, and are listed in the same form.
      - Eight ``core_clk`` chains balanced within one flop. The ``reg_clk``
        chain holds its own domain.
      - The scan shift check and the floorplan and scan check on ``cfr2l``.
+
+Findings on the derivative's first pass
+---------------------------------------
+
+The first full pass of ``cfr2l`` (its run 4) was read against the
+requirements and the plan before closure. Cases F3 to F6 came out of that
+reading, and are listed in the same form as D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F3
+     - The testbench's vector case ``saturate`` (``ITERATIONS`` 255) held
+       the samples of 81 iterations, the one-lane ``ITER_MAX``. ``cfr2l``
+       runs 93, so its late run streamed other samples (1,943 of 2,048
+       differ) and the sign-off command measured no coverage or mutants on
+       it.
+     - serious
+     - Vectors per product. The testbench takes its vector folder from a
+       plusarg (``tests/cases/`` by default), and ``cfr2l``'s design file
+       points every run at ``tests/cases/cfr2l``, which the same generator
+       writes with the same seeds at two lanes and ``ITER_MAX`` 93. The
+       one-lane set is unchanged byte for byte.
+     - The model test that compares the two sets, which fails on any
+       difference outside a case with ``ITERATIONS`` above 81; the vector
+       regeneration check in CI; the sign-off bench check on ``cfr2l`` with
+       all ten runs, whose late run also fails on an ``ITER_MAX`` of 94 that
+       cannot finish before the strobe (``tb/README.rst``, Two-lane draw).
+   * - F4
+     - Detailed routing started with global routing 6 tracks over the
+       derated capacity (7 after the updates that follow repair), all at the
+       west end of ``u_polar0``, through which every wire between the
+       modulator channel and the logic below the polar pair passes.
+     - minor
+     - Global routing is done again from the start after the updates, against
+       congestion alone, with room given to the cells at an edge still over,
+       and Metal4 and Metal5 hold back 0.05 of their capacity on ``cfr2l``.
+       The global routing stage stops when any gcell edge stays over.
+     - ``cfr2l`` run 5 and the release run: global routing ends at 0 edges
+       over (``runs/cfr2l.rst``, Run 5, with the attempts that did not).
+   * - F5
+     - Run 4 kept four trunk pieces at 0.2 um on one net, whose widened
+       pieces left a notch, against the rule that every trunk piece is
+       drawn at double width; and its core register spread was 0.305 ns
+       against 0.28 ns.
+     - serious
+     - The trunk ECO fills a notch between two wide pieces of one net with
+       the net's own metal. Clock branches more than 0.09 ns ahead of the
+       register median get a buffer ahead of them after the tree is evened.
+       The plan's SRAM clock lead is a lower bound of 0.1 ns, from the
+       margins it buys ("Spikenard-CFR plan", Clocks), and the flow's final
+       report enforces it.
+     - The trunk check (0 pieces outside the rule), the clock spread check
+       (0.233 ns, lanes 0.040 and 0.056 ns), the clock slew check and the
+       final report's SRAM lead bound, on ``cfr2l`` run 5 and the release run.
+   * - F6
+     - The README's ``cfr2l`` figures for iteration cycles and coverage cited
+       the testbench and a stand-in configuration rather than a run.
+     - minor
+     - Every ``cfr2l`` figure in the README names the sign-off run that
+       made it.
+     - The README's Release 2.0 section and targets table.

@@ -550,6 +550,66 @@ an AOI21, a NOR2 and two inverters). 569 spares are left for later changes:
      - 29: 7 flip-flops, 8 MUX2, 8 AOI22, one NAND2, one NOR2, two buffers,
        one XOR2, one XNOR2; no inverter, AOI21 or OAI21 left
 
+Two-lane derivative ``cfr2l``
+-----------------------------
+
+``cfr2l`` (release 2.0) is the same block with two clipper lanes, laid out on
+an outline of its own. Its ports, registers and views are those of release
+1.4 apart from ``CONFIG``, which reads 0x12, and the iteration figures that
+"Spikenard-CFR interface" (Products) lists. Everything above holds for it
+except the figures in this table. Those of ``cfr2l`` are from its release run
+(``runs/signoff.rst``, run 13) and its views, those of release 1.4 from runs
+10 and 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cfr`` (release 1.4)
+     - ``cfr2l`` (release 2.0)
+   * - die
+     - 2201.28 x 1693.44 um
+     - 2304.48 x 1772.82 um (4,085,428 um2)
+   * - keep-out, north-east corner
+     - x 2001.28 to 2201.28 um, y 1493.44 to 1693.44 um
+     - x 2104.48 to 2304.48 um, y 1572.82 to 1772.82 um
+   * - signal pins
+     - 168
+     - 168, on the same edges and layers; positions from the LEF
+   * - TopMetal1 straps
+     - VDD 29, VSS 29
+     - VDD 30, VSS 31
+   * - feed points at the TopMetal2 grid's crossings (every 150 um)
+     - VDD 316, VSS 316
+     - VDD 357, VSS 369
+   * - static IR drop, VDD, workload
+     - 0.115% (1.37 mV)
+     - 0.087% (1.04 mV)
+   * - ``core_clk`` insertion delay, slow
+     - 1.895 ns
+     - 2.144 ns (typical 1.299 ns, fast 0.862 ns)
+   * - ``reg_clk`` insertion delay, slow, typical, fast
+     - not recorded
+     - 0.344, 0.220, 0.155 ns
+   * - ``core_clk`` to ``mod_valid`` at 20 fF, slow, typical, fast
+     - 3.665, 2.139, 1.384 ns
+     - 3.957, 2.280, 1.476 ns
+   * - workload power, typical corner
+     - 55.7 mW
+     - 54.9 mW (clock tree 5.7 mW, SRAMs 25.8 mW, leakage 0.015 mW)
+   * - spare cells
+     - 576 in 16 groups, 7 used by release 1.4
+     - 684 in 19 groups of 36 (six columns by three rows and the register
+       port's strip), all free
+
+The insertion delays are the sign-off run's mean clock arrival at the
+registers, and the block's ports are timed against its own tree as in release
+1.4 (Clocks and resets, above). The views of ``cfr2l``
+are written and read back by ``make views LEVEL=cfr2l`` into
+``build/views/cfr2l`` with the same checks: the LEF gives the outline above
+and 168 pins, each Liberty view 168 ports and 335 arc sets, and both
+constraint files read against the netlist without a warning.
+
 What was not run
 ----------------
 

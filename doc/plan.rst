@@ -382,8 +382,53 @@ a tree cell whose driver lies across one gets a repeater at the middle of the
 macro's open side, which halves the wire that runs around it. A clock port
 with more than 8 loads gets one more level of buffers, and the root of each
 tree is the largest buffer, since the first level of ``core_clk`` spans half
-the die from the west edge. The SRAM clock pins
-are about 0.3 ns ahead of the register mean. ``reg_clk`` has a small tree in the southeast.
+the die from the west edge. ``reg_clk`` has a small tree in the southeast.
+
+The tree is built with the SRAM clock pins 0.3 ns ahead of the register mean.
+That lead buys two margins, and both grow with it: the read path from an
+SRAM's clock into the registers at the slow corner, and hold at the SRAM's
+inputs at the fast corner. The paths into the SRAMs keep more than 5 ns of
+setup, so no lead below 1 ns costs anything there. The built lead differs from
+macro to macro with where its branch leaves the tree. On the two-lane release
+run (``runs/cfr2l.rst``, run 5) it runs from 0.14 ns at ``u_polar0``, whose
+branch comes round the polar pair's west end, to 0.40 ns at ``u_bank2``, and
+the SRAMs keep at least 0.58 ns of read setup and 0.04 ns of input hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lead
+     - read setup, slow
+     - input hold, fast
+     - input setup, slow
+   * - ``u_bank0`` to ``u_bank3``
+     - 0.27 to 0.40 ns
+     - 0.576 to 0.710 ns
+     - 0.075 to 0.087 ns
+     - 5.262 ns or more
+   * - ``u_polar0``, ``u_polar1``
+     - 0.14, 0.34 ns
+     - 0.590, 0.677 ns
+     - 0.141, 0.114 ns
+     - 5.644 ns or more
+   * - ``u_tone``
+     - 0.26 ns
+     - 0.740 ns
+     - 0.044 ns
+     - 6.393 ns
+   * - ``u_twiddle0`` to ``u_twiddle2``
+     - 0.26 to 0.37 ns
+     - 0.657 to 0.850 ns
+     - 0.051 to 0.079 ns
+     - 5.532 ns or more
+
+So the figure that the design needs is a lower bound, not a target. Every
+SRAM clock pin must lead the register mean by at least 0.1 ns, as the flow's
+final report measures it, and the tree keeps asking for 0.3 ns. ``u_polar0``
+has the smallest lead and still the largest hold margin, with its inputs
+driven from registers in the channel beside its pins. Release 1.3's bound of "about
+0.3 ns" read the builder's request as the result.
 
 The tree builder splits sinks by halves of their spread, as if the macros were
 not there. Before the tree is built, every clock sink in a bay of a macro pair
@@ -785,7 +830,23 @@ than the ungated registers, so on ``cfr2l`` the standing tree is evened out
 before timing repair, toward 0.15 ns with register clock pins held to 0.2 ns
 at the slow corner. The project's clock spread check measures the spread
 from late arrivals at the slow corner, which reads about 0.02 ns above
-sign-off's skew figure (the mean of early and late arrivals).
+sign-off's skew figure (the mean of early and late arrivals). After the evening, any branch of the tree whose
+registers arrive more than 0.09 ns ahead of the register median gets one
+buffer in front of it, at the topmost cell that serves that branch alone. The
+tree builder balances each clock gate that synthesis adds, and each leaf of
+free registers, as if it were one register, and left a dozen such branches
+about 0.15 ns early.
+
+Routing. The polar pair is flush with the core's east edge, so every wire
+between the modulator channel and the logic below the pair passes its west
+end, through the 15 um column between the macro and the rows. That column is
+full on the two-lane die, and the layers that bind there are Metal4 and
+Metal5, which are a fifth used over the block. Global routing on ``cfr2l``
+therefore holds back 0.05 of their capacity (0.15 on the one-lane block),
+routes every net again from the start once repair and tie sharing are done,
+with rounds against congestion alone, and gives two free sites on each side
+to any cell at a gcell still over capacity. Detailed routing starts only with
+no gcell edge over the derated capacity; the flow stops otherwise.
 
 Scan. The eight ``core_clk`` chains are balanced within one flop, at about
 930 flops each with two lanes (884 or 885 on the layout, 7,074 flops in all). The ``reg_clk``

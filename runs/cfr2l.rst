@@ -419,3 +419,210 @@ Run 4 again from a fresh clone
 ``make signoff`` in a fresh clone of commit ``05231d4`` (``runs/signoff.rst``,
 run 12) rebuilt ``cfr2l`` from the tree: its final DEF equals run 4's byte for
 byte, and its sign-off verdict, figures and own checks are run 4's.
+
+Run 5: closure
+--------------
+
+Run 5 (commit ``fc3eac7``, ``make eco`` then ``make signoff-cfr2l`` with
+``SIGNOFF_ALL_CORES=12``) takes up the four misses that run 4 left: the
+trunk's tapered pieces, the core clock spread, global routing overflow and the
+SRAM clock leads. Every experiment below ran in a variant of its own from run
+4's netlist and placement, and was judged at global routing or by the flow's
+own extraction before run 5 was built. The placement of run 5 is run 4's
+byte for byte (same ``3_5_place_dp`` DEF), since none of the fixes acts
+before the clock tree.
+
+Trunk tapers. The router draws a rule net at the default width for the last
+microns before a pin and marks those pieces TAPER. The trunk ECO drops the
+keyword on Metal4 and Metal5, but on ``clknet_4_1__f_clknet_bay_u_polar0_below``
+the router had tapped a buffer's pin one track (0.48 um) beside the net's own
+trunk::
+
+    NEW Metal4 TAPER ( 1541760 523320 ) ( * 523740 )
+    NEW Metal4 TAPER ( 1541280 523320 ) ( * 524790 )
+    NEW Metal4 TAPER ( 1541280 523320 ) ( 1541760 * )
+
+At 0.4 um both pieces leave a gap of 0.08 um between them, a notch of one
+net with no signal net to move, so the first ECO run kept that net's tapers.
+The rule is already on the trunk before routing (``cts.tcl`` assigns the
+double width and spacing to every trunk net), so the router's own drawing is
+not the fault. The ECO now fills such a gap with the net's own metal over the
+length the two pieces share (17 patches on run 5). On run 4's routed layout
+the fixed ECO untapered every trunk net and the trunk check passed; on run 5
+it reports 0 segments outside the rule and 0 pieces below double spacing.
+
+Core clock spread. The own check on run 4 read 0.305 ns over 0.28 ns. The
+earliest registers were 13 free registers on one leaf (the loader's
+``fill_half`` and ``dropping``, the engine's twiddle requests, bank 2's and
+twiddle 1's read controls) at 2.061 ns, then bank 2's write port behind a
+synthesis gate that hangs one level higher than its neighbours (2.084 ns). The
+latest were twiddle 0's address register, whose gate sits at the end of four
+leaf buffers in a row, at 2.370 ns (flow extraction, slow corner). The tree
+builder balances the synthesis gates and free leaves as if each were one
+register, and the evening rounds judge a skew that counts the SRAMs' lead and
+the gates' early clocks, so they leave such branches alone. What we tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - core spread, own check on the flow's extraction
+   * - none (run 4)
+     - 0.309 ns (0.305 ns on sign-off's)
+   * - builder's ``-max_skew`` 0.12 or 0.15 ns in place of 0.2
+     - 0.309 ns, the same tree: the builder reports 123 ps of skew and 86 ps
+       for routing as within either bound
+   * - branches outside a window round the median moved to other taps, at the
+       tree or after global routing
+     - 0.344 ns: the shifts came out far from the estimate where one tap took
+       several loads
+   * - buffer ahead of every branch more than 0.07 ns ahead of the median
+     - 0.292 ns
+   * - buffer ahead of every branch more than 0.09 ns ahead of the median
+     - 0.267 to 0.269 ns
+
+The last is kept (``flow/clock_pad.tcl``, ``CFR_PAD_HALF = 0.09``). It pads 12
+branches with one ``sg13g2_buf_2`` each, among them the 13 free registers'
+leaf and bank 2's write gate. On run 5 the own check reads 0.233 ns over the
+core (limit 0.28) and 0.040 and 0.056 ns in the lanes (limit 0.15), on
+sign-off's extraction.
+
+Global routing. Run 4's first global route ended 6 tracks over the derated
+capacity on 5 gcell edges, and the updates after slew repair and tie sharing
+left 7 on 7; the detailed router then finished with no violation. Every
+overflowing edge lay at the west end of ``u_polar0``, in its halo or just
+below it (x 1497 to 1534 um, y 583 to 813 um). The nets there run between the
+modulator channel and the logic below the pair (the output stage's timers,
+the sequencer's ``polar_allow``, repair buffers on such nets, and two clock
+trunk nets at double width and spacing). The polar pair is flush with the
+core's east edge, so all of them pass its west end, through a column of 15 um
+between the rows and the macro. What we tried, each from run 4's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow
+   * - soft keep-outs of 25 or 40 um at the pair's west corners
+     - 125 and 110 tracks: a new global placement, crowded elsewhere
+   * - output stage's registers, with or without their own cone, in a region
+       in the channel
+     - 422 and 1,071 tracks
+   * - halo strips given more capacity by region
+     - 37 and 28 tracks: the region command only cuts capacity
+   * - placer reading the router's reserves (0.65, 0.5, 0.15) instead of 0.3
+     - 5 tracks
+   * - 100 rounds against congestion in place of 30
+     - 6 tracks, unchanged from round 17 on
+   * - first route without timing weights
+     - 1 track, 3 after the updates
+   * - a full route again after the updates, congestion alone, with cells at an
+       edge still over given two free sites each side
+     - 2 edges: the edges left lie in the halo, where no cell stands
+   * - Metal2 and Metal3 reserves cut to 0.6 and 0.45, 0.55 and 0.45, 0.5 and
+       0.4
+     - 1 edge each; the binding edge's capacity stayed at 11 to 12 tracks,
+       so it is held by Metal4, not by Metal2
+   * - rows cut for a column 15 or 30 um wider, or at the corner below the
+       pair's west end (10, 20, 30 um)
+     - 86 and 257 tracks; 2, 76 and 119 edges: new global placements
+   * - the channel's leaf clock buffer taken off the net below the pair (no
+       trunk round the corner)
+     - 3 edges
+   * - Metal5 opened over the polar pair
+     - 4 edges, at the same corner
+   * - full route again with cells given room, and Metal4 and Metal5 holding
+       back 0.05 of their capacity in place of 0.15
+     - 0 (run 5)
+
+Any change that moved the global placement (keep-outs, regions, rows, density)
+gave a new placement that overflowed elsewhere by tens to hundreds of tracks,
+so run 4's placement stays. With that placement the column west of the pair
+carries as many wires as it has tracks, and the edges that stay over are held
+by Metal4. Metal4 and Metal5 are a fifth used, and their reserve of 0.15 came
+from the router's speed on other blocks. Run 5 holds back 0.05 on them
+(``CFR_UPPER_RESERVE``), routes again from the start against congestion alone
+after the updates, and gives room to the cells at an edge still over. Its
+rounds read 5, 5 and 0 edges, and the stage now fails when any edge stays over
+capacity (``flow/antennas.tcl``), as run 4's layout would have::
+
+    Full global route, round 3: 0 gcell edges over capacity
+    Global routing ends with no gcell edge over the adjusted capacity
+
+The margin is thin. The column still carries as many wires as it has tracks,
+and a later placement can bring the overflow back.
+
+The global routing stage's new stop was seen to fail on run 4's clock tree
+with the old reserve, where the full route again still left 2 edges::
+
+    Error: global_route.tcl, 121 Global routing ends with 2 gcell edges over the adjusted capacity
+
+SRAM clock leads. The flow's final report gives the SRAM clock pins 0.138
+(``u_polar0``) to 0.399 ns (``u_bank2``) ahead of the register mean, against
+the 0.3 ns the tree is built for; run 4 had 0.187 to 0.388 ns. Sign-off's
+paths show what the lead buys: read setup at the slow corner and input hold
+at the fast corner, both larger with more lead, while the paths into the
+SRAMs keep over 5 ns. ``u_polar0`` keeps 0.590 ns of read setup and the
+largest input hold of all (0.141 ns). The plan now asks for at least 0.1 ns
+(Spikenard-CFR plan, Clocks, with the table per SRAM), and the flow's final
+report stops below that; with the bound set to 0.2 ns it stopped on
+``u_polar0``::
+
+    Error: final_report.tcl, 67 SRAM clock pins less than 0.2 ns ahead of the register mean (14 pins): {u_polar0.u_macro/A_CLK 0.138 ns}
+
+Run 5's sign-off (``build/signoff/cfr2l``) passed every check but the
+record, which had no row yet (29 passed, SIGNOFF OPEN on ``record`` alone).
+The layout was then built once more from the same commit with the final
+report's SRAM bound added, and gave the same DEF byte for byte
+(SHA-256 ``d009a144...``); its GDS differs only in the fixed dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5
+   * - setup slack, slow, func
+     - +0.367 ns
+     - +0.576 ns
+   * - hold slack, fast, func; shift
+     - +0.067 ns; +0.104 ns
+     - +0.044 ns; +0.090 ns
+   * - clock latency, skew, port-register skew (sign-off)
+     - 2.135, 0.284, 0.137 ns
+     - 2.144, 0.217, 0.095 ns
+   * - worst register clock slew, typical (sign-off)
+     - 127 ps
+     - 125 ps
+   * - spread, core and lanes (own check)
+     - 0.305, 0.053, 0.041 ns
+     - 0.233, 0.040, 0.056 ns
+   * - trunk pieces outside the rule (own check)
+     - 4
+     - 0
+   * - worst clock pin slew, slow (own check)
+     - 0.294 ns
+     - 0.307 ns
+   * - global routing overflow before detailed routing
+     - 7 tracks on 7 edges
+     - 0
+   * - SRAM clock lead (final report)
+     - 0.187 to 0.388 ns
+     - 0.138 to 0.399 ns
+   * - placed cells, wire length
+     - 54,387, 3,181,551 um
+     - 53,437, 3,201,122 um
+   * - power, workload (clock)
+     - 54.84 mW (5.66)
+     - 54.87 mW (5.70)
+   * - IR drop, VDD
+     - 0.077%
+     - 0.087%
+
+Hold at the fast corner fell from +0.067 to +0.044 ns, at the tone table's
+address input, whose clock leads by 0.26 ns; it is met with the SRAMs' 0.11 ns
+hold uncertainty in it, and is listed in the README as thin. The own checks on
+run 5 all pass: trunk, clock slew, clock spread, derate, reset, scan shift,
+the mask comparison of the ECO (7 layers changed, all metal or via) and the
+worst paths through the 198 nets the ECO changed (setup +0.576 ns, hold
++0.044 ns, the design's own worst).

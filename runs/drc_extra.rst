@@ -437,3 +437,41 @@ The same rules miss as on release 1.3. The change moved no layer's density
 by more than 0.02 points: Activ 32.16%, GatPoly 23.74%, Metal1 25.22%,
 Metal2 15.86%, Metal3 18.66%, Metal4 19.48%, Metal5 10.69% and TopMetal1
 5.66% over the die.
+
+Two-lane derivative
+-------------------
+
+``cfr2l`` has configurations of its own for both rule sets
+(``signoff/cfr2l_extra.toml``, ``signoff/cfr2l_density.toml``), and ``make
+drc-extra LEVEL=cfr2l`` and ``make drc-density LEVEL=cfr2l`` run them on the
+derivative's final layout. The extra rules ran first on a kept copy of run 4's
+layout (``runs/cfr2l.rst``), at ``-j 4``, and passed in 1,772 s with every
+rule clean. The latch-up part with LU.c and LU.c1 took 966 s there, since the
+wide fillers go in first on this flow as well::
+
+    PASS  drc          3 of 3 items passed, 1772 s
+    SIGNOFF PARTIAL cfr2l-extra (not signed off): 1 passed; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rules
+     - markers, run 4 layout
+     - time, run 4 layout
+   * - front end
+     - 194
+     - 0
+     - 1,469 s
+   * - latch-up: LU.a, LU.d, LU.d1
+     - 3
+     - 0
+     - 361, 481 and 476 s
+   * - latch-up: LU.c, LU.c1
+     - 2
+     - 0
+     - 966 s
+   * - back end
+     - 93
+     - 0
+     - 300 s

@@ -33,3 +33,19 @@ cfr-trial,setup_slack_ns,0.515616
 cfr-trial,synth_cells,34647
 cfr-trial,timed_endpoints,25082
 cfr-trial,wire_length_um,2.5485e+06
+cfr2l,bench_clip_lanes,2
+cfr2l,bench_iteration_cycles,7325
+cfr2l,bench_iterations,64
+cfr2l,cell_area_um2,928634
+cfr2l,core_area_um2,3.99788e+06
+cfr2l,die_area_um2,4.08543e+06
+cfr2l,excepted_endpoints,2516
+cfr2l,exceptions,8
+cfr2l,hold_slack_ns,0.043999
+cfr2l,max_delays_ns,8
+cfr2l,period_ns,8.398
+cfr2l,power_mw,54.87
+cfr2l,setup_slack_ns,0.57644
+cfr2l,synth_cells,43439
+cfr2l,timed_endpoints,31879
+cfr2l,wire_length_um,3.20112e+06
