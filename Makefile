@@ -270,8 +270,9 @@ signoff-cfr:
 	$(MAKE) --no-print-directory cross-equiv mask-diff LEVEL=cfr
 	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr/report.json || { echo "cfr not signed off: see $(BUILD)/signoff/cfr/report.json"; exit 1; }
 
-# The derivative: its own layout from the tree, then the own checks and the hand-off views
-# Every own check and the views run even where one check fails, since the derivative is not closed.
+# Release 2.0, the derivative: its own layout from the tree, then the own checks, the checks of its
+# trunk ECO and the hand-off views. Every one of them runs even where another fails, so that one run
+# shows every miss.
 signoff-cfr2l:
 	$(MAKE) --no-print-directory eco synth LEVEL=cfr2l
 	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true

@@ -475,3 +475,77 @@ wide fillers go in first on this flow as well::
      - 93
      - 0
      - 300 s
+
+The extra rules ran again on the release layout of ``cfr2l`` (run 5's
+working build, whose DEF and GDS are those of ``flow/eco/release_2.0.sha256``),
+with ``make drc-extra LEVEL=cfr2l`` at ``-j 4``, and passed in 1,800 s with
+every rule clean::
+
+    PASS  drc          3 of 3 items passed, 1800 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rules
+     - markers, release layout
+     - time, release layout
+   * - front end
+     - 194
+     - 0
+     - 1,491 s
+   * - latch-up: LU.a, LU.d, LU.d1
+     - 3
+     - 0
+     - 363, 492 and 486 s
+   * - latch-up: LU.c, LU.c1
+     - 2
+     - 0
+     - 965 s
+   * - back end
+     - 93
+     - 0
+     - 304 s
+
+The density rules ran on the release layout of ``cfr2l`` too (``make
+drc-density LEVEL=cfr2l``, 15 minutes at ``-j 4``). As on ``cfr``, every global
+minimum and the 800 um windows of Metal1 to Metal5 fail without fill, and no
+maximum is broken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density over the die, ``cfr2l`` release layout
+     - minimum
+   * - Activ
+     - 32.48%
+     - 35%
+   * - GatPoly
+     - 23.72%
+     - 15%
+   * - Metal1
+     - 25.46%
+     - 35%
+   * - Metal2
+     - 15.10%
+     - 35%
+   * - Metal3
+     - 18.11%
+     - 35%
+   * - Metal4
+     - 18.13%
+     - 35%
+   * - Metal5
+     - 11.84%
+     - 35%
+   * - TopMetal1
+     - 5.69%
+     - 25%
+   * - TopMetal2 (the chip's)
+     - 0.00%
+     - 25%
+
+``signoff/pending`` lists the item as ``cfr2l_density:drc``, keyed to the
+derivative's density configuration as ``cfr_density:drc`` is to the one-lane
+block's.
