@@ -44,3 +44,6 @@ cfr2l run 3,cfr2l,06a35ba,GDS and whole sign-off: FAIL clocks (typical clock sle
 cfr2l run 4 (first full pass of record),cfr2l,ceac6cb,GDS and whole sign-off: OPEN (every miss pending); own checks: spread 0.305 ns and 4 tapered trunk pieces miss,+0.367,0,+0.067,0,0 (router); 0 (DRC main deck),2157237,runs/cfr2l.rst
 signoff run 12 (both levels from a fresh clone),cfr,05231d4,release 1.4 from the base and change list (SIGNOFF PASS) then cfr2l from the tree (SIGNOFF OPEN); 43 minutes on 13 cores,+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
 signoff run 12 (both levels from a fresh clone),cfr2l,05231d4,GDS and whole sign-off: OPEN; DEF equal to run 4's,+0.367,0,+0.067,6 tracks (derated capacity); 0 (router),0 (router); 0 (DRC main deck),2157237,runs/cfr2l.rst
+cfr2l run 5 (closure),cfr2l,fc3eac7,GDS and whole sign-off: PASS with --record (29 checks); every own check passes (trunk 0 pieces outside the rule; spread 0.233 ns),+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck); 0 (extra rules),2150318,runs/cfr2l.rst
+signoff run 13 (release 2.0; both levels from a fresh clone),cfr,aac262b,release 1.4 from the base and change list with the vector-folder bench (SIGNOFF PASS; frozen 0 changes); 51 minutes for both levels,+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 13 (release 2.0; both levels from a fresh clone),cfr2l,aac262b,GDS and whole sign-off PASS (30 checks; record compared); --record and --release; DEF and GDS as release_2.0.sha256,+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
