@@ -329,6 +329,26 @@ DRC_DENSITY_OUT ?= $(BUILD)/signoff/$(LEVEL)-density
 drc-density: $(LAYOUT_DONE)
 	signoff run signoff/$(LEVEL)_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
 
+# The kit's antenna deck on the level's final GDS, as the kit ships it and in a stricter copy written
+# into the build folder: the copy treats a gate as unprotected whatever diode a net reaches, so a gate
+# that only a higher metal joins to its driver's diode is judged on its own wiring. About a quarter of
+# an hour each, side by side on two cores.
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_OUT = $(CHECKS_DIR)/antenna
+.PHONY: drc-antenna
+drc-antenna: $(LAYOUT_DONE)
+	mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_OUT)/strict.drc
+	status=0; \
+	for deck in $(ANTENNA_DECK):kit $(ANTENNA_OUT)/strict.drc:strict; do \
+	  klayout -b -r $${deck%:*} -rd input=$(abspath $(LAYOUT_RESULTS))/6_final.gds -rd topcell=cfr_top \
+	    -rd report=$(abspath $(ANTENNA_OUT))/$${deck##*:}.lyrdb > $(ANTENNA_OUT)/$${deck##*:}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { echo "an antenna deck stopped: see $(ANTENNA_OUT)"; exit 1; }
+	python3 scripts/lyrdb_markers.py $(ANTENNA_OUT)/kit.lyrdb $(ANTENNA_OUT)/strict.lyrdb
+
 # Timing and electrical checks between layouts
 
 signoff-layout: $(LAYOUT_DONE)
