@@ -330,9 +330,9 @@ drc-density: $(LAYOUT_DONE)
 	signoff run signoff/$(LEVEL)_density.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_DENSITY_OUT)
 
 # The kit's antenna deck on the level's final GDS, as the kit ships it and in a stricter copy written
-# into the build folder: the copy treats a gate as unprotected whatever diode a net reaches, so a gate
-# that only a higher metal joins to its driver's diode is judged on its own wiring. About a quarter of
-# an hour each, side by side on two cores.
+# into the build folder: the copy counts a diode only where the wiring up to the layer being checked
+# joins it to the gate, so a gate that only a higher metal joins to a diode is judged on its own
+# wiring. About a quarter of an hour each, side by side on two cores.
 ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_OUT = $(CHECKS_DIR)/antenna
 .PHONY: drc-antenna

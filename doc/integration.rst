@@ -615,8 +615,10 @@ What was not run
 
 * The block holds no metal fill and has not been checked with any. The chip's
   fill and its density check cover it.
-* The kit's stricter antenna deck was not run. Sign-off's antenna check and the
-  flow's ``check_antennas`` pass, and the SRAM LEFs carry their antenna areas.
+* The kit's antenna deck, as shipped and in a stricter copy, ran clean on the
+  release GDS of both products (``make drc-antenna``); sign-off's antenna
+  check and the flow's ``check_antennas`` pass too, and the SRAM LEFs carry
+  their antenna areas.
 * No view of the scan shift mode was written in Liberty. The chip times the
   shift from ``cfr_top_shift.sdc`` with the netlist and SPEF.
 * No timing view was checked against flat timing of a chip, because there is

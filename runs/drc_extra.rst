@@ -549,3 +549,31 @@ maximum is broken:
 ``signoff/pending`` lists the item as ``cfr2l_density:drc``, keyed to the
 derivative's density configuration as ``cfr_density:drc`` is to the one-lane
 block's.
+
+Antenna decks
+-------------
+
+Sign-off's antenna check runs on the layout database, and the flow repairs
+and checks antennas after global and detailed routing. The kit's KLayout
+antenna deck is not part of the main deck, so ``make drc-antenna`` runs it on
+the level's final GDS twice, side by side: as the kit ships it, and in a copy
+written into the build folder that counts a diode only where the wiring up to
+the layer being checked joins it to the gate, so that a gate joined to a
+diode only through a higher metal is judged on its own wiring. ``scripts/lyrdb_markers.py`` then counts the markers of both reports
+and fails on any, or on a report that names no rule (6 tests).
+
+Both decks ran on the release GDS of both products, release 1.4 from run 13's
+clone and ``cfr2l``'s release layout, with 31 rules and no marker in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - deck as shipped
+     - stricter copy
+   * - release 1.4 (``cfr``, ECO layout)
+     - 0 markers, 696 s
+     - 0 markers, 611 s
+   * - release 2.0 (``cfr2l``)
+     - 0 markers, 914 s
+     - 0 markers, 802 s
