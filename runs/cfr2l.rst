@@ -424,7 +424,9 @@ Run 5: closure
 --------------
 
 Run 5 (commit ``fc3eac7``, ``make eco`` then ``make signoff-cfr2l`` with
-``SIGNOFF_ALL_CORES=12``) takes up the four misses that run 4 left: the
+``SIGNOFF_ALL_CORES=12``; the layout built again at ``2f538c4`` with the final
+report's SRAM bound, and signed off with ``--record``) takes up the four
+misses that run 4 left: the
 trunk's tapered pieces, the core clock spread, global routing overflow and the
 SRAM clock leads. Every experiment below ran in a variant of its own from run
 4's netlist and placement, and was judged at global routing or by the flow's
@@ -572,9 +574,12 @@ report stops below that; with the bound set to 0.2 ns it stopped on
 
 Run 5's sign-off (``build/signoff/cfr2l``) passed every check but the
 record, which had no row yet (29 passed, SIGNOFF OPEN on ``record`` alone).
-The layout was then built once more from the same commit with the final
-report's SRAM bound added, and gave the same DEF byte for byte
-(SHA-256 ``d009a144...``); its GDS differs only in the fixed dates.
+The layout was then built once more at ``2f538c4``, with the final report's
+SRAM bound added, and gave the same DEF byte for byte (SHA-256
+``d009a144...``); its GDS differs only in the fixed dates. ``signoff run
+signoff/cfr2l.toml --record`` on that build gave SIGNOFF PASS (29 checks, the
+record written), and the row went into ``runs/signoff.csv`` with the release
+commit ``aac262b``.
 
 .. list-table::
    :header-rows: 1
