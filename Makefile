@@ -277,11 +277,22 @@ signoff-cfr2l:
 	$(MAKE) --no-print-directory eco synth LEVEL=cfr2l
 	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true
 	@status=0; \
+	$(MAKE) --no-print-directory release-hashes LEVEL=cfr2l || { status=1; echo "cfr2l: the layout is not release 2.0's"; }; \
 	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr2l \
 	  || { status=1; echo "cfr2l: an own check failed"; }; \
 	$(MAKE) --no-print-directory views LEVEL=cfr2l VIEWS_LAYOUT=$(BUILD)/stamps/cfr2l/eco.done || status=1; \
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
 	exit $$status
+
+# Release 2.0's final DEF and GDS against the SHA-256 recorded at the release. The GDS is written
+# with fixed dates, so the same commit rebuilds both byte for byte. A later change to cfr2l's layout
+# builds release 2.0 from its own commit as its base, as release 1.4 does with 1.3, and records its
+# own hashes; it does not edit these.
+RELEASE_HASHES ?= flow/eco/release_2.0.sha256
+
+.PHONY: release-hashes
+release-hashes:
+	cd $(FLOW_RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_HASHES))
 
 # Masks of the ECO layout against the base: only metal and via layers may differ
 PYTHON_EXE ?= python3
@@ -362,6 +373,30 @@ picture: $(LAYOUT_DONE)
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture/$(LEVEL).log 2>&1 \
 	  || { tail -20 $(BUILD)/picture/$(LEVEL).log; exit 1; }
 	convert $(BUILD)/picture/$(LEVEL)_routed.png -colors 32 runs/img/$(LEVEL)_routed.png
+
+# The README's picture: the final layouts of release 1.4 and release 2.0 side by side at one scale
+# (PICTURE_SCALE um a pixel), each labelled, reduced to 32 colours
+PICTURE_SCALE = 4.8
+RELEASE_PICTURES = cfr:$(ECO_RESULTS)/6_final.def:cfr,_release_1.4 \
+  cfr2l:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr2l/base/6_final.def:cfr2l,_release_2.0
+
+.PHONY: picture-releases
+picture-releases:
+	$(MAKE) --no-print-directory spare-eco LEVEL=cfr
+	$(MAKE) --no-print-directory eco LEVEL=cfr2l
+	mkdir -p $(BUILD)/picture
+	set -e; panels=; for entry in $(RELEASE_PICTURES); do \
+	  IFS=: read -r name def label <<< "$$entry"; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$def PICTURE_PNG=$(BUILD)/picture/$${name}_scaled.png PICTURE_SCALE=$(PICTURE_SCALE) \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture/$${name}_scaled.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture/$${name}_scaled.log; exit 1; }; \
+	  convert $(BUILD)/picture/$${name}_scaled.png -background white -gravity north -splice 0x28 \
+	    -font DejaVu-Sans -pointsize 18 -annotate +0+4 "$${label//_/ }" -gravity east -splice 16x0 \
+	    $(BUILD)/picture/$${name}_panel.png; \
+	  panels="$$panels $(BUILD)/picture/$${name}_panel.png"; \
+	done; \
+	convert $$panels -background white -gravity south +append +repage -colors 32 \
+	  -set comment "Written by make picture-releases from the final layouts" runs/img/releases.png
 
 # Cells and area by kind at synthesis, floorplan, placement and the end
 .PHONY: area

@@ -1,6 +1,6 @@
 # Picture of a layout for the run records: cells, macros and signal wiring, without supplies and fill
 #
-#   PICTURE_DEF=LAYOUT.def PICTURE_PNG=OUT.png openroad -no_init -exit scripts/layout_picture.tcl
+#   PICTURE_DEF=LAYOUT.def PICTURE_PNG=OUT.png [PICTURE_SCALE=UM_A_PIXEL] openroad -no_init -exit scripts/layout_picture.tcl
 # (with QT_QPA_PLATFORM=offscreen where no display is open)
 
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
@@ -12,9 +12,11 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist R
 }
 read_def $::env(PICTURE_DEF)
 
-# About 860 pixels across the die
+# About 860 pixels across the die, or PICTURE_SCALE um a pixel where given, so that two layouts
+# drawn at one scale compare
 set die [[ord::get_db_block] getDieArea]
 set width [expr { double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron] }]
-save_image -resolution [expr { $width / 860.0 }] \
+set scale [expr { [info exists ::env(PICTURE_SCALE)] ? $::env(PICTURE_SCALE) : $width / 860.0 }]
+save_image -resolution $scale \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} $::env(PICTURE_PNG)
