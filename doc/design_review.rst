@@ -362,4 +362,5 @@ reading, and are listed in the same form as D1 to D5.
      - minor
      - Every ``cfr2l`` figure in the README names the sign-off run that
        made it.
-     - The README's Release 2.0 section and targets table.
+     - The README's targets table and the release notes' Release 2.0
+       section ("Spikenard-CFR release notes").

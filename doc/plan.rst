@@ -603,7 +603,8 @@ synchronizer's first stage. The SRAMs are not in the chains.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it in the README. Its first
+The RTL is frozen at the commit that declared it in the README; the release
+notes keep that declaration ("Spikenard-CFR release notes", RTL freeze). Its first
 synthesis gives 36,166 logic cells and 581,363 um2 of standard cells with one
 clipper lane (``runs/synthesis.rst``), and the ten SRAMs take 1,221,685 um2.
 
@@ -644,7 +645,7 @@ repeated pin registers of memories that share a bus), and it builds at its
 highest effort with area as the goal (``runs/area.rst``).
 
 Changes to the RTL after the freeze need a reason from a report, a review or a
-failing test, and are listed with that reason in the README.
+failing test, and are listed with that reason in the release notes.
 
 Release 1.4 reopens the RTL for a functional change that the block's users
 request: ``STATUS[6]`` phase_alarm, set by every phase step over
@@ -692,6 +693,17 @@ A change list for a release is derived, not guessed:
 The sign-off of such a release compares its layout with the base in the
 ``[frozen]`` section of ``signoff/cfr.toml`` (base layers, pins and outline
 kept), its netlist with the new synthesis (equiv) and the new RTL (rtl).
+
+Release 2.0's layout is kept the same way. ``make signoff-cfr2l`` checks its
+final DEF and GDS against the SHA-256 recorded at the release
+(``flow/eco/release_2.0.sha256``) and fails if either differs; the GDS is
+written with fixed dates, so commit ``aac262b`` rebuilds both byte for byte.
+A later change to ``cfr2l``'s layout does not edit those hashes. If it is made
+in metal, it builds release 2.0 from the tree of ``aac262b`` as its base, as
+release 1.4 does with 1.3, checks the base against the same hashes, and
+records hashes of its own for the new layout. If it is a new layout, it is a
+new release with its own hash file, and the 2.0 check moves to a target that
+builds ``aac262b`` from its own tree.
 
 Two-lane derivative
 -------------------
@@ -774,7 +786,8 @@ The rule gives 82 for one lane, but ``cfr`` keeps 81, because the value is
 frozen with release 1.4, whose layout is taped out. Both products must run at
 least 64 iterations a symbol.
 
-Size. Release 1.4 synthesizes to 33,805 logic cells with one lane, and a lane
+Size. Release 1.3 synthesizes to 33,805 logic cells with one lane (release
+1.4's RTL to 33,623, run 10), and a lane
 measured 8,999 cells at release 1.1, so we expect the derivative near 43,000.
 It synthesizes to 42,371 (``runs/synthesis.rst``, Two-lane derivative) logic cells. Sign-off caps synthesis at
 70,000, twice the requirements' estimate of 28,500 + 6,500.
