@@ -167,9 +167,9 @@ feed points, and the drop of the chip's grid and package comes on top of it.
 The figures are those of the sign-off run at the release commit,
 ``runs/signoff.rst``, run 9 (release 1.3), with the workload's power at the
 typical corner. The worst drop on VDD sits at the clock repeater beside the
-west pair, and on VSS at a buffer of the FFT engine's gated tree. On the release 1.2 layout the flow's own estimate of the drop was 11 (VSS)
-to 19 (VDD) times higher, because it loads wire resistances meant for signal estimates and
-a default switching activity. ``runs/signoff.rst`` compares the two.
+west pair, and on VSS at a buffer of the FFT engine's gated tree. On the release 1.0 layout the flow's own estimate of the drop was about
+13 (VDD) and 19 (VSS) times sign-off's, because it loads wire resistances meant for signal estimates and
+a default switching activity. ``runs/signoff.rst``, run 6, compares the two.
 
 Metal fill
 ----------
@@ -205,12 +205,14 @@ An 800 x 800 um window covers about a sixth of the block, so the block's own
 densities matter to the chip's fill. ``make drc-density`` runs the kit's density
 rules on the block alone and lists, window by window, where it lies below the
 minimum; ``runs/drc_extra.rst`` gives the figures of the release 1.1 layout
-(Metal2 at 16.0% over the die and below 25% in every window). The keep-out
-takes fill as the monitor allows.
+(Metal2 at 16.0% over the die and below 25% in every window), and those of
+release 1.4 and ``cfr2l`` (Metal2 at 15.86% and 15.10%). The keep-out takes
+fill as the monitor allows.
 
 The kit's extra DRC rules, the latch-up rules LU.c and LU.c1 among them, ran
-clean together with the main deck on the release 1.1 layout (862 rules) and on
-the release 1.2 layout (``runs/drc_extra.rst``).
+clean together with the main deck on the layouts of releases 1.1 to 1.4
+(862 rules; release 1.4 in 1,449 s) and of ``cfr2l``'s release (1,800 s)
+(``runs/drc_extra.rst``).
 
 Clocks and resets
 -----------------
@@ -220,30 +222,30 @@ Clocks and resets
 
    * - clock
      - period
-     - clock arrival at the registers, slow / typical / fast (ns)
+     - mean clock arrival at the registers, slow / typical / fast (ns)
      - registers
    * - ``core_clk``
      - 8.398 ns (119.07 MHz)
-     - 1.85 to 2.12 / 1.13 to 1.30 / 0.77 to 0.90
+     - 1.895 / 1.190 / 0.816
      - all registers and the ten SRAMs, apart from the register port's
        ``reg_clk`` side
    * - ``reg_clk``
      - 20 ns (50 MHz)
-     - 0.33 to 0.36 / 0.20 to 0.22 / 0.14 to 0.15
+     - 0.331 / 0.207 / 0.141
      - the register port's ``reg_clk`` side
 
-The arrivals are late, with the block's own derates (at the slow corner
-1.113, the 5% on-chip variation and the 6% aging), read with the timer from
-the final DEF and sign-off's parasitics of run 9 (release 1.3). Read the same
-way, release 1.2's layout gives 1.61 to 2.08 / 0.99 to 1.35 / 0.68 to 0.98 for
-``core_clk``: sign-off's latency rose from 1.605 to 1.895 ns at the slow
-corner and the registers lie closer together (``runs/routing.rst``, Release 1.3). The clock pins of the
+The arrivals are sign-off's, with the block's own derates (at the slow corner
+1.113, the 5% on-chip variation and the 6% aging), on release 1.4's layout in
+run 13. At the slow corner the core registers arrive from 1.85 to 2.12 ns
+(run 13, own clock spread check). Sign-off's latency rose from 1.605 ns on
+release 1.2 to 1.895 ns at the slow corner, and the registers lie closer
+together (``runs/routing.rst``, Release 1.3). The clock pins of the
 ten SRAMs are built about 0.3 ns ahead of the register mean at the slow
 corner (0.29 to 0.44 ns in the flow's report of the final layout). Release 1.2
 added 202 clock gates that synthesis made, each driving up to six registers,
-and release 1.3 adds six copies of the RTL's gates and three buffers at the
-mouths of the bays beside the macro pairs; the registers behind them all
-arrive within the same ranges.
+and release 1.3 adds six copies of the RTL's gates and a buffer at the mouth
+of each bay beside the macro pairs; the registers behind them all arrive
+within the same range.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 block has no path from port to port, and every port is timed against one
@@ -351,9 +353,9 @@ shift check traced on the release layout.
 In scan shift both clocks run at 40 ns (25 MHz), and every scan port has a
 budget of 12 ns. ``cfr_top_shift.sdc`` holds these constraints, with
 ``test_mode`` and ``scan_en`` held high, so the chip can time the shift through
-the block's scan ports. At the release commit sign-off met the shift with
-+3.11 ns of setup slack at the slow corner (+2.32 ns on the reset recovery
-checks) and +0.087 ns of hold slack at the fast corner.
+the block's scan ports. On release 1.4 sign-off met the shift with
++4.114 ns of setup slack at the slow corner, the reset recovery checks
+included, and +0.080 ns of hold slack at the fast corner (runs 10 and 13).
 
 The contents of every SRAM, the twiddle table included, are undefined after a
 core reset or a scan test. Software loads the twiddle and tone-class tables
@@ -442,7 +444,7 @@ results at the release commit.
      - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
        arc
    * - ``core_clk`` to ``mod_valid`` at 20 fF
-     - 3.665 ns slow, 2.139 ns typical, 1.384 ns fast (1.3: 3.664 ns slow)
+     - 3.665 ns slow, 2.139 ns typical, 1.384 ns fast (run 13)
    * - spare list against the final DEF
      - 576 spares in 16 groups, 7 used by release 1.4 in group ``r0c4``, the
        others tied and free
@@ -531,8 +533,8 @@ Software can tell the two releases apart by ``CONFIG``, which reads 0x01 on
 
 Only metal and via masks change. ``make mask-diff`` compares the GDS of the
 1.4 layout with that of 1.3 layer by layer: of 35 layers, Metal2, Metal3,
-Metal4, Metal5 and Via1 to Via4 differ, all inside x 1497 to 1995 um and y
-161 to 529 um, and no front-end layer, contact or TopMetal layer does. The
+Metal4, Metal5 and Via1 to Via4 differ (runs 10 and 13), and no front-end
+layer, contact or TopMetal layer does. The
 new wiring lies on Metal2, Metal3, Via1 and Via2. On Metal4, Metal5, Via3 and
 Via4 only shapes of the nets routed again were removed.
 
@@ -559,7 +561,8 @@ an outline of its own. Its ports, registers and views are those of release
 "Spikenard-CFR interface" (Products) lists. Everything above holds for it
 except the figures in this table. Those of ``cfr2l`` are from its release run
 (``runs/signoff.rst``, run 13) and its views, those of release 1.4 from runs
-10 and 11:
+10 and 11, and its ``reg_clk`` insertion delays and ``core_clk`` to
+``mod_valid`` from run 13:
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +592,7 @@ except the figures in this table. Those of ``cfr2l`` are from its release run
      - 1.895 ns
      - 2.144 ns (typical 1.299 ns, fast 0.862 ns)
    * - ``reg_clk`` insertion delay, slow, typical, fast
-     - not recorded
+     - 0.331, 0.207, 0.141 ns
      - 0.344, 0.220, 0.155 ns
    * - ``core_clk`` to ``mod_valid`` at 20 fF, slow, typical, fast
      - 3.665, 2.139, 1.384 ns
