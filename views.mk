@@ -2,6 +2,7 @@
 
 VIEWS_DIR = $(BUILD)/views/$(LEVEL)
 VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_COMPARE = $(VIEWS_WORK)/compare
 VIEWS_SOURCE ?= $(FLOW_RESULTS)
 VIEWS_CORES ?= 2
 VIEWS_LAYOUT ?= $(STAMPS)/eco.done
@@ -21,11 +22,13 @@ VIEWS_SESSION = $(VIEWS_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk CFR_LEVEL=$(LEVEL) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(VIEWS_CORES) \
   $(LAYOUT_TOOL_VARS) LOG_DIR=$(abspath $(VIEWS_WORK)/logs) run
 
-VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).lib)
+VIEWS_NAMES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_LIBS = $(foreach name,$(VIEWS_NAMES),$(VIEWS_DIR)/cfr_top_$(name).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).spef)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cfr_top_$(mode).sdc)
 VIEWS_CHECKS = $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).txt) $(VIEWS_WORK)/check_spares.txt
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).txt) $(VIEWS_WORK)/check_spares.txt \
+  $(foreach name,$(VIEWS_NAMES),$(VIEWS_WORK)/check_timing_$(name).txt) $(VIEWS_WORK)/check_timing_probe.txt
 
 .PHONY: views views-check
 
@@ -47,16 +50,30 @@ $(VIEWS_DIR)/cfr_top.v $(VIEWS_DIR)/cfr_top.lef $(VIEWS_SPEFS) &: \
 	$(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views/layout.tcl RUN_LOG_NAME_STEM=layout > /dev/null \
 	  || { tail -30 $(VIEWS_WORK)/logs/layout.log; exit 1; }
 
-# Timing, one corner a session
+# Timing, one mode and corner a session
 # write_timing_model counts an input's driving cell into every arc, so the views are written from a
 # copy of the constraints without it.
 $(VIEWS_WORK)/cfr_views.sdc: constraints/cfr.sdc
 	mkdir -p $(VIEWS_WORK)
 	sed '/^\s*set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/cfr_top_%.lib: $(VIEWS_DIR)/cfr_top_%.spef $(VIEWS_WORK)/cfr_views.sdc flow/views/liberty.tcl
-	VIEW_CORNER=$* $(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=liberty_$* > /dev/null \
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+.SECONDEXPANSION:
+$(VIEWS_WORK)/written/cfr_top_%.lib: $$(VIEWS_DIR)/cfr_top_$$(call view_corner,$$*).spef $(VIEWS_WORK)/cfr_views.sdc \
+    flow/views/liberty.tcl
+	mkdir -p $(@D)
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_LIB_OUT=$(abspath $@) $(VIEWS_SESSION) \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=liberty_$* > /dev/null \
 	  || { tail -30 $(VIEWS_WORK)/logs/liberty_$*.log; exit 1; }
+
+# Each view as written is timed against the flat block, and its port checks get the margin that
+# shows (see the check below).
+$(VIEWS_DIR)/cfr_top_%.lib: $(VIEWS_COMPARE)/%_written.tsv $(VIEWS_COMPARE)/%_flat_bare.tsv \
+    $(VIEWS_COMPARE)/%_flat_derated.tsv scripts/view_margin.py scripts/view_timing.py
+	python3 scripts/view_margin.py --lib $(VIEWS_WORK)/written/cfr_top_$*.lib --view $< --flat $(word 2,$^) \
+	  --flat $(word 3,$^) --out $@ > $(VIEWS_WORK)/margins_$*.txt || { cat $(VIEWS_WORK)/margins_$*.txt; exit 1; }
 
 # Constraints for the integrator, one file a mode
 # The layout tool's SDC writer leaves the path exceptions out, so OpenROAD writes these.
@@ -95,3 +112,63 @@ $(VIEWS_WORK)/check_spares.txt: $(VIEWS_DIR)/cfr_top_spares.tsv
 	mkdir -p $(VIEWS_WORK)
 	python3 scripts/spare_list.py check --def $(VIEWS_SOURCE)/6_final.def --list $< --lef $(SPARE_LEFS) \
 	  $(SPARE_LIST_FLAGS) $(SPARE_CHECK_FLAGS) > $@ || { cat $@; exit 1; }
+
+# Views against flat timing
+# Each view and the routed block it stands for are timed at their ports under the mode's
+# constraints: first as the view is written, then under the chip's derate against the block's own.
+VIEW_INPUT_TRANSITION ?= 0.1
+VIEW_OUTPUT_LOAD ?= 0.020
+VIEW_CHIP_LATE ?= 1.05
+VIEW_CHIP_EARLY ?= 0.95
+view_timing_session = VIEW_INPUT_TRANSITION=$(VIEW_INPUT_TRANSITION) VIEW_OUTPUT_LOAD=$(VIEW_OUTPUT_LOAD) \
+  VIEW_CHIP_LATE=$(VIEW_CHIP_LATE) VIEW_CHIP_EARLY=$(VIEW_CHIP_EARLY) VIEW_MODE=$(call view_mode,$(1)) \
+  VIEW_CORNER=$(call view_corner,$(1)) $(VIEWS_SESSION) OPENROAD_EXE=$(shell command -v sta) \
+  RUN_SCRIPT=$(CURDIR)/flow/views/compare.tcl
+VIEW_TIMING_INPUTS = $(VIEWS_DIR)/cfr_top.v $(VIEWS_SDCS) flow/views/compare.tcl flow/views/harness.tcl
+
+$(VIEWS_COMPARE)/%_flat_bare.tsv $(VIEWS_COMPARE)/%_flat_derated.tsv: \
+    $$(VIEWS_DIR)/cfr_top_$$(call view_corner,$$*).spef $(VIEWS_WORK)/written/cfr_top_%.lib $(VIEW_TIMING_INPUTS)
+	for setting in bare derated; do \
+	  VIEW_SIDE=flat_$$setting VIEW_TIMING_OUT=$(abspath $(VIEWS_COMPARE))/$*_flat_$$setting.tsv $(call view_timing_session,$*) \
+	    RUN_LOG_NAME_STEM=compare_$*_flat_$$setting > /dev/null \
+	    || { tail -30 $(VIEWS_WORK)/logs/compare_$*_flat_$$setting.log; exit 1; }; \
+	done
+
+$(VIEWS_COMPARE)/%_written.tsv: $(VIEWS_WORK)/written/cfr_top_%.lib $(VIEW_TIMING_INPUTS)
+	VIEW_SIDE=view VIEW_LIB=$(abspath $<) VIEW_TIMING_OUT=$(abspath $@) $(call view_timing_session,$*) \
+	  RUN_LOG_NAME_STEM=compare_$*_written > /dev/null || { tail -30 $(VIEWS_WORK)/logs/compare_$*_written.log; exit 1; }
+
+$(VIEWS_COMPARE)/%_view.tsv: $(VIEWS_DIR)/cfr_top_%.lib $(VIEW_TIMING_INPUTS)
+	VIEW_SIDE=view VIEW_LIB=$(abspath $<) VIEW_TIMING_OUT=$(abspath $@) $(call view_timing_session,$*) \
+	  RUN_LOG_NAME_STEM=compare_$*_view > /dev/null || { tail -30 $(VIEWS_WORK)/logs/compare_$*_view.log; exit 1; }
+
+.SECONDARY: $(foreach name,$(VIEWS_NAMES),$(VIEWS_WORK)/written/cfr_top_$(name).lib \
+  $(foreach file,written view flat_bare flat_derated,$(VIEWS_COMPARE)/$(name)_$(file).tsv))
+
+$(VIEWS_WORK)/check_timing_%.txt: $(VIEWS_COMPARE)/%_view.tsv $(VIEWS_COMPARE)/%_flat_bare.tsv \
+    $(VIEWS_COMPARE)/%_flat_derated.tsv scripts/view_timing.py
+	cp $(VIEWS_WORK)/margins_$*.txt $@
+	python3 scripts/view_timing.py --view $< --flat $(word 2,$^) --flat $(word 3,$^) --name $(LEVEL)_$* \
+	  --table $(VIEWS_COMPARE)/$*_ports.tsv >> $@ || { cat $@; exit 1; }
+
+# The comparison seen failing: a copy of one view with a setup arc moved 100 ps early
+VIEW_PROBE ?= func_typ
+VIEW_PROBE_PORT ?= frm_valid
+VIEW_PROBE_DIR = $(VIEWS_WORK)/probe
+
+$(VIEWS_WORK)/check_timing_probe.txt: $(VIEWS_DIR)/cfr_top_$(VIEW_PROBE).lib $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_bare.tsv \
+    $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_derated.tsv scripts/view_margin.py scripts/view_timing.py $(VIEW_TIMING_INPUTS)
+	mkdir -p $(VIEW_PROBE_DIR)
+	python3 scripts/view_margin.py --lib $< --shift $(VIEW_PROBE_PORT) setup_slack -0.100 \
+	  --out $(VIEW_PROBE_DIR)/cfr_top_$(VIEW_PROBE).lib > $@
+	VIEW_SIDE=view VIEW_LIB=$(abspath $(VIEW_PROBE_DIR))/cfr_top_$(VIEW_PROBE).lib \
+	  VIEW_TIMING_OUT=$(abspath $(VIEW_PROBE_DIR))/$(VIEW_PROBE)_view.tsv $(call view_timing_session,$(VIEW_PROBE)) \
+	  RUN_LOG_NAME_STEM=compare_probe > /dev/null || { tail -30 $(VIEWS_WORK)/logs/compare_probe.log; exit 1; }
+	if python3 scripts/view_timing.py --view $(VIEW_PROBE_DIR)/$(VIEW_PROBE)_view.tsv --flat $(word 2,$^) \
+	    --flat $(word 3,$^) --name probe_$(VIEW_PROBE) --table $(VIEW_PROBE_DIR)/ports.tsv >> $@; then \
+	  echo "VIEW TIMING PROBE FAILED: the check passed a view with $(VIEW_PROBE_PORT)'s setup moved by 100 ps" >> $@; \
+	  cat $@; exit 1; \
+	fi
+	grep -q "bare $(VIEW_PROBE_PORT) setup_slack: .* optimistic by" $@ \
+	  || { echo "VIEW TIMING PROBE FAILED: the check did not name $(VIEW_PROBE_PORT)'s setup" >> $@; cat $@; exit 1; }
+	echo "VIEW TIMING PROBE PASSED: the check failed the view with $(VIEW_PROBE_PORT)'s setup moved by 100 ps" >> $@

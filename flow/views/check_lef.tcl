@@ -6,23 +6,8 @@ set views $::env(VIEWS_DIR)
 set failures {}
 
 # Ports of the netlist
-set file [open $views/cfr_top.v]
-set ports {}
-while { [gets $file line] >= 0 } {
-  if { [regexp {^\s*wire\s} $line] } {
-    break
-  }
-  if { [regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\w+);} $line -> direction range msb lsb name] } {
-    if { $range == "" } {
-      lappend ports $name
-    } else {
-      for { set bit [expr { min($msb, $lsb) }] } { $bit <= max($msb, $lsb) } { incr bit } {
-        lappend ports "$name\[$bit\]"
-      }
-    }
-  }
-}
-close $file
+source [file join [file dirname [info script]] harness.tcl]
+set ports [lindex [block_ports $views/cfr_top.v] 0]
 
 # Die of the routed layout
 set file [open $::env(VIEWS_SOURCE)/6_final.def]

@@ -1,55 +1,37 @@
-# Timing views read back: ports, arcs, and one corner per view
+# Timing views read back: ports, arcs, and one mode and corner per view
 
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
+set modes {func shift}
 set corners {slow typ fast}
 set failures {}
 
-# test_mode and scan_en are held low in the functional mode, so no arc reaches them.
+# Both test inputs are held by the modes' constraints (low in func, high in shift), so no arc
+# reaches them.
 set constant_ports {scan_en test_mode}
 
 # Ports of the netlist, and a wrapper that holds the block once
-set file [open $views/cfr_top.v]
-set ports {}
-set names {}
-set declarations {}
-set connections {}
-while { [gets $file line] >= 0 } {
-  if { [regexp {^\s*wire\s} $line] } {
-    break
-  }
-  if { [regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\w+);} $line -> direction range msb lsb name] } {
-    lappend names $name
-    lappend declarations "  $direction $range$name;"
-    lappend connections ".$name\($name\)"
-    if { $range == "" } {
-      lappend ports $name
-    } else {
-      for { set bit [expr { min($msb, $lsb) }] } { $bit <= max($msb, $lsb) } { incr bit } {
-        lappend ports "$name\[$bit\]"
-      }
-    }
+source [file join [file dirname [info script]] harness.tcl]
+set ports [write_harness $views/cfr_top.v $work/views_check.v views_check]
+
+set views_all {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend views_all ${mode}_$corner
   }
 }
-close $file
-
-set file [open $work/views_check.v w]
-puts $file "module views_check ([join $names {, }]);"
-puts $file [join $declarations "\n"]
-puts $file "  cfr_top u_block ([join $connections {, }]);"
-puts $file "endmodule"
-close $file
-
-define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner $views/cfr_top_$corner.lib
+define_corners {*}$views_all
+foreach view $views_all {
+  read_liberty -corner $view $views/cfr_top_$view.lib
 }
 
 # Ports and arcs of each view
-foreach corner $corners {
-  set cell [get_lib_cells cfr_top_$corner/cfr_top]
+# A shift view must give every scan input a setup and a hold arc and every scan output a clock to
+# output arc, since the chip times the shift through them.
+foreach view $views_all {
+  set cell [get_lib_cells cfr_top_$view/cfr_top]
   if { $cell == "" } {
-    lappend failures "$corner: no cell cfr_top"
+    lappend failures "$view: no cell cfr_top"
     continue
   }
   set pins {}
@@ -71,11 +53,15 @@ foreach corner $corners {
   }
   $iterator finish
 
-  set arcs 0
+  set roles {}
   set timed {}
+  set pin_roles {}
   foreach arc_set [$cell timing_arc_sets] {
-    incr arcs
-    dict set timed [[$arc_set to] name] 1
+    set role [$arc_set role]
+    dict incr roles $role
+    set to [[$arc_set to] name]
+    dict set timed $to 1
+    dict lappend pin_roles $to $role
     if { [$arc_set from] != "NULL" } {
       dict set timed [[$arc_set from] name] 1
     }
@@ -83,16 +69,39 @@ foreach corner $corners {
   set untimed [lsort [lmap pin $pins { if { [dict exists $timed $pin] } continue; set pin }]]
   set missing [lmap port $ports { if { $port in $pins } continue; set port }]
   set extra [lmap pin $pins { if { $pin in $ports } continue; set pin }]
-  puts "$corner: [llength $pins] ports, $arcs arc sets, without arcs: [join $untimed {, }]"
+  set counts [join [lmap {role count} [lsort -stride 2 $roles] { format "%s %d" $role $count }] ", "]
+  puts "$view: [llength $pins] ports, [tcl::mathop::+ {*}[dict values $roles]] arc sets ($counts),\
+    without arcs: [join $untimed {, }]"
   if { [llength $missing] || [llength $extra] } {
-    lappend failures "$corner: ports differ from the netlist (missing $missing, extra $extra)"
+    lappend failures "$view: ports differ from the netlist (missing $missing, extra $extra)"
   }
   if { $untimed != [lsort $constant_ports] } {
-    lappend failures "$corner: ports without arcs are $untimed"
+    lappend failures "$view: ports without arcs are $untimed"
+  }
+  if { [string match shift_* $view] } {
+    set scan_in [lsearch -all -inline $pins {scan_in\[*}]
+    set scan_out [lsearch -all -inline $pins {scan_out\[*}]
+    foreach pin $scan_in {
+      set found [expr { [dict exists $pin_roles $pin] ? [dict get $pin_roles $pin] : {} }]
+      if { "setup" ni $found || "hold" ni $found } {
+        lappend failures "$view: $pin lacks a setup or a hold arc"
+      }
+    }
+    foreach pin $scan_out {
+      set found [expr { [dict exists $pin_roles $pin] ? [dict get $pin_roles $pin] : {} }]
+      if { "Reg Clk to Q" ni $found } {
+        lappend failures "$view: $pin has no clock to output arc"
+      }
+    }
+    puts "$view: [llength $scan_in] scan inputs with setup and hold arcs, [llength $scan_out] scan outputs\
+      with clock to output arcs, [join $constant_ports { and }] held high by the chip"
+    if { [llength $scan_in] == 0 || [llength $scan_out] == 0 } {
+      lappend failures "$view: no scan ports"
+    }
   }
 }
 
-# Clock to output of mod_valid at the constraints' load, clocks propagated through the view
+# Clock to output at the constraints' load, clocks propagated through the view
 read_verilog $work/views_check.v
 link_design views_check
 create_clock -name core_clk -period 8.398 [get_ports core_clk]
@@ -100,15 +109,18 @@ create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_load 0.020 [all_outputs]
 
-set arrival {}
-foreach corner $corners {
-  set ends [find_timing_paths -to [get_ports mod_valid] -corner $corner -path_delay max -unconstrained]
-  set time [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
-  dict set arrival $corner $time
-  puts [format "%s: core_clk to mod_valid %.3f ns" $corner $time]
-}
-if { [dict get $arrival slow] <= [dict get $arrival fast] } {
-  lappend failures "the slow view's clock to output is not above the fast view's"
+foreach mode $modes {
+  set probe [dict get {func mod_valid shift {scan_out[0]}} $mode]
+  set arrival {}
+  foreach corner $corners {
+    set ends [find_timing_paths -to [get_ports $probe] -corner ${mode}_$corner -path_delay max -unconstrained]
+    set time [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+    dict set arrival $corner $time
+    puts [format "%s_%s: core_clk to %s %.3f ns" $mode $corner $probe $time]
+  }
+  if { [dict get $arrival slow] <= [dict get $arrival fast] } {
+    lappend failures "the slow $mode view's clock to output is not above the fast one's"
+  }
 }
 
 if { [llength $failures] } {

@@ -1,8 +1,10 @@
-# Timing view of one corner, in a session with only that corner loaded
+# Timing view of one mode and corner, in a session with only that corner loaded
 
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set name cfr_top_${mode}_$corner
 set libraries $::env([string toupper $corner]_LIB_FILES)
 
 # Copy of a library with every cell delay scaled, index and check tables untouched
@@ -41,10 +43,10 @@ proc aged_library { source target factor } {
 # The constraints hold it in the slow role's late derate, but the timing model writer does not apply
 # derates to the output arcs, so the libraries of this session carry it instead.
 if { $corner == "slow" } {
-  file mkdir $work/aged
+  file mkdir $work/aged_$mode
   set aged {}
   foreach library $libraries {
-    set copy $work/aged/[file tail $library]
+    set copy $work/aged_$mode/[file tail $library]
     aged_library $library $copy $::env(VIEWS_AGING)
     lappend aged $copy
   }
@@ -57,20 +59,26 @@ foreach library $libraries {
 read_db $::env(VIEWS_SOURCE)/6_final.odb
 read_spef $views/cfr_top_$corner.spef
 
-# Functional constraints at the corner's role, without the driver on the inputs
-set ::sdc_mode func
+# The mode's constraints at the corner's role, without the driver on the inputs
+set ::sdc_mode $mode
 set ::sdc_role [dict get {slow slow typ typical fast fast} $corner]
 set ::clock_tree_built 1
 read_sdc $work/cfr_views.sdc
-if { [info exists ::late_cell_derate] } {
-  puts "Late cell derate of the $::sdc_role role in the constraints: $::late_cell_derate"
+# On-chip variation in the port checks
+# The model writer keeps derates in the setup and hold arcs of the inputs but drops them on the
+# output arcs, and the chip's own derate on the view reaches only the output arcs. So the checks
+# carry the block's own variation here. At the slow corner the libraries are aged already, so the
+# constraints' derates are divided by the aging (late 1.113 / 1.06 = 1.05, early 0.95 / 1.06).
+if { ![info exists ::late_cell_derate] } {
+  utl::error FLW 924 "The constraints set no late cell derate."
 }
+set aging [expr { $corner == "slow" ? $::env(VIEWS_AGING) : 1.0 }]
+set_timing_derate -early -cell_delay [expr { 0.95 / $aging }]
+set_timing_derate -late -cell_delay [expr { $::late_cell_derate / $aging }]
+puts [format "Cell derates in the checks: early %.4f, late %.4f" [expr { 0.95 / $aging }] [expr { $::late_cell_derate / $aging }]]
 
-# The model writer keeps derates on the port checks but drops them on the output arcs. They are
-# removed here so that both stand on the libraries alone, and the chip applies its own variation.
-unset_timing_derate
+set probe [dict get {func mod_valid shift {scan_out[0]}} $mode]
+report_checks -path_delay max -to [get_ports $probe] -format full_clock_expanded
+report_checks -path_delay min -to [get_ports $probe] -format full_clock_expanded
 
-report_checks -path_delay max -to [get_ports mod_valid] -format full_clock_expanded
-report_checks -path_delay min -to [get_ports mod_valid] -format full_clock_expanded
-
-write_timing_model -library_name cfr_top_$corner -cell_name cfr_top $views/cfr_top_$corner.lib
+write_timing_model -library_name $name -cell_name cfr_top $::env(VIEW_LIB_OUT)
