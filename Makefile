@@ -194,7 +194,7 @@ $(BUILD)/stamps/base.stamp: $(BASE_TREE)/.extracted FORCE
 	@scripts/content_stamp.sh $@ $(BASE_DEF)
 
 # Metal-only ECO: a change list onto the spares of the base layout, checked, then only the nets it
-# touches routed, the trunk rule checked again, and the GDS written for the ECO's variant
+# touches routed, the trunk rule checked again, and the GDS written with fixed dates for the ECO's variant
 ECO_CHANGES ?= flow/eco/release_1.4.txt
 ECO_VARIANT ?= rel14
 ECO_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/$(ECO_VARIANT)
@@ -206,7 +206,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 ECO_DONE = $(BUILD)/stamps/spare_eco_$(ECO_VARIANT).done
 ECO_INPUTS = $(ECO_CHANGES) flow/eco/spare_eco.tcl flow/eco/reroute_lib.tcl flow/eco/check.tcl flow/eco/netlist.tcl \
-  scripts/check_change_list.py scripts/spare_list.py scripts/lefdef.py flow/config.mk tools/layout.tcl
+  scripts/check_change_list.py scripts/spare_list.py scripts/lefdef.py scripts/gds_dates.py flow/config.mk tools/layout.tcl
 
 .PHONY: spare-eco
 spare-eco: $(ECO_DONE)
@@ -229,6 +229,7 @@ $(ECO_DONE): $(BUILD)/stamps/base.stamp $(BUILD)/stamps/eco_inputs_$(ECO_VARIANT
 	    || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }; \
 	done
 	$(ECO_FLOW) do-gds >> $(BUILD)/flow/spare_eco.log 2>&1 || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds
 	python3 scripts/check_clock_nets.py --def $(ECO_RESULTS)/6_final.def --report $(BUILD)/checks/$(ECO_VARIANT)/clock_nets.txt
 	touch $@
 
