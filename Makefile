@@ -260,16 +260,22 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-$$level LEVEL=$$level || status=1; \
 	done; exit $$status
 
-# Release 1.4: the ECO layout against the base layout it started from, then the own checks, the
-# hand-off views, the equivalence runs across the change and the mask comparison
+# Release 1.4: the ECO layout against the base layout it started from, its final DEF and GDS against
+# the release's hashes, then the own checks, the hand-off views, the equivalence runs across the
+# change and the mask comparison. Every one of them runs even where another fails.
 signoff-cfr:
 	$(MAKE) --no-print-directory spare-eco synth LEVEL=cfr
 	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr || true
-	$(MAKE) --no-print-directory checks check-touched-paths LEVEL=cfr $(RELEASE_FLAGS)
+	@status=0; \
+	$(MAKE) --no-print-directory release-hashes LEVEL=cfr || { status=1; echo "cfr: the layout is not release 1.4's"; }; \
+	$(MAKE) --no-print-directory -k checks check-touched-paths LEVEL=cfr $(RELEASE_FLAGS) \
+	  || { status=1; echo "cfr: an own check failed"; }; \
 	$(MAKE) --no-print-directory views LEVEL=cfr $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
-	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt"
-	$(MAKE) --no-print-directory cross-equiv mask-diff LEVEL=cfr
-	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr/report.json || { echo "cfr not signed off: see $(BUILD)/signoff/cfr/report.json"; exit 1; }
+	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt" || status=1; \
+	$(MAKE) --no-print-directory -k cross-equiv mask-diff LEVEL=cfr \
+	  || { status=1; echo "cfr: the equivalence or mask check across the change failed"; }; \
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr/report.json || { status=1; echo "cfr not signed off: see $(BUILD)/signoff/cfr/report.json"; }; \
+	exit $$status
 
 # Release 2.0, the derivative: its own layout from the tree, then the own checks, the checks of its
 # trunk ECO and the hand-off views. Every one of them runs even where another fails, so that one run
@@ -285,15 +291,19 @@ signoff-cfr2l:
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
 	exit $$status
 
-# Release 2.0's final DEF and GDS against the SHA-256 recorded at the release. The GDS is written
-# with fixed dates, so the same commit rebuilds both byte for byte. A later change to cfr2l's layout
-# builds release 2.0 from its own commit as its base, as release 1.4 does with 1.3, and records its
-# own hashes; it does not edit these.
-RELEASE_HASHES ?= flow/eco/release_2.0.sha256
+# The level's final DEF and GDS against the SHA-256 recorded at its release: release 1.4's ECO
+# layout for cfr and release 2.0's layout for cfr2l. Both GDS are written with fixed dates, so the
+# same commit rebuilds every file byte for byte. A later release of either level records its own
+# hashes and does not edit these. A later change to cfr2l's layout builds release 2.0 from its own
+# commit as its base, as release 1.4 does with 1.3.
+RELEASE_HASHES_cfr = flow/eco/release_1.4.sha256
+RELEASE_HASHES_cfr2l = flow/eco/release_2.0.sha256
+RELEASE_HASHES ?= $(RELEASE_HASHES_$(LEVEL))
 
 .PHONY: release-hashes
 release-hashes:
-	cd $(FLOW_RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_HASHES))
+	@test -n "$(RELEASE_HASHES)" || { echo "no release hashes for level $(LEVEL)"; exit 1; }
+	cd $(LAYOUT_RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_HASHES))
 
 # Masks of the ECO layout against the base: only metal and via layers may differ
 PYTHON_EXE ?= python3
