@@ -87,3 +87,57 @@ def test_no_dates_refused(tmp_path):
     target = tmp_path / "empty.gds"
     target.write_bytes(struct.pack(">HBB", 4, 0x04, 0))
     assert run(target).returncode == 1
+
+
+def compare(first, second):
+    return subprocess.run([sys.executable, str(SCRIPT), "--compare", str(first), str(second)],
+                          capture_output=True, text=True)
+
+
+def test_compare_dates_alone_pass(tmp_path):
+    original = SAMPLE.read_bytes()
+    older = bytearray(original)
+    for offset, length, record in records(original):
+        if record in (0x01, 0x05):
+            older[offset + 4:offset + 6] = struct.pack(">h", 1999)
+    first = tmp_path / "older.gds"
+    second = tmp_path / "fixed.gds"
+    first.write_bytes(bytes(older))
+    second.write_bytes(original)
+    assert run(second).returncode == 0
+    result = compare(first, second)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "equal with dates set aside" in result.stdout
+    dates = sum(1 for _, _, record in records(original) if record in (0x01, 0x05))
+    assert f"({dates} date records differ)" in result.stdout
+    assert first.read_bytes() == bytes(older)
+
+
+def test_compare_geometry_byte_refused(tmp_path):
+    data = bytearray(SAMPLE.read_bytes())
+    xy = [offset for offset, length, record in records(bytes(data)) if record == 0x10][1]
+    first = tmp_path / "first.gds"
+    second = tmp_path / "second.gds"
+    first.write_bytes(bytes(data))
+    data[xy + 7] ^= 0x01
+    second.write_bytes(bytes(data))
+    result = compare(first, second)
+    assert result.returncode == 1
+    assert f"XY record at byte {xy}" in result.stdout
+
+
+def test_compare_cut_stream_refused(tmp_path):
+    data = SAMPLE.read_bytes()
+    first = tmp_path / "whole.gds"
+    second = tmp_path / "cut.gds"
+    first.write_bytes(data)
+    second.write_bytes(data[:len(data) // 2 + 1])
+    result = compare(first, second)
+    assert result.returncode == 2
+    assert result.stderr.startswith(f"{second}: ")
+
+
+def test_compare_missing_stream_refused(tmp_path):
+    first = tmp_path / "whole.gds"
+    first.write_bytes(SAMPLE.read_bytes())
+    assert compare(first, tmp_path / "absent.gds").returncode == 2
