@@ -352,8 +352,9 @@ shift check traced on the release layout.
 
 In scan shift both clocks run at 40 ns (25 MHz), and every scan port has a
 budget of 12 ns. ``cfr_top_shift.sdc`` holds these constraints, with
-``test_mode`` and ``scan_en`` held high, so the chip can time the shift through
-the block's scan ports. On release 1.4 sign-off met the shift with
+``test_mode`` and ``scan_en`` held high, and the shift views
+(``cfr_top_shift_slow.lib`` and the others, Views below) carry the scan ports'
+arcs, so the chip can time the shift through the block's scan ports. On release 1.4 sign-off met the shift with
 +4.114 ns of setup slack at the slow corner, the reset recovery checks
 included, and +0.080 ns of hold slack at the fast corner (runs 10 and 13).
 
@@ -367,10 +368,14 @@ Views
 ``make views`` writes every view from the routed layout into ``build/views/``
 and checks them, and ``make signoff`` runs it after the sign-off run on the
 same layout, so the views are those of the layout that passed. A view that
-can't be written or read back fails the build. Each timing view is written in a session with only its own
-corner loaded, from the functional constraints at that corner's role and
+can't be written, read back or matched to the flat timing fails the build.
+Each timing view holds one mode at one corner and is written in a session with
+only that corner loaded, from the mode's constraints at the corner's role and
 without the driving cell on the inputs, which the model writer would otherwise
 count into every arc. The block's clock tree is propagated inside the views.
+Release 1.4.1 and 2.0.1 add the shift views and give every timing view its
+mode in the file name (release 1.4 and 2.0 shipped ``cfr_top_slow.lib`` and so
+on, functional only).
 
 .. list-table::
    :header-rows: 1
@@ -397,25 +402,58 @@ count into every arc. The block's clock tree is propagated inside the views.
      - scan shift constraints: both clocks at 40 ns, 12 ns budgets at every
        port, test inputs held high, ideal clocks, no derates
      -
-   * - ``cfr_top_slow.lib``
-     - timing view, with 6% aging on every cell delay
+   * - ``cfr_top_func_slow.lib``, ``cfr_top_shift_slow.lib``
+     - timing views, with 6% aging on every cell delay
      - 1.08 V, 125 C
-   * - ``cfr_top_typ.lib``
-     - timing view
+   * - ``cfr_top_func_typ.lib``, ``cfr_top_shift_typ.lib``
+     - timing views
      - 1.20 V, 25 C
-   * - ``cfr_top_fast.lib``
-     - timing view
+   * - ``cfr_top_func_fast.lib``, ``cfr_top_shift_fast.lib``
+     - timing views
      - 1.32 V, -40 C (SRAMs -55 C, their only fast view)
    * - ``cfr_top_slow.spef``, ``_typ``, ``_fast``
      - parasitics of the routed block, extracted with the flow's RC rules
      - capacitance 12% above nominal, nominal, 12% below
 
-The views carry no on-chip variation, and the chip applies its own to the
-block as to any cell. The slow view carries the end-of-life aging of the
-requirements in its delays. With the chip's 5% on top, the block's late delays
-come out at the 1.113 (1.05 x 1.06) that its own sign-off uses at the slow
-corner. The slow view is meant for setup at end of life, and its early arcs are
-aged as well, so hold is judged with the fast view.
+The shift views are written from the shift constraints, so ``test_mode`` and
+``scan_en`` are held high in them and have no arc, as both are held low in the
+functional views. The chip must hold them so in its own shift mode. Every
+scan input has a setup and a hold arc and every scan output a clock-to-output
+arc, and the other ports keep the arcs that timing finds through the scan
+flops' data pins at 40 ns.
+
+Variation and the chip's derate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip applies its on-chip variation to the block as to any cell, and a
+derate on a cell moves its delay arcs and never its checks. The views are
+written to suit that:
+
+* The setup, hold and recovery arcs of the inputs carry the block's own
+  variation, 5% on cells and nets (with the aging at the slow corner, as in the
+  block's sign-off), with clock reconvergence pessimism removed.
+* The clock-to-output arcs carry none beyond the aging in the slow views.
+
+The chip must therefore derate the clock-to-output arcs and leave the checks
+alone:
+
+.. code-block:: tcl
+
+   # typical and fast views
+   set_timing_derate -late -cell_delay 1.05 [get_lib_cells cfr_top_func_typ/cfr_top]
+   set_timing_derate -early -cell_delay 0.95 [get_lib_cells cfr_top_func_typ/cfr_top]
+   # slow views, whose early arcs carry the aging too (0.95 / 1.06)
+   set_timing_derate -late -cell_delay 1.05 [get_lib_cells cfr_top_func_slow/cfr_top]
+   set_timing_derate -early -cell_delay 0.896 [get_lib_cells cfr_top_func_slow/cfr_top]
+
+With the slow view's late arcs aged by 1.06, the late delays then come out at
+the 1.113 (1.05 x 1.06) of the block's own sign-off. With 0.95 in place of
+0.896 at the slow corner, every early arrival would read about 6% late, which
+hides hold misses at the chip. Under this derate no port of any view is more
+than 3.1 ps optimistic against the block's sign-off setting, and that one is
+the early arrival of ``cfr2l``'s ``scan_out[2]`` at the slow corner (run 15,
+below). The views are meant for setup at the slow corner and for hold at the
+fast corner, as the block's own sign-off judges them.
 
 The SRAMs' fast view is characterized at -55 C, the cells' at -40 C, and an
 SRAM's hold requirement grows with temperature. The block's constraints give
@@ -423,10 +461,127 @@ every SRAM clock pin 0.06 ns more hold uncertainty to cover the difference
 (derived in "Spikenard-CFR plan", section Clocks), so the fast view's hold
 inside the block already holds at -40 C.
 
-The checks read the LEF back into OpenROAD, the three Liberty views into
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` times every view against the routed block that it stands for.
+The view is placed as the only instance of a harness whose ports are the
+block's, the routed netlist is read with the corner's SPEF and its clock tree
+propagated, and both are timed under the mode's constraints file as the chip
+gets it. For every input we compare the worst setup and hold slack, and for
+every output the latest and earliest arrival. The netlist is timed as the
+harness's top itself, because in OpenSTA a load set on a harness port does not
+reach a port net that carries the block's parasitics (20 fF moved no flat
+arrival).
+
+The boundary conditions are the ones that the port budgets assume:
+
+* Every input, the clocks included, is driven with a 0.1 ns transition. A
+  ``sg13g2_buf_4``, the driver of the budgets, gives that at the slow corner
+  into 0.05 pF, about the clock pin's load, and the data inputs load it less
+  (4.5 to 33 fF, ``scan_en`` 79 fF). The same value is used at every corner,
+  next to the views' 0.0966 ns table point.
+* Every output drives 20 fF, the load of the constraints.
+
+Each view is compared in two settings:
+
+* As written: the view without a derate against the flat block as the view
+  was written, that is with 5% on the paths into the port checks and nothing
+  on the output paths, and at the slow corner with the same aged libraries.
+  The view may be no more than 10 ps optimistic and no more than 50 ps
+  pessimistic at any port. An optimistic view hides a miss at the chip, and
+  10 ps is a fifth of the 0.05 ns hold uncertainty that the chip keeps at its
+  own flops. A pessimistic view only costs the chip margin, and 50 ps is 0.6%
+  of the 8.398 ns clock period and a fifth of the 0.25 ns setup uncertainty.
+* Derated: the view under the chip's derate above against the flat block under
+  its own sign-off setting. The view may be no more than 10 ps optimistic.
+
+A check that the comparison shows optimistic by more than 1 ps in either
+setting gets that margin, rounded up to the picosecond, before the view is
+written to ``build/views/``, and the check's output lists each margin. Two
+causes were found:
+
+* The recovery arcs of ``core_rst_n`` and ``reg_rst_n`` are shortened by the
+  clock latency of the registers they reach, while the 8 ns bound on the pins
+  ignores clock latency. They get 133 to 780 ps, the most at the slow corner
+  in shift mode, where ``test_mode`` takes ``core_rst_n`` to every register.
+* At the slow corner the aging sits in the libraries' delay tables, which
+  reads a few picoseconds faster than the sign-off's derate through the
+  effective-capacitance delay calculation. About 40 setup and hold checks of
+  each slow view get 1 to 11 ps.
+
+The check was seen failing on a copy of the typical functional view with
+``frm_valid``'s setup arcs moved 100 ps early: it reported that port's setup
+100.3 ps optimistic in both settings. ``make views`` makes that copy and
+expects the failure every time.
+
+.. list-table:: Views against flat timing, worst ports (run 15)
+   :header-rows: 1
+
+   * - product, view
+     - most optimistic as written
+     - most pessimistic as written
+     - most optimistic, derated
+   * - ``cfr`` func slow
+     - ``mod_phase[11]`` early, 1.7 ps
+     - ``frm_data[26]`` hold, 8.4 ps
+     - ``reg_req`` hold, 0.9 ps
+   * - ``cfr`` func typical
+     - ``mod_phase[11]`` early, 0.8 ps
+     - ``frm_data[26]`` hold, 4.6 ps
+     - ``mod_valid`` early, 0.8 ps
+   * - ``cfr`` func fast
+     - ``sym_strobe`` setup, 0.4 ps
+     - ``frm_data[26]`` hold, 2.1 ps
+     - ``sym_strobe`` setup, 0.4 ps
+   * - ``cfr`` shift slow
+     - ``mod_phase[11]`` early, 1.6 ps
+     - ``frm_data[26]`` hold, 8.4 ps
+     - ``reg_req`` hold, 0.9 ps
+   * - ``cfr`` shift typical
+     - ``mod_valid`` early, 0.7 ps
+     - ``frm_data[26]`` hold, 4.6 ps
+     - ``mod_phase[11]`` early, 0.8 ps
+   * - ``cfr`` shift fast
+     - ``sym_strobe`` setup, 0.4 ps
+     - ``frm_data[26]`` hold, 2.1 ps
+     - ``sym_strobe`` setup, 0.4 ps
+   * - ``cfr2l`` func slow
+     - ``mod_phase[12]`` early, 0.3 ps
+     - ``frm_data[2]`` setup, 10.8 ps
+     - ``scan_out[2]`` early, 3.1 ps
+   * - ``cfr2l`` func typical
+     - ``scan_in[1]`` hold, 0.8 ps
+     - ``mod_env[12]`` early, 3.2 ps
+     - ``scan_in[1]`` hold, 0.8 ps
+   * - ``cfr2l`` func fast
+     - ``frm_last`` hold, 0.3 ps
+     - ``reg_we`` setup, 1.6 ps
+     - ``frm_last`` hold, 0.3 ps
+   * - ``cfr2l`` shift slow
+     - ``mod_phase[10]`` early, 0.3 ps
+     - ``frm_data[2]`` setup, 10.8 ps
+     - ``scan_out[2]`` early, 3.1 ps
+   * - ``cfr2l`` shift typical
+     - ``scan_in[1]`` hold, 0.8 ps
+     - ``mod_env[12]`` early, 3.2 ps
+     - ``scan_in[1]`` hold, 0.8 ps
+   * - ``cfr2l`` shift fast
+     - ``frm_last`` hold, 0.3 ps
+     - ``reg_we`` setup, 1.6 ps
+     - ``frm_last`` hold, 0.3 ps
+
+Every port of every view is within the tolerances. The figures are those after
+the margins, and ``build/views/LEVEL/work/compare/`` holds each view's table
+of every port.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+The checks read the LEF back into OpenROAD, the six Liberty views into
 OpenSTA, and each constraints file into OpenSTA against the netlist, where any
 warning of the reader (an object that matches nothing) fails. These are the
-results at the release commit.
+results of run 15 on release 1.4's layout.
 
 .. list-table::
    :header-rows: 1
@@ -440,11 +595,17 @@ results at the release commit.
        TopMetal1
    * - LEF obstructions
      - Metal1 to TopMetal1 and OVERLAP, none on TopMetal2 or in the keep-out
-   * - Liberty ports and arcs, each corner
-     - 168 ports, 335 arc sets; only ``test_mode`` and ``scan_en`` without an
-       arc
-   * - ``core_clk`` to ``mod_valid`` at 20 fF
-     - 3.665 ns slow, 2.139 ns typical, 1.384 ns fast (run 13)
+   * - Liberty ports and arcs, each mode and corner
+     - 168 ports, 335 arc sets (156 clock to output, 87 setup, 84 hold, and
+       the clocks' width, period and tree arcs); only ``test_mode`` and
+       ``scan_en`` without an arc
+   * - shift views
+     - 9 scan inputs with setup and hold arcs, 9 scan outputs with clock to
+       output arcs
+   * - ``core_clk`` to ``mod_valid`` at 20 fF, functional
+     - 3.665 ns slow, 2.139 ns typical, 1.384 ns fast
+   * - ``core_clk`` to ``scan_out[0]`` at 20 fF, shift
+     - 2.961 ns slow, 1.746 ns typical, 1.134 ns fast
    * - spare list against the final DEF
      - 576 spares in 16 groups, 7 used by release 1.4 in group ``r0c4``, the
        others tied and free
@@ -610,8 +771,11 @@ registers, and the block's ports are timed against its own tree as in release
 1.4 (Clocks and resets, above). The views of ``cfr2l``
 are written and read back by ``make views LEVEL=cfr2l`` into
 ``build/views/cfr2l`` with the same checks: the LEF gives the outline above
-and 168 pins, each Liberty view 168 ports and 335 arc sets, and both
-constraint files read against the netlist without a warning.
+and 168 pins, each of the six Liberty views 168 ports and 335 arc sets,
+``core_clk`` to ``mod_valid`` takes 3.957, 2.280 and 1.476 ns at the slow,
+typical and fast corners, both constraint files read against the netlist
+without a warning, and every view is within the tolerances of its flat timing
+(run 15).
 
 What was not run
 ----------------
@@ -622,7 +786,8 @@ What was not run
   release GDS of both products (``make drc-antenna``); sign-off's antenna
   check and the flow's ``check_antennas`` pass too, and the SRAM LEFs carry
   their antenna areas.
-* No view of the scan shift mode was written in Liberty. The chip times the
-  shift from ``cfr_top_shift.sdc`` with the netlist and SPEF.
-* No timing view was checked against flat timing of a chip, because there is
-  no chip yet.
+* The views were compared with the block's flat timing at one input
+  transition and one output load (above), not across their tables. No view
+  was checked against flat timing of a chip, because there is no chip yet.
+* The shift views were not compared with a tester's timing, and the capture
+  mode has no view of its own.

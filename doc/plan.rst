@@ -698,6 +698,10 @@ Release 2.0's layout is kept the same way. ``make signoff-cfr2l`` checks its
 final DEF and GDS against the SHA-256 recorded at the release
 (``flow/eco/release_2.0.sha256``) and fails if either differs; the GDS is
 written with fixed dates, so commit ``aac262b`` rebuilds both byte for byte.
+Since hand-off 1.4.1, ``make signoff-cfr`` checks release 1.4's ECO DEF and
+GDS in the same way (``flow/eco/release_1.4.sha256``). The ECO's GDS is now
+written with fixed dates too, and the hash file records that stream, which
+differs from the one that release 1.4 shipped only in its date records.
 A later change to ``cfr2l``'s layout does not edit those hashes. If it is made
 in metal, it builds release 2.0 from the tree of ``aac262b`` as its base, as
 release 1.4 does with 1.3, checks the base against the same hashes, and

@@ -2,7 +2,8 @@ Spikenard-CFR release notes
 ===========================
 
 ``cfr_top`` has had five releases of the one-lane product ``cfr``, from 1.0 to
-1.4, and one of the two-lane derivative ``cfr2l``, release 2.0. Releases 1.1
+1.4, and one of the two-lane derivative ``cfr2l``, release 2.0, whose views
+were reissued as hand-off 1.4.1 and 2.0.1. Releases 1.1
 and 1.2 recovered area and power with the same function, 1.3 added spare
 cells and became the tape-out base, and 1.4 changed the function in metal
 alone on that base. Each release was signed off by a run from a fresh clone,
@@ -37,6 +38,35 @@ change, since setup was met from placement on. The rule of the plan gives it
 a die of 2304.48 x 1772.82 um (4,085,428 um2) with a core of 2284.32 x
 1750.14 um, 52.08% over the core less the keep-out, which is the die goal
 for its limits.
+
+Hand-off 1.4.1 and 2.0.1
+------------------------
+
+Hand-off 1.4.1 of ``cfr`` and 2.0.1 of ``cfr2l`` keep the layouts of releases
+1.4 and 2.0 and reissue their views, written by the scripts of commit ``4f9356f``
+(run 15). The
+changes, each for a gap that the integration notes listed:
+
+* Liberty views of the scan shift mode at the slow, typical and fast corners,
+  written from the shift constraints with the same aging as the functional
+  views. Every timing view now names its mode and corner
+  (``cfr_top_shift_slow.lib``, ``cfr_top_func_slow.lib`` and so on), where 1.4
+  and 2.0 shipped ``cfr_top_slow.lib`` and the others for the functional mode.
+* The port checks of every view carry the block's own variation (5% on cells
+  and nets, with the aging at the slow corner), because the chip's derate on a
+  cell reaches its delay arcs only. The integration notes give the derate that
+  the chip must apply: 1.05 late and 0.95 early on the views' cell delays, and
+  0.896 early on the slow views, whose early arcs are aged.
+* ``make views`` times every view against the routed block at its ports, in
+  each mode at each corner on both products, as written and under that derate.
+  The recovery arcs of the two reset pins get 133 to 780 ps of margin, and
+  about 40 checks of each slow view 1 to 11 ps, where the comparison found
+  them optimistic. Every port of every view is then within 10 ps optimistic
+  and 50 ps pessimistic of the flat timing.
+* ``make signoff-cfr`` checks release 1.4's ECO DEF and GDS against
+  ``flow/eco/release_1.4.sha256``. The GDS is now written with fixed dates, and
+  differs from run 14's only in its date records. The DEF keeps MD5
+  ``0683ceea``.
 
 Release 2.0
 -----------
