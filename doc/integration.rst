@@ -515,65 +515,12 @@ The check was seen failing on a copy of the typical functional view with
 100.3 ps optimistic in both settings. ``make views`` makes that copy and
 expects the failure every time.
 
-.. list-table:: Views against flat timing, worst ports (run 15)
-   :header-rows: 1
-
-   * - product, view
-     - most optimistic as written
-     - most pessimistic as written
-     - most optimistic, derated
-   * - ``cfr`` func slow
-     - ``mod_phase[11]`` early, 1.7 ps
-     - ``frm_data[26]`` hold, 8.4 ps
-     - ``reg_req`` hold, 0.9 ps
-   * - ``cfr`` func typical
-     - ``mod_phase[11]`` early, 0.8 ps
-     - ``frm_data[26]`` hold, 4.6 ps
-     - ``mod_valid`` early, 0.8 ps
-   * - ``cfr`` func fast
-     - ``sym_strobe`` setup, 0.4 ps
-     - ``frm_data[26]`` hold, 2.1 ps
-     - ``sym_strobe`` setup, 0.4 ps
-   * - ``cfr`` shift slow
-     - ``mod_phase[11]`` early, 1.6 ps
-     - ``frm_data[26]`` hold, 8.4 ps
-     - ``reg_req`` hold, 0.9 ps
-   * - ``cfr`` shift typical
-     - ``mod_valid`` early, 0.7 ps
-     - ``frm_data[26]`` hold, 4.6 ps
-     - ``mod_phase[11]`` early, 0.8 ps
-   * - ``cfr`` shift fast
-     - ``sym_strobe`` setup, 0.4 ps
-     - ``frm_data[26]`` hold, 2.1 ps
-     - ``sym_strobe`` setup, 0.4 ps
-   * - ``cfr2l`` func slow
-     - ``mod_phase[12]`` early, 0.3 ps
-     - ``frm_data[2]`` setup, 10.8 ps
-     - ``scan_out[2]`` early, 3.1 ps
-   * - ``cfr2l`` func typical
-     - ``scan_in[1]`` hold, 0.8 ps
-     - ``mod_env[12]`` early, 3.2 ps
-     - ``scan_in[1]`` hold, 0.8 ps
-   * - ``cfr2l`` func fast
-     - ``frm_last`` hold, 0.3 ps
-     - ``reg_we`` setup, 1.6 ps
-     - ``frm_last`` hold, 0.3 ps
-   * - ``cfr2l`` shift slow
-     - ``mod_phase[10]`` early, 0.3 ps
-     - ``frm_data[2]`` setup, 10.8 ps
-     - ``scan_out[2]`` early, 3.1 ps
-   * - ``cfr2l`` shift typical
-     - ``scan_in[1]`` hold, 0.8 ps
-     - ``mod_env[12]`` early, 3.2 ps
-     - ``scan_in[1]`` hold, 0.8 ps
-   * - ``cfr2l`` shift fast
-     - ``frm_last`` hold, 0.3 ps
-     - ``reg_we`` setup, 1.6 ps
-     - ``frm_last`` hold, 0.3 ps
-
-Every port of every view is within the tolerances. The figures are those after
-the margins, and ``build/views/LEVEL/work/compare/`` holds each view's table
-of every port.
+Every port of every view is within the tolerances after the margins (run 15,
+whose record in ``runs/signoff.rst`` gives the worst ports of each view). As
+written, no view is more than 1.7 ps optimistic (``cfr``'s ``mod_phase[11]``
+early arrival at the slow corner) or 10.8 ps pessimistic (``cfr2l``'s
+``frm_data[2]`` setup at the slow corner). ``build/views/LEVEL/work/compare/``
+holds each view's table of every port.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~

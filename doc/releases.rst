@@ -68,6 +68,14 @@ changes, each for a gap that the integration notes listed:
   differs from run 14's only in its date records. The DEF keeps MD5
   ``0683ceea``.
 
+The release run (``runs/signoff.rst``, run 15) started from a fresh clone of
+``1dd531e`` with an empty ``build/``. ``make signoff`` gave ``cfr`` SIGNOFF
+PASS (31 checks) and ``cfr2l`` SIGNOFF PASS (30 checks) and exited 0 after 59
+minutes. Both layouts matched their hash files, release 1.4's DEF kept its MD5,
+every sign-off figure but the RTL simulation's run time equalled run 14's, and
+every own check and view check passed, the comparison of all twelve views with
+flat timing included.
+
 Release 2.0
 -----------
 

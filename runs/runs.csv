@@ -49,3 +49,5 @@ signoff run 13 (release 2.0; both levels from a fresh clone),cfr,aac262b,release
 signoff run 13 (release 2.0; both levels from a fresh clone),cfr2l,aac262b,GDS and whole sign-off PASS (30 checks; record compared); --record and --release; DEF and GDS as release_2.0.sha256,+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
 signoff run 14 (release hashes in the make; both levels from a fresh clone),cfr,6092f8b,release 1.4 from the base and change list (SIGNOFF PASS; frozen 0 changes; ECO DEF MD5 as run 10); 50 minutes for both levels,+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
 signoff run 14 (release hashes in the make; both levels from a fresh clone),cfr2l,6092f8b,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_2.0.sha256,+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
+signoff run 15 (hand-off 1.4.1 and 2.0.1; both levels from a fresh clone),cfr,1dd531e,release 1.4 from the base and change list (SIGNOFF PASS; frozen 0 changes; ECO DEF MD5 as run 10; DEF and GDS checked by make against release_1.4.sha256; six views within tolerance of flat timing); 59 minutes for both levels,+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 15 (hand-off 1.4.1 and 2.0.1; both levels from a fresh clone),cfr2l,1dd531e,GDS and whole sign-off PASS (30 checks); DEF and GDS checked by make against release_2.0.sha256; six views within tolerance of flat timing,+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
