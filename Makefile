@@ -89,7 +89,8 @@ clean:
 # Layout flow through placement
 FLOW_CORES ?= 4
 FLOW_VARIANT ?= base
-FLOW_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
+FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)
 FLOW_LOGS = $(BUILD)/flow/$(LEVEL)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk CFR_LEVEL=$(LEVEL) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(LAYOUT_TOOL_VARS) \
@@ -193,6 +194,31 @@ $(BUILD)/stamps/base.stamp: $(BASE_TREE)/.extracted FORCE
 	cd $(BASE_RESULTS) && sha256sum --check --strict $(CURDIR)/flow/eco/release_1.3.sha256
 	@scripts/content_stamp.sh $@ $(BASE_DEF)
 
+# Release 2.0's layout (cfr2l), built from the tree of the commit that released it, as release 1.3
+# is, so that no later edit of the shared RTL, constraints or flow reaches it. The checks and views
+# of cfr2l read it with FLOW_WORK set to its flow folder.
+REL20_COMMIT := aac262b
+REL20_TREE = $(BUILD)/rel20
+REL20_WORK = $(CURDIR)/$(REL20_TREE)/build/flow
+REL20_RESULTS = $(REL20_WORK)/results/ihp-sg13g2/cfr2l/base
+
+$(REL20_TREE)/.extracted:
+	@git rev-parse -q --verify "$(REL20_COMMIT)^{commit}" > /dev/null \
+	  || { echo "commit $(REL20_COMMIT) (release 2.0) is not in this clone's history"; exit 1; }
+	rm -rf $(REL20_TREE)
+	mkdir -p $(REL20_TREE)
+	git archive $(REL20_COMMIT) | tar -x -C $(REL20_TREE)
+	touch $@
+
+.PHONY: rel20
+rel20: $(BUILD)/stamps/rel20.stamp
+
+# The stamp moves only when the release's final DEF changes; the hash check follows in signoff-cfr2l.
+$(BUILD)/stamps/rel20.stamp: $(REL20_TREE)/.extracted FORCE
+	$(MAKE) --no-print-directory -C $(REL20_TREE) eco synth LEVEL=cfr2l BUILD=build
+	@mkdir -p $(BUILD)/stamps
+	@scripts/content_stamp.sh $@ $(REL20_RESULTS)/6_final.def
+
 # Metal-only ECO: a change list onto the spares of the base layout, checked, then only the nets it
 # touches routed, the trunk rule checked again, and the GDS written with fixed dates for the ECO's variant
 ECO_CHANGES ?= flow/eco/release_1.4.txt
@@ -281,13 +307,13 @@ signoff-cfr:
 # trunk ECO and the hand-off views. Every one of them runs even where another fails, so that one run
 # shows every miss.
 signoff-cfr2l:
-	$(MAKE) --no-print-directory eco synth LEVEL=cfr2l
+	$(MAKE) --no-print-directory rel20 synth LEVEL=cfr2l
 	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true
 	@status=0; \
 	$(MAKE) --no-print-directory release-hashes LEVEL=cfr2l || { status=1; echo "cfr2l: the layout is not release 2.0's"; }; \
-	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr2l \
+	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr2l FLOW_WORK=$(REL20_WORK) \
 	  || { status=1; echo "cfr2l: an own check failed"; }; \
-	$(MAKE) --no-print-directory views LEVEL=cfr2l VIEWS_LAYOUT=$(BUILD)/stamps/cfr2l/eco.done || status=1; \
+	$(MAKE) --no-print-directory views LEVEL=cfr2l FLOW_WORK=$(REL20_WORK) VIEWS_LAYOUT=$(BUILD)/stamps/rel20.stamp || status=1; \
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
 	exit $$status
 
@@ -323,8 +349,12 @@ check-touched-paths:
 	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
 
 # The level's final layout: release 1.4's ECO layout, or the derivative's own
-LAYOUT_DONE = $(if $(filter cfr,$(LEVEL)),$(ECO_DONE),$(STAMPS)/eco.done)
-LAYOUT_RESULTS = $(if $(filter cfr,$(LEVEL)),$(ECO_RESULTS),$(FLOW_RESULTS))
+LAYOUT_DONE_cfr = $(ECO_DONE)
+LAYOUT_DONE_cfr2l = $(BUILD)/stamps/rel20.stamp
+LAYOUT_DONE = $(or $(LAYOUT_DONE_$(LEVEL)),$(STAMPS)/eco.done)
+LAYOUT_RESULTS_cfr = $(ECO_RESULTS)
+LAYOUT_RESULTS_cfr2l = $(REL20_RESULTS)
+LAYOUT_RESULTS = $(or $(LAYOUT_RESULTS_$(LEVEL)),$(FLOW_RESULTS))
 
 # The derivative's own metal ECO, the trunk stage: masks of the routed layout before and after it, and
 # the worst paths through every net that it changed
@@ -389,12 +419,12 @@ picture: $(LAYOUT_DONE)
 # (PICTURE_SCALE um a pixel), each labelled, reduced to 32 colours
 PICTURE_SCALE = 4.8
 RELEASE_PICTURES = cfr:$(ECO_RESULTS)/6_final.def:cfr,_release_1.4 \
-  cfr2l:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr2l/base/6_final.def:cfr2l,_release_2.0
+  cfr2l:$(REL20_RESULTS)/6_final.def:cfr2l,_release_2.0
 
 .PHONY: picture-releases
 picture-releases:
 	$(MAKE) --no-print-directory spare-eco LEVEL=cfr
-	$(MAKE) --no-print-directory eco LEVEL=cfr2l
+	$(MAKE) --no-print-directory rel20
 	mkdir -p $(BUILD)/picture
 	set -e; panels=; for entry in $(RELEASE_PICTURES); do \
 	  IFS=: read -r name def label <<< "$$entry"; \

@@ -5,7 +5,7 @@ name = "cfr2l"
 
 # The layout's folder; another one, such as a kept copy of a closed layout, by -D layout=PATH
 [vars]
-layout = "build/flow/results/ihp-sg13g2/cfr2l/base"
+layout = "build/rel20/build/flow/results/ihp-sg13g2/cfr2l/base"
 
 # Over 10,000 cells a run leaves the kit's extra rules out; the main deck runs in full.
 # signoff/cfr2l_extra.toml runs the extra rules on their own.
