@@ -9,6 +9,7 @@
     "rtl/cfr_bank_mem.sv",
     "rtl/cfr_table_mem.sv",
     "rtl/cfr_polar_mem.sv",
+    "rtl/absent/cfr_polar_wide.sv",
     "rtl/cfr_reg_port.sv",
     "rtl/cfr_reg_file.sv",
     "rtl/cfr_loader.sv",

@@ -44,7 +44,8 @@ module cfr_fft_engine #(
   output logic [31:0]            polar_wr_data,
   input  logic [11:0]            polar_allow,
   input  logic                   reader_wait,
-  output logic [11:0]            polar_count
+  output logic [11:0]            polar_count,
+  output logic                   polar_in_flight
 );
 
   localparam logic [2:0] OP_LOAD  = 3'd0;
@@ -391,6 +392,13 @@ module cfr_fft_engine #(
 
   assign polar_wr_valid = polar_wr_q && !cmd_abort;
 
+  // Pass samples issued and not yet written. The count wraps to zero as the pass starts to drain,
+  // when all 2,048 samples have been issued.
+  logic [11:0] polar_issued;
+
+  assign polar_issued = (state == DRAIN) ? 12'd2048 : {1'b0, count};
+  assign polar_in_flight = busy && polar && polar_issued != polar_count;
+
   // Schedule checks
 
   // Write-back lands 9 cycles after the read address, requested in cycle 7 and written at the end
@@ -432,5 +440,9 @@ module cfr_fft_engine #(
 
   assert property (@(posedge clk) disable iff (!rst_n) tone_rd_req |-> tone_own);
   assert property (@(posedge clk) disable iff (!rst_n) polar_wr_valid |-> polar);
+
+  // A finished polar pass wrote every sample of the symbol once
+  assert property (@(posedge clk) disable iff (!rst_n) done && polar |-> polar_count == 12'd2048)
+    else $error("polar pass finished with %0d writes", polar_count);
 
 endmodule

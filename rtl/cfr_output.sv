@@ -2,9 +2,11 @@
 // A stream is 2,160 samples, prefix first, one every 320 cycles from 62 cycles
 // after stream_start, and the reader fetches each sample once the one before
 // it has gone out. Engine writes always take their macro, so a waiting read
-// holds reader_wait high and takes the first cycle its macro is free. Phase
-// steps over the limit are counted on the way out, and each is shown to the
-// register file for its phase alarm.
+// holds reader_wait high and takes the first cycle its macro is free. With a
+// single polar macro that is the first cycle with no pass sample in flight,
+// and never a cycle in which a stream starts or stops. Phase steps over the
+// limit are counted on the way out, and each is shown to the register file
+// for its phase alarm.
 module cfr_output (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -25,10 +27,11 @@ module cfr_output (
   input  logic                  polar_wr_valid,
   input  logic [10:0]           polar_wr_index,
   input  logic [31:0]           polar_wr_data,
+  input  logic                  polar_in_flight,
   output logic                  reader_wait,
   output logic [1:0]            polar_req,
   output logic [1:0]            polar_we,
-  output logic [1:0][8:0]       polar_addr,
+  output logic [1:0][9:0]       polar_addr,
   output logic [1:0][63:0]      polar_wdata,
   output logic [1:0][63:0]      polar_wmask,
   input  logic [1:0][63:0]      polar_rdata
@@ -40,6 +43,10 @@ module cfr_output (
 
   // Edges from stream_start to the first sample, less the one that loads the timer
   localparam logic [8:0] FIRST_DELAY = 9'd60;
+
+  // Cycles from a read's issue to its sample's slot: three for the 512x64 pair, four for the
+  // 1024x64, whose read is captured one cycle later
+  localparam logic [8:0] READ_LEAD = (cfr_pkg::POLAR_MACROS == 1) ? 9'd4 : 9'd3;
 
   logic        gclk;
   logic        active_q;
@@ -65,27 +72,49 @@ module cfr_output (
 
   // Reader: stream sample j is body sample (j + 1936) mod 2048
   logic [10:0] body_index;
-  logic        write_conflict;
+  logic        port_busy;
   logic        issue;
 
   assign body_index = issued_q[10:0] + PREFIX_START;
-  assign write_conflict = polar_wr_valid & (polar_wr_index[10] == body_index[10]);
-  assign issue = pending_q & ~write_conflict;
+  assign issue = pending_q & ~port_busy;
   assign reader_wait = pending_q;
 
-  // Macro ports: the write takes its macro, the other is free for the reader
-  for (genvar macro = 0; macro < 2; macro++) begin : port
-    logic write_here;
-    logic read_here;
+  if (cfr_pkg::POLAR_MACROS == 1) begin : g_single
+    // One port for the pass and the reader. A read issued while a stream starts would be followed
+    // by the new stream's first read in the next cycle, the macro's idle cycle, so it waits.
+    assign port_busy = polar_in_flight | polar_wr_valid | stream_start | stream_stop;
 
-    assign write_here = polar_wr_valid & (polar_wr_index[10] == 1'(macro));
-    assign read_here = issue & (body_index[10] == 1'(macro));
+    assign polar_req = {1'b0, polar_wr_valid | issue};
+    assign polar_we = {1'b0, polar_wr_valid};
+    assign polar_addr[0] = polar_wr_valid ? polar_wr_index[10:1] : body_index[10:1];
+    assign polar_addr[1] = '0;
+    assign polar_wdata[0] = {polar_wr_data, polar_wr_data};
+    assign polar_wdata[1] = '0;
+    assign polar_wmask[0] = polar_wr_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    assign polar_wmask[1] = '0;
 
-    assign polar_req[macro] = write_here | read_here;
-    assign polar_we[macro] = write_here;
-    assign polar_addr[macro] = write_here ? polar_wr_index[9:1] : body_index[9:1];
-    assign polar_wdata[macro] = {polar_wr_data, polar_wr_data};
-    assign polar_wmask[macro] = polar_wr_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    // No pass write in a read cycle or in the idle cycle after it
+    assert property (@(posedge clk) disable iff (!rst_n) issue |-> !polar_wr_valid)
+      else $error("polar write in a read cycle");
+    assert property (@(posedge clk) disable iff (!rst_n) $past(issue) |-> !polar_wr_valid)
+      else $error("polar write in the cycle after a read");
+  end else begin : g_pair
+    // The write takes its macro, and the other is free for the reader
+    assign port_busy = polar_wr_valid & (polar_wr_index[10] == body_index[10]);
+
+    for (genvar macro = 0; macro < 2; macro++) begin : port
+      logic write_here;
+      logic read_here;
+
+      assign write_here = polar_wr_valid & (polar_wr_index[10] == 1'(macro));
+      assign read_here = issue & (body_index[10] == 1'(macro));
+
+      assign polar_req[macro] = write_here | read_here;
+      assign polar_we[macro] = write_here;
+      assign polar_addr[macro] = {1'b0, write_here ? polar_wr_index[9:1] : body_index[9:1]};
+      assign polar_wdata[macro] = {polar_wr_data, polar_wr_data};
+      assign polar_wmask[macro] = polar_wr_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
   end
 
   // Slot timer and stream state
@@ -134,7 +163,10 @@ module cfr_output (
   // Modulator outputs, zero between samples
   logic [31:0] read_sample;
 
-  assign read_sample = read_odd_q ? polar_rdata[read_macro_q][63:32] : polar_rdata[read_macro_q][31:0];
+  logic [63:0] read_word;
+
+  assign read_word = (cfr_pkg::POLAR_MACROS == 1) ? polar_rdata[0] : polar_rdata[read_macro_q];
+  assign read_sample = read_odd_q ? read_word[63:32] : read_word[31:0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,7 +231,7 @@ module cfr_output (
 
   // Reader rules
   assert property (@(posedge clk) disable iff (!rst_n)
-                   issue & active_q & ~stream_start & ~stream_stop |-> timer_q >= 9'd3)
+                   issue & active_q & ~stream_start & ~stream_stop |-> timer_q >= READ_LEAD)
     else $error("polar read issued too late for its slot");
   assert property (@(posedge clk) disable iff (!rst_n) emit |-> !pending_q)
     else $error("sample slot reached before its read");

@@ -3,6 +3,7 @@ package cfr_pkg;
 
   // Product constants, from the product's own package file (rtl/product/LEVEL.sv)
   localparam int CLIP_LANES = cfr_product_pkg::CLIP_LANES;
+  localparam int POLAR_MACROS = cfr_product_pkg::POLAR_MACROS;
 
   // Transform
   localparam int N_POINTS = 2048;

@@ -131,12 +131,15 @@ module cfr_top (
   logic [10:0] polar_wr_index;
   logic [31:0] polar_wr_data;
   logic        reader_wait;
+  logic        polar_in_flight;
   logic [1:0]        polar_req;
   logic [1:0]        polar_we;
-  logic [1:0][8:0]   polar_addr;
+  logic [1:0][9:0]   polar_addr;
   logic [1:0][63:0]  polar_wdata;
   logic [1:0][63:0]  polar_wmask;
   logic [1:0][63:0]  polar_rdata;
+  logic [1:0][63:0]  pair_rdata;
+  logic [63:0]       wide_rdata;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -326,7 +329,8 @@ module cfr_top (
     .polar_wr_data(polar_wr_data),
     .polar_allow(polar_allow),
     .reader_wait(reader_wait),
-    .polar_count(polar_count)
+    .polar_count(polar_count),
+    .polar_in_flight(polar_in_flight)
   );
 
   // Working banks
@@ -461,6 +465,7 @@ module cfr_top (
     .polar_wr_valid(polar_wr_valid),
     .polar_wr_index(polar_wr_index),
     .polar_wr_data(polar_wr_data),
+    .polar_in_flight(polar_in_flight),
     .reader_wait(reader_wait),
     .polar_req(polar_req),
     .polar_we(polar_we),
@@ -470,16 +475,18 @@ module cfr_top (
     .polar_rdata(polar_rdata)
   );
 
+  // The product's file list gives either the 512x64 pair or the 1024x64 store, and a stand-in
+  // without cells for the other, so that each keeps its instance names.
   cfr_polar_mem u_polar0 (
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .req(polar_req[0]),
     .we(polar_we[0]),
-    .addr(polar_addr[0]),
+    .addr(polar_addr[0][8:0]),
     .wdata(polar_wdata[0]),
     .wmask(polar_wmask[0]),
-    .rdata(polar_rdata[0])
+    .rdata(pair_rdata[0])
   );
 
   cfr_polar_mem u_polar1 (
@@ -488,10 +495,24 @@ module cfr_top (
     .test_mode(test_mode),
     .req(polar_req[1]),
     .we(polar_we[1]),
-    .addr(polar_addr[1]),
+    .addr(polar_addr[1][8:0]),
     .wdata(polar_wdata[1]),
     .wmask(polar_wmask[1]),
-    .rdata(polar_rdata[1])
+    .rdata(pair_rdata[1])
   );
+
+  cfr_polar_wide u_polar (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(polar_req[0]),
+    .we(polar_we[0]),
+    .addr(polar_addr[0]),
+    .wdata(polar_wdata[0]),
+    .wmask(polar_wmask[0]),
+    .rdata(wide_rdata)
+  );
+
+  assign polar_rdata = (POLAR_MACROS == 1) ? {64'd0, wide_rdata} : pair_rdata;
 
 endmodule

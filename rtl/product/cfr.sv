@@ -10,4 +10,7 @@ package cfr_product_pkg;
   // Function revision, CONFIG[7:4]: 0 in release 1.3, 1 from release 1.4, whose change is made in metal only
   localparam logic [3:0] METAL_REV = 4'd1;
 
+  // Polar store macros: the 512x64 pair
+  localparam int POLAR_MACROS = 2;
+
 endpackage

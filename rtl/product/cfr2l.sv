@@ -11,4 +11,7 @@ package cfr_product_pkg;
   // Function revision, CONFIG[7:4]: 2.0 starts from the release 1.4 function that software sees
   localparam logic [3:0] METAL_REV = 4'd1;
 
+  // Polar store macros: the 512x64 pair
+  localparam int POLAR_MACROS = 2;
+
 endpackage

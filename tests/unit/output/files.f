@@ -7,5 +7,6 @@ rtl/product/cfr.sv
 rtl/cfr_pkg.sv
 rtl/cfr_clock_gate.sv
 rtl/cfr_polar_mem.sv
+rtl/absent/cfr_polar_wide.sv
 rtl/cfr_output.sv
 tests/unit/output/tb_cfr_output.sv

@@ -32,7 +32,7 @@ module tb;
   logic reader_wait;
   logic [1:0] polar_req;
   logic [1:0] polar_we;
-  logic [1:0][8:0] polar_addr;
+  logic [1:0][9:0] polar_addr;
   logic [1:0][63:0] polar_wdata;
   logic [1:0][63:0] polar_wmask;
   logic [1:0][63:0] polar_rdata;
@@ -59,6 +59,7 @@ module tb;
     .polar_wr_valid(polar_wr_valid),
     .polar_wr_index(polar_wr_index),
     .polar_wr_data(polar_wr_data),
+    .polar_in_flight(1'b0),
     .reader_wait(reader_wait),
     .polar_req(polar_req),
     .polar_we(polar_we),
@@ -74,7 +75,7 @@ module tb;
     .test_mode(1'b0),
     .req(polar_req[0]),
     .we(polar_we[0]),
-    .addr(polar_addr[0]),
+    .addr(polar_addr[0][8:0]),
     .wdata(polar_wdata[0]),
     .wmask(polar_wmask[0]),
     .rdata(polar_rdata[0])
@@ -86,7 +87,7 @@ module tb;
     .test_mode(1'b0),
     .req(polar_req[1]),
     .we(polar_we[1]),
-    .addr(polar_addr[1]),
+    .addr(polar_addr[1][8:0]),
     .wdata(polar_wdata[1]),
     .wmask(polar_wmask[1]),
     .rdata(polar_rdata[1])
