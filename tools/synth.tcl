@@ -37,10 +37,17 @@ set_thread_count $threads
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macros {
-    RM_IHPSG13_2P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_512x32_c2_bm_bist
+# Memories: the design file's list
+set channel [open $design_json]
+set design_text [read $channel]
+close $channel
+regexp {"macros"\s*:\s*\[([^\]]*)\]} $design_text -> macros_text
+set macros {}
+foreach {-> name} [regexp -all -inline {"([^"]+)"} $macros_text] {
+    lappend macros $name
+}
+if {![llength $macros]} {
+    error "no memories listed in $design_json"
 }
 
 read_liberty $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
