@@ -3,9 +3,10 @@
 SHELL := /bin/bash
 BUILD := build
 
-# Level: cfr is the one-lane product (release 1.4), cfr2l the two-lane derivative. Each has its own
-# design file, sign-off configuration and build folders, so that neither reads the other's files.
-LEVELS := cfr cfr2l
+# Level: cfr is the one-lane product (release 1.4), cfr2l the two-lane derivative (release 2.0) and
+# cfr1k the one-lane block with a single polar macro (release 3.0). Each has its own design file,
+# sign-off configuration and build folders, so that none reads another's files.
+LEVELS := cfr cfr2l cfr1k
 LEVEL ?= cfr
 DESIGN_FILE := $(if $(filter cfr,$(LEVEL)),design.json,designs/$(LEVEL).json)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -72,9 +73,10 @@ units:
 	done
 
 # Testbench, coverage and mutants on the RTL, by the sign-off command. Each level's bench reads
-# its own vectors (tests/cases, tests/cases/cfr2l).
+# its own vectors (tests/cases, tests/cases/cfr2l); cfr1k runs cfr's.
 BENCH_CHECKS_cfr = lock,design,bench,coverage,mutants
 BENCH_CHECKS_cfr2l = lock,design,bench,coverage,mutants
+BENCH_CHECKS_cfr1k = lock,design,bench,coverage,mutants
 SIGNOFF_ONLY ?= $(BENCH_CHECKS_$(LEVEL))
 SIGNOFF_CORES ?= 8
 bench-signoff:
@@ -274,13 +276,13 @@ cross-equiv: spare-eco
 	python3 scripts/expect_differ.py --report $(CROSS_OUT)/eco_rtl13/report.json --check rtl \
 	  --registers $(CROSS_REGISTERS) --unpaired u_reg_file.phase_alarm
 
-# Whole sign-off of both levels from a clean checkout: release 1.4 (cfr), then the two-lane
-# derivative (cfr2l) from the tree. Each level alone: make signoff-cfr or make signoff-cfr2l.
+# Whole sign-off of every level from a clean checkout: release 1.4 (cfr), release 2.0 (cfr2l), each
+# from its own base, then cfr1k from the tree. Each level alone: make signoff-LEVEL.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ALL_CORES ?= 12
 RELEASE_FLAGS = FLOW_VARIANT=$(ECO_VARIANT) VIEWS_LAYOUT=$(ECO_DONE)
 
-.PHONY: signoff signoff-cfr signoff-cfr2l
+.PHONY: signoff signoff-cfr signoff-cfr2l signoff-cfr1k
 signoff:
 	@status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level LEVEL=$$level || status=1; \
@@ -317,13 +319,26 @@ signoff-cfr2l:
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
 	exit $$status
 
+# Release 3.0, cfr1k: its own layout from the tree, then the own checks, the checks of its trunk ECO and
+# the hand-off views, each run even where another fails
+signoff-cfr1k:
+	$(MAKE) --no-print-directory eco synth LEVEL=cfr1k
+	signoff run signoff/cfr1k.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr1k || true
+	@status=0; \
+	$(MAKE) --no-print-directory release-hashes LEVEL=cfr1k || { status=1; echo "cfr1k: the layout is not release 3.0's"; }; \
+	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr1k \
+	  || { status=1; echo "cfr1k: an own check failed"; }; \
+	$(MAKE) --no-print-directory views LEVEL=cfr1k VIEWS_LAYOUT=$(BUILD)/stamps/cfr1k/eco.done || status=1; \
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr1k/report.json || { status=1; echo "cfr1k not signed off: see $(BUILD)/signoff/cfr1k/report.json"; }; \
+	exit $$status
+
 # The level's final DEF and GDS against the SHA-256 recorded at its release: release 1.4's ECO
-# layout for cfr and release 2.0's layout for cfr2l. Both GDS are written with fixed dates, so the
-# same commit rebuilds every file byte for byte. A later release of either level records its own
-# hashes and does not edit these. A later change to cfr2l's layout builds release 2.0 from its own
-# commit as its base, as release 1.4 does with 1.3.
+# layout for cfr, release 2.0's layout for cfr2l (built from its release commit) and release 3.0's for
+# cfr1k. Every GDS is written with fixed dates, so the same commit rebuilds every file byte for byte.
+# A later release of a level records its own hashes and does not edit these.
 RELEASE_HASHES_cfr = flow/eco/release_1.4.sha256
 RELEASE_HASHES_cfr2l = flow/eco/release_2.0.sha256
+RELEASE_HASHES_cfr1k = flow/eco/release_3.0.sha256
 RELEASE_HASHES ?= $(RELEASE_HASHES_$(LEVEL))
 
 .PHONY: release-hashes

@@ -1,4 +1,4 @@
-# What both products of cfr_top share at sign-off: modes, memories, scan, crossings
+# What the products of cfr_top share at sign-off: modes, scan, crossings
 
 # Modes
 [[mode]]
@@ -10,16 +10,6 @@ vars = { sdc_mode = "func" }
 name = "shift"
 sdc = ["constraints/cfr.sdc"]
 vars = { sdc_mode = "shift" }
-
-# Memories
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Scan
 [[inserted]]
