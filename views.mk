@@ -3,6 +3,7 @@
 VIEWS_DIR = $(BUILD)/views/$(LEVEL)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_COMPARE = $(VIEWS_WORK)/compare
+VIEWS_CAUSES = $(VIEWS_WORK)/causes
 VIEWS_SOURCE ?= $(FLOW_RESULTS)
 VIEWS_CORES ?= 2
 VIEWS_LAYOUT ?= $(STAMPS)/eco.done
@@ -68,12 +69,14 @@ $(VIEWS_WORK)/written/cfr_top_%.lib: $$(VIEWS_DIR)/cfr_top_$$(call view_corner,$
 	  RUN_SCRIPT=$(CURDIR)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=liberty_$* > /dev/null \
 	  || { tail -30 $(VIEWS_WORK)/logs/liberty_$*.log; exit 1; }
 
-# Each view as written is timed against the flat block, and its port checks get the margin that
-# shows (see the check below).
-$(VIEWS_DIR)/cfr_top_%.lib: $(VIEWS_COMPARE)/%_written.tsv $(VIEWS_COMPARE)/%_flat_bare.tsv \
-    $(VIEWS_COMPARE)/%_flat_derated.tsv scripts/view_margin.py scripts/view_timing.py
-	python3 scripts/view_margin.py --lib $(VIEWS_WORK)/written/cfr_top_$*.lib --view $< --flat $(word 2,$^) \
-	  --flat $(word 3,$^) --out $@ > $(VIEWS_WORK)/margins_$*.txt || { cat $(VIEWS_WORK)/margins_$*.txt; exit 1; }
+# Each view gets the port-check margins that their causes call for, measured on the routed block at
+# the view's mode and corner (see the causes below). The comparison with flat timing then judges the
+# margined view, and no margin is read from it.
+$(VIEWS_DIR)/cfr_top_%.lib: $(VIEWS_WORK)/written/cfr_top_%.lib $(VIEWS_CAUSES)/%_tables.tsv \
+    $(VIEWS_CAUSES)/%_derate.tsv scripts/view_margin.py
+	python3 scripts/view_margin.py --lib $< --causes $(word 2,$^) --aging-as-derate $(word 3,$^) \
+	  --name $(LEVEL)_$* --table $(VIEWS_WORK)/margins_$*.tsv --out $@ > $(VIEWS_WORK)/margins_$*.txt \
+	  || { cat $(VIEWS_WORK)/margins_$*.txt; exit 1; }
 
 # Constraints for the integrator, one file a mode
 # The layout tool's SDC writer leaves the path exceptions out, so OpenROAD writes these.
@@ -123,7 +126,7 @@ VIEW_CHIP_EARLY ?= 0.95
 view_timing_session = VIEW_INPUT_TRANSITION=$(VIEW_INPUT_TRANSITION) VIEW_OUTPUT_LOAD=$(VIEW_OUTPUT_LOAD) \
   VIEW_CHIP_LATE=$(VIEW_CHIP_LATE) VIEW_CHIP_EARLY=$(VIEW_CHIP_EARLY) VIEW_MODE=$(call view_mode,$(1)) \
   VIEW_CORNER=$(call view_corner,$(1)) $(VIEWS_SESSION) OPENROAD_EXE=$(shell command -v sta) \
-  RUN_SCRIPT=$(CURDIR)/flow/views/compare.tcl
+  RUN_SCRIPT=$(CURDIR)/flow/views/$(or $(2),compare).tcl
 VIEW_TIMING_INPUTS = $(VIEWS_DIR)/cfr_top.v $(VIEWS_SDCS) flow/views/compare.tcl flow/views/harness.tcl
 
 $(VIEWS_COMPARE)/%_flat_bare.tsv $(VIEWS_COMPARE)/%_flat_derated.tsv: \
@@ -134,16 +137,25 @@ $(VIEWS_COMPARE)/%_flat_bare.tsv $(VIEWS_COMPARE)/%_flat_derated.tsv: \
 	    || { tail -30 $(VIEWS_WORK)/logs/compare_$*_flat_$$setting.log; exit 1; }; \
 	done
 
-$(VIEWS_COMPARE)/%_written.tsv: $(VIEWS_WORK)/written/cfr_top_%.lib $(VIEW_TIMING_INPUTS)
-	VIEW_SIDE=view VIEW_LIB=$(abspath $<) VIEW_TIMING_OUT=$(abspath $@) $(call view_timing_session,$*) \
-	  RUN_LOG_NAME_STEM=compare_$*_written > /dev/null || { tail -30 $(VIEWS_WORK)/logs/compare_$*_written.log; exit 1; }
-
 $(VIEWS_COMPARE)/%_view.tsv: $(VIEWS_DIR)/cfr_top_%.lib $(VIEW_TIMING_INPUTS)
 	VIEW_SIDE=view VIEW_LIB=$(abspath $<) VIEW_TIMING_OUT=$(abspath $@) $(call view_timing_session,$*) \
 	  RUN_LOG_NAME_STEM=compare_$*_view > /dev/null || { tail -30 $(VIEWS_WORK)/logs/compare_$*_view.log; exit 1; }
 
+# Causes of the margins, in sessions of their own: each input check's worst slack with the aging in
+# the delay tables (as the view is written) and as a derate (as sign-off applies it), and the clock
+# latency that a bound from an input ignores
+$(VIEWS_CAUSES)/%_tables.tsv $(VIEWS_CAUSES)/%_derate.tsv: \
+    $$(VIEWS_DIR)/cfr_top_$$(call view_corner,$$*).spef $(VIEWS_WORK)/written/cfr_top_%.lib $(VIEWS_DIR)/cfr_top.v \
+    $(VIEWS_SDCS) flow/views/causes.tcl flow/views/harness.tcl
+	for side in tables derate; do \
+	  VIEW_CAUSE_SIDE=$$side VIEW_CAUSE_OUT=$(abspath $(VIEWS_CAUSES))/$*_$$side.tsv $(call view_timing_session,$*,causes) \
+	    RUN_LOG_NAME_STEM=causes_$*_$$side > /dev/null \
+	    || { tail -30 $(VIEWS_WORK)/logs/causes_$*_$$side.log; exit 1; }; \
+	done
+
 .SECONDARY: $(foreach name,$(VIEWS_NAMES),$(VIEWS_WORK)/written/cfr_top_$(name).lib \
-  $(foreach file,written view flat_bare flat_derated,$(VIEWS_COMPARE)/$(name)_$(file).tsv))
+  $(foreach file,view flat_bare flat_derated,$(VIEWS_COMPARE)/$(name)_$(file).tsv) \
+  $(foreach side,tables derate,$(VIEWS_CAUSES)/$(name)_$(side).tsv))
 
 $(VIEWS_WORK)/check_timing_%.txt: $(VIEWS_COMPARE)/%_view.tsv $(VIEWS_COMPARE)/%_flat_bare.tsv \
     $(VIEWS_COMPARE)/%_flat_derated.tsv scripts/view_timing.py

@@ -1,5 +1,5 @@
 """The view comparison holds a view to the flat figures within its tolerances and fails on anything it
-can't read, and the margin step moves exactly the checks that the comparison names."""
+can't read, and the margin step moves exactly the checks that the measured causes call for."""
 
 import re
 import subprocess
@@ -111,10 +111,30 @@ def test_empty_file_fails(tmp_path):
     assert "no figures" in result.stdout
 
 
-def margin(tmp_path, *extra):
+# Causes as the block gives them, with the aging in the tables and as a derate
+TABLES = {
+    ("check", "data_in", "setup_slack"): 3.0,
+    ("check", "data_in", "hold_slack"): 0.2,
+    ("check", "reset_n", "setup_slack"): 7.5,
+    ("latency", "reset_n", "setup_slack"): 0.1803,
+    ("check", "reset_n", "hold_slack"): None,
+}
+DERATE = dict(TABLES)
+DERATE[("check", "data_in", "setup_slack")] = 2.9927
+DERATE[("check", "data_in", "hold_slack")] = 0.2051
+DERATE[("check", "reset_n", "setup_slack")] = 7.5040
+
+
+def margin(tmp_path, *extra, tables=None, derate=None):
     out = tmp_path / "margined.lib"
-    result = subprocess.run([sys.executable, str(MARGIN), "--lib", str(LIBRARY), "--out", str(out), *extra],
-                            capture_output=True, text=True)
+    table = tmp_path / "margins.tsv"
+    causes = []
+    if tables is not None:
+        causes += ["--causes", str(write(tmp_path / "tables.tsv", tables))]
+    if derate is not None:
+        causes += ["--aging-as-derate", str(write(tmp_path / "derate.tsv", derate))]
+    result = subprocess.run([sys.executable, str(MARGIN), "--lib", str(LIBRARY), "--out", str(out), "--table", str(table),
+                             "--name", "probe_slow", *causes, *extra], capture_output=True, text=True)
     return result, out
 
 
@@ -125,36 +145,134 @@ def tables(text, port, kind):
     return [re.findall(r"-?\d+\.\d+", body) for name, body in groups if name == kind]
 
 
-def test_margin_moves_only_the_named_check(tmp_path):
-    view = write(tmp_path / "view.tsv", moved(("bare", "data_in", "setup_slack"), 0.0123))
-    flat = write(tmp_path / "flat.tsv", FLAT)
-    result, out = margin(tmp_path, "--view", str(view), "--flat", str(flat))
+def moved_by(before, after, port, kind):
+    old = [float(value) for value in tables(before, port, kind)[0]]
+    new = [float(value) for value in tables(after, port, kind)[0]]
+    return {round(b - a, 6) for a, b in zip(old, new)}
+
+
+def test_margins_follow_their_causes(tmp_path):
+    result, out = margin(tmp_path, tables=TABLES, derate=DERATE)
     assert result.returncode == 0, result.stdout
-    assert "margin +13 ps on data_in setup (1 check groups" in result.stdout
-    before = LIBRARY.read_text()
-    after = out.read_text()
-    old = [float(value) for value in tables(before, "data_in", "setup_rising")[0]]
-    new = [float(value) for value in tables(after, "data_in", "setup_rising")[0]]
-    assert new == [round(value + 0.013, 5) for value in old]
-    assert tables(before, "data_in", "hold_rising") == tables(after, "data_in", "hold_rising")
+    assert "margin +189 ps on reset_n setup (1 check groups: latency +181 ps, aging +8 ps)" in result.stdout
+    assert "margin +8 ps on every input check (3 checks: aging, largest gain 7.3 ps at data_in setup)" in result.stdout
+    before, after = LIBRARY.read_text(), out.read_text()
+    assert moved_by(before, after, "data_in", "setup_rising") == {0.008}
+    assert moved_by(before, after, "data_in", "hold_rising") == {0.008}
+    assert moved_by(before, after, "reset_n", "recovery_rising") == {0.189}
     assert before.split('pin("data_out")')[1] == after.split('pin("data_out")')[1]
+    rows = (tmp_path / "margins.tsv").read_text().splitlines()
+    assert rows[1:] == [
+        "probe_slow\treset_n\tsetup\t181\tclock latency that the port's bound ignores\t180.3",
+        "probe_slow\tevery input\tsetup and hold\t8\taging in the delay tables against aging as a derate\t7.3",
+    ]
 
 
-def test_margin_takes_the_worse_setting(tmp_path):
-    view = moved(("bare", "reset_n", "setup_slack"), 0.002)
-    view[("derated", "reset_n", "setup_slack")] += 0.0071
-    result, _ = margin(tmp_path, "--view", str(write(tmp_path / "view.tsv", view)),
-                       "--flat", str(write(tmp_path / "flat.tsv", FLAT)))
+def test_no_aging_margin_where_the_sides_agree(tmp_path):
+    result, out = margin(tmp_path, tables=TABLES, derate=TABLES)
     assert result.returncode == 0, result.stdout
-    assert "margin +8 ps on reset_n setup (1 check groups, optimistic by 7.1 ps)" in result.stdout
+    assert "margin +181 ps on reset_n setup (1 check groups: latency +181 ps)" in result.stdout
+    assert "no aging margin (largest gain 0.0 ps)" in result.stdout
+    before, after = LIBRARY.read_text(), out.read_text()
+    assert tables(before, "data_in", "setup_rising") == tables(after, "data_in", "setup_rising")
+    assert moved_by(before, after, "reset_n", "recovery_rising") == {0.181}
 
 
-def test_margin_below_threshold_leaves_the_view(tmp_path):
-    view = write(tmp_path / "view.tsv", moved(("bare", "data_in", "hold_slack"), 0.0009))
+def test_a_pessimistic_aging_side_gives_no_margin(tmp_path):
+    derate = {key: value if value is None or key[0] == "latency" else value + 0.002 for key, value in TABLES.items()}
+    result, out = margin(tmp_path, tables=TABLES, derate=derate)
+    assert result.returncode == 0, result.stdout
+    assert "no aging margin" in result.stdout
+    assert tables(LIBRARY.read_text(), "data_in", "hold_rising") == tables(out.read_text(), "data_in", "hold_rising")
+
+
+def test_the_comparison_is_not_read(tmp_path):
+    view = write(tmp_path / "view.tsv", moved(("bare", "data_in", "setup_slack"), 0.0123))
     result, out = margin(tmp_path, "--view", str(view), "--flat", str(write(tmp_path / "flat.tsv", FLAT)))
-    assert result.returncode == 0
-    assert "0 ports with margin" in result.stdout
-    assert out.read_text() == LIBRARY.read_text()
+    assert result.returncode != 0
+    assert not out.exists()
+
+
+def test_causes_need_both_aging_sides(tmp_path):
+    result, out = margin(tmp_path, tables=TABLES)
+    assert result.returncode == 1
+    assert "VIEW MARGIN FAILED: --causes and --aging-as-derate go together" in result.stdout
+    assert not out.exists()
+
+
+def test_aging_sides_with_different_checks_fail(tmp_path):
+    derate = dict(DERATE)
+    del derate[("check", "data_in", "hold_slack")]
+    result, out = margin(tmp_path, tables=TABLES, derate=derate)
+    assert result.returncode == 1
+    assert "the aging sides hold different checks, first data_in hold_slack" in result.stdout
+    assert not out.exists()
+
+
+def test_a_path_on_one_aging_side_only_fails(tmp_path):
+    derate = dict(DERATE)
+    derate[("check", "reset_n", "hold_slack")] = 0.4
+    result, _ = margin(tmp_path, tables=TABLES, derate=derate)
+    assert result.returncode == 1
+    assert "reset_n hold_slack: only one aging side has a path" in result.stdout
+
+
+def test_unreadable_cause_line_fails(tmp_path):
+    causes = write(tmp_path / "tables.tsv", TABLES)
+    causes.write_text(causes.read_text() + "latency\tscan_in\tsetup_slack\tlate\n")
+    result = subprocess.run([sys.executable, str(MARGIN), "--lib", str(LIBRARY), "--out", str(tmp_path / "out.lib"),
+                             "--causes", str(causes), "--aging-as-derate", str(causes)], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "is not a number" in result.stdout
+
+
+def test_negative_latency_fails(tmp_path):
+    causes = dict(TABLES)
+    causes[("latency", "reset_n", "setup_slack")] = -0.01
+    result, _ = margin(tmp_path, tables=causes, derate=causes)
+    assert result.returncode == 1
+    assert "latency of reset_n is -0.0100" in result.stdout
+
+
+def test_causes_without_a_check_fail(tmp_path):
+    causes = {("latency", "reset_n", "setup_slack"): 0.1}
+    result, _ = margin(tmp_path, tables=causes, derate=causes)
+    assert result.returncode == 1
+    assert "no input check" in result.stdout
+
+
+def test_missing_causes_file_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(MARGIN), "--lib", str(LIBRARY), "--out", str(tmp_path / "out.lib"),
+                             "--causes", str(tmp_path / "none.tsv"), "--aging-as-derate", str(tmp_path / "none.tsv")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "VIEW MARGIN FAILED" in result.stdout
+
+
+def test_latency_on_a_pin_without_the_check_fails(tmp_path):
+    causes = dict(TABLES)
+    causes[("latency", "data_out", "setup_slack")] = 0.1
+    result, out = margin(tmp_path, tables=causes, derate=causes)
+    assert result.returncode == 1
+    assert "VIEW MARGIN FAILED: pin data_out has no setup check" in result.stdout
+    assert not out.exists()
+
+
+def test_probe_moves_only_the_named_check(tmp_path):
+    result, out = margin(tmp_path, "--shift", "data_in", "setup_slack", "-0.1")
+    assert result.returncode == 0, result.stdout
+    assert "margin -100 ps on data_in setup (1 check groups: probe -100 ps)" in result.stdout
+    before, after = LIBRARY.read_text(), out.read_text()
+    assert moved_by(before, after, "data_in", "setup_rising") == {-0.1}
+    assert tables(before, "data_in", "hold_rising") == tables(after, "data_in", "hold_rising")
+    assert before.split('pin("reset_n")')[1] == after.split('pin("reset_n")')[1]
+
+
+def test_probe_adds_to_the_margin_of_its_causes(tmp_path):
+    result, out = margin(tmp_path, "--shift", "reset_n", "setup_slack", "0.1", tables=TABLES, derate=DERATE)
+    assert result.returncode == 0, result.stdout
+    assert "margin +289 ps on reset_n setup (1 check groups: latency +181 ps, aging +8 ps, probe +100 ps)" in result.stdout
+    assert moved_by(LIBRARY.read_text(), out.read_text(), "reset_n", "recovery_rising") == {0.289}
 
 
 def test_margin_on_a_pin_without_the_check_fails(tmp_path):
