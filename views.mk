@@ -27,9 +27,11 @@ VIEWS_NAMES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(
 VIEWS_LIBS = $(foreach name,$(VIEWS_NAMES),$(VIEWS_DIR)/cfr_top_$(name).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cfr_top_$(corner).spef)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cfr_top_$(mode).sdc)
+VIEWS_PROBES = probe probe_recovery probe_margin
 VIEWS_CHECKS = $(VIEWS_WORK)/check_lef.txt $(VIEWS_WORK)/check_liberty.txt \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_sdc_$(mode).txt) $(VIEWS_WORK)/check_spares.txt \
-  $(foreach name,$(VIEWS_NAMES),$(VIEWS_WORK)/check_timing_$(name).txt) $(VIEWS_WORK)/check_timing_probe.txt
+  $(foreach name,$(VIEWS_NAMES),$(VIEWS_WORK)/check_timing_$(name).txt) \
+  $(foreach probe,$(VIEWS_PROBES),$(VIEWS_WORK)/check_timing_$(probe).txt)
 
 .PHONY: views views-check
 
@@ -163,24 +165,54 @@ $(VIEWS_WORK)/check_timing_%.txt: $(VIEWS_COMPARE)/%_view.tsv $(VIEWS_COMPARE)/%
 	python3 scripts/view_timing.py --view $< --flat $(word 2,$^) --flat $(word 3,$^) --name $(LEVEL)_$* \
 	  --table $(VIEWS_COMPARE)/$*_ports.tsv >> $@ || { cat $@; exit 1; }
 
-# The comparison seen failing: a copy of one view with a setup arc moved 100 ps early
+# The comparison seen failing, on copies of one view:
+# - probe: the final view with one port's setup moved 100 ps early
+# - probe_recovery: the view as written with a reset pin's recovery 50 ps more optimistic than its
+#   cause gives, margined from the causes as every view is
+# - probe_margin: a reset pin's margin 100 ps larger than its cause, which must fail on pessimism
 VIEW_PROBE ?= func_typ
 VIEW_PROBE_PORT ?= frm_valid
+VIEW_PROBE_RECOVERY_PORT ?= core_rst_n
+VIEW_PROBE_MARGIN_PORT ?= reg_rst_n
 VIEW_PROBE_DIR = $(VIEWS_WORK)/probe
+VIEW_PROBE_LIB = $(VIEWS_DIR)/cfr_top_$(VIEW_PROBE).lib
+VIEW_PROBE_WRITTEN = $(VIEWS_WORK)/written/cfr_top_$(VIEW_PROBE).lib
+VIEW_PROBE_CAUSES = --causes $(VIEWS_CAUSES)/$(VIEW_PROBE)_tables.tsv --aging-as-derate $(VIEWS_CAUSES)/$(VIEW_PROBE)_derate.tsv
+VIEW_PROBE_INPUTS = $(VIEW_PROBE_LIB) $(VIEW_PROBE_WRITTEN) $(VIEWS_CAUSES)/$(VIEW_PROBE)_tables.tsv \
+  $(VIEWS_CAUSES)/$(VIEW_PROBE)_derate.tsv $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_bare.tsv \
+  $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_derated.tsv scripts/view_margin.py scripts/view_timing.py $(VIEW_TIMING_INPUTS)
 
-$(VIEWS_WORK)/check_timing_probe.txt: $(VIEWS_DIR)/cfr_top_$(VIEW_PROBE).lib $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_bare.tsv \
-    $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_derated.tsv scripts/view_margin.py scripts/view_timing.py $(VIEW_TIMING_INPUTS)
+# A probe's view against the flat block, which passes only where the comparison fails and names the
+# port's setup in the setting and direction given (arguments: probe, port, setting, direction, change)
+define view_probe
+VIEW_SIDE=view VIEW_LIB=$(abspath $(VIEW_PROBE_DIR))/$(1).lib VIEW_TIMING_OUT=$(abspath $(VIEW_PROBE_DIR))/$(1)_view.tsv \
+  $(call view_timing_session,$(VIEW_PROBE)) RUN_LOG_NAME_STEM=compare_$(1) > /dev/null \
+  || { tail -30 $(VIEWS_WORK)/logs/compare_$(1).log; exit 1; }
+if python3 scripts/view_timing.py --view $(VIEW_PROBE_DIR)/$(1)_view.tsv --flat $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_bare.tsv \
+    --flat $(VIEWS_COMPARE)/$(VIEW_PROBE)_flat_derated.tsv --name $(1)_$(VIEW_PROBE) --table $(VIEW_PROBE_DIR)/$(1)_ports.tsv >> $@; then \
+  echo "VIEW TIMING PROBE FAILED: the check passed a view with $(5)" >> $@; cat $@; exit 1; \
+fi
+grep -q "$(3) $(2) setup_slack: .* $(4) by" $@ \
+  || { echo "VIEW TIMING PROBE FAILED: the check did not find $(2)'s setup $(4)" >> $@; cat $@; exit 1; }
+echo "VIEW TIMING PROBE PASSED: the check failed the view with $(5)" >> $@
+endef
+
+$(VIEWS_WORK)/check_timing_probe.txt: $(VIEW_PROBE_INPUTS)
 	mkdir -p $(VIEW_PROBE_DIR)
-	python3 scripts/view_margin.py --lib $< --shift $(VIEW_PROBE_PORT) setup_slack -0.100 \
-	  --out $(VIEW_PROBE_DIR)/cfr_top_$(VIEW_PROBE).lib > $@
-	VIEW_SIDE=view VIEW_LIB=$(abspath $(VIEW_PROBE_DIR))/cfr_top_$(VIEW_PROBE).lib \
-	  VIEW_TIMING_OUT=$(abspath $(VIEW_PROBE_DIR))/$(VIEW_PROBE)_view.tsv $(call view_timing_session,$(VIEW_PROBE)) \
-	  RUN_LOG_NAME_STEM=compare_probe > /dev/null || { tail -30 $(VIEWS_WORK)/logs/compare_probe.log; exit 1; }
-	if python3 scripts/view_timing.py --view $(VIEW_PROBE_DIR)/$(VIEW_PROBE)_view.tsv --flat $(word 2,$^) \
-	    --flat $(word 3,$^) --name probe_$(VIEW_PROBE) --table $(VIEW_PROBE_DIR)/ports.tsv >> $@; then \
-	  echo "VIEW TIMING PROBE FAILED: the check passed a view with $(VIEW_PROBE_PORT)'s setup moved by 100 ps" >> $@; \
-	  cat $@; exit 1; \
-	fi
-	grep -q "bare $(VIEW_PROBE_PORT) setup_slack: .* optimistic by" $@ \
-	  || { echo "VIEW TIMING PROBE FAILED: the check did not name $(VIEW_PROBE_PORT)'s setup" >> $@; cat $@; exit 1; }
-	echo "VIEW TIMING PROBE PASSED: the check failed the view with $(VIEW_PROBE_PORT)'s setup moved by 100 ps" >> $@
+	python3 scripts/view_margin.py --lib $(VIEW_PROBE_LIB) --shift $(VIEW_PROBE_PORT) setup_slack -0.100 \
+	  --out $(VIEW_PROBE_DIR)/probe.lib > $@
+	$(call view_probe,probe,$(VIEW_PROBE_PORT),bare,optimistic,$(VIEW_PROBE_PORT)'s setup moved by 100 ps)
+
+$(VIEWS_WORK)/check_timing_probe_recovery.txt: $(VIEW_PROBE_INPUTS)
+	mkdir -p $(VIEW_PROBE_DIR)
+	python3 scripts/view_margin.py --lib $(VIEW_PROBE_WRITTEN) --shift $(VIEW_PROBE_RECOVERY_PORT) setup_slack -0.050 \
+	  --out $(VIEW_PROBE_DIR)/probe_recovery_written.lib > $@
+	python3 scripts/view_margin.py --lib $(VIEW_PROBE_DIR)/probe_recovery_written.lib $(VIEW_PROBE_CAUSES) \
+	  --out $(VIEW_PROBE_DIR)/probe_recovery.lib >> $@
+	$(call view_probe,probe_recovery,$(VIEW_PROBE_RECOVERY_PORT),bare,optimistic,$(VIEW_PROBE_RECOVERY_PORT)'s recovery written 50 ps optimistic)
+
+$(VIEWS_WORK)/check_timing_probe_margin.txt: $(VIEW_PROBE_INPUTS)
+	mkdir -p $(VIEW_PROBE_DIR)
+	python3 scripts/view_margin.py --lib $(VIEW_PROBE_WRITTEN) $(VIEW_PROBE_CAUSES) \
+	  --shift $(VIEW_PROBE_MARGIN_PORT) setup_slack 0.100 --out $(VIEW_PROBE_DIR)/probe_margin.lib > $@
+	$(call view_probe,probe_margin,$(VIEW_PROBE_MARGIN_PORT),bare,pessimistic,$(VIEW_PROBE_MARGIN_PORT)'s margin 100 ps above its cause)
