@@ -451,9 +451,10 @@ the 1.113 (1.05 x 1.06) of the block's own sign-off. With 0.95 in place of
 0.896 at the slow corner, every early arrival would read about 6% late, which
 hides hold misses at the chip. Under this derate no port of any view is more
 than 3.1 ps optimistic against the block's sign-off setting, and that one is
-the early arrival of ``cfr2l``'s ``scan_out[2]`` at the slow corner (run 15,
-below). The views are meant for setup at the slow corner and for hold at the
-fast corner, as the block's own sign-off judges them.
+the early arrival of ``cfr2l``'s ``scan_out[2]`` at the slow corner (run 15
+and the views build of ``81f235e``). The views are meant for setup at the slow
+corner and for hold at the fast corner, as the block's own sign-off judges
+them.
 
 The SRAMs' fast view is characterized at -55 C, the cells' at -40 C, and an
 SRAM's hold requirement grows with temperature. The block's constraints give
@@ -496,31 +497,140 @@ Each view is compared in two settings:
 * Derated: the view under the chip's derate above against the flat block under
   its own sign-off setting. The view may be no more than 10 ps optimistic.
 
-A check that the comparison shows optimistic by more than 1 ps in either
-setting gets that margin, rounded up to the picosecond, before the view is
-written to ``build/views/``, and the check's output lists each margin. Two
-causes were found:
+The model writer gets two kinds of port check optimistic against the flat
+block, and every view carries a margin on them before it is written to
+``build/views/``. Each margin is derived from its cause, which is measured on
+the routed block at the view's mode and corner in timing sessions of their
+own. The comparison is never read for a margin. It judges the margined view
+with the tolerances above, so an arc that a later writer, constraint or layout
+makes optimistic fails the build, and a margin larger than its cause needs
+shows as pessimism and is held to 50 ps.
 
-* The recovery arcs of ``core_rst_n`` and ``reg_rst_n`` are shortened by the
-  clock latency of the registers they reach, while the 8 ns bound on the pins
-  ignores clock latency. They get 133 to 780 ps, the most at the slow corner
-  in shift mode, where ``test_mode`` takes ``core_rst_n`` to every register.
-* At the slow corner the aging sits in the libraries' delay tables, which
-  reads a few picoseconds faster than the sign-off's derate through the
-  effective-capacitance delay calculation. About 40 setup and hold checks of
-  each slow view get 1 to 11 ps.
+The first cause is the clock latency that the reset pins' bound ignores.
+``core_rst_n`` and ``reg_rst_n`` have no clock, and the constraints bound
+every path from them to 8 ns with ``-ignore_clock_latency``. The model writer
+turns these paths into recovery arcs against the clock of each register that
+they reach. The arc is the worst, over those registers, of data arrival plus
+recovery time less the register's early clock latency, while the chip applies
+the same 8 ns bound to the arc and ignores only the latency at the view's
+clock pin. For every register *r* that the pin reaches, with slack *s(r)*
+under the bound and early clock latency *L(r)*, the view therefore reads the
+pin's slack as the least *s(r) + L(r)*, and the block's is the least *s(r)*.
+The margin is the difference, rounded up to the picosecond. In the functional
+mode both minima fall on the same register, ``u_reg_port.u_core_down`` on
+``reg_clk``, so the margin is that register's latency (0.195 ns in ``cfr``'s
+typical view). The ``core_clk`` reset synchronizer that ``core_rst_n`` also
+reaches sits 1.10 ns into the tree, so the latest latency that a pin reaches
+would overstate the margin by 0.9 ns. In shift mode ``test_mode`` takes
+``core_rst_n`` to 1,019 register pins of ``cfr``. At the slow corner the least
+slack falls on ``u_reg_file.class_table[29]``, 1.83 ns into the ``core_clk``
+tree, and the least slack plus latency on ``u_reg_port.hold_addr[0]``, 0.25 ns
+into the ``reg_clk`` tree, and the margin (780 ps) is neither latency. These
+register figures come from a session with the causes' setting that listed
+every register on the same layouts.
 
-The check was seen failing on a copy of the typical functional view with
-``frm_valid``'s setup arcs moved 100 ps early: it reported that port's setup
-100.3 ps optimistic in both settings. ``make views`` makes that copy and
-expects the failure every time.
+The second cause is the aging at the slow corner. The slow views carry the 6%
+in their delay tables, where the block's sign-off puts it into the late derate
+(1.113). The two agree on paper, but the effective-capacitance delay
+calculation reads the aged tables a few picoseconds faster on some paths, so
+an input check of a slow view can read looser than the block under its
+sign-off setting. Every input check is timed both ways on the flat block, and
+the largest gain of the aged tables over the derate, rounded up to the
+picosecond, is the view's one figure. It is added to every setup, hold and
+recovery check of the view. Both sides agree exactly at the typical and fast
+corners, which have no aging, so the figure is zero there.
 
-Every port of every view is within the tolerances after the margins (run 15,
-whose record in ``runs/signoff.rst`` gives the worst ports of each view). As
-written, no view is more than 1.7 ps optimistic (``cfr``'s ``mod_phase[11]``
-early arrival at the slow corner) or 10.8 ps pessimistic (``cfr2l``'s
-``frm_data[2]`` setup at the slow corner). ``build/views/LEVEL/work/compare/``
-holds each view's table of every port.
+These are the margins of the views build of ``81f235e`` on the layouts of
+releases 1.4 and 2.0, in picoseconds, with the measured cause in
+parentheses. The reset pins get their latency margin plus the aging figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product, view
+     - ``core_rst_n`` latency
+     - ``reg_rst_n`` latency
+     - aging, every check
+   * - ``cfr`` func slow
+     - 281 (280.8)
+     - 256 (255.6)
+     - 8 (7.6)
+   * - ``cfr`` func typical
+     - 196 (195.5)
+     - 179 (178.7)
+     - 0
+   * - ``cfr`` func fast
+     - 143 (142.9)
+     - 133 (132.4)
+     - 0
+   * - ``cfr`` shift slow
+     - 780 (779.7)
+     - 281 (280.2)
+     - 8 (7.6)
+   * - ``cfr`` shift typical
+     - 472 (471.1)
+     - 195 (194.5)
+     - 0
+   * - ``cfr`` shift fast
+     - 321 (320.1)
+     - 141 (140.9)
+     - 0
+   * - ``cfr2l`` func slow
+     - 274 (273.7)
+     - 273 (272.6)
+     - 11 (10.2)
+   * - ``cfr2l`` func typical
+     - 190 (189.6)
+     - 190 (189.4)
+     - 0
+   * - ``cfr2l`` func fast
+     - 140 (139.9)
+     - 139 (138.8)
+     - 0
+   * - ``cfr2l`` shift slow
+     - 271 (270.6)
+     - 273 (272.1)
+     - 11 (10.2)
+   * - ``cfr2l`` shift typical
+     - 187 (186.5)
+     - 188 (187.9)
+     - 0
+   * - ``cfr2l`` shift fast
+     - 135 (135.0)
+     - 137 (136.8)
+     - 0
+
+The largest aging gain is that of ``frm_data[0]``'s setup on ``cfr`` and
+``frm_data[31]``'s on ``cfr2l``, in both modes. The views as written are
+unchanged, and every measured latency comes within 0.7 ps of the optimism that
+the comparison found in them before the change (run 15), so the derivation
+holds. A new product gets its margins from the same measurement, with no table
+to write.
+
+``make views`` expects the comparison to fail on three copies of the typical
+functional view, and fails itself where the comparison passes one of them:
+
+* ``frm_valid``'s setup arcs moved 100 ps early, which must read optimistic;
+* the view as written with ``core_rst_n``'s recovery arcs moved 50 ps early,
+  then margined from the causes as every view is, which must read optimistic,
+  since no margin absorbs a wrong arc;
+* ``reg_rst_n``'s margin 100 ps larger than its cause, which must read
+  pessimistic.
+
+In the views build of ``81f235e`` on ``cfr`` they read as follows, and on
+``cfr2l`` by 99.7, 49.4 and 100.7 ps::
+
+    probe_func_typ: bare frm_valid setup_slack: view 3.8914, flat 3.7911 ns, optimistic by 100.3 ps
+    probe_recovery_func_typ: bare core_rst_n setup_slack: view 6.8285, flat 6.7792 ns, optimistic by 49.3 ps
+    probe_margin_func_typ: bare reg_rst_n setup_slack: view 7.6205, flat 7.7208 ns, pessimistic by 100.3 ps
+
+Every port of every view is within the tolerances after the margins (views
+build of ``81f235e``). As written, no view is more than 1.7 ps optimistic
+(``cfr``'s ``mod_phase[11]`` early arrival at the slow corner) or 17.1 ps
+pessimistic (``cfr2l``'s ``frm_data[24]`` hold at the slow corner, 11 ps of
+which is the aging margin). The release notes give each view's worst ports.
+``build/views/LEVEL/work/compare/`` holds each view's table of every port, and
+``build/views/LEVEL/work/margins_*.tsv`` its margins with their causes.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
