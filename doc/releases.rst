@@ -39,6 +39,104 @@ a die of 2304.48 x 1772.82 um (4,085,428 um2) with a core of 2284.32 x
 1750.14 um, 52.08% over the core less the keep-out, which is the die goal
 for its limits.
 
+Hand-off 1.4.2 and 2.0.2
+------------------------
+
+Hand-off 1.4.2 of ``cfr`` and 2.0.2 of ``cfr2l`` keep the layouts of releases
+1.4 and 2.0 and reissue their timing views with the port-check margins derived
+from their causes (commits ``e7201c0`` and ``81f235e``). In 1.4.1 and 2.0.1
+``make views`` wrote into every check the optimism that the view's own
+comparison with flat timing showed, so a margined check passed by
+construction. Now each margin comes from a measurement on the routed block at
+the view's mode and corner, and the comparison judges the margined view with
+the same tolerances. The integration notes derive both causes and give every
+margin:
+
+* ``core_rst_n`` and ``reg_rst_n`` get the clock latency that their 8 ns bound
+  ignores, as the view reads it, 133 to 780 ps as before.
+* Every input check of a slow view gets one aging figure, the largest gain of
+  the aging in the delay tables over the aging as a derate: 8 ps on ``cfr`` and
+  11 ps on ``cfr2l``. The typical and fast views get none, where 2.0.1 gave
+  ``frm_last``'s hold 1 ps at the typical corner.
+
+``make views`` now also expects the comparison to fail on a view whose
+``core_rst_n`` recovery is written 50 ps optimistic and on a ``reg_rst_n``
+margin 100 ps above its cause, besides the ``frm_valid`` probe.
+
+These files differ from 1.4.1 and 2.0.1, all in their check tables alone:
+
+* ``cfr``: ``cfr_top_func_slow.lib`` and ``cfr_top_shift_slow.lib``;
+* ``cfr2l``: ``cfr_top_func_slow.lib``, ``cfr_top_shift_slow.lib``,
+  ``cfr_top_func_typ.lib``, ``cfr_top_shift_typ.lib`` (no margin on
+  ``frm_last``'s hold) and ``cfr_top_shift_fast.lib`` (``core_rst_n`` 135 ps
+  where it was 136).
+
+The other timing views, the GDS, LEF, netlist, parasitics, constraints and
+spare list are the same bytes, and both layouts match their hash files. These
+are the worst ports of each view, in picoseconds, as in 1.4.1 and 2.0.1 and
+then in this hand-off (one figure where both agree). Where ports tie at the
+comparison's 0.1 ps, the first by name is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product, view
+     - most optimistic, as written
+     - most pessimistic, as written
+     - most optimistic, derated
+   * - ``cfr`` func slow
+     - ``mod_phase[11]`` early, 1.7
+     - ``frm_data[26]`` hold, 8.4 and 16.4
+     - ``reg_req`` hold 0.9, then ``mod_phase[12]`` early 0.6
+   * - ``cfr`` func typical
+     - ``mod_phase[11]`` early, 0.8
+     - ``frm_data[26]`` hold, 4.6
+     - ``mod_valid`` early, 0.8
+   * - ``cfr`` func fast
+     - ``sym_strobe`` setup, 0.4
+     - ``frm_data[26]`` hold, 2.1
+     - ``sym_strobe`` setup, 0.4
+   * - ``cfr`` shift slow
+     - ``mod_phase[11]`` early, 1.6
+     - ``frm_data[26]`` hold, 8.4 and 16.4
+     - ``reg_req`` hold 0.9, then ``mod_phase[12]`` early 0.7
+   * - ``cfr`` shift typical
+     - ``mod_phase[11]`` early, 0.7
+     - ``frm_data[26]`` hold, 4.6
+     - ``mod_phase[11]`` early, 0.8
+   * - ``cfr`` shift fast
+     - ``sym_strobe`` setup, 0.4
+     - ``frm_data[26]`` hold, 2.1
+     - ``sym_strobe`` setup, 0.4
+   * - ``cfr2l`` func slow
+     - ``mod_phase[12]`` early, 0.3
+     - ``frm_data[2]`` setup 10.8, then ``frm_data[24]`` hold 17.1
+     - ``scan_out[2]`` early, 3.1
+   * - ``cfr2l`` func typical
+     - ``scan_in[1]`` hold 0.8, then ``frm_last`` hold 1.0
+     - ``mod_env[12]`` early, 3.2
+     - ``scan_in[1]`` hold 0.8, then ``frm_last`` hold 1.0
+   * - ``cfr2l`` func fast
+     - ``frm_last`` hold, 0.3
+     - ``reg_we`` setup, 1.6
+     - ``frm_last`` hold, 0.3
+   * - ``cfr2l`` shift slow
+     - ``mod_phase[10]`` early, 0.3
+     - ``frm_data[2]`` setup 10.8, then ``frm_data[24]`` hold 17.1
+     - ``scan_out[2]`` early, 3.1
+   * - ``cfr2l`` shift typical
+     - ``scan_in[1]`` hold 0.8, then ``frm_last`` hold 1.0
+     - ``mod_env[12]`` early, 3.2
+     - ``scan_in[1]`` hold 0.8, then ``frm_last`` hold 1.0
+   * - ``cfr2l`` shift fast
+     - ``core_rst_n`` setup, 0.3 (``frm_last`` hold before)
+     - ``reg_we`` setup, 1.6
+     - ``core_rst_n`` setup, 0.3 (``frm_last`` hold before)
+
+The figures come from the views build of ``81f235e`` on the release layouts,
+not from a release run. The release run is RUN_TBD, the next fresh-clone
+``make signoff``.
+
 Hand-off 1.4.1 and 2.0.1
 ------------------------
 
