@@ -364,3 +364,76 @@ reading, and are listed in the same form as D1 to D5.
        made it.
      - The README's targets table and the release notes' Release 2.0
        section ("Spikenard-CFR release notes").
+
+Cases of the single polar macro derivative
+------------------------------------------
+
+The derivative ``cfr1k`` keeps the one-lane function of release 1.4 and puts
+the finished symbol in one 1024x64 macro ("Spikenard-CFR plan", Single polar
+macro derivative). Cases P1 to P5 come from reading that plan against the
+lane's latency, the strobe timing and the other two products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the reader first, samples are lost. The clipper lane has a fixed
+       latency of about 18 ranks and no stall, so about 20 pass samples are
+       in flight. At 64 iterations the pass writes about 1,569 samples back
+       to back and meets about five reads, each taking two port cycles, so
+       about ten samples a symbol are never written and the stream plays the
+       previous symbol's values in their place.
+     - serious
+     - Release 1.4's order is kept. A pass write goes first, a pending read
+       stops new pass samples through ``reader_wait``, and the reader issues
+       only when no pass sample is in flight (``polar_in_flight``). The next
+       write comes a lane latency after the read, so the idle cycle is free.
+     - Output-stage assertions that no write falls in a read cycle or in the
+       cycle after it; the engine's assertion of 2,048 polar writes a pass;
+       the testbench's count of polar writes; the ``workload`` and ``late``
+       runs on ``cfr1k``.
+   * - P2
+     - Release 2.0 was built from the tree, so any edit of the shared RTL,
+       constraints or macro placement for ``cfr1k`` would change its DEF and
+       GDS and fail its hash check. Putting ``u_polar0`` and ``u_polar1`` in
+       a generate block renames them and stops the floorplan.
+     - serious
+     - Release 2.0 is built from its release commit ``aac262b``, as the 1.3
+       base is. The three polar instances stand outside any generate block,
+       and each product's file list gives a cell-free stand-in for the store
+       it lacks.
+     - ``make signoff-cfr2l`` and ``make signoff-cfr`` before and after the
+       first shared RTL commit, with both hash files matching.
+   * - P3
+     - At a strobe, a read issued in the cycle where ``stream_start`` is high
+       still reaches the port, and ``stream_start`` sets the request again.
+       The new stream's first read then follows in the next cycle, inside the
+       idle cycle, as at the sixth strobe of the ``late`` run.
+     - serious
+     - No read is issued in a cycle where ``stream_start`` or ``stream_stop``
+       is high, and the request stays pending.
+     - The idle-cycle assertion on the ``late`` and ``schedule`` runs; the
+       probe that drops the rule and must trip it on ``late``.
+   * - P4
+     - Identity with release 1.4 holds for the modulator stream only. On one
+       port the end of the polar pass moves by about 20 cycles when a stream
+       runs beside it. The waiting symbol's load, its ``frm_ready`` low
+       windows and the earliest strobe without overrun move with it.
+     - minor
+     - Equal streams are claimed, and the interface lists the other
+       differences, as it does for ``cfr2l``.
+     - The comparison of the ``frm_ready`` edges of ``cfr`` and ``cfr1k`` on
+       the ``late`` run.
+   * - P5
+     - The 512x64 read at 0.1 to 0.2 ns of clock slew and 5 to 10 fF is 6.47
+       to 6.50 ns, not 6.45 to 6.47 ns. The derated 1024x64 read is 8.16 to
+       8.20 ns.
+     - minor
+     - Figures corrected. The two-cycle read stands.
+     - Placed timing of the polar read paths at the slow corner.
