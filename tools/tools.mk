@@ -31,5 +31,9 @@ LAYOUT_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) SYNTH_NETLIST_FILE
 SIMULATE = $(POPPY) sim
 PROVE = $(EQCHECK) --config
 
+# Testbench runs by file list (LIST) and top (TOP); a probe run stops at its first error
+BENCH_SIMULATE = $(SIMULATE) -f LIST --top TOP --seed 1
+PROBE_SIMULATE = $(SIMULATE) --stop-after-errors 1 -f LIST --top TOP --seed 1
+
 # Equivalence of the layout netlists
 include tools/equiv.mk
