@@ -59,6 +59,7 @@ UNIT_BENCHES = \
   tests/unit/clipper/files_2l.f:tb \
   tests/unit/clipper/cordic_vector.f:tb_cordic_vector \
   tests/unit/output/files.f:tb \
+  tests/unit/output/files_1k.f:tb \
   tests/unit/control/reg_port.f:tb \
   tests/unit/control/loader.f:tb \
   tests/unit/control/sequencer.f:tb

@@ -1,5 +1,6 @@
 // Output stage unit testbench: stream timing, prefix order, cuts, reader
-// against polar writes, muting and the phase-step count
+// against polar writes, muting and the phase-step count, on the 512x64 pair or
+// the single 1024x64 store
 `timescale 1ns / 1ps
 
 module tb;
@@ -9,8 +10,11 @@ module tb;
   localparam int PREFIX_LEN = cfr_pkg::PREFIX_LEN;
   localparam int SPACING = cfr_pkg::SAMPLE_SPACING;
   localparam int FIRST_OFFSET = 62;
+  localparam bit SINGLE = cfr_pkg::POLAR_MACROS == 1;
   // Engine read address to polar write
   localparam int ENGINE_LATENCY = 24;
+  // Lone pass samples swept around a waiting read, this many cycles each way
+  localparam int LONE_SPAN = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -29,6 +33,7 @@ module tb;
   logic polar_wr_valid = 1'b0;
   logic [10:0] polar_wr_index = '0;
   logic [31:0] polar_wr_data = '0;
+  logic polar_in_flight = 1'b0;
   logic reader_wait;
   logic [1:0] polar_req;
   logic [1:0] polar_we;
@@ -59,7 +64,7 @@ module tb;
     .polar_wr_valid(polar_wr_valid),
     .polar_wr_index(polar_wr_index),
     .polar_wr_data(polar_wr_data),
-    .polar_in_flight(1'b0),
+    .polar_in_flight(polar_in_flight),
     .reader_wait(reader_wait),
     .polar_req(polar_req),
     .polar_we(polar_we),
@@ -69,29 +74,45 @@ module tb;
     .polar_rdata(polar_rdata)
   );
 
-  cfr_polar_mem u_polar0 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(1'b0),
-    .req(polar_req[0]),
-    .we(polar_we[0]),
-    .addr(polar_addr[0][8:0]),
-    .wdata(polar_wdata[0]),
-    .wmask(polar_wmask[0]),
-    .rdata(polar_rdata[0])
-  );
+  if (SINGLE) begin : g_single
+    cfr_polar_wide u_polar (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(1'b0),
+      .req(polar_req[0]),
+      .we(polar_we[0]),
+      .addr(polar_addr[0]),
+      .wdata(polar_wdata[0]),
+      .wmask(polar_wmask[0]),
+      .rdata(polar_rdata[0])
+    );
 
-  cfr_polar_mem u_polar1 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(1'b0),
-    .req(polar_req[1]),
-    .we(polar_we[1]),
-    .addr(polar_addr[1][8:0]),
-    .wdata(polar_wdata[1]),
-    .wmask(polar_wmask[1]),
-    .rdata(polar_rdata[1])
-  );
+    assign polar_rdata[1] = '0;
+  end else begin : g_pair
+    cfr_polar_mem u_polar0 (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(1'b0),
+      .req(polar_req[0]),
+      .we(polar_we[0]),
+      .addr(polar_addr[0][8:0]),
+      .wdata(polar_wdata[0]),
+      .wmask(polar_wmask[0]),
+      .rdata(polar_rdata[0])
+    );
+
+    cfr_polar_mem u_polar1 (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(1'b0),
+      .req(polar_req[1]),
+      .we(polar_we[1]),
+      .addr(polar_addr[1][8:0]),
+      .wdata(polar_wdata[1]),
+      .wmask(polar_wmask[1]),
+      .rdata(polar_rdata[1])
+    );
+  end
 
   int errors = 0;
 
@@ -121,6 +142,9 @@ module tb;
   int saturated_steps = 0;
   bit step_due [3];
   bit stream_done = 1'b0;
+  bit [3:0] read_history = '0;
+  logic [63:0] last_rdata;
+  int port_waits = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -154,7 +178,12 @@ module tb;
         fail("read outside a stream or without reader_wait");
       end else begin
         j = body_of(reads_seen);
-        if (read_macro != j / 1024 || polar_addr[read_macro] != 9'((j % 1024) / 2)) begin
+        if (SINGLE && (polar_wr_valid || polar_in_flight || stream_start || stream_stop)) begin
+          fail($sformatf("read of stream sample %0d while the port is taken: write %0b, in flight %0b, start %0b, stop %0b",
+                         reads_seen, polar_wr_valid, polar_in_flight, stream_start, stream_stop));
+        end
+        if (SINGLE ? (read_macro != 0 || polar_addr[0] != 10'(j / 2))
+                   : (read_macro != j / 1024 || polar_addr[read_macro] != 10'((j % 1024) / 2))) begin
           fail($sformatf("read of stream sample %0d at macro %0d word %0d", reads_seen, read_macro,
                          polar_addr[read_macro]));
         end
@@ -162,25 +191,39 @@ module tb;
         reads_seen++;
       end
     end else if (reader_wait && stream_on && reads_seen < STREAM_LEN) begin
-      // A waiting read must take the first cycle its macro is free
+      // A waiting read must take the first cycle its macro is free. The single port is also taken
+      // while a pass sample is in flight and in a cycle with a start or a stop.
       j = body_of(reads_seen);
-      if (!(polar_wr_valid && polar_wr_index[10] == 1'(j / 1024))) begin
-        fail($sformatf("reader waited for stream sample %0d on a free macro", reads_seen));
+      if (SINGLE ? !(polar_wr_valid || polar_in_flight || stream_start || stream_stop)
+                 : !(polar_wr_valid && polar_wr_index[10] == 1'(j / 1024))) begin
+        fail($sformatf("reader waited for stream sample %0d on a free port", reads_seen));
       end
       reader_waits++;
+      if (SINGLE && (polar_in_flight || polar_wr_valid)) port_waits++;
+    end
+
+    // Single store: the read word changes only at the end of the second cycle after the macro
+    // samples the read, which is four edges after the request
+    if (SINGLE) begin
+      if (polar_rdata[0] !== last_rdata && !read_history[3]) begin
+        fail($sformatf("polar read word changed %0s", read_history[2] ? "one cycle early" : "with no read"));
+      end
+      last_rdata = polar_rdata[0];
+      read_history = {read_history[2:0], read_now};
     end
 
     // Writes take their macro in the same cycle
     if (polar_wr_valid) begin
-      int macro = polar_wr_index[10];
+      int macro = SINGLE ? 0 : polar_wr_index[10];
       logic [63:0] mask = polar_wr_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-      if (!polar_req[macro] || !polar_we[macro] || polar_addr[macro] != polar_wr_index[9:1]
+      if (!polar_req[macro] || !polar_we[macro]
+          || polar_addr[macro] != (SINGLE ? polar_wr_index[10:1] : {1'b0, polar_wr_index[9:1]})
           || polar_wmask[macro] != mask || (polar_wdata[macro] & mask) != ({2{polar_wr_data}} & mask)) begin
         fail($sformatf("write of sample %0d not passed to its macro", polar_wr_index));
       end
     end
     for (int macro = 0; macro < 2; macro++) begin
-      if (polar_we[macro] && !(polar_wr_valid && polar_wr_index[10] == 1'(macro))) begin
+      if (polar_we[macro] && !(polar_wr_valid && (SINGLE ? macro == 0 : polar_wr_index[10] == 1'(macro)))) begin
         fail("write with no write from the engine");
       end
     end
@@ -267,6 +310,8 @@ module tb;
   bit pipe_valid [ENGINE_LATENCY];
   int pipe_index [ENGINE_LATENCY];
   int engine_stalls = 0;
+  bit lone_due = 1'b0;
+  int lone_index;
 
   always @(posedge clk) begin
     bit issue;
@@ -281,6 +326,13 @@ module tb;
       pipe_valid[stage] = pipe_valid[stage-1];
       pipe_index[stage] = pipe_index[stage-1];
     end
+
+    // Samples issued in earlier cycles and not yet written, the one written now included
+    polar_in_flight = polar_wr_valid;
+    for (int stage = 1; stage < ENGINE_LATENCY; stage++) begin
+      polar_in_flight |= pipe_valid[stage];
+    end
+
     issue = engine_on && engine_next <= engine_last
             && (!engine_trail || engine_next + PREFIX_LEN < int'(stream_pos));
     if (issue && reader_wait) begin
@@ -291,6 +343,10 @@ module tb;
     pipe_index[0] = engine_next;
     if (issue) begin
       engine_next++;
+    end else if (lone_due && !reader_wait) begin
+      pipe_valid[0] = 1'b1;
+      pipe_index[0] = lone_index;
+      lone_due = 1'b0;
     end
   end
 
@@ -436,6 +492,36 @@ module tb;
     repeat (2 * SPACING) @(posedge clk);
     $display("full stream: %0d samples, %0d steps counted, engine held %0d cycles", samples_seen, phase_steps,
              engine_stalls);
+
+    // Lone pass samples issued around the rise of a waiting read, one offset a slot, so that each
+    // is written from a few cycles before the read to a few after it
+    pulse_start();
+    for (int offset = -LONE_SPAN; offset <= LONE_SPAN; offset++) begin
+      automatic int slot = 4 + offset + LONE_SPAN;
+      wait_edge(slot_edge(slot) - ENGINE_LATENCY + offset);
+      lone_index = body_of(slot + 40);
+      lone_due = 1'b1;
+    end
+    wait_sample(4 + 2 * LONE_SPAN + 2);
+    pulse_stop();
+    repeat (2 * SPACING) @(posedge clk);
+    $display("lone samples: reader waited %0d cycles for the pass", port_waits);
+
+    // Starts swept over the first free cycle of a read that a lone pass sample holds. The read must
+    // give way to the start, or the new stream's first read follows it in the macro's idle cycle.
+    pulse_start();
+    for (int offset = -3; offset <= 3; offset++) begin
+      wait_edge(slot_edge(2) - 11);
+      lone_index = body_of(40);
+      lone_due = 1'b1;
+      wait_edge(slot_edge(2) + ENGINE_LATENCY - 10 + offset);
+      #1 stream_start = 1'b1;
+      @(posedge clk);
+      #1 stream_start = 1'b0;
+    end
+    wait_sample(3);
+    pulse_stop();
+    repeat (2 * SPACING) @(posedge clk);
 
     // The count two short of saturation, which no stream reaches in a simulation
     @(negedge clk);
