@@ -83,6 +83,20 @@ SIGNOFF_CORES ?= 8
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/$(LEVEL)-bench
 
+# The testbench in the simulator for one level, with the polar pass monitor bound in: every run of
+# the level's design file, each polar pass counted to 2,048 writes, and the figures
+SIM_DIR = $(BUILD)/sim/$(LEVEL)
+BENCH_LIST = $(SIM_DIR)/cfr_tb.f
+BENCH_JOBS ?= 4
+
+.PHONY: bench-list polar-writes
+bench-list:
+	python3 scripts/bench_files.py --design $(DESIGN_FILE) --extra tb/cfr_tb_polar_pass.sv --out $(BENCH_LIST)
+
+polar-writes: bench-list
+	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BENCH_LIST) --out $(SIM_DIR)/runs \
+	  --design $(DESIGN_FILE) --jobs $(BENCH_JOBS) --require '^POLAR passes: [0-9]+ finished'
+
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
