@@ -20,7 +20,8 @@ all: ci
 
 # Landing checks, in the order of their cost; STEP@LEVEL runs a step for one level
 LEVEL_STEPS = bench-signoff place floorplan-check early equiv
-CI_STEPS = model-test cases-check script-tests units $(foreach level,$(LEVELS),$(addsuffix @$(level),$(LEVEL_STEPS)))
+CI_STEPS = model-test cases-check script-tests units assert-probes@cfr1k \
+  $(foreach level,$(LEVELS),$(addsuffix @$(level),$(LEVEL_STEPS)))
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
@@ -89,13 +90,21 @@ SIM_DIR = $(BUILD)/sim/$(LEVEL)
 BENCH_LIST = $(SIM_DIR)/cfr_tb.f
 BENCH_JOBS ?= 4
 
-.PHONY: bench-list polar-writes
+.PHONY: bench-list polar-writes assert-probes
 bench-list:
 	python3 scripts/bench_files.py --design $(DESIGN_FILE) --extra tb/cfr_tb_polar_pass.sv --out $(BENCH_LIST)
 
 polar-writes: bench-list
 	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BENCH_LIST) --out $(SIM_DIR)/runs \
 	  --design $(DESIGN_FILE) --jobs $(BENCH_JOBS) --require '^POLAR passes: [0-9]+ finished'
+
+# Assertion probes: each file under tests/cases/assert_probes breaks one rule in a copy of the RTL,
+# and its run must stop at that rule's assertion
+ASSERT_PROBES = $(sort $(wildcard tests/cases/assert_probes/*.patch))
+
+assert-probes:
+	python3 scripts/assert_probes.py --simulate "$(PROBE_SIMULATE)" --design $(DESIGN_FILE) \
+	  --out $(BUILD)/probes/$(LEVEL) --jobs $(BENCH_JOBS) $(ASSERT_PROBES)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
