@@ -90,7 +90,7 @@ SIM_DIR = $(BUILD)/sim/$(LEVEL)
 BENCH_LIST = $(SIM_DIR)/cfr_tb.f
 BENCH_JOBS ?= 4
 
-.PHONY: bench-list polar-writes assert-probes
+.PHONY: bench-list polar-writes assert-probes ready-edges
 bench-list:
 	python3 scripts/bench_files.py --design $(DESIGN_FILE) --extra tb/cfr_tb_polar_pass.sv --out $(BENCH_LIST)
 
@@ -105,6 +105,21 @@ ASSERT_PROBES = $(sort $(wildcard tests/cases/assert_probes/*.patch))
 assert-probes:
 	python3 scripts/assert_probes.py --simulate "$(PROBE_SIMULATE)" --design $(DESIGN_FILE) \
 	  --out $(BUILD)/probes/$(LEVEL) --jobs $(BENCH_JOBS) $(ASSERT_PROBES)
+
+# frm_ready edges of cfr and cfr1k on one case, with the strobes and the modulator stream required to
+# be the same cycle for cycle
+READY_CASE ?= late
+
+ready-edges:
+	$(MAKE) --no-print-directory bench-list LEVEL=cfr
+	$(MAKE) --no-print-directory bench-list LEVEL=cfr1k
+	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BUILD)/sim/cfr/cfr_tb.f \
+	  --out $(BUILD)/sim/cfr/ready "+test=$(READY_CASE) +ready_trace" & \
+	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BUILD)/sim/cfr1k/cfr_tb.f \
+	  --out $(BUILD)/sim/cfr1k/ready "+test=$(READY_CASE) +ready_trace" & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	python3 scripts/ready_edges.py --names cfr,cfr1k $(BUILD)/sim/cfr/ready/test=$(READY_CASE),ready_trace.log \
+	  $(BUILD)/sim/cfr1k/ready/test=$(READY_CASE),ready_trace.log
 
 # Synthesis
 synth: $(SYNTH_NETLIST)

@@ -889,6 +889,22 @@ module cfr_tb;
     if (quiet_cycles < 1000000) quiet_cycles++;
   end
 
+  // Port trace with +ready_trace: strobes, frm_ready edges and modulator samples, by the edge that
+  // sees them, so that two products' runs can be compared line by line
+  bit   ready_trace = 1'b0;
+  logic ready_seen = 1'b0;
+
+  initial ready_trace = $test$plusargs("ready_trace");
+
+  always @(posedge core_clk) begin
+    if (ready_trace) begin
+      if (sym_strobe === 1'b1) $display("STROBE %0d", cycle);
+      if (frm_ready !== ready_seen) $display("READY %0d %b", cycle, frm_ready);
+      ready_seen = frm_ready;
+      if (mod_valid === 1'b1) $display("MOD %0d %04h %04h %b", cycle, mod_env, mod_phase, mod_first);
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Drivers
   // ---------------------------------------------------------------------
