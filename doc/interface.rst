@@ -5,9 +5,10 @@ This page gives everything that is seen at the ports of ``cfr_top`` and in its
 registers, so that the block can be verified from it. The data path and the
 arithmetic are in the plan (``doc/plan.rst``). All times are counted in cycles
 of the clock of the port concerned. "Sampled at an edge" means the value that a
-flip-flop clocked by that edge captures. It holds for both products built
-from the RTL, ``cfr`` (release 1.4, one clipper lane) and ``cfr2l`` (two
-lanes, release 2.0), apart from the differences listed under Products.
+flip-flop clocked by that edge captures. It holds for the three products built
+from the RTL, ``cfr`` (release 1.4, one clipper lane), ``cfr2l`` (two
+lanes, release 2.0) and ``cfr1k`` (one lane with a single polar macro),
+apart from the differences listed under Products.
 
 Ports
 -----
@@ -310,7 +311,7 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
    * - 0x10
      - ``ITER_MAX``
      - R
-     - 81 (``cfr``), 93 (``cfr2l``)
+     - 81 (``cfr``, ``cfr1k``), 93 (``cfr2l``)
      - [7:0] the saturation limit of ``ITERATIONS``
    * - 0x14
      - ``ITER_COUNT``
@@ -355,7 +356,7 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
    * - 0x34
      - ``CONFIG``
      - R
-     - 0x11 (``cfr``), 0x12 (``cfr2l``)
+     - 0x11 (``cfr``, ``cfr1k``), 0x12 (``cfr2l``)
      - [3:0] clipper lanes, 1 on ``cfr`` and 2 on ``cfr2l``; [7:4] function
        revision, 1 from release 1.4 on both products (0 in release 1.3)
 
@@ -476,3 +477,49 @@ period that ``ITER_CYCLES`` reports. These are the differences:
    * - earliest next strobe without overrun, 64 iterations
      - about 539,900 cycles
      - about 474,400 cycles
+
+Single polar macro
+~~~~~~~~~~~~~~~~~~
+
+``cfr1k`` is release 1.4's function with its polar store in one 1024 x 64
+single-port macro. Its registers, ``CONFIG`` (0x11), ``ITER_MAX`` (81) and
+``ITER_CYCLES`` (8,349 on the workload run) read as on ``cfr``, and for the
+same inputs the modulator stream is the same cycle for cycle.
+
+The polar pass and the output reader now share one port. A pass write always
+goes first. A pending read stops the pass from starting new samples and issues
+once no pass sample is in flight, which takes up to about 25 cycles, and never
+in a cycle in which a stream starts or stops. On ``cfr`` a read waits only for
+writes to its own macro. The waits move the end of a polar pass that runs
+beside a stream, and the load of the symbol waiting behind it moves with it.
+These are the differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cfr``
+     - ``cfr1k``
+   * - longest wait of a read behind the polar pass
+     - 25 cycles, while the pass writes the read's macro
+     - 25 cycles
+   * - polar pass beside a stream, start to the write of sample 1936
+       (``late`` run, the saturated symbol)
+     - 2,039 cycles
+     - 2,136 cycles
+   * - the same symbol ready after its strobe, 81 iterations
+     - 681,962 cycles
+     - 682,059 cycles
+   * - end of the polar pass trailing the reader (``late`` run, fourth strobe)
+     - 29 cycles after the strobe
+     - 53 cycles after the strobe
+   * - ``frm_ready`` low for the load pass of the symbol waiting behind it
+     - 32 to 553 cycles after the strobe
+     - 56 to 577 cycles after the strobe
+
+The earliest strobe without overrun moves with the write of sample 1936, so
+at 81 iterations a strobe a period after the last one still finds the symbol
+ready, with 9,141 cycles to spare on ``cfr1k`` against 9,238 on ``cfr``. Every
+other ``frm_ready`` edge of the ``late`` run (13 in all) and all 8,640 samples
+are the same on both. ``make ready-edges`` runs the ``late`` case on both
+products and lists the edges that moved.

@@ -879,3 +879,62 @@ four groups around it, so the grid has six columns (381 um apart) and three
 rows (431 um apart), 406 um, and the strip's group makes 19. That is 684
 cells and 15,996 um2, 2.2% of the standard-cell area, a little above the
 one-lane share because the columns come in whole numbers.
+
+Single polar macro derivative
+-----------------------------
+
+``cfr1k`` is release 1.4's one-lane function with its polar store in one
+1024 x 64 single-port macro (``u_polar``, ``rtl/cfr_polar_wide.sv``) in place
+of the 512 x 64 pair. ``POLAR_MACROS`` in ``rtl/product/cfr1k.sv`` selects it,
+and the level runs ``cfr``'s vectors unchanged.
+
+Port sharing. The pass cannot hold a sample once it is in the lane, so a
+pass write always takes the port. A pending read holds ``reader_wait``, which
+stops the engine from starting new pass samples, and issues once none is in
+flight (``polar_in_flight``) and no stream starts or stops in that cycle. The
+macro's read is captured at the end of the second cycle after it samples the
+address, and the next pass write comes at least a lane latency after the read,
+so the cycle after a read is always idle. The interface lists what moves at
+the ports (Products, Single polar macro).
+
+Largest iteration count. The rule of Schedule and throughput holds with the
+pass's waits added. While a stream runs beside the pass, each read stops the
+pass for up to 25 cycles, the read's own cycle included, and at most seven
+reads fall in the 2,136 cycles before sample 1936, so
+
+``ITER_MAX = floor((691,200 - 520 - 3,126 - 1,937 - 175 - 50) / T)``
+
+which gives 82 at ``T`` = 8,349. ``cfr1k`` keeps 81, the value that software
+sees on ``cfr``. We measured the case directly with the ``late`` run's
+saturated symbol, which starts at a strobe behind a stream and runs 81
+iterations, so its polar pass runs beside the last reads of that stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, cycles
+     - ``cfr``
+     - ``cfr1k``
+   * - ``T`` (``ITER_CYCLES``, workload run)
+     - 8,349
+     - 8,349
+   * - strobe to the start of the polar pass
+     - 679,923
+     - 679,923
+   * - pass start to the write of sample 1936
+     - 2,039
+     - 2,136
+   * - of which reads and waits (34 reads over the whole pass)
+     - 78
+     - 175
+   * - strobe to ready
+     - 681,962
+     - 682,059
+   * - left before the next strobe (691,200 cycles on)
+     - 9,238
+     - 9,141
+
+With no stream beside it the pass reaches sample 1936 after 1,961 cycles on
+both products. The figures come from ``make ready-edges`` and
+``make polar-writes LEVEL=cfr1k`` on commit 0cc8e13, whose polar pass
+monitor prints them for every pass.
