@@ -20,7 +20,8 @@ all: ci
 
 # Landing checks, in the order of their cost; STEP@LEVEL runs a step for one level
 LEVEL_STEPS = bench-signoff place floorplan-check early equiv
-CI_STEPS = model-test cases-check script-tests units $(foreach level,$(LEVELS),$(addsuffix @$(level),$(LEVEL_STEPS)))
+CI_STEPS = model-test cases-check script-tests units assert-probes@cfr1k \
+  $(foreach level,$(LEVELS),$(addsuffix @$(level),$(LEVEL_STEPS)))
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
@@ -59,6 +60,7 @@ UNIT_BENCHES = \
   tests/unit/clipper/files_2l.f:tb \
   tests/unit/clipper/cordic_vector.f:tb_cordic_vector \
   tests/unit/output/files.f:tb \
+  tests/unit/output/files_1k.f:tb \
   tests/unit/control/reg_port.f:tb \
   tests/unit/control/loader.f:tb \
   tests/unit/control/sequencer.f:tb
@@ -81,6 +83,43 @@ SIGNOFF_ONLY ?= $(BENCH_CHECKS_$(LEVEL))
 SIGNOFF_CORES ?= 8
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/$(LEVEL)-bench
+
+# The testbench in the simulator for one level, with the polar pass monitor bound in: every run of
+# the level's design file, each polar pass counted to 2,048 writes, and the figures
+SIM_DIR = $(BUILD)/sim/$(LEVEL)
+BENCH_LIST = $(SIM_DIR)/cfr_tb.f
+BENCH_JOBS ?= 4
+
+.PHONY: bench-list polar-writes assert-probes ready-edges
+bench-list:
+	python3 scripts/bench_files.py --design $(DESIGN_FILE) --extra tb/cfr_tb_polar_pass.sv --out $(BENCH_LIST)
+
+polar-writes: bench-list
+	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BENCH_LIST) --out $(SIM_DIR)/runs \
+	  --design $(DESIGN_FILE) --jobs $(BENCH_JOBS) --require '^POLAR passes: [0-9]+ finished'
+
+# Assertion probes: each file under tests/cases/assert_probes breaks one rule in a copy of the RTL,
+# and its run must stop at that rule's assertion
+ASSERT_PROBES = $(sort $(wildcard tests/cases/assert_probes/*.patch))
+
+assert-probes:
+	python3 scripts/assert_probes.py --simulate "$(PROBE_SIMULATE)" --design $(DESIGN_FILE) \
+	  --out $(BUILD)/probes/$(LEVEL) --jobs $(BENCH_JOBS) $(ASSERT_PROBES)
+
+# frm_ready edges of cfr and cfr1k on one case, with the strobes and the modulator stream required to
+# be the same cycle for cycle
+READY_CASE ?= late
+
+ready-edges:
+	$(MAKE) --no-print-directory bench-list LEVEL=cfr
+	$(MAKE) --no-print-directory bench-list LEVEL=cfr1k
+	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BUILD)/sim/cfr/cfr_tb.f \
+	  --out $(BUILD)/sim/cfr/ready "+test=$(READY_CASE) +ready_trace" & \
+	python3 scripts/bench_runs.py --simulate "$(BENCH_SIMULATE)" --list $(BUILD)/sim/cfr1k/cfr_tb.f \
+	  --out $(BUILD)/sim/cfr1k/ready "+test=$(READY_CASE) +ready_trace" & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	python3 scripts/ready_edges.py --names cfr,cfr1k $(BUILD)/sim/cfr/ready/test=$(READY_CASE),ready_trace.log \
+	  $(BUILD)/sim/cfr1k/ready/test=$(READY_CASE),ready_trace.log
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
