@@ -399,8 +399,10 @@ Where requests meet
        every last forward stage, one cycle late, and up to two points taken
        in the cycles around a change of owner wait inside the loader
    * - polar pass against the output reader
-     - the reader has priority on a polar macro; the polar pass waits that
-       cycle
+     - the pass write goes first; a pending read holds ``reader_wait``, which
+       stops the pass starting new samples, and takes the first cycle its
+       macro is free (on ``cfr1k`` the first with no pass sample in flight and
+       no stream starting or stopping)
    * - ``PHASE_STEPS`` read while counting
      - returns the count at the cycle the core serves the read; a step in the
        same cycle is counted after it

@@ -443,6 +443,6 @@ module cfr_fft_engine #(
 
   // A finished polar pass wrote every sample of the symbol once
   assert property (@(posedge clk) disable iff (!rst_n) done && polar |-> polar_count == 12'd2048)
-    else $error("polar pass finished with %0d writes", polar_count);
+    else $error("polar pass finished with %0d writes", $sampled(polar_count));
 
 endmodule
