@@ -469,16 +469,18 @@ picture: $(LAYOUT_DONE)
 	  || { tail -20 $(BUILD)/picture/$(LEVEL).log; exit 1; }
 	convert $(BUILD)/picture/$(LEVEL)_routed.png -colors 32 runs/img/$(LEVEL)_routed.png
 
-# The README's picture: the final layouts of release 1.4 and release 2.0 side by side at one scale
+# The README's picture: the final layouts of releases 1.4, 2.0 and 3.0 side by side at one scale
 # (PICTURE_SCALE um a pixel), each labelled, reduced to 32 colours
 PICTURE_SCALE = 4.8
 RELEASE_PICTURES = cfr:$(ECO_RESULTS)/6_final.def:cfr,_release_1.4 \
-  cfr2l:$(REL20_RESULTS)/6_final.def:cfr2l,_release_2.0
+  cfr2l:$(REL20_RESULTS)/6_final.def:cfr2l,_release_2.0 \
+  cfr1k:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr1k/base/6_final.def:cfr1k,_release_3.0
 
 .PHONY: picture-releases
 picture-releases:
 	$(MAKE) --no-print-directory spare-eco LEVEL=cfr
 	$(MAKE) --no-print-directory rel20
+	$(MAKE) --no-print-directory eco LEVEL=cfr1k
 	mkdir -p $(BUILD)/picture
 	set -e; panels=; for entry in $(RELEASE_PICTURES); do \
 	  IFS=: read -r name def label <<< "$$entry"; \
