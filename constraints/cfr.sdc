@@ -43,6 +43,22 @@ set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_
     -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.11 $sram_clock_pins
 
+# Polar read of the 1024x64 store
+# Only cfr1k has this macro. Its clock to A_DOUT takes about 8.2 ns at the slow corner with aging,
+# more than one cycle, so the wrapper reads in two: the macro samples the address at the end of
+# cycle 0, is idle (A_MEN low) in cycle 1, and u_polar.rdata takes A_DOUT at the end of cycle 2.
+# The assertions in rtl/cfr_polar_wide.sv prove both the two-cycle capture and the idle cycle.
+# Setup therefore gets two cycles on these paths alone, and hold stays at the launch edge.
+set polar_wide [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+if {[llength $polar_wide] > 0} {
+    set polar_clock [get_pins -of_objects $polar_wide -filter "name == A_CLK"]
+    set polar_dout [get_pins -of_objects $polar_wide -filter "name =~ A_DOUT*"]
+    set polar_capture [get_pins -of_objects [get_cells -hierarchical {u_polar.rdata*}] -filter "name == D"]
+    set_multicycle_path 2 -setup -from $polar_clock -through $polar_dout -to $polar_capture
+    # Hold of the same paths stays one cycle back, at the launch edge.
+    set_multicycle_path 1 -hold -from $polar_clock -through $polar_dout -to $polar_capture
+}
+
 # Test controls
 if {$mode eq "shift"} {
     # The tester holds test_mode and scan_en high for the whole shift, which bypasses the reset
