@@ -10,9 +10,16 @@ source [file join [file dirname [info script]] plan.tcl]
 # gate with sinks in a bay it does not sit in gets a copy of itself at that bay's mouth, and the
 # copy takes those of them that lie across a macro from the gate, so their branch stays inside
 # the bay. Where no other sinks would stay with the gate, the gate itself moves to the mouth.
-proc clock_bays { lower upper } {
+# A single macro has a bay below and one above.
+proc clock_bays { lower {upper ""} } {
   lassign [plan_core] cx0 cy0 cx1 cy1
   lassign [plan_box_um [[plan_macro $lower] getBBox]] lx0 ly0 lx1 ly1
+  if { $upper == "" } {
+    set mouth [expr { $lx0 - $cx0 > $cx1 - $lx1 ? $lx0 - 10.0 : $lx1 + 10.0 }]
+    return [list \
+      [list "${lower}_below" $lx0 $cy0 $lx1 $ly0 $mouth] \
+      [list "${lower}_above" $lx0 $ly1 $lx1 $cy1 $mouth]]
+  }
   lassign [plan_box_um [[plan_macro $upper] getBBox]] ux0 uy0 ux1 uy1
   set x0 [expr { min($lx0, $ux0) }]
   set x1 [expr { max($lx1, $ux1) }]
@@ -34,7 +41,7 @@ proc clock_bay_of { bays x y } {
 }
 
 set block [ord::get_db_block]
-set bays [concat [clock_bays u_polar0 u_polar1] [clock_bays u_tone u_twiddle2]]
+set bays [concat [clock_bays {*}[plan_polar_macros]] [clock_bays u_tone u_twiddle2]]
 set smallest_group 16
 set largest_leaf 64
 set copies 0

@@ -5,7 +5,7 @@ export CFR_FLOW := $(CFR_ROOT)/flow
 
 # Design
 export DESIGN_NAME = cfr_top
-# The level names the build folders: cfr (one lane) or cfr2l (two lanes)
+# The level names the build folders: cfr (one lane), cfr2l (two lanes) or cfr1k (one lane, one polar macro)
 export CFR_LEVEL ?= cfr
 export DESIGN_NICKNAME = $(CFR_LEVEL)
 export PLATFORM = ihp-sg13g2
@@ -18,8 +18,13 @@ export CFR_SDC := $(SDC_FILE)
 
 # Memories, with views at both corners
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# cfr1k keeps its polar store in one 1024x64 macro in place of two 512x64.
+POLAR_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+ifeq ($(CFR_LEVEL),cfr1k)
+POLAR_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+endif
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
-              RM_IHPSG13_1P_512x64_c2_bm_bist \
+              $(POLAR_MACRO) \
               RM_IHPSG13_1P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)

@@ -67,10 +67,16 @@ place_fixed u_tone $cx0 [snap_down_y [expr { $mid - $half_channel - $h }]] MX
 place_fixed u_twiddle2 $cx0 [snap_up_y [expr { $mid + $half_channel }]] R0
 
 # East pair across the modulator channel, flush with the east edge
-lassign [plan_master_size [plan_macro u_polar0]] w h
+# The single 1024x64 of cfr1k stands where the pair's lower macro stood, pins facing north at the
+# channel's south side, so the channel above it keeps the capture registers, the output stage and
+# the modulator pins, and the room of the upper macro takes logic.
+set polar [plan_polar_macros]
+lassign [plan_master_size [plan_macro [lindex $polar 0]]] w h
 set east_x [expr { $cx0 + floor(($cx1 - $w - $cx0) / $::plan_site_x) * $::plan_site_x }]
-place_fixed u_polar0 $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
-place_fixed u_polar1 $east_x [snap_up_y [expr { $mid + $half_channel }]] R0
+place_fixed [lindex $polar 0] $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
+if { [llength $polar] == 2 } {
+  place_fixed u_polar1 $east_x [snap_up_y [expr { $mid + $half_channel }]] R0
+}
 
 # Pin-edge bands
 # Each row's pin registers get an exclusive strip next to the halo, and a soft blockage keeps general

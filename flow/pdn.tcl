@@ -79,9 +79,27 @@ proc memory_grid { name cells orient band } {
   puts [format "Memory grid %s: VDD strap %.2f um in, %d pairs from %.2f um" $name $band_centre $pairs $array_offset]
 }
 
+# Each level loads only its own memories' views.
+proc loaded_masters { names } {
+  set loaded {}
+  foreach name $names {
+    if { [[ord::get_db] findMaster $name] != "NULL" } {
+      lappend loaded $name
+    }
+  }
+  return $loaded
+}
+
 set banks {RM_IHPSG13_2P_512x32_c2_bm_bist}
-set single_port {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set single_port [loaded_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}]
 memory_grid bank_r0 $banks R0 47.045
 memory_grid bank_mx $banks MX 47.045
 memory_grid single_r0 $single_port R0 38.825
 memory_grid single_mx $single_port MX 38.825
+
+# The 1024x64 of cfr1k is taller than the other single-port macros, so it needs its own count of
+# array straps. It is placed MX only, and its VDD! band is as deep as theirs.
+set single_wide [loaded_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}]
+if { $single_wide != {} } {
+  memory_grid single_wide_mx $single_wide MX 38.825
+}

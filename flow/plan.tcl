@@ -147,6 +147,16 @@ proc plan_macro { name } {
   utl::error FLW 907 "No macro inside $name."
 }
 
+# Polar store: the pair u_polar0 and u_polar1, or the single 1024x64 of cfr1k inside u_polar
+proc plan_polar_macros { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match u_polar.* [$inst getName]] } {
+      return {u_polar}
+    }
+  }
+  return {u_polar0 u_polar1}
+}
+
 proc plan_inst_center { inst } {
   set box [$inst getBBox]
   return [list [plan_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [plan_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]

@@ -64,3 +64,8 @@ foreach inst [$block getInsts] {
   incr tied
 }
 puts "Scan enable: $tied clock gates from synthesis now open in scan shift"
+
+# A new flop is a new instance, so an exception that names a register's pins (the polar read's
+# multicycle on cfr1k) loses them, and the floorplan's constraints would leave it out. The
+# constraints are read again onto the swapped netlist.
+read_sdc $::env(CFR_SDC)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] plan.tcl]
 # Five columns over the core and three rows over the band between the macro rows, so that four
 # groups lie within a spare's reach of any point of the band, and one group in the register port's
 # strip east of the south row (doc/plan.rst, Spare cells).
-proc spare_points { } {
+proc spare_points { {shift 0.0} } {
   lassign [plan_core] cx0 cy0 cx1 cy1
   lassign [plan_box_um [[plan_macro [lindex $::plan_south_row end]] getBBox]] sx0 sy0 sx1 sy1
   lassign [plan_box_um [[plan_macro [lindex $::plan_north_row 0]] getBBox]] nx0 ny0 nx1 ny1
@@ -18,21 +18,58 @@ proc spare_points { } {
   for { set row 0 } { $row < $::plan_spare_rows } { incr row } {
     for { set column 0 } { $column < $::plan_spare_columns } { incr column } {
       lappend points [list "r${row}c$column" [expr { $cx0 + ($column + 0.5) * $pitch_x }] \
-        [expr { $band_y0 + ($row + 0.5) * $pitch_y }]]
+        [expr { $band_y0 + ($row + 0.5) * $pitch_y + $shift }]]
     }
   }
   lappend points [list strip [expr { ($sx1 + $::plan_halo_x + $cx1) / 2.0 }] [expr { ($cy0 + $sy1) / 2.0 }]]
   return $points
 }
 
+# Groups on a macro, its halo or the keep-out, with the group's own rows around its point
+proc spare_points_blocked { points } {
+  set boxes [plan_macro_boxes]
+  lappend boxes [plan_keepout_box]
+  set blocked {}
+  foreach point $points {
+    lassign $point group x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $x > $x0 - $::plan_halo_x - $::plan_spare_row_width / 2.0 && $x < $x1 + $::plan_halo_x + $::plan_spare_row_width / 2.0
+           && $y > $y0 - $::plan_halo_y - 4 * $::plan_row_y && $y < $y1 + $::plan_halo_y + 4 * $::plan_row_y } {
+        lappend blocked $group
+      }
+    }
+  }
+  return $blocked
+}
+
+# Grid rows moved as one by the fewest whole cell rows that take every group off the macros. The
+# single polar macro of cfr1k stands in the band where the pair's lower macro stood but reaches
+# further south, onto the lowest row of groups; the pitch, and so the reach, stays the same.
+proc spare_shift { } {
+  set points [spare_points]
+  set pitch_y [expr { [lindex $points $::plan_spare_columns 2] - [lindex $points 0 2] }]
+  for { set step 0 } { $step * $::plan_row_y <= $pitch_y / 2.0 } { incr step } {
+    foreach sign {-1 1} {
+      set shift [expr { $sign * $step * $::plan_row_y }]
+      if { [spare_points_blocked [spare_points $shift]] == {} } {
+        return $shift
+      }
+    }
+  }
+  utl::error FLW 912 "No shift of the spare grid takes every group off the macros."
+}
+
 # The four groups around any point of the band must lie within a spare's reach, which the plan
 # derives to the micron.
 lassign [plan_core] cx0 cy0 cx1 cy1
-lassign [lindex [spare_points] 0] group x y
-lassign [lindex [spare_points] $::plan_spare_columns] group x_next y_next
+set shift [spare_shift]
+set points [spare_points $shift]
+lassign [lindex $points 0] group x y
+lassign [lindex $points $::plan_spare_columns] group x_next y_next
 set reach [expr { ($cx1 - $cx0) / $::plan_spare_columns / 2.0 + ($y_next - $y) / 2.0 }]
-puts [format "Spare groups: %d columns, %d rows, %.2f um from any point of the band to the four around it" \
-  $::plan_spare_columns $::plan_spare_rows $reach]
+puts [format "Spare groups: %d columns, %d rows moved %+.2f um, %.2f um from any point of the band to the four around it" \
+  $::plan_spare_columns $::plan_spare_rows $shift $reach]
 if { round($reach) > $::plan_spare_reach } {
   utl::error FLW 911 [format "Spare groups %.2f um apart in reach, over the plan's %.0f um." $reach $::plan_spare_reach]
 }
@@ -41,7 +78,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set boxes [plan_macro_boxes]
 lappend boxes [plan_keepout_box]
-foreach point [spare_points] {
+foreach point $points {
   lassign $point group x y
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -58,7 +95,7 @@ set tie_net [odb::dbNet_create $block spare_tie_net]
 [$tie findITerm [lindex $::plan_tie_cells 1 1]] connect $tie_net
 set cells 0
 set area 0.0
-foreach point [spare_points] {
+foreach point $points {
   lassign $point group x y
   set row 0
   set offset 0.0
