@@ -43,7 +43,7 @@ def default_lefs():
     pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     platform = flow_home / "platforms" / "ihp-sg13g2" / "lef"
     sram = pdk_root / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
-    macros = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    macros = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
               "RM_IHPSG13_1P_512x32_c2_bm_bist"]
     return [platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef"] + [sram / f"{m}.lef" for m in macros]
 

@@ -15,7 +15,8 @@ set corners {
   fast    fast_1p32V_m40C fast_1p32V_m55C
 }
 set modes {func shift}
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -10,7 +10,8 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set role slow
 set corner slow_1p08V_125C
 set mode func
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

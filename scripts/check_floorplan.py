@@ -26,6 +26,8 @@ NORTH_ROW = ["u_bank0", "u_twiddle0", "u_bank1"]
 SOUTH_ROW = ["u_bank2", "u_twiddle1", "u_bank3"]
 WEST_PAIR = ("u_tone", "u_twiddle2")
 EAST_PAIR = ("u_polar0", "u_polar1")
+# cfr1k keeps its polar store in one 1024x64 macro in place of the pair.
+POLAR_SINGLE = "u_polar"
 ALLOWED_ORIENTS = {"N", "FS"}
 
 CORE_CHAINS = 8
@@ -41,7 +43,7 @@ def default_lefs():
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     platform = Path(flow_home) / "platforms" / "ihp-sg13g2" / "lef"
     sram = Path(pdk_root) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
-    macros = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    macros = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
               "RM_IHPSG13_1P_512x32_c2_bm_bist"]
     return [platform / "sg13g2_stdcell.lef"] + [sram / f"{m}.lef" for m in macros]
 
@@ -137,6 +139,17 @@ class Design:
         for item in statements(section(text, "SPECIALNETS")):
             name = item.split()[0]
             self.special_wires[name] = wires(item, self.dbu, special=True)
+        self.blockages = []
+        for item in statements(section(text, "BLOCKAGES")):
+            kind = "placement" if item.startswith("PLACEMENT") else "layer " + item.split()[1]
+            if re.search(r"\+\s+SOFT\b", item):
+                kind += " soft"
+            owner = re.search(r"\+\s+COMPONENT\s+(\S+)", item)
+            if owner:
+                kind = f"halo of {unescape(owner.group(1))}"
+            for rect in re.finditer(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+                x0, y0, x1, y1 = (int(v) / self.dbu for v in rect.groups())
+                self.blockages.append((kind, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
 
     def box(self, name):
         comp = self.components[name]
@@ -205,7 +218,10 @@ def wires(item, dbu, special):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    """Boxes that share area; DEF units turned into microns (1981600 to 1981.6000000000001) may touch only."""
+    tolerance = 1e-6
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def area_inside(a, b):
@@ -298,12 +314,25 @@ def on_grid(value, origin, pitch):
     return abs(steps - round(steps)) < 1e-3
 
 
-def check_macros(design, report):
+def east_macros(level):
+    return [POLAR_SINGLE] if level == "cfr1k" else list(EAST_PAIR)
+
+
+def polar_channel(design, box):
+    """The channel at mid-height where the pair's channel lay, across the single polar macro's width to
+    the die's edge; the macro's pin edge must be its south side."""
+    mid = (design.die[1] + design.die[3]) / 2.0
+    return (box[0], mid - CHANNEL_UM / 2.0, design.die[2], mid + CHANNEL_UM / 2.0)
+
+
+def check_macros(design, report, level):
     print("Macros")
     boxes = macro_boxes(design)
     core = design.core()
-    missing = [n for n in NORTH_ROW + SOUTH_ROW + list(WEST_PAIR) + list(EAST_PAIR) if n not in boxes or boxes[n][0] is None]
-    report.check(not missing, "all ten placed", ", ".join(missing) if missing else f"{len(boxes)} macros")
+    expected = NORTH_ROW + SOUTH_ROW + list(WEST_PAIR) + east_macros(level)
+    missing = [n for n in expected if n not in boxes or boxes[n][0] is None]
+    count = "all nine placed" if level == "cfr1k" else "all ten placed"
+    report.check(not missing, count, ", ".join(missing) if missing else f"{len(boxes)} macros")
     if missing:
         return
     turned = [f"{n} {o}" for n, (b, o, _) in boxes.items() if o not in ALLOWED_ORIENTS]
@@ -328,7 +357,10 @@ def check_macros(design, report):
     report.check(north_ok, "north row above south row", "")
 
     mid = (design.die[1] + design.die[3]) / 2.0
-    for (lower, upper), side in ((WEST_PAIR, "west"), (EAST_PAIR, "east")):
+    pairs = ((WEST_PAIR, "west"),) if level == "cfr1k" else ((WEST_PAIR, "west"), (EAST_PAIR, "east"))
+    if level == "cfr1k":
+        check_polar_single(design, report, boxes, mid)
+    for (lower, upper), side in pairs:
         lb, lo, _ = boxes[lower]
         ub, uo, _ = boxes[upper]
         channel = ub[1] - lb[3]
@@ -339,6 +371,28 @@ def check_macros(design, report):
               and abs(centre - mid) <= 2 * ROW_Y_UM and edge_ok)
         report.check(ok, f"{side} pair", f"{lower} {lo} below {upper} {uo}, channel {channel:.2f} um "
                      f"centred {centre - mid:+.2f} um from mid-height")
+
+
+def check_polar_single(design, report, boxes, mid):
+    """The 1024x64 stands flush with the east edge, mirrored so its pins face north, with its pin edge
+    at the south side of the channel where the pair's channel lay, and nothing blocks that channel."""
+    box, orient, _ = boxes[POLAR_SINGLE]
+    pin_edge = box[3]
+    target = mid - CHANNEL_UM / 2.0
+    east_gap = design.die[2] - box[2]
+    ok = (orient == "FS" and east_gap < 2 * FIRST_MACRO_X_UM and abs(pin_edge - target) <= 2 * ROW_Y_UM)
+    report.check(ok, "east polar macro", f"{POLAR_SINGLE} {orient}, pin edge {pin_edge - target:+.2f} um from the "
+                 f"channel's south side, {east_gap:.2f} um from the east edge")
+    # The macro's own halo reaches a few microns past its pin edge, as every macro's does.
+    channel = polar_channel(design, box)
+    own_halo = f"halo of {unescape(boxes[POLAR_SINGLE][2])}"
+    blocked = [f"{kind} at {', '.join(f'{v:.2f}' for v in shape)}"
+               for kind, shape in design.blockages if overlaps(shape, channel) and kind != own_halo]
+    blocked += [f"macro {name}" for name, (other, _, _) in boxes.items()
+                if name != POLAR_SINGLE and other and overlaps(other, channel)]
+    report.check(not blocked, "polar channel free of blockages",
+                 f"{channel[1]:.2f} to {channel[3]:.2f} um, " + (f"{len(blocked)} over it, such as {blocked[0]}"
+                                                                 if blocked else "none over it"))
 
 
 def pin_side(design, box):
@@ -355,7 +409,7 @@ def pin_side(design, box):
     return "inside"
 
 
-def check_pins(design, report):
+def check_pins(design, report, level):
     print("Pins")
     boxes = macro_boxes(design)
     groups = [
@@ -364,9 +418,13 @@ def check_pins(design, report):
         ("register port and test", ["reg_*", "test_mode", "scan_*"], "south"),
     ]
     west_channel = east_channel = None
-    if all(n in boxes for n in WEST_PAIR + EAST_PAIR):
+    if all(n in boxes for n in list(WEST_PAIR) + east_macros(level)):
         west_channel = (boxes[WEST_PAIR[0]][0][3], boxes[WEST_PAIR[1]][0][1])
-        east_channel = (boxes[EAST_PAIR[0]][0][3], boxes[EAST_PAIR[1]][0][1])
+        if level == "cfr1k":
+            channel = polar_channel(design, boxes[POLAR_SINGLE][0])
+            east_channel = (channel[1], channel[3])
+        else:
+            east_channel = (boxes[EAST_PAIR[0]][0][3], boxes[EAST_PAIR[1]][0][1])
     south_start = max((boxes[n][0][2] for n in SOUTH_ROW if n in boxes), default=design.die[0])
     claimed = set()
     for label, patterns, side in groups:
@@ -578,12 +636,14 @@ def main(argv=None):
     parser.add_argument("--floorplan-def", help="DEF written at the floorplan, for utilization")
     parser.add_argument("--config", help="the flow's config.mk")
     parser.add_argument("--lef", action="append", help="LEF with cell and macro views (repeatable)")
+    parser.add_argument("--level", choices=("cfr", "cfr2l", "cfr1k"), default="cfr",
+                        help="product level, which sets the polar store's rule")
     args = parser.parse_args(argv)
 
     masters = read_lef(args.lef or default_lefs())
     report = Report()
     design = Design(args.def_path, masters)
-    print(f"Design {args.def_path}")
+    print(f"Design {args.def_path}, level {args.level}")
     check_outline(design, report)
     if args.floorplan_def:
         check_utilization(Design(args.floorplan_def, masters), report, "at the floorplan")
@@ -597,8 +657,8 @@ def main(argv=None):
     else:
         check_utilization(design, report, "this DEF")
     check_keepout(design, report)
-    check_macros(design, report)
-    check_pins(design, report)
+    check_macros(design, report, args.level)
+    check_pins(design, report, args.level)
     check_chains(design, report)
     check_layers(design, read_settings(args.config) if args.config else None, report)
 

@@ -26,10 +26,15 @@ cells=$pdk/sg13g2_stdcell/verilog
 {
     echo "+define+FUNCTIONAL"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-    echo "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    # The design file's memories; cfr1k has the 1024x64 in place of the 512x64
+    python3 - "$design" "$sram" <<'EOF'
+import json, sys
+macros = json.load(open(sys.argv[1])).get("macros", [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"])
+for macro in macros:
+    print(f"{sys.argv[2]}/{macro}.v")
+EOF
     echo "-v $cells/sg13g2_udp.v"
     echo "-v $cells/sg13g2_stdcell.v"
     python3 - "$design" <<'EOF'

@@ -27,7 +27,8 @@ CLOCK_CELLS = [
     (re.compile(r"sg13g2_s?lgcp_\d+$"), "CLK", "GCLK"),
 ]
 PERIOD_NS = 40.0
-MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
+MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+          "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
 
 # Netlist

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Read the placed-design gate's log and fail on any unmatched constraint, unconstrained endpoint, illegal macro or open supply."""
+import argparse
 import re
 import sys
 
@@ -24,7 +25,7 @@ def spare_clocks(lines, start):
     return len(pins) == count and all(SPARE_CLOCK.match(pin) for pin in pins)
 
 
-def main(path):
+def main(path, expected_macros):
     text = open(path).read()
     lines = text.splitlines()
     misses = []
@@ -39,8 +40,8 @@ def main(path):
                 continue
             misses.append(f"{label}: {line.strip()}")
     macros = re.findall(r"^CHECK macro (\S+) (\S+) (\S+) inside=(\d)", text, re.M)
-    if len(macros) != 10:
-        misses.append(f"expected 10 macros, found {len(macros)}")
+    if len(macros) != expected_macros:
+        misses.append(f"expected {expected_macros} macros, found {len(macros)}")
     for name, status, orient, inside in macros:
         if status not in ("FIRM", "LOCKED", "PLACED") or orient not in ("R0", "MX") or inside != "1":
             misses.append(f"illegal macro: {name} {status} {orient} inside={inside}")
@@ -58,4 +59,8 @@ def main(path):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("log", help="the gate's log")
+    parser.add_argument("--macros", type=int, default=10, help="macros the level places (9 on cfr1k)")
+    args = parser.parse_args()
+    sys.exit(main(args.log, args.macros))

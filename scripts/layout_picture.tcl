@@ -7,7 +7,8 @@ set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set sram [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lef]
 read_lef [file join $platform lef sg13g2_tech.lef]
 read_lef [file join $platform lef sg13g2_stdcell.lef]
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_lef [file join $sram $macro.lef]
 }
 read_def $::env(PICTURE_DEF)

@@ -17,7 +17,8 @@ set sessions {
   fast func  hold
   fast shift hold
 }
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -43,6 +43,22 @@ def test_bad_floorplan_fails():
     assert "synchronizer first stage" in result.stdout
 
 
+def test_bad_single_polar_floorplan_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(CASE / "bad_cfr1k.def"), "--level", "cfr1k"],
+        capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    misses = [line for line in result.stdout.splitlines() if line.strip().startswith("MISS")]
+    for label in ("east polar macro", "polar channel free of blockages", "modulator on the east edge"):
+        assert any(label in line for line in misses), label
+    assert "u_polar N, pin edge +145.12 um" in result.stdout
+    assert "placement soft at 1205.28, 725.00" in result.stdout
+    assert "ok   all nine placed" in result.stdout
+    assert "east pair" not in result.stdout
+
+
 def test_rail_ending_at_keepout_edge_is_outside():
     sys.path.insert(0, str(ROOT / "scripts"))
     import check_floorplan

@@ -9,8 +9,8 @@ ROOT = Path(__file__).resolve().parents[1]
 CASE = ROOT / "tests" / "cases" / "placed_gate"
 
 
-def run(name):
-    return subprocess.run([sys.executable, str(ROOT / "scripts" / "flow_log_check.py"), str(CASE / name)],
+def run(name, *options):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "flow_log_check.py"), str(CASE / name), *options],
                           capture_output=True, text=True)
 
 
@@ -30,3 +30,10 @@ def test_fault_fails(name):
     result = run(name)
     assert result.returncode == 1, result.stdout
     assert "MISS" in result.stdout
+
+
+def test_macro_count_follows_the_level():
+    assert run("good.txt", "--macros", "10").returncode == 0
+    result = run("good.txt", "--macros", "9")
+    assert result.returncode == 1, result.stdout
+    assert "expected 9 macros, found 10" in result.stdout

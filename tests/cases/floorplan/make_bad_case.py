@@ -14,6 +14,7 @@ HEADER = "# Written by tests/cases/floorplan/make_bad_case.py; do not edit.\n"
 
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 POLAR = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+POLAR_WIDE = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 TABLE = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 FLOP = "sg13g2_sdfrbpq_1"
 
@@ -22,7 +23,7 @@ def um(value):
     return int(round(value * DBU))
 
 
-def build_def():
+def build_def(polar_single=False):
     die_w, die_h = 2000.0, 1600.0
     core = (10.08, 11.34, 1990.08, 1588.86)
 
@@ -39,6 +40,12 @@ def build_def():
         ("u_polar0.u_macro", POLAR, 1205.28, 528.66, "FS"),
         ("u_polar1.u_macro", POLAR, 1205.28, 880.74, "N"),
     ]
+    # cfr1k: the single polar macro not mirrored, its pin edge off the channel, a soft blockage over
+    # the channel and a modulator pin outside it
+    blockages = []
+    if polar_single:
+        macros = macros[:-2] + [("u_polar.u_macro", POLAR_WIDE, 1205.28, 528.66, "N")]
+        blockages = ["- PLACEMENT + SOFT RECT ( 1205280 725000 ) ( 1990080 820000 ) ;"]
     # One chain through both clock domains, ending on a synchronizer's first stage,
     # and a stray cell in the keep-out
     cells = [
@@ -53,7 +60,8 @@ def build_def():
     pins = [
         ("core_clk", "INPUT", "Metal3", 0.0, 800.0, "E"),
         ("reg_clk", "INPUT", "Metal2", 1950.0, 0.0, "N"),
-        ("mod_valid", "OUTPUT", "Metal2", 600.0, die_h, "S"),
+        ("mod_valid", "OUTPUT", "Metal2", die_w, 300.0, "W") if polar_single
+        else ("mod_valid", "OUTPUT", "Metal2", 600.0, die_h, "S"),
         ("scan_in[0]", "INPUT", "Metal2", 1960.0, 0.0, "N"),
         ("scan_out[0]", "OUTPUT", "Metal2", 1970.0, 0.0, "N"),
     ]
@@ -92,6 +100,10 @@ def build_def():
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
         lines.append(f"      + PORT + LAYER {layer} ( -100 0 ) ( 100 500 ) + PLACED ( {um(x)} {um(y)} ) {orient} ;")
     lines.append("END PINS")
+    if blockages:
+        lines.append(f"BLOCKAGES {len(blockages)} ;")
+        lines += [f"    {blockage}" for blockage in blockages]
+        lines.append("END BLOCKAGES")
     lines.append("SPECIALNETS 1 ;")
     lines.append("    - VDD ( * VDD ) + USE POWER")
     lines.append(f"      + ROUTED Metal5 1600 + SHAPE STRIPE ( {um(core[0])} 1550000 ) ( {um(core[2])} 1550000 ) ;")
@@ -111,7 +123,8 @@ def build_config():
 
 
 def main():
-    outputs = {HERE / "bad.def": build_def(), HERE / "bad_config.mk": build_config()}
+    outputs = {HERE / "bad.def": build_def(), HERE / "bad_cfr1k.def": build_def(polar_single=True),
+               HERE / "bad_config.mk": build_config()}
     if "--check" in sys.argv[1:]:
         stale = [p.name for p, text in outputs.items() if not p.exists() or p.read_text() != text]
         if stale:
