@@ -99,6 +99,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.odb.def
+# cfr1k's polar store is one macro in place of two
+MACRO_COUNT = $(if $(filter cfr1k,$(LEVEL)),9,10)
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.odb.def
 
 $(STAMPS)/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
@@ -110,13 +112,13 @@ $(STAMPS)/place.done: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.stamp
 	$(FLOW) place > $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
 	$(FLOW) 2_1_floorplan.odb.def 3_5_place_dp.odb.def >> $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
 	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_placed.tcl > $(FLOW_LOGS)/placed_gate.log 2>&1
-	python3 scripts/flow_log_check.py $(FLOW_LOGS)/placed_gate.log
+	python3 scripts/flow_log_check.py $(FLOW_LOGS)/placed_gate.log --macros $(MACRO_COUNT)
 	touch $@
 
 place: $(STAMPS)/place.done
 
 floorplan-check: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --config flow/config.mk --level $(LEVEL)
 
 equiv: place
 	$(MAKE) --no-print-directory equiv-placed
