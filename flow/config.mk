@@ -72,10 +72,25 @@ ifeq ($(CFR_LEVEL),cfr2l)
 export CFR_PAD_HALF ?= 0.09
 endif
 
+# On cfr1k's first layout the sequencer's iteration timer and twiddle 2's read register, each behind
+# a synthesis gate, came 0.175 and 0.145 ns ahead of the register median, and the core spread was
+# 0.303 ns against 0.28 (runs/cfr1k.rst). The same padding as on cfr2l serves.
+ifeq ($(CFR_LEVEL),cfr1k)
+export CFR_PAD_HALF ?= 0.09
+endif
+
 # Every wire between the modulator channel and the logic below the polar pair passes the pair's west
 # end, and global routing ended a few tracks over capacity at that column, where Metal4 carries the
 # vertical wires. Metal4 and Metal5 are a fifth used, so their reserve is cut from 0.15 to 0.05.
 ifeq ($(CFR_LEVEL),cfr2l)
+export CFR_UPPER_RESERVE ?= 0.05
+endif
+
+# On cfr1k the wires between the logic below the polar macro and the rest of the block pass its west
+# end, and the first global route ended one track over at its south-west corner, in the halo where
+# no cell stands. The reserve on Metal4 and Metal5 is cut as on cfr2l (macros.tcl also keeps general
+# logic from under the macro).
+ifeq ($(CFR_LEVEL),cfr1k)
 export CFR_UPPER_RESERVE ?= 0.05
 endif
 

@@ -135,6 +135,18 @@ foreach inst $members {
 }
 puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" {*}$corner [llength $members] $member_area]
 
+# Below the single polar macro
+# Logic placed under the 1024x64 reaches the rest of the block only round the macro's west end, and on
+# cfr1k's first layouts global routing ended a track over at that corner, in the halo where no cell
+# stands. A soft blockage keeps general logic out of the band between the south row's pin band and
+# the macro. The room east of the south row stays open: blocked too, it pushed the register port's
+# input logic away and left the placed design 0.87 ns short on a test_mode path into the port.
+if { [llength $polar] == 1 } {
+  lassign [plan_box_um [[plan_macro u_polar] getBBox]] px0 py0 px1 py1
+  set south_band_y [expr { $south_pin_y + $::plan_pin_band }]
+  soft_band [expr { $px0 - $::plan_halo_x }] $south_band_y $cx1 [expr { $py0 - $::plan_halo_y }]
+}
+
 # Clipper lanes
 # With two lanes, each lane's cells keep to a region of their own, side by side between the centre
 # and the polar pair, so that each lane's clock gate drives a compact group of leaves. Lane 0, which
