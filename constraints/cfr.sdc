@@ -49,8 +49,13 @@ set_clock_uncertainty -hold 0.11 $sram_clock_pins
 # cycle 0, is idle (A_MEN low) in cycle 1, and u_polar.rdata takes A_DOUT at the end of cycle 2.
 # The assertions in rtl/cfr_polar_wide.sv prove both the two-cycle capture and the idle cycle.
 # Setup therefore gets two cycles on these paths alone, and hold stays at the launch edge.
+# Synthesis reads the read arc as disabled instead. An exception on these paths kept it from turning
+# the wrapper's enables into clock gates (109 registers stayed on the free clock, 0.8 mW more on the
+# workload), and a one-cycle read made it relax the whole of core_clk.
 set polar_wide [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
-if {[llength $polar_wide] > 0} {
+if {[llength $polar_wide] > 0 && [info exists ::sdc_stage] && $::sdc_stage eq "synthesis"} {
+    set_disable_timing -from A_CLK -to A_DOUT $polar_wide
+} elseif {[llength $polar_wide] > 0} {
     set polar_clock [get_pins -of_objects $polar_wide -filter "name == A_CLK"]
     set polar_dout [get_pins -of_objects $polar_wide -filter "name =~ A_DOUT*"]
     set polar_capture [get_pins -of_objects [get_cells -hierarchical {u_polar.rdata*}] -filter "name == D"]
