@@ -5,7 +5,7 @@ export CFR_FLOW := $(CFR_ROOT)/flow
 
 # Design
 export DESIGN_NAME = cfr_top
-# The level names the build folders: cfr (one lane) or cfr2l (two lanes)
+# The level names the build folders: cfr (one lane), cfr2l (two lanes) or cfr1k (one lane, one polar macro)
 export CFR_LEVEL ?= cfr
 export DESIGN_NICKNAME = $(CFR_LEVEL)
 export PLATFORM = ihp-sg13g2
@@ -18,8 +18,13 @@ export CFR_SDC := $(SDC_FILE)
 
 # Memories, with views at both corners
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# cfr1k keeps its polar store in one 1024x64 macro in place of two 512x64.
+POLAR_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+ifeq ($(CFR_LEVEL),cfr1k)
+POLAR_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+endif
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
-              RM_IHPSG13_1P_512x64_c2_bm_bist \
+              $(POLAR_MACRO) \
               RM_IHPSG13_1P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
@@ -67,10 +72,25 @@ ifeq ($(CFR_LEVEL),cfr2l)
 export CFR_PAD_HALF ?= 0.09
 endif
 
+# On cfr1k's first layout the sequencer's iteration timer and twiddle 2's read register, each behind
+# a synthesis gate, came 0.175 and 0.145 ns ahead of the register median, and the core spread was
+# 0.303 ns against 0.28 (runs/cfr1k.rst). The same padding as on cfr2l serves.
+ifeq ($(CFR_LEVEL),cfr1k)
+export CFR_PAD_HALF ?= 0.09
+endif
+
 # Every wire between the modulator channel and the logic below the polar pair passes the pair's west
 # end, and global routing ended a few tracks over capacity at that column, where Metal4 carries the
 # vertical wires. Metal4 and Metal5 are a fifth used, so their reserve is cut from 0.15 to 0.05.
 ifeq ($(CFR_LEVEL),cfr2l)
+export CFR_UPPER_RESERVE ?= 0.05
+endif
+
+# On cfr1k the wires between the logic below the polar macro and the rest of the block pass its west
+# end, and the first global route ended one track over at its south-west corner, in the halo where
+# no cell stands. The reserve on Metal4 and Metal5 is cut as on cfr2l (macros.tcl also keeps general
+# logic from under the macro).
+ifeq ($(CFR_LEVEL),cfr1k)
 export CFR_UPPER_RESERVE ?= 0.05
 endif
 

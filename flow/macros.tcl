@@ -67,10 +67,16 @@ place_fixed u_tone $cx0 [snap_down_y [expr { $mid - $half_channel - $h }]] MX
 place_fixed u_twiddle2 $cx0 [snap_up_y [expr { $mid + $half_channel }]] R0
 
 # East pair across the modulator channel, flush with the east edge
-lassign [plan_master_size [plan_macro u_polar0]] w h
+# The single 1024x64 of cfr1k stands where the pair's lower macro stood, pins facing north at the
+# channel's south side, so the channel above it keeps the capture registers, the output stage and
+# the modulator pins, and the room of the upper macro takes logic.
+set polar [plan_polar_macros]
+lassign [plan_master_size [plan_macro [lindex $polar 0]]] w h
 set east_x [expr { $cx0 + floor(($cx1 - $w - $cx0) / $::plan_site_x) * $::plan_site_x }]
-place_fixed u_polar0 $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
-place_fixed u_polar1 $east_x [snap_up_y [expr { $mid + $half_channel }]] R0
+place_fixed [lindex $polar 0] $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
+if { [llength $polar] == 2 } {
+  place_fixed u_polar1 $east_x [snap_up_y [expr { $mid + $half_channel }]] R0
+}
 
 # Pin-edge bands
 # Each row's pin registers get an exclusive strip next to the halo, and a soft blockage keeps general
@@ -128,6 +134,18 @@ foreach inst $members {
   $group addInst $inst
 }
 puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" {*}$corner [llength $members] $member_area]
+
+# Below the single polar macro
+# Logic placed under the 1024x64 reaches the rest of the block only round the macro's west end, and on
+# cfr1k's first layouts global routing ended a track over at that corner, in the halo where no cell
+# stands. A soft blockage keeps general logic out of the band between the south row's pin band and
+# the macro. The room east of the south row stays open: blocked too, it pushed the register port's
+# input logic away and left the placed design 0.87 ns short on a test_mode path into the port.
+if { [llength $polar] == 1 } {
+  lassign [plan_box_um [[plan_macro u_polar] getBBox]] px0 py0 px1 py1
+  set south_band_y [expr { $south_pin_y + $::plan_pin_band }]
+  soft_band [expr { $px0 - $::plan_halo_x }] $south_band_y $cx1 [expr { $py0 - $::plan_halo_y }]
+}
 
 # Clipper lanes
 # With two lanes, each lane's cells keep to a region of their own, side by side between the centre
