@@ -37,10 +37,12 @@ class Product:
 
 
 # The period is ITER_CYCLES as the top testbench measured it. The one-lane
-# ITER_MAX stays at 81, below the rule's 82, because release 1.4 is taped out.
+# ITER_MAX stays at 81, below the rule's 82, because release 1.4 is taped out;
+# cfr1k keeps the value that software sees on cfr.
 PRODUCTS = {
     "cfr": Product("cfr", lanes=1, period=8349, iter_max=81, frozen=True),
     "cfr2l": Product("cfr2l", lanes=2, period=7325, iter_max=93),
+    "cfr1k": Product("cfr1k", lanes=1, period=8349, iter_max=81, frozen=True),
 }
 
 

@@ -28,6 +28,7 @@ def test_products_follow_rule():
             assert product.iter_max == rule
     assert PRODUCTS["cfr"].iter_max == 81 and iteration_max(PRODUCTS["cfr"].period) == 82
     assert PRODUCTS["cfr2l"].iter_max == 93
+    assert PRODUCTS["cfr1k"].iter_max == PRODUCTS["cfr"].iter_max
 
 
 @pytest.mark.parametrize("name", sorted(PRODUCTS))
