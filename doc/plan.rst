@@ -938,3 +938,66 @@ With no stream beside it the pass reaches sample 1936 after 1,961 cycles on
 both products. The figures come from ``make ready-edges`` and
 ``make polar-writes LEVEL=cfr1k`` on commit 0cc8e13, whose polar pass
 monitor prints them for every pass.
+
+Read timing. At the slow corner, with 0.1 to 0.2 ns of clock slew and 5 to
+10 fF, the 1024x64's clock to ``A_DOUT`` is 7.33 to 7.36 ns (the 512x64's is
+6.47 to 6.50 ns), and the aging derate of 1.113 makes it 8.16 to 8.20 ns. With
+the capture flop's setup and 0.25 ns of uncertainty a one-cycle read would
+rest on the SRAM clock lead alone, so the read takes two cycles. The pin
+registers present the address in cycle 0 and the macro samples it at the end
+of cycle 0. ``A_MEN`` stays low in cycle 1, and ``u_polar.rdata`` takes
+``A_DOUT`` at the end of cycle 2. The constraints give the paths from the
+macro's ``A_CLK`` through ``A_DOUT`` to those registers a setup multicycle of
+2 with hold at the launch edge, only where the 1024x64 exists. The assertions
+in ``rtl/cfr_polar_wide.sv`` prove the exception: every capture comes exactly
+two cycles after a read, and the macro is idle in the cycle after it.
+Synthesis reads the arc as disabled instead, because with the exception it
+left 109 of the wrapper's registers ungated. The write and address inputs keep
+one cycle, with the same setup times as the 512x64's.
+
+Product files. One shared ``cfr_top`` names three polar stores: ``u_polar0``
+and ``u_polar1`` (``cfr_polar_mem``, 512x64) and ``u_polar``
+(``cfr_polar_wide``, 1024x64). Each level's design file lists the real module
+for the stores it has and a stand-in without cells for the others
+(``rtl/absent``). Every instance thus stands outside any generate block and
+keeps its name, which the floorplan's macro queries and release 1.4's
+register pairing need. ``POLAR_MACROS`` in the product package file selects
+the reader's port rules.
+
+Size and outline. ``cfr1k`` synthesizes to 33,575 logic cells (release 1.4's
+RTL gave 33,623), and its nine macros take 1,185,426 um2, 36,260 um2 less than
+ten. The rule of RTL freeze (above) gives the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cfr1k``
+   * - standard cells of the netlist
+     - 549,865 um2
+   * - tie cells counted
+     - 775 shared, 5,625 um2
+   * - scan twins
+     - 5,364 flops, 77,860 um2
+   * - spare cells and their ties
+     - 15,183 um2
+   * - macros
+     - 1,185,426 um2
+   * - core
+     - 2156.64 x 1651.86 um
+   * - die
+     - 2176.80 x 1674.54 um, 3,645,139 um2
+   * - utilization over the core less the keep-out
+     - 52.00%
+
+The die is 82,597 um2 smaller than release 1.4's and under the 3,700,000 um2
+goal of the limits.
+
+Floorplan. The bank rows and the west pair keep their order and orientation
+and move in with the outline. ``u_polar`` stands flush with the east edge,
+mirrored (MX) with its pins facing north, and its pin edge lies at the south
+side of the 160 um band where the pair's channel was. That band, north of
+the macro, holds the capture registers, the output stage and the modulator
+pins on the east edge, and no blockage covers it. The room of the second
+macro becomes logic area, and the clipper stays between the centre and the
+polar macro.
