@@ -33,6 +33,23 @@ cfr-trial,setup_slack_ns,0.515616
 cfr-trial,synth_cells,34647
 cfr-trial,timed_endpoints,25082
 cfr-trial,wire_length_um,2.5485e+06
+cfr1k,bench_clip_lanes,1
+cfr1k,bench_iteration_cycles,8349
+cfr1k,bench_iterations,64
+cfr1k,cell_area_um2,719232
+cfr1k,core_area_um2,3.56247e+06
+cfr1k,die_area_um2,3.64514e+06
+cfr1k,excepted_endpoints,2692
+cfr1k,exceptions,10
+cfr1k,hold_slack_ns,0.068886
+cfr1k,max_delays_ns,8
+cfr1k,multicycles,3
+cfr1k,period_ns,8.398
+cfr1k,power_mw,55.6445
+cfr1k,setup_slack_ns,0.527057
+cfr1k,synth_cells,34491
+cfr1k,timed_endpoints,24467
+cfr1k,wire_length_um,2.39476e+06
 cfr2l,bench_clip_lanes,2
 cfr2l,bench_iteration_cycles,7325
 cfr2l,bench_iterations,64
