@@ -88,7 +88,9 @@ module cfr_polar_wide (
 
   // Two-cycle read: each capture comes exactly two cycles after a read, and the macro is idle in
   // the cycle after a read
-  assert property (@(posedge clk) disable iff (!rst_n) rd_capture_q == $past(read, 2))
+  assert property (@(posedge clk) disable iff (!rst_n) rd_capture_q |-> $past(read, 2))
+    else $error("polar capture not two cycles after its read");
+  assert property (@(posedge clk) disable iff (!rst_n) $past(read, 2) |-> rd_capture_q)
     else $error("polar capture not two cycles after its read");
   assert property (@(posedge clk) disable iff (!rst_n) $past(read) |-> !men)
     else $error("polar macro accessed in the cycle after a read");
