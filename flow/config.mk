@@ -94,14 +94,6 @@ ifeq ($(CFR_LEVEL),cfr1k)
 export CFR_UPPER_RESERVE ?= 0.05
 endif
 
-# cfr1k's one lane spread from the middle of the band to the room above the polar macro, and its gate's
-# tree ran a 2.1 mm net to a branch that came 0.1 ns after its siblings on sign-off's extraction (lane
-# spread 0.152 ns against 0.15, runs/cfr1k.rst). The lane takes a region of its own between the centre
-# and the polar macro, as each lane of cfr2l does, until global placement has placed it.
-ifeq ($(CFR_LEVEL),cfr1k)
-export CFR_SINGLE_LANE_REGION ?= 1
-endif
-
 # Placement
 # Pin constraints are not kept in the database, so they are set just before the pins are placed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl

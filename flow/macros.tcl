@@ -204,8 +204,7 @@ foreach inst [$block getInsts] {
     lappend other_registers $inst
   }
 }
-set lane_count [dict size $lane_registers]
-if { ($lane_count > 1 || ($lane_count == 1 && $::plan_single_lane_region)) && $::plan_lane_utilization > 0 } {
+if { [dict size $lane_registers] > 1 && $::plan_lane_utilization > 0 } {
   set other_cone [lane_fanin $other_registers]
   set lane_y0 [snap_up_y [expr { $south_pin_y + $::plan_pin_band }]]
   set lane_y1 [snap_down_y [expr { $north_pin_y - $::plan_pin_band }]]

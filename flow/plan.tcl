@@ -35,9 +35,6 @@ set ::plan_upper_reserve [expr { [info exists ::env(CFR_UPPER_RESERVE)] ? $::env
 set ::plan_lane_gate_band [expr { [info exists ::env(CFR_LANE_GATE_BAND)] ? $::env(CFR_LANE_GATE_BAND) : 0 }]
 set ::plan_lane_utilization [expr { [info exists ::env(CFR_LANE_UTILIZATION)] ? $::env(CFR_LANE_UTILIZATION) : 0.60 }]
 
-# A single lane in a region of its own too (cfr1k); else only two or more lanes get regions
-set ::plan_single_lane_region [expr { [info exists ::env(CFR_SINGLE_LANE_REGION)] ? $::env(CFR_SINGLE_LANE_REGION) : 0 }]
-
 # Tie cells: the library's fan-out limit, and the half-perimeter of the pins that one tie serves
 set ::plan_tie_fanout 8
 set ::plan_tie_span 80.0

@@ -37,15 +37,3 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $metal4 [$box xMax] [$box yMin] $x1 [$box yMax]
 }
 puts [format "Metal4 ring of %.2f um at every macro" [expr { double($ring) / $per_micron }]]
-
-# Read data of the 1024x64
-# Its A_DOUT pins allow 64 fF. With cfr1k's lane in its region, sign-off read 72 fF on one of them
-# (A_DOUT[28], 270 um to its capture register), a net that the flow's estimate had under the limit.
-# The repair after global routing holds these pins to 50 fF. A capacitance margin on every net
-# instead changed the whole repair and cost 0.4 mW and 0.04 ns of clock spread.
-set wide_dout [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"] \
-  -filter "name =~ A_DOUT*"]
-if { [llength $wide_dout] > 0 } {
-  set_max_capacitance 0.05 $wide_dout
-  puts "Read data pins of the 1024x64 held to 50 fF: [llength $wide_dout]"
-}
