@@ -39,6 +39,17 @@ a die of 2304.48 x 1772.82 um (4,085,428 um2) with a core of 2284.32 x
 1750.14 um, 52.08% over the core less the keep-out, which is the die goal
 for its limits.
 
+The RTL of the single polar macro derivative ``cfr1k`` is frozen from commit
+``e320d6d``, the last RTL change before its layout was closed, and the README
+declares it: the tree's RTL with ``rtl/product/cfr1k.sv`` (one lane, ``ITER_MAX``
+81, function revision 1, one polar macro). Its first full pass called for one
+RTL change, an assertion's form, because the four-state reset check fired the
+two-cycle capture assertion while the reset was still unknown. The rule of the
+plan gives it a die of 2176.80 x 1674.54 um (3,645,139 um2) with a core of
+2156.64 x 1651.86 um, 52.00% over the core less the keep-out, which is now the
+die goal of its sign-off (``signoff/cfr1k_block.toml``) under the locked cap of
+3,700,000 um2.
+
 Hand-off 1.4.2 and 2.0.2
 ------------------------
 
