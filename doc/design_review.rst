@@ -395,9 +395,12 @@ lane's latency, the strobe timing and the other two products.
        only when no pass sample is in flight (``polar_in_flight``). The next
        write comes a lane latency after the read, so the idle cycle is free.
      - Output-stage assertions that no write falls in a read cycle or in the
-       cycle after it; the engine's assertion of 2,048 polar writes a pass;
-       the testbench's count of polar writes; the ``workload`` and ``late``
-       runs on ``cfr1k``.
+       cycle after it, each seen failing on a hand mutant (``make
+       assert-probes LEVEL=cfr1k``); the engine's assertion of 2,048 polar
+       writes a pass; the polar pass monitor's count (``make polar-writes``,
+       26 finished passes of 2,048 writes on each level); all ten runs of
+       ``cfr``'s vectors on ``cfr1k``, the ``workload`` and ``late`` runs
+       included.
    * - P2
      - Release 2.0 was built from the tree, so any edit of the shared RTL,
        constraints or macro placement for ``cfr1k`` would change its DEF and
@@ -409,7 +412,9 @@ lane's latency, the strobe timing and the other two products.
        and each product's file list gives a cell-free stand-in for the store
        it lacks.
      - ``make signoff-cfr2l`` and ``make signoff-cfr`` before and after the
-       first shared RTL commit, with both hash files matching.
+       first shared RTL commit, with both hash files matching
+       (``runs/signoff.rst``, run 16), and the release run of ``cfr1k``
+       (run 17).
    * - P3
      - At a strobe, a read issued in the cycle where ``stream_start`` is high
        still reaches the port, and ``stream_start`` sets the request again.
@@ -419,7 +424,7 @@ lane's latency, the strobe timing and the other two products.
      - No read is issued in a cycle where ``stream_start`` or ``stream_stop``
        is high, and the request stays pending.
      - The idle-cycle assertion on the ``late`` and ``schedule`` runs; the
-       probe that drops the rule and must trip it on ``late``.
+       probe that drops the rule trips it at the sixth strobe of ``late``.
    * - P4
      - Identity with release 1.4 holds for the modulator stream only. On one
        port the end of the polar pass moves by about 20 cycles when a stream
@@ -429,11 +434,16 @@ lane's latency, the strobe timing and the other two products.
      - Equal streams are claimed, and the interface lists the other
        differences, as it does for ``cfr2l``.
      - The comparison of the ``frm_ready`` edges of ``cfr`` and ``cfr1k`` on
-       the ``late`` run.
+       the ``late`` run (``make ready-edges``): the 8,640 samples are equal,
+       two of 13 edges move by 24 cycles after the fourth strobe, and the
+       interface lists them. The write of sample 1936 moved by up to 97
+       cycles, more than the plan's tens.
    * - P5
      - The 512x64 read at 0.1 to 0.2 ns of clock slew and 5 to 10 fF is 6.47
        to 6.50 ns, not 6.45 to 6.47 ns. The derated 1024x64 read is 8.16 to
        8.20 ns.
      - minor
      - Figures corrected. The two-cycle read stands.
-     - Placed timing of the polar read paths at the slow corner.
+     - Timing of the polar read paths at the slow corner: +0.20 ns worst
+       placed slack, and +7.78 ns on the two-cycle read after routing
+       (``runs/cfr1k.rst``, Run 2).

@@ -834,6 +834,69 @@ typical and fast corners, both constraint files read against the netlist
 without a warning, and every view is within the tolerances of its flat timing
 (run 15).
 
+Single polar macro derivative ``cfr1k``
+---------------------------------------
+
+``cfr1k`` (release 3.0) is release 1.4's function with the finished symbol in
+one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (``u_polar.u_macro``) in place of the
+two 512x64 macros, so the chip has nine BIST instances on this block where it
+had ten. Its ports, registers, ``CONFIG`` (0x11), modes and budgets are those
+of release 1.4, and its modulator stream is the same cycle for cycle. The
+interface lists what else moves ("Spikenard-CFR interface", Products). The
+macro's BIST pins are tied off inside the block as on every other SRAM.
+Everything above holds for it except the figures in this table, which are
+from its release run (``runs/signoff.rst``, run 17) and its views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cfr`` (release 1.4)
+     - ``cfr1k`` (release 3.0)
+   * - die
+     - 2201.28 x 1693.44 um
+     - 2176.80 x 1674.54 um (3,645,139 um2)
+   * - keep-out, north-east corner
+     - x 2001.28 to 2201.28 um, y 1493.44 to 1693.44 um
+     - x 1976.80 to 2176.80 um, y 1474.54 to 1674.54 um
+   * - SRAMs
+     - ten, two of them the 512x64 polar pair
+     - nine, the polar store one 1024x64 at the east edge
+   * - signal pins
+     - 168
+     - 168, on the same edges and layers; positions from the LEF
+   * - TopMetal1 straps
+     - VDD 29, VSS 29
+     - VDD 28, VSS 29
+   * - feed points at the TopMetal2 grid's crossings (every 150 um)
+     - VDD 316, VSS 316
+     - VDD 306, VSS 316
+   * - static IR drop, VDD, workload
+     - 0.115% (1.37 mV)
+     - 0.112% (1.34 mV)
+   * - ``core_clk`` insertion delay, slow, typical, fast
+     - 1.895 ns at slow
+     - 1.531, 0.977, 0.685 ns
+   * - ``reg_clk`` insertion delay, slow, typical, fast
+     - 0.331, 0.207, 0.141 ns
+     - 0.335, 0.210, 0.144 ns
+   * - ``core_clk`` to ``mod_valid`` at 20 fF, slow, typical, fast
+     - 3.665, 2.139, 1.384 ns
+     - MODVALID_TBD
+   * - workload power, typical corner
+     - 55.7 mW
+     - 55.6 mW (clock tree 6.2 mW, SRAMs 25.7 mW, leakage 0.012 mW)
+   * - spare cells
+     - 576 in 16 groups, 7 used by release 1.4
+     - 576 in 16 groups, all free
+
+The polar macro's read is a two-cycle path inside the block, under a
+multicycle that the block's assertions prove, and it has no arc in the views.
+The views of ``cfr1k`` are written and checked by ``make views LEVEL=cfr1k``
+into ``build/views/cfr1k`` as for the other products, with the port-check
+margins from their causes (Views against flat timing, above):
+VIEWS_TBD
+
 What was not run
 ----------------
 
