@@ -73,12 +73,13 @@ First pass, cfr1k run 1
 -----------------------
 
 Run 1 is commit ``bb1e139`` with the Metal4 and Metal5 reserve of
-``abde6f8``. Placed worst slack was +0.02 ns at the slow corner with ideal clocks. Global
-routing first ended one track over at the polar macro's south-west corner, in
-the halo where no cell stands, on wires between the logic under the macro and
-the rest of the block. With the Metal4 and Metal5 reserve at 0.05, as on
-``cfr2l``, it ended with no edge over. ``signoff run`` passed every check
-but the record (29 passed), at 56.51 mW, and the own spread check read::
+``abde6f8``. Placed worst slack was +0.02 ns at the slow corner with ideal
+clocks. Global routing first ended one track over at the polar macro's
+south-west corner, in the halo where no cell stands, on wires between the
+logic under the macro and the rest of the block. With the Metal4 and Metal5
+reserve at 0.05, as on ``cfr2l``, it ended with no edge over. ``signoff
+run`` passed every check but the record (29 passed), at 56.51 mW, and the
+own spread check read::
 
     MISS core_clk: spread 0.3029 ns over 0.280 ns, u_sequencer.iter_timer[5]$_DFFE_PP0P_/CLK to u_twiddle2.wdata_q[6]$_DFFE_PP_/CLK
 
@@ -96,11 +97,11 @@ Run 2
 
 Run 2 is commit ``5e37239``, built by ``make eco LEVEL=cfr1k`` in 6 minutes
 54 seconds (synthesis included) and built again in a variant of its own with
-the same DEF and GDS byte for byte. Placed worst slack at the slow corner, with scan, gates, the
-derates and the uncertainty in, was +0.20 ns. ``make early LEVEL=cfr1k``
-passed (lock, constrained, sdc, exceptions), and so did ``make equiv
-LEVEL=cfr1k`` (exit 0 after 8 s). ``signoff run signoff/cfr1k.toml -j 6
---record`` took 14 minutes 43 seconds::
+the same DEF and GDS byte for byte. Placed worst slack at the slow corner,
+with scan, gates, the derates and the uncertainty in, was +0.20 ns. ``make
+early LEVEL=cfr1k`` passed (lock, constrained, sdc, exceptions), and so did
+``make equiv LEVEL=cfr1k`` (exit 0 after 8 s). ``signoff run
+signoff/cfr1k.toml -j 6 --record`` took 14 minutes 43 seconds::
 
     PASS  slack        39 of 39 items passed, 148 s
     PASS  clocks       16 of 16 items passed, 304 s
@@ -181,8 +182,8 @@ other bay layouts moved the miss elsewhere:
 
 Without the bay above, the padding rounds ran away (31, 58 and 185
 branches) on ``onebay``. ``chanbay`` meets both spreads, but its tree draws
-6.71 mW against run 2's 6.24 mW, over release 1.4's 55.73 mW in all. Run 2
-stays the layout, with the lane 1.5 ps over.
+6.71 mW against run 2's 6.24 mW, over release 1.4's 55.73 mW in all. Both
+kept the sprawled lane, which run 3 takes up.
 
 The reset check fails on an assertion of the RTL, not on an output. The
 four-state bench holds the resets unknown for the first 5 ns, and at the
@@ -196,54 +197,112 @@ Every output is known and zero as the check asks (``RESET-X PASS`` in its
 log). The assertion needs a guard against an unknown reset, which is an RTL
 change.
 
+Run 3: the lane in a region
+---------------------------
+
+Run 2's lane reached from the middle of the band, below the channel's west
+end, to the room above the polar macro, and its gate's tree needed the
+2.1 mm net. ``cfr1k`` now gives its one lane a region between the centre and
+the polar macro, as each lane of ``cfr2l`` has, released once global
+placement has placed it (``CFR_SINGLE_LANE_REGION``)::
+
+    region lane 0       924.48   332.64  1286.92  1338.12, 10993 cells (2079 registers), 218619 um2
+
+The lane's spread fell to 0.044 ns and the core's to 0.261 ns. Sign-off then
+read 72 fF on ``u_polar.u_macro/A_DOUT[28]``, whose pin allows 64 fF, on a
+net of 270 um to its capture register that the flow's estimate had under the
+limit. A capacitance margin of 20% on every net (``CAP_MARGIN``) fixed it but
+changed the whole repair, to 55.87 mW and a core spread of 0.299 ns. The
+repair after global routing now holds only the 1024 x 64's read data pins to
+50 fF (``flow/route_setup.tcl``), which left every other figure as it was.
+
+Run 3 is commit ``3fe50a3``. Placed worst slack was +0.02 ns, sign-off
+passed every check (29, setup +0.501 ns, hold +0.075 ns, 55.44 mW, IR drop
+0.141%), and the lane's spread was 0.044 ns. The trunk ECO, however, stopped
+at its check, and the layout that sign-off read was the router's, with its
+tapers::
+
+    Signal nets routed again beside the trunk: 1 ({u_reg_file.resp_rdata[1]})
+    Error: check.tcl, 14 ECO layout has 1 router violations
+    violation type: Metal Spacing
+        srcs: net:_00516_ net:u_reg_file.resp_rdata\[1\]
+        bbox = (1928.5400, 127.8250) - (1928.7400, 128.0000) on Layer Metal2
+
+The violation lies in the register port's corner, between a ``reg_clk``
+trunk net's via stack and the register file's response wire, and every round
+routed the wire back to the same Metal2 track. The own trunk check on that
+layout found the router's tapered pieces. The region and the pin limit were
+taken out again (``f30a9a0``), and run 2 stays the layout, with the lane
+1.5 ps over its bound. Built again from that commit it gave run 2's DEF and
+GDS byte for byte, and ``signoff run signoff/cfr1k.toml -j 6`` on it, now
+comparing the record, ended ``SIGNOFF PASS cfr1k: 30 passed``. A lane region with an ECO round that also moves the
+trunk net's pin access is the next thing to try.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 1
      - run 2
+     - run 3 (taken out)
      - release 1.4
    * - logic cells (synthesis)
      - 34,444
+     - 33,575
      - 33,575
      - 33,623
    * - die
      - 2181.60 x 1678.32 um, 3,661,423 um2
      - 2176.80 x 1674.54 um, 3,645,139 um2
+     - as run 2
      - 2201.28 x 1693.44 um, 3,727,736 um2
    * - placed worst slack, slow
      - +0.02 ns
      - +0.20 ns
+     - +0.02 ns
      -
    * - setup, slow, func; shift
      - +0.414 ns; not read
      - +0.527 ns; +3.626 ns
+     - +0.501 ns; +3.674 ns
      -
    * - hold, fast, func; shift
      - +0.060 ns; not read
      - +0.069 ns; +0.069 ns
+     - +0.075 ns; +0.076 ns
      -
    * - clock latency, skew, port-register skew (sign-off, slow)
      - not read
      - 1.531, 0.230, 0.095 ns
+     - 1.646, 0.242, 0.082 ns
      -
    * - core and lane spread (own check)
      - 0.303, 0.110 ns
      - 0.247, 0.152 ns
+     - 0.261, 0.044 ns
      -
    * - worst clock pin slew, slow (own check)
      - not read
      - 0.257 ns
+     - 0.259 ns
+     -
+   * - trunk pieces outside the rule (own check)
+     - not read
+     - 0
+     - tapered: the ECO stopped
      -
    * - power, workload (clock tree)
      - 56.51 mW
      - 55.64 mW (6.24)
+     - 55.44 mW (5.87)
      - 55.73 mW (6.08)
    * - IR drop, VDD and VSS
      - not read
      - 0.112%, 0.087%
+     - 0.141%, 0.078%
      -
    * - DRC main deck, LVS
+     - clean, clean
      - clean, clean
      - clean, clean
      -
