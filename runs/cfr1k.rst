@@ -307,7 +307,10 @@ trunk net's pin access is the next thing to try.
      - clean, clean
      -
 
-Not run on ``cfr1k``: the kit's extra DRC rules and density rules (the block
-holds no fill, as on the other products), the stricter antenna deck, the
-hand-off views and a release run. ``make signoff-cfr1k`` expects a
+``make drc-density LEVEL=cfr1k`` on run 2 fails, as on the other products,
+since the block holds no fill: Activ 32.16%, Metal1 25.18%, Metal2 15.76%,
+Metal3 18.55%, Metal4 19.25%, Metal5 10.60% and TopMetal1 5.63% against
+minima of 35% and 25%, with the 800 um windows of Metal1 to Metal5 short as
+well. No maximum is broken. Not run on ``cfr1k``: the kit's extra DRC rules,
+the stricter antenna deck, the hand-off views and a release run. ``make signoff-cfr1k`` expects a
 ``flow/eco/release_3.0.sha256`` that is not written yet.
