@@ -2,8 +2,9 @@ Spikenard-CFR release notes
 ===========================
 
 ``cfr_top`` has had five releases of the one-lane product ``cfr``, from 1.0 to
-1.4, and one of the two-lane derivative ``cfr2l``, release 2.0, whose views
-were reissued as hand-off 1.4.1 and 2.0.1. Releases 1.1
+1.4, one of the two-lane derivative ``cfr2l``, release 2.0, whose views were
+reissued as hand-off 1.4.1 and 2.0.1 and then 1.4.2 and 2.0.2, and one of the
+single polar macro derivative ``cfr1k``, release 3.0. Releases 1.1
 and 1.2 recovered area and power with the same function, 1.3 added spare
 cells and became the tape-out base, and 1.4 changed the function in metal
 alone on that base. Each release was signed off by a run from a fresh clone,
@@ -49,6 +50,99 @@ plan gives it a die of 2176.80 x 1674.54 um (3,645,139 um2) with a core of
 2156.64 x 1651.86 um, 52.00% over the core less the keep-out, which is now the
 die goal of its sign-off (``signoff/cfr1k_block.toml``) under the locked cap of
 3,700,000 um2.
+
+Release 3.0
+-----------
+
+Release 3.0 is the single polar macro derivative ``cfr1k`` at commit
+``a824104``. Later commits add records and documents only. It is release
+1.4's one-lane function with the finished symbol in one 1024x64 SRAM, laid
+out from scratch on its own outline (Spikenard-CFR plan, Single polar macro
+derivative). Releases 1.4 and 2.0 keep their layouts and are built by the same
+``make signoff``, 2.0 now from its release commit ``aac262b``.
+
+The RTL changes that ``cfr1k`` brought are shared by every product:
+
+* ``POLAR_MACROS`` in each product package file, and the 1024x64 store
+  ``cfr_polar_wide`` beside the 512x64 halves. Each design file lists the
+  stores its product has and cell-free stand-ins for the others
+  (``rtl/absent``), so that ``u_polar0``, ``u_polar1`` and ``u_polar`` keep
+  their names on every product.
+* The two-cycle read of the 1024x64: the macro is idle in the cycle after a
+  read, and the read data is captured at the end of the next. Assertions
+  prove both, and the constraints give the read a setup multicycle of 2 only
+  where the 1024x64 exists.
+* On one port the pass write goes first, a pending read holds
+  ``reader_wait`` and issues only with no pass sample in flight
+  (``polar_in_flight``, new in the engine), and never in a cycle in which a
+  stream starts or stops (review P1 and P3).
+
+On ``cfr`` and ``cfr2l`` these edits are a no-op: their synthesized netlists
+are the same bytes as before, their layouts match their hash files, and
+every timing figure of their sign-off equals run 15's (run 16). Only their
+mutant draws moved, since the RTL's text draws them (``tb/README.rst``).
+
+The release run (``runs/signoff.rst``, run 17) started from a fresh clone of
+``a824104`` with an empty ``build/``. RUN17_TBD
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 17)
+     - ``cfr1k``
+   * - setup slack, slow, func (shift)
+     - +0.527 ns (+3.626 ns)
+   * - hold slack, fast, func (shift)
+     - +0.069 ns (+0.069 ns)
+   * - polar read, ``A_CLK`` through ``A_DOUT`` to ``u_polar.rdata``, setup
+       and hold at slow and at fast
+     - +7.78 and +6.62 ns; +13.50 and +2.44 ns
+   * - clock latency, skew, port-register skew (sign-off, slow)
+     - 1.531, 0.230, 0.095 ns
+   * - worst clock pin slew, slow (own check)
+     - 0.257 ns, limit 0.4 ns
+   * - register spread over the core, in the lane (own check)
+     - 0.247 and 0.1515 ns, limits 0.28 and 0.15 ns (the lane open)
+   * - trunk pieces outside the rule (own check)
+     - 0
+   * - die, utilization at the floorplan
+     - 2176.80 x 1674.54 um (3,645,139 um2, goal 3,646,000), 52.00%
+   * - cells
+     - 33,575 logic cells, 5,369 registers, 42,705 placed
+   * - workload power, typical (clock tree)
+     - 55.64 mW (6.24 mW), against release 1.4's 55.73 mW
+   * - static IR drop, VDD
+     - 0.112% (1.34 mV)
+   * - testbench, ``cfr``'s vectors
+     - ten of ten runs, 8,349 cycles an iteration, 64 iterations
+   * - coverage, mutants (all, control)
+     - COVERAGE_TBD
+   * - DRC main deck, LVS, router
+     - clean, clean, 0 violations
+
+What closure changed, each from a cause in the reports (``runs/cfr1k.rst``):
+
+* The scan swap makes every flop a new instance, and the written constraints
+  lost the polar multicycle with the old pins (placed slack -0.51 ns on the
+  read). The constraints are read again after the swap.
+* With the multicycle in synthesis, 109 of the store's registers stayed off
+  the clock gates (56.51 mW on the workload). Synthesis reads the read arc as
+  disabled instead, and layout and sign-off read the multicycle.
+* Global routing ended one track over at the macro's south-west corner.
+  Metal4 and Metal5 keep 0.05 of their capacity as on ``cfr2l``, and a soft
+  blockage keeps general logic out of the band between the south row's pins
+  and the macro.
+* Branches behind two of synthesis's gates came 0.175 and 0.145 ns ahead of
+  the register median (core spread 0.303 ns). Branches more than 0.09 ns ahead
+  get a buffer, as on ``cfr2l``.
+* The two-cycle capture assertion, written as one equality, fired in the
+  four-state reset check before the first reset. It is now two implications.
+
+The lane's clock spread stays 1.5 ps over its bound. The lane's late
+registers hang at the far end of a 2.1 mm branch of its tree. A bay below the
+macro alone, a bay in the channel above it, and a region for the lane each
+met the lane but missed another target (core spread, workload power, the trunk
+rule), so release 3.0 keeps the second layout (``runs/cfr1k.rst``).
 
 Hand-off 1.4.2 and 2.0.2
 ------------------------
