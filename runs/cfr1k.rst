@@ -194,8 +194,10 @@ unknown values while its ``disable iff (!rst_n)`` does not disable it::
            Time: 4199  Scope: cfr_reset_tb.dut.u_polar
 
 Every output is known and zero as the check asks (``RESET-X PASS`` in its
-log). The assertion needs a guard against an unknown reset, which is an RTL
-change.
+log). Commit ``e320d6d`` writes the assertion as two implications, which hold
+no opinion while the capture register is unknown, and the reset check then
+passes on ``cfr1k``; the assertion probes and all ten runs pass as before.
+The netlist does not change, so the layout stays run 2's.
 
 Run 3: the lane in a region
 ---------------------------
@@ -311,6 +313,14 @@ trunk net's pin access is the next thing to try.
 since the block holds no fill: Activ 32.16%, Metal1 25.18%, Metal2 15.76%,
 Metal3 18.55%, Metal4 19.25%, Metal5 10.60% and TopMetal1 5.63% against
 minima of 35% and 25%, with the 800 um windows of Metal1 to Metal5 short as
-well. No maximum is broken. Not run on ``cfr1k``: the kit's extra DRC rules,
-the stricter antenna deck, the hand-off views and a release run. ``make signoff-cfr1k`` expects a
-``flow/eco/release_3.0.sha256`` that is not written yet.
+well. No maximum is broken (``signoff/pending``, row ``cfr1k_density:drc``).
+Run 2's layout is release 3.0: ``flow/eco/release_3.0.sha256`` holds its DEF
+and GDS, and the release run (``runs/signoff.rst``, run 17) rebuilt both from
+a fresh clone. The kit's antenna deck, as shipped and in the stricter copy,
+found 0 markers on it (``make drc-antenna LEVEL=cfr1k``)::
+
+    build/checks/cfr1k/antenna/kit.lyrdb: 31 rules, 0 markers
+    build/checks/cfr1k/antenna/strict.lyrdb: 31 rules, 0 markers
+    MARKER CHECK PASSED
+
+The kit's extra rules are in ``runs/drc_extra.rst``.

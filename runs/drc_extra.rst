@@ -577,3 +577,68 @@ clone and ``cfr2l``'s release layout, with 31 rules and no marker in each:
    * - release 2.0 (``cfr2l``)
      - 0 markers, 914 s
      - 0 markers, 802 s
+   * - release 3.0 (``cfr1k``)
+     - 0 markers
+     - 0 markers
+
+Single polar macro derivative
+-----------------------------
+
+``cfr1k`` has configurations of its own for both rule sets
+(``signoff/cfr1k_extra.toml``, ``signoff/cfr1k_density.toml``). On the release
+3.0 layout (the working build of commit ``a824104``, whose DEF and GDS are
+those of ``flow/eco/release_3.0.sha256``), ``make drc-extra LEVEL=cfr1k`` at
+``-j 3`` passed in 1,780 s with every rule clean, beside the release run::
+
+    PASS  drc          3 of 3 items passed, 1780 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - markers, release layout
+     - time, release layout
+   * - front end
+     - 0
+     - 1,208 s
+   * - latch-up: LU.a, LU.d, LU.d1
+     - 0
+     - 340, 375 and 370 s
+   * - latch-up: LU.c, LU.c1
+     - 0
+     - 837 s
+   * - back end
+     - 0
+     - 240 s
+
+``make drc-density LEVEL=cfr1k`` (19 minutes at ``-j 3``) fails as on the
+other products, since the block holds no fill. Every global minimum and the
+800 um windows of Metal1 to Metal5 fail, and no maximum is broken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density over the die, release 3.0 layout
+     - minimum
+   * - Activ
+     - 32.16%
+     - 35%
+   * - Metal1
+     - 25.18%
+     - 35%
+   * - Metal2
+     - 15.76%
+     - 35%
+   * - Metal3
+     - 18.55%
+     - 35%
+   * - Metal4
+     - 19.25%
+     - 35%
+   * - Metal5
+     - 10.60%
+     - 35%
+   * - TopMetal1
+     - 5.63%
+     - 25%
