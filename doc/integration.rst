@@ -882,7 +882,7 @@ from its release run (``runs/signoff.rst``, run 17) and its views:
      - 0.335, 0.210, 0.144 ns
    * - ``core_clk`` to ``mod_valid`` at 20 fF, slow, typical, fast
      - 3.665, 2.139, 1.384 ns
-     - MODVALID_TBD
+     - 2.959, 1.773, 1.183 ns
    * - workload power, typical corner
      - 55.7 mW
      - 55.6 mW (clock tree 6.2 mW, SRAMs 25.7 mW, leakage 0.012 mW)
@@ -894,8 +894,34 @@ The polar macro's read is a two-cycle path inside the block, under a
 multicycle that the block's assertions prove, and it has no arc in the views.
 The views of ``cfr1k`` are written and checked by ``make views LEVEL=cfr1k``
 into ``build/views/cfr1k`` as for the other products, with the port-check
-margins from their causes (Views against flat timing, above):
-VIEWS_TBD
+margins from their causes (Views against flat timing, above). In run 17 the
+LEF gave the outline above and 168 pins, and each of the six Liberty views 168
+ports and 335 arc sets. Both constraint files read against the netlist
+without a warning, and every view was within the tolerances of its flat
+timing, where the three probes failed as they must. The margins in
+picoseconds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``core_rst_n`` latency
+     - ``reg_rst_n`` latency
+     - aging, every input check
+   * - func slow, typical, fast
+     - 253, 177, 130
+     - 251, 176, 130
+     - 5 (``frm_data[3]`` setup, 4.4), 0, 0
+   * - shift slow, typical, fast
+     - 279, 194, 141
+     - 280, 194, 142
+     - 5, 0, 0
+
+The worst ports of the slow views are ``scan_in[1]``'s setup and
+``sym_strobe``'s hold at 4.7 ps optimistic as written, ``frm_data[16]``'s
+hold at 12.5 ps pessimistic, and ``reg_req``'s hold at 4.6 ps optimistic
+under the chip's derate. The typical and fast views lie within 0.6 ps
+optimistic and 4.3 ps pessimistic.
 
 What was not run
 ----------------

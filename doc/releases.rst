@@ -83,7 +83,22 @@ every timing figure of their sign-off equals run 15's (run 16). Only their
 mutant draws moved, since the RTL's text draws them (``tb/README.rst``).
 
 The release run (``runs/signoff.rst``, run 17) started from a fresh clone of
-``a824104`` with an empty ``build/``. RUN17_TBD
+``a824104`` with an empty ``build/``:
+
+* ``make signoff`` gave SIGNOFF PASS on all three levels: ``cfr`` (31
+  checks) from the 1.3 base and its change list, ``cfr2l`` (30) from
+  ``aac262b``, and ``cfr1k`` (30) from the tree, in both modes at the slow,
+  typical and fast corners. Each level's DEF and GDS matched its hash file,
+  and every figure of ``cfr`` and ``cfr2l`` but the simulation's run time
+  equals run 16's.
+* ``cfr1k``'s record check compared its figures with those that run 2 wrote
+  with ``--record``, the same layout byte for byte. Its own checks passed but
+  the clock spread within the lane (0.1515 ns against 0.15 ns), which stays
+  open, so the make ended with exit 2.
+* The views of all three levels passed the comparison with flat timing, and
+  the three probes failed it on each, as they must.
+* The kit's extra rules and both antenna decks ran clean on the release
+  layout in the working build (``runs/drc_extra.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +131,7 @@ The release run (``runs/signoff.rst``, run 17) started from a fresh clone of
    * - testbench, ``cfr``'s vectors
      - ten of ten runs, 8,349 cycles an iteration, 64 iterations
    * - coverage, mutants (all, control)
-     - COVERAGE_TBD
+     - 98.999% lines, 98.529% branches; 28 of 30, 18 of 20
    * - DRC main deck, LVS, router
      - clean, clean, 0 violations
 
@@ -238,9 +253,9 @@ comparison's 0.1 ps, the first by name is given.
      - ``reg_we`` setup, 1.6
      - ``core_rst_n`` setup, 0.3 (``frm_last`` hold before)
 
-The figures come from the views build of ``81f235e`` on the release layouts,
-not from a release run. The release run is RUN_TBD, the next fresh-clone
-``make signoff``.
+The figures come from the views build of ``81f235e`` on the release layouts.
+The release run of 3.0 (run 17) wrote the same views byte for byte from a
+fresh clone, and every one passed the comparison.
 
 Hand-off 1.4.1 and 2.0.1
 ------------------------

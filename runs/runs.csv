@@ -55,3 +55,6 @@ cfr1k run 1 (first pass),cfr1k,bb1e139 with the upper reserve of abde6f8,GDS and
 cfr1k run 2,cfr1k,5e37239,GDS and whole sign-off: PASS with --record (29 checks); lane spread 0.1515 ns over 0.15 and the reset check's RTL assertion fail; 55.64 mW,+0.527,0,+0.069,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1904658,runs/cfr1k.rst
 signoff run 16 (before and after the first shared RTL edit for cfr1k; working build),cfr,d03df2b and 508394b,SIGNOFF FAIL on lock alone before the newly locked cfr1k limits were in the tree; SIGNOFF PASS after (31 checks); DEF and GDS checked by make against release_1.4.sha256 both times,+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
 signoff run 16 (before and after the first shared RTL edit for cfr1k; working build),cfr2l,d03df2b and 508394b,release 2.0 built from aac262b; SIGNOFF FAIL on lock alone before; SIGNOFF PASS after (30 checks); DEF and GDS checked by make against release_2.0.sha256 both times,+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
+signoff run 17 (release 3.0; three levels from a fresh clone),cfr,a824104,release 1.4 from the base and change list (SIGNOFF PASS; frozen 0 changes; ECO DEF MD5 as run 10; DEF and GDS checked by make against release_1.4.sha256; hand-off 1.4.2 views within tolerance of flat timing),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
+signoff run 17 (release 3.0; three levels from a fresh clone),cfr2l,a824104,release 2.0 built from aac262b (SIGNOFF PASS 30 checks; DEF and GDS checked by make against release_2.0.sha256; hand-off 2.0.2 views within tolerance of flat timing),+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
+signoff run 17 (release 3.0; three levels from a fresh clone),cfr1k,a824104,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_3.0.sha256; own lane clock spread 0.1515 ns over 0.15 (open); views within tolerance of flat timing,+0.527,0,+0.069,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1904658,runs/signoff.rst
