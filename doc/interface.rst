@@ -152,9 +152,11 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Each must be held low for at least 80 ns,
-which is four ``reg_clk`` cycles and ten ``core_clk`` cycles, alone or
+which is four ``reg_clk`` cycles and 9.5 ``core_clk`` cycles, alone or
 together, and in any order. After release the domain is ready once its
-synchronizer has released, two of its own clock edges later.
+synchronizer has released, two of its own clock edges later. The register
+port then waits as "Resets during a transfer" says before it forwards a
+request.
 
 A core reset clears the loop, the loader, the output stage, the register file
 (to the reset values below) and the table address. The contents of every SRAM,
@@ -424,22 +426,38 @@ Resets during a transfer
 
 Neither reset alone repeats or loses a register access.
 
-* The core's reset state is carried into ``reg_clk`` by a reset synchronizer
-  that asserts at once. While it is asserted, a pending or new request ends
+* The core's reset state is caught in ``reg_clk`` by a reset synchronizer that
+  asserts at once with ``core_rst_n``, so that a pulse shorter than a
+  ``reg_clk`` cycle is seen, and it then passes a two-stage synchronizer; the
+  port reads only that copy. The copy falls at the second ``reg_clk`` edge
+  after the pin falls, or at the third where the first stage takes the fall
+  late, and rises at the fourth edge after the pin rises, or the fifth. From
+  the edge after the copy falls until it rises, a pending or new request ends
   with ``reg_err`` and reaches no register.
-* The core serves only a request that rose after its own reset ended. A
-  transfer that a core reset cuts ends with ``reg_err``, whether or not the core
-  had served it. Software repeats it after reading ``TABLE_ADDR`` back.
-* Read data and the error flag cross the clock boundary from response
-  registers in the core that take no reset and change only when a new request
-  is served, so a core reset after the core has answered cannot change the
-  answer.
+* A transfer whose answer the port takes before its copy falls ends with the
+  core's whole answer: read data and the error flag cross the clock boundary
+  from response registers in the core that take no reset and change only when
+  a new request is served, so a core reset after the core has answered cannot
+  change the answer. Any other transfer that a core reset meets, including a
+  request that rises before the copy falls, ends with ``reg_err`` once the
+  copy has fallen, whether or not the core had served it. Software repeats it
+  after reading ``TABLE_ADDR`` back.
+* After its own reset the core takes a request only once it has seen the
+  request level low 16 ``core_clk`` cycles after its reset synchronizer
+  released. So a request that spans a core reset is never served twice, and a
+  request that the port forwarded before its copy fell is never served, even
+  after a core reset far shorter than the minimum.
+* After either reset the port forwards no request until eight ``reg_clk``
+  cycles after its own reset synchronizer has released and its copy of the
+  core's reset state has risen, and until the core's acknowledge is low. A
+  request in that time waits. A request still high when the register port
+  leaves its reset is a new request.
 * A register-port reset drops the request to the core. The port then waits for
   the core's acknowledge to fall before it forwards another request.
 * After a register-port reset, ``TABLE_DATA`` writes end with ``reg_err`` until
   a ``TABLE_ADDR`` write has completed. A write cut by that reset may or may not
   have reached the table, so the requester must set the address again before
-  it repeats the write.
+  it repeats the write. A core reset neither sets nor clears this lock.
 
 Products
 --------

@@ -28,6 +28,7 @@ module cfr_loader (
   output logic        take_half,
   output logic        full_waiting,
   input  logic        release_half,
+  input  logic        cmd_abort,
   output logic        frame_err
 );
 
@@ -200,8 +201,11 @@ module cfr_loader (
   // Port and queue rules
   assert property (@(posedge clk) disable iff (!rst_n)
     tone_rd_req |-> (tone_own && !pop));
+  // A strobe that abandons a symbol frees its half at the edge that registers cmd_abort, and the read
+  // registered at that edge goes out in the abort cycle, while the loop still owns the port; the
+  // flushed pipeline drops its data. cmd_abort is read by this rule only.
   assert property (@(posedge clk) disable iff (!rst_n)
-    tone_rd_req |-> (half_state[tone_rd_addr[8]] == HALF_USED));
+    tone_rd_req |-> (half_state[tone_rd_addr[8]] == HALF_USED || cmd_abort));
   assert property (@(posedge clk) disable iff (!rst_n)
     (push && !pop) |-> !tail_valid);
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -46,7 +46,7 @@ module cfr_reg_file (
 
   import cfr_pkg::*;
 
-  logic [1:0]       settle;
+  logic [4:0]       settle;
   logic             armed;
   logic             serve;
   logic             execute;
@@ -76,17 +76,21 @@ module cfr_reg_file (
   logic [3:0]       lanes_value;
 
   // Request arming
-  // The synchronizer shows its reset value for two edges after our reset ends, so a low level counts
-  // only from the third edge on.
+  // A low level counts only once 16 edges have passed since our reset ended. The synchronizer shows
+  // its reset value for two of them, and the register port sees a core reset only through its own
+  // synchronizer: it drops a request that it forwarded before its copy fell at most four reg_clk edges
+  // after the pin fell, and the drop is seen here two edges later, within 97 ns of the pin. Our reset
+  // ends two edges after the pin rises, so 16 more edges (134 ns) cover that after any core reset,
+  // however short, and such a request is never served.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 2'b00;
+      settle <= 5'd0;
       armed <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      settle <= settle + {4'd0, ~settle[4]};
       if (serve) begin
         armed <= 1'b0;
-      end else if (settle[1] && !req_level_sync) begin
+      end else if (settle[4] && !req_level_sync) begin
         armed <= 1'b1;
       end
     end
@@ -329,7 +333,7 @@ module cfr_reg_file (
   assert property (@(posedge clk) disable iff (!rst_n)
     (!ack_level && !answer) |=> !ack_level);
   assert property (@(posedge clk) disable iff (!rst_n)
-    serve |-> (settle[1] && !execute && read_wait == 3'b000));
+    serve |-> (settle[4] && !execute && read_wait == 3'b000));
   assert property (@(posedge clk) disable iff (!rst_n)
     (execute || read_wait != 3'b000) |-> $onehot({execute, read_wait}));
 

@@ -2,10 +2,12 @@
 //
 // One access at a time is put into holding registers and forwarded to the core as a request level,
 // and the requester gets reg_ack once the synchronized core acknowledge comes back with the response.
-// The core's reset state reaches this domain through a chain that asserts at once with the raw core
-// reset, and every access pending or arriving while it is asserted ends locally with reg_err. After
-// either reset the port waits four cycles and for a low acknowledge before it forwards again, and it
-// refuses TABLE_DATA writes after its own reset until a TABLE_ADDR write has completed.
+// The core's reset state is caught by a chain that asserts at once with the raw core reset, so that a
+// pulse shorter than a reg_clk period is seen, and the chain's output passes a two-stage synchronizer
+// before any register of this domain reads it: every register takes the same value at the same edge.
+// Every access pending or arriving while the synchronized state is asserted ends locally with reg_err.
+// After either reset the port waits eight cycles and for a low acknowledge before it forwards again,
+// and it refuses TABLE_DATA writes after its own reset until a TABLE_ADDR write has completed.
 module cfr_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -30,9 +32,10 @@ module cfr_reg_port (
   import cfr_pkg::*;
 
   logic       rst_n;
+  logic       core_up_async;
   logic       core_up;
   logic       ack_sync;
-  logic [1:0] settle_count;
+  logic [2:0] settle_count;
   logic       settled;
   logic       resync;
   logic       table_data_write;
@@ -49,12 +52,25 @@ module cfr_reg_port (
     .rst_out_n(rst_n)
   );
 
-  // Core reset state, asserted with the raw pin so that even a pulse shorter than a reg_clk period is seen
+  // Core reset state, asserted with the raw pin so that even a pulse shorter than a reg_clk period is seen.
+  // Its fall is asynchronous to reg_clk, so it is data for the synchronizer below only.
   cfr_reset_sync u_core_down (
     .clk(reg_clk),
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_up)
+    .rst_out_n(core_up_async)
+  );
+
+  // The same state in reg_clk, the only copy that the handshake, the settle counter and the holding
+  // registers read. It shows the core up while our own reset holds it: a request is then neither
+  // refused nor forwarded before the port has settled, by which time the copy is valid.
+  cfr_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_core_state_sync (
+    .clk(reg_clk),
+    .rst_n(rst_n),
+    .d(core_up_async),
+    .q(core_up)
   );
 
   // Core acknowledge
@@ -67,19 +83,22 @@ module cfr_reg_port (
 
   // Settling after either reset
   // ack_sync shows its reset value for two edges, and a request cut by our own reset may still be
-  // answered by the core up to seven core cycles later. Waiting four reg_clk cycles covers both before a
-  // low acknowledge is trusted.
+  // answered by the core up to seven core cycles later. After a core reset the core takes a request only
+  // once it has seen the level low 16 core cycles after its own reset ended (cfr_reg_file), up to 160 ns
+  // after the pin rises, while the copy above rises at least 60 ns after the pin. Waiting eight reg_clk
+  // cycles from there (forwarding from 200 ns) covers all three, so that the core is armed before the
+  // first forwarded request and a low acknowledge is trusted.
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= 2'd0;
+      settle_count <= 3'd0;
     end else if (!core_up) begin
-      settle_count <= 2'd0;
+      settle_count <= 3'd0;
     end else if (!settled) begin
-      settle_count <= settle_count + 2'd1;
+      settle_count <= settle_count + 3'd1;
     end
   end
 
-  assign settled = (settle_count == 2'd3);
+  assign settled = (settle_count == 3'd7);
 
   // Request decode
   assign table_data_write = reg_we & (reg_addr == ADDR_TABLE_DATA);

@@ -275,6 +275,7 @@ module cfr_top (
     .take_half(take_half),
     .full_waiting(full_waiting),
     .release_half(release_half),
+    .cmd_abort(cmd_abort),
     .frame_err(frame_err)
   );
 

@@ -78,6 +78,7 @@ module tb;
     .take_half(take_half),
     .full_waiting(full_waiting),
     .release_half(release_half),
+    .cmd_abort(1'b0),
     .frame_err(frame_err)
   );
 
