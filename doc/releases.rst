@@ -7,8 +7,10 @@ reissued as hand-off 1.4.1 and 2.0.1 and then 1.4.2 and 2.0.2, and one of the
 single polar macro derivative ``cfr1k``, release 3.0. Releases 1.1
 and 1.2 recovered area and power with the same function, 1.3 added spare
 cells and became the tape-out base, and 1.4 changed the function in metal
-alone on that base. Each release was signed off by a run from a fresh clone,
-which its notes name with the figures it gave (``runs/signoff.rst``). The
+alone on that base. Each release up to 2.0 was signed off by a run from a
+fresh clone, which its notes name with the figures it gave
+(``runs/signoff.rst``). Release 3.0 has SIGNOFF PASS from such a run but is
+not signed off, because one own check misses. The
 notes are newest first, after the RTL freeze that they build on.
 
 RTL freeze
@@ -47,15 +49,16 @@ declares it: the tree's RTL with ``rtl/product/cfr1k.sv`` (one lane, ``ITER_MAX`
 RTL change, an assertion's form, because the four-state reset check fired the
 two-cycle capture assertion while the reset was still unknown. The rule of the
 plan gives it a die of 2176.80 x 1674.54 um (3,645,139 um2) with a core of
-2156.64 x 1651.86 um, 52.00% over the core less the keep-out, which is now the
-die goal of its sign-off (``signoff/cfr1k_block.toml``) under the locked cap of
-3,700,000 um2.
+2156.64 x 1651.86 um, 52.00% over the core less the keep-out, which is the
+die goal of its limits (3,646,000 um2).
 
 Release 3.0
 -----------
 
 Release 3.0 is the single polar macro derivative ``cfr1k`` at commit
-``a824104``. Later commits add records and documents only. It is release
+``a824104``. Later commits add records and documents only. It has SIGNOFF
+PASS but is not signed off: the own check of the clock spread within the
+clipper lane reads 0.1515 ns against 0.15 ns (run 17). It is release
 1.4's one-lane function with the finished symbol in one 1024x64 SRAM, laid
 out from scratch on its own outline (Spikenard-CFR plan, Single polar macro
 derivative). Releases 1.4 and 2.0 keep their layouts and are built by the same

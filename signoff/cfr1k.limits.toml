@@ -100,8 +100,7 @@ max = 9000
 figure = "bench_iterations"
 min = 64
 
-# Outline: smaller than release 1.4's die of 3,727,736 um2. At 52% utilization over the core less
-# the keep-out the derivative comes near 3,658,000 um2.
+# Outline at the derivative's RTL freeze: die 2176.80 x 1674.54 um, 52% utilization over the core less the keep-out
 [[goal]]
 figure = "die_area_um2"
-max = 3700000
+max = 3646000
