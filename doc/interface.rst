@@ -178,7 +178,10 @@ Tone ``i`` is the standard's grid bin ``i - 128``.
 
 The loader keeps two halves of the tone store. Each is empty, being filled,
 full (a complete symbol waiting for a strobe) or in use by the loop. Halves are
-filled and taken in turn, so they form a queue of two symbols.
+filled and taken in turn, so they form a queue of two symbols. A half is full
+once its last point is written to the tone store, one edge after the point
+moves, or once the port is free if the loop owns it. A strobe sampled at edge
+``S`` starts it only if that write came by edge ``S``.
 
 * ``frm_ready`` is high when the half being filled is empty or being filled and
   the loop does not own the tone store's port. The loop owns it for the whole
@@ -188,7 +191,7 @@ filled and taken in turn, so they form a queue of two symbols.
   cycle waits inside the loader and is written once the port is free.
 * After a core reset, and after a long symbol, the loader drops points up to and
   including the next point with ``frm_last`` high. ``frm_ready`` is high while it
-  drops.
+  drops, also while the loop owns the port, and the drop sets no flag.
 * A short symbol (``frm_last`` on a point before point 255) is discarded and
   ``STATUS.frame_err`` is set. The next point starts a new symbol in the same
   half.
@@ -220,17 +223,21 @@ waits, ``STATUS.underrun`` is set and the period is skipped. If ``CTRL.run`` is
 0 nothing starts.
 
 A symbol is **ready** once its final inverse transform is done and its polar
-pass has written samples 0 to 1936. The polar pass then writes the rest within
-about 120 cycles, long before the stream needs them.
+pass has written samples 0 to 1936. With no stream beside it, the polar pass
+then writes the rest within about 120 cycles, long before the stream needs
+them. Beside a stream it writes them as the reader passes them, or once a
+strobe or the stream's end comes.
 
 A new symbol's load pass waits until the previous symbol's polar pass has
 finished. Its polar pass writes sample ``k`` only after the output stage has
 read sample ``k`` of the symbol that it is streaming for the last time (stream
 position ``112 + k``), or once a strobe or the end of that stream has come.
 With strobes 691,200 cycles apart the polar pass trails the reader and ends a
-few hundred cycles before the next strobe. A strobe that comes before the
-reader has passed stream position 2048 of the previous symbol (655,360 cycles
-after its strobe) therefore finds the new symbol not ready.
+few hundred cycles before the next strobe. The reader reads stream position
+2048 as sample 2047 goes out, 655,104 cycles after the previous symbol's
+strobe, and the new symbol is ready about 25 cycles later. A strobe up to
+655,126 cycles after the previous one finds it not ready, and one from 655,131
+cycles on streams it.
 
 Clearing ``CTRL.run`` stops no symbol. The one being computed finishes,
 including its polar pass, and the sequencer then goes idle
@@ -301,8 +308,12 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
      - ``STATUS``
      - R, W1C
      - 0x1
-     - [0] idle (R); [1] overrun; [2] underrun; [3] frame_err (sticky, write
-       1 to clear); [4] streaming (R); [5] symbol waiting, a full tone half (R);
+     - [0] idle (R), no symbol started and unfinished and no polar pass
+       running, whatever ``CTRL.run`` is; [1] overrun (sticky, write 1 to
+       clear); [2] underrun (sticky, write 1 to clear); [3] frame_err (sticky,
+       write 1 to clear); [4] streaming (R), from two cycles after the strobe
+       that starts a stream until its last sample, or until two cycles after
+       the strobe that cuts it; [5] symbol waiting, a full tone half (R);
        [6] phase_alarm, a phase step over ``PHASE_LIMIT`` (sticky, write 1 to
        clear)
    * - 0x0C
@@ -319,27 +330,33 @@ The port is a four-phase request/acknowledge handshake on ``reg_clk``.
      - ``ITER_COUNT``
      - R
      - 0
-     - [7:0] iterations completed by the last symbol that became ready
+     - [7:0] iterations completed by the last symbol whose polar pass has
+       ended, or that a strobe found ready
    * - 0x18
      - ``ITER_CYCLES``
      - R
      - 0
-     - [15:0] longest iteration since reset or clear_stats, in cycles
+     - [15:0] longest iteration since reset or clear_stats, in cycles, from
+       the iteration's inverse transform command to the end of its forward
+       transform. A symbol's last iteration counts, an iteration cut by a
+       strobe does not, and one that ends after a clear_stats counts whole
    * - 0x1C
      - ``CLIP_PEAK``
      - RW
      - 0xFFFF
-     - [15:0] peak bound on the envelope
+     - [15:0] peak bound on the envelope, from the next sample that the
+       clipper compares, also within a clip pass
    * - 0x20
      - ``CLIP_FLOOR``
      - RW
      - 0
-     - [15:0] floor on the envelope
+     - [15:0] floor on the envelope, from the next sample that the clipper
+       compares, also within a clip pass
    * - 0x24
      - ``PHASE_LIMIT``
      - RW
      - 0x2000
-     - [15:0] mask limit on one phase step
+     - [15:0] mask limit on one phase step, from the next step compared
    * - 0x28
      - ``PHASE_STEPS``
      - R
@@ -530,10 +547,12 @@ These are the differences:
    * - the same symbol ready after its strobe, 81 iterations
      - 681,962 cycles
      - 682,059 cycles
-   * - end of the polar pass trailing the reader (``late`` run, fourth strobe)
+   * - end of the polar pass trailing the reader (``late`` run, fourth strobe,
+       690,301 cycles after the third and three cycles ahead of sample 2157)
      - 29 cycles after the strobe
      - 53 cycles after the strobe
    * - ``frm_ready`` low for the load pass of the symbol waiting behind it
+       (same strobe)
      - 32 to 553 cycles after the strobe
      - 56 to 577 cycles after the strobe
 
