@@ -49,16 +49,19 @@ module cfr_reg_port (
     .clk(reg_clk),
     .rst_in_n(reg_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_n)
+    .rst_out_n(rst_n),
+    .chain_n()
   );
 
   // Core reset state, asserted with the raw pin so that even a pulse shorter than a reg_clk period is seen.
-  // Its fall is asynchronous to reg_clk, so it is data for the synchronizer below only.
+  // Its fall is asynchronous to reg_clk, so it is data for the synchronizer below only. The chain's own
+  // output feeds it in every mode, so that the synchronizer's input stays a reg_clk path in scan test.
   cfr_reset_sync u_core_down (
     .clk(reg_clk),
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_up_async)
+    .rst_out_n(),
+    .chain_n(core_up_async)
   );
 
   // The same state in reg_clk, the only copy that the handshake, the settle counter and the holding

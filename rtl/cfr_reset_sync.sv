@@ -1,9 +1,11 @@
 // Reset synchronizer: asserts at once, releases after two clock edges; test_mode takes the raw pin
+// on rst_out_n, while chain_n is the chain's own output in every mode
 module cfr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic chain_n
 );
 
   logic stage1;
@@ -20,5 +22,6 @@ module cfr_reset_sync (
   end
 
   assign rst_out_n = test_mode ? rst_in_n : stage2;
+  assign chain_n = stage2;
 
 endmodule

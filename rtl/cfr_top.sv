@@ -149,7 +149,8 @@ module cfr_top (
     .clk(core_clk),
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_n)
+    .rst_out_n(rst_n),
+    .chain_n()
   );
 
   // Register port, reg_clk side
