@@ -37,7 +37,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ
 export CORNERS = slow fast
 
 # Floorplan
-# outline.tcl sets DIE_AREA and CORE_AREA from the netlist, so CORE_UTILIZATION stays unset.
+# outline.tcl sets DIE_AREA and CORE_AREA from the netlist, so CORE_UTILIZATION stays unset. Each
+# product keeps the die of its release (width and height in um).
+export CFR_FROZEN_DIE_cfr = 2201.28 1693.44
+export CFR_FROZEN_DIE_cfr2l = 2304.48 1772.82
+export CFR_FROZEN_DIE_cfr1k = 2176.80 1674.54
+export CFR_FROZEN_DIE = $(CFR_FROZEN_DIE_$(CFR_LEVEL))
 export PRE_FLOORPLAN_TCL = $(CFR_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(CFR_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(CFR_FLOW)/make_tracks.tcl

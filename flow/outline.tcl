@@ -68,6 +68,20 @@ set core_h [expr { round(($die_h - 2 * $my) / $::plan_row_y) * $::plan_row_y }]
 set die_h [expr { $core_h + 2 * $my }]
 set core_w [expr { round(($r * $die_h - 2 * $mx) / $::plan_site_x) * $::plan_site_x }]
 set die_w [expr { $core_w + 2 * $mx }]
+
+# A released product keeps the outline of its RTL freeze, which the chip has planned around, so a later
+# fix of its RTL moves the utilization and not the die.
+if { [info exists ::env(CFR_FROZEN_DIE)] && $::env(CFR_FROZEN_DIE) ne "" } {
+  puts [format "  derived die %.2f x %.2f um, kept at the frozen outline" $die_w $die_h]
+  lassign $::env(CFR_FROZEN_DIE) die_w die_h
+  set core_w [expr { $die_w - 2 * $mx }]
+  set core_h [expr { $die_h - 2 * $my }]
+  set rows [expr { $core_h / $::plan_row_y }]
+  set sites [expr { $core_w / $::plan_site_x }]
+  if { abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6 } {
+    utl::error FLW 903 "The frozen outline $::env(CFR_FROZEN_DIE) is not whole rows and sites inside the margins."
+  }
+}
 set free_area [expr { $core_w * $core_h - $keepout_in_core }]
 
 puts "Outline derivation"
