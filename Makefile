@@ -166,8 +166,12 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/$(LEVEL)-early
 
 # Own scripts' tests, each with the bad input it must reject
+# The change list onto release 1.3's spares and the equivalence across it (release 1.4) run at commit
+# 9205684, where make signoff builds releases 1.3, 1.4 and 2.0; their tests run there too.
+ECO_RELEASE_TESTS = tests/test_check_change_list.py tests/test_expect_differ.py
+
 script-tests:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests $(addprefix --ignore=,$(ECO_RELEASE_TESTS))
 
 # Layout flow from placement to GDS
 ROUTE_CORES ?= 8
@@ -213,173 +217,36 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_SCRIPTS)
 .PHONY: eco
 eco: $(STAMPS)/eco.done
 
-# Release 1.3's layout: the base layers of every later release, whose changes are made in metal.
-# It is built from the tree of the commit that released it, so that no later edit of the RTL or
-# the flow reaches it, and its final DEF must match the checksum recorded at that release.
-BASE_COMMIT := f7625c7
-BASE_TREE = $(BUILD)/base
-BASE_RESULTS = $(CURDIR)/$(BASE_TREE)/build/flow/results/ihp-sg13g2/cfr/base
-BASE_DEF = $(BASE_RESULTS)/6_final.def
-
-$(BASE_TREE)/.extracted:
-	@git rev-parse -q --verify "$(BASE_COMMIT)^{commit}" > /dev/null \
-	  || { echo "commit $(BASE_COMMIT) (release 1.3) is not in this clone's history"; exit 1; }
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-	touch $@
-
-.PHONY: base
-base: $(BUILD)/stamps/base.stamp
-
-$(BUILD)/stamps/base.stamp: $(BASE_TREE)/.extracted FORCE
-	$(MAKE) --no-print-directory -C $(BASE_TREE) eco BUILD=build FLOW_VARIANT=base
-	cd $(BASE_RESULTS) && sha256sum --check --strict $(CURDIR)/flow/eco/release_1.3.sha256
-	@scripts/content_stamp.sh $@ $(BASE_DEF)
-
-# Release 2.0's layout (cfr2l), built from the tree of the commit that released it, as release 1.3
-# is, so that no later edit of the shared RTL, constraints or flow reaches it. The checks and views
-# of cfr2l read it with FLOW_WORK set to its flow folder.
-REL20_COMMIT := aac262b
-REL20_TREE = $(BUILD)/rel20
-REL20_WORK = $(CURDIR)/$(REL20_TREE)/build/flow
-REL20_RESULTS = $(REL20_WORK)/results/ihp-sg13g2/cfr2l/base
-
-$(REL20_TREE)/.extracted:
-	@git rev-parse -q --verify "$(REL20_COMMIT)^{commit}" > /dev/null \
-	  || { echo "commit $(REL20_COMMIT) (release 2.0) is not in this clone's history"; exit 1; }
-	rm -rf $(REL20_TREE)
-	mkdir -p $(REL20_TREE)
-	git archive $(REL20_COMMIT) | tar -x -C $(REL20_TREE)
-	touch $@
-
-.PHONY: rel20
-rel20: $(BUILD)/stamps/rel20.stamp
-
-# The stamp moves only when the release's final DEF changes; the hash check follows in signoff-cfr2l.
-$(BUILD)/stamps/rel20.stamp: $(REL20_TREE)/.extracted FORCE
-	$(MAKE) --no-print-directory -C $(REL20_TREE) eco synth LEVEL=cfr2l BUILD=build
-	@mkdir -p $(BUILD)/stamps
-	@scripts/content_stamp.sh $@ $(REL20_RESULTS)/6_final.def
-
-# Metal-only ECO: a change list onto the spares of the base layout, checked, then only the nets it
-# touches routed, the trunk rule checked again, and the GDS written with fixed dates for the ECO's variant
-ECO_CHANGES ?= flow/eco/release_1.4.txt
-ECO_VARIANT ?= rel14
-ECO_RESULTS = $(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/$(ECO_VARIANT)
-ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LAYOUT_TOOL_VARS) \
-  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
-ECO_DONE = $(BUILD)/stamps/spare_eco_$(ECO_VARIANT).done
-ECO_INPUTS = $(ECO_CHANGES) flow/eco/spare_eco.tcl flow/eco/reroute_lib.tcl flow/eco/check.tcl flow/eco/netlist.tcl \
-  scripts/check_change_list.py scripts/spare_list.py scripts/lefdef.py scripts/gds_dates.py flow/config.mk tools/layout.tcl
-
-.PHONY: spare-eco
-spare-eco: $(ECO_DONE)
-
-$(BUILD)/stamps/eco_inputs_$(ECO_VARIANT).stamp: FORCE
-	@scripts/content_stamp.sh $@ $(ECO_INPUTS)
-
-$(ECO_DONE): $(BUILD)/stamps/base.stamp $(BUILD)/stamps/eco_inputs_$(ECO_VARIANT).stamp
-	rm -rf $(ECO_RESULTS) $(foreach dir,logs reports objects,$(BUILD)/flow/$(dir)/ihp-sg13g2/cfr/$(ECO_VARIANT)) $@
-	mkdir -p $(ECO_RESULTS)
-	python3 scripts/spare_list.py write --def $(BASE_DEF) --out $(ECO_RESULTS)/base_spares.tsv --lef $(SPARE_LEFS)
-	python3 scripts/check_change_list.py --changes $(ECO_CHANGES) --def $(BASE_DEF) --spares $(ECO_RESULTS)/base_spares.tsv \
-	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --touched $(ECO_RESULTS)/touched.txt --resolved $(ECO_RESULTS)/changes.txt
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_SOURCE_DEF=$(BASE_DEF) ECO_CHANGES=$(ECO_RESULTS)/changes.txt ECO_TOUCHED=$(ECO_RESULTS)/touched.txt \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_eco.tcl RUN_LOG_NAME_STEM=6_eco_spare > $(BUILD)/flow/spare_eco.log 2>&1 \
-	  || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
-	for step in check netlist; do \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/$$step.tcl RUN_LOG_NAME_STEM=6_eco_$$step >> $(BUILD)/flow/spare_eco.log 2>&1 \
-	    || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }; \
-	done
-	$(ECO_FLOW) do-gds >> $(BUILD)/flow/spare_eco.log 2>&1 || { tail -30 $(BUILD)/flow/spare_eco.log; exit 1; }
-	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds
-	python3 scripts/check_clock_nets.py --def $(ECO_RESULTS)/6_final.def --report $(BUILD)/checks/$(ECO_VARIANT)/clock_nets.txt
-	touch $@
-
-# Equivalence across the change, which must fail on the changed registers alone: the release 1.3
-# layout against the RTL in the tree, and the ECO layout against the release 1.3 RTL
-CROSS_OUT = $(BUILD)/signoff/cfr-cross
-CROSS_REGISTERS = u_reg_file.resp_rdata[4] u_reg_file.resp_rdata[6]
-
-.PHONY: cross-equiv
-cross-equiv: spare-eco
-	signoff run signoff/cfr_base.toml -j $(SIGNOFF_CORES) --only rtl --out $(CROSS_OUT)/base_rtl14 || true
-	cd $(BASE_TREE) && signoff run signoff/cfr.toml -j $(SIGNOFF_CORES) -D layout=$(ECO_RESULTS) --only rtl \
-	  --out $(CURDIR)/$(CROSS_OUT)/eco_rtl13 || true
-	python3 scripts/expect_differ.py --report $(CROSS_OUT)/base_rtl14/report.json --check rtl \
-	  --registers $(CROSS_REGISTERS) --unpaired u_reg_file.phase_alarm
-	python3 scripts/expect_differ.py --report $(CROSS_OUT)/eco_rtl13/report.json --check rtl \
-	  --registers $(CROSS_REGISTERS) --unpaired u_reg_file.phase_alarm
-
-# Whole sign-off of every level from a clean checkout: release 1.4 (cfr), release 2.0 (cfr2l), each
-# from its own base, then cfr1k from the tree. Each level alone: make signoff-LEVEL.
+# Whole sign-off of every level from a clean checkout, each from its own layout in the tree: the
+# layout, the sign-off run, its hashes, the own checks, the trunk ECO's checks and the hand-off views.
+# Every step runs even where another fails, so that one run shows every miss. One level alone:
+# make signoff-LEVEL.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ALL_CORES ?= 12
-RELEASE_FLAGS = FLOW_VARIANT=$(ECO_VARIANT) VIEWS_LAYOUT=$(ECO_DONE)
 
-.PHONY: signoff signoff-cfr signoff-cfr2l signoff-cfr1k
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
 	@status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level LEVEL=$$level || status=1; \
 	done; exit $$status
 
-# Release 1.4: the ECO layout against the base layout it started from, its final DEF and GDS against
-# the release's hashes, then the own checks, the hand-off views, the equivalence runs across the
-# change and the mask comparison. Every one of them runs even where another fails.
-signoff-cfr:
-	$(MAKE) --no-print-directory spare-eco synth LEVEL=cfr
-	signoff run signoff/cfr.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr || true
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(MAKE) --no-print-directory eco synth LEVEL=$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || true
 	@status=0; \
-	$(MAKE) --no-print-directory release-hashes LEVEL=cfr || { status=1; echo "cfr: the layout is not release 1.4's"; }; \
-	$(MAKE) --no-print-directory -k checks check-touched-paths LEVEL=cfr $(RELEASE_FLAGS) \
-	  || { status=1; echo "cfr: an own check failed"; }; \
-	$(MAKE) --no-print-directory views LEVEL=cfr $(RELEASE_FLAGS) SPARE_CHECK_FLAGS=--allow-used \
-	  SPARE_LIST_FLAGS="--changes $(ECO_RESULTS)/changes.txt" || status=1; \
-	$(MAKE) --no-print-directory -k cross-equiv mask-diff LEVEL=cfr \
-	  || { status=1; echo "cfr: the equivalence or mask check across the change failed"; }; \
-	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr/report.json || { status=1; echo "cfr not signed off: see $(BUILD)/signoff/cfr/report.json"; }; \
+	$(MAKE) --no-print-directory release-hashes LEVEL=$* || { status=1; echo "$*: the layout is not its release's"; }; \
+	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=$* \
+	  || { status=1; echo "$*: an own check failed"; }; \
+	$(MAKE) --no-print-directory views LEVEL=$* VIEWS_LAYOUT=$(BUILD)/stamps/$*/eco.done || status=1; \
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/$*/report.json || { status=1; echo "$* not signed off: see $(BUILD)/signoff/$*/report.json"; }; \
 	exit $$status
 
-# Release 2.0, the derivative: its own layout from the tree, then the own checks, the checks of its
-# trunk ECO and the hand-off views. Every one of them runs even where another fails, so that one run
-# shows every miss.
-signoff-cfr2l:
-	$(MAKE) --no-print-directory rel20 synth LEVEL=cfr2l
-	signoff run signoff/cfr2l.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr2l || true
-	@status=0; \
-	$(MAKE) --no-print-directory release-hashes LEVEL=cfr2l || { status=1; echo "cfr2l: the layout is not release 2.0's"; }; \
-	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr2l FLOW_WORK=$(REL20_WORK) \
-	  || { status=1; echo "cfr2l: an own check failed"; }; \
-	$(MAKE) --no-print-directory views LEVEL=cfr2l FLOW_WORK=$(REL20_WORK) VIEWS_LAYOUT=$(BUILD)/stamps/rel20.stamp || status=1; \
-	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr2l/report.json || { status=1; echo "cfr2l not signed off: see $(BUILD)/signoff/cfr2l/report.json"; }; \
-	exit $$status
-
-# Release 3.0, cfr1k: its own layout from the tree, then the own checks, the checks of its trunk ECO and
-# the hand-off views, each run even where another fails
-signoff-cfr1k:
-	$(MAKE) --no-print-directory eco synth LEVEL=cfr1k
-	signoff run signoff/cfr1k.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cfr1k || true
-	@status=0; \
-	$(MAKE) --no-print-directory release-hashes LEVEL=cfr1k || { status=1; echo "cfr1k: the layout is not release 3.0's"; }; \
-	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=cfr1k \
-	  || { status=1; echo "cfr1k: an own check failed"; }; \
-	$(MAKE) --no-print-directory views LEVEL=cfr1k VIEWS_LAYOUT=$(BUILD)/stamps/cfr1k/eco.done || status=1; \
-	grep -q '"verdict": "PASS"' $(BUILD)/signoff/cfr1k/report.json || { status=1; echo "cfr1k not signed off: see $(BUILD)/signoff/cfr1k/report.json"; }; \
-	exit $$status
-
-# The level's final DEF and GDS against the SHA-256 recorded at its release: release 1.4's ECO
-# layout for cfr, release 2.0's layout for cfr2l (built from its release commit) and release 3.0's for
-# cfr1k. Every GDS is written with fixed dates, so the same commit rebuilds every file byte for byte.
-# A later release of a level records its own hashes and does not edit these.
-RELEASE_HASHES_cfr = flow/eco/release_1.4.sha256
-RELEASE_HASHES_cfr2l = flow/eco/release_2.0.sha256
-RELEASE_HASHES_cfr1k = flow/eco/release_3.0.sha256
+# The level's final DEF and GDS against the SHA-256 recorded at its release. Every GDS is written with
+# fixed dates, so the same commit rebuilds every file byte for byte. A later release of a level
+# records its own hashes and does not edit these.
+RELEASE_HASHES_cfr = flow/eco/release_1.5.sha256
+RELEASE_HASHES_cfr2l = flow/eco/release_2.1.sha256
+RELEASE_HASHES_cfr1k = flow/eco/release_3.1.sha256
 RELEASE_HASHES ?= $(RELEASE_HASHES_$(LEVEL))
 
 .PHONY: release-hashes
@@ -387,32 +254,14 @@ release-hashes:
 	@test -n "$(RELEASE_HASHES)" || { echo "no release hashes for level $(LEVEL)"; exit 1; }
 	cd $(LAYOUT_RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_HASHES))
 
-# Masks of the ECO layout against the base: only metal and via layers may differ
 PYTHON_EXE ?= python3
 MASK_DIFF_OUT = $(CHECKS_DIR)/mask_diff
 
-.PHONY: mask-diff
-mask-diff: spare-eco
-	$(PYTHON_EXE) scripts/mask_diff.py --before $(BASE_RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
-	  --top cfr_top --out $(MASK_DIFF_OUT)
+# The level's final layout
+LAYOUT_DONE = $(STAMPS)/eco.done
+LAYOUT_RESULTS = $(FLOW_RESULTS)
 
-# Worst setup and hold path through each net that the change touched, from the sign-off run's
-# netlist and parasitics of the ECO layout
-.PHONY: check-touched-paths
-check-touched-paths:
-	TOUCHED_NETS=$(ECO_RESULTS)/touched.txt TOUCHED_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
-	  TOUCHED_SPEF=$(SIGNOFF_OUT)/parasitics CHECK_OUT=$(CHECKS_DIR)/touched_paths \
-	  sta -no_init -no_splash -exit scripts/touched_paths.tcl
-
-# The level's final layout: release 1.4's ECO layout, or the derivative's own
-LAYOUT_DONE_cfr = $(ECO_DONE)
-LAYOUT_DONE_cfr2l = $(BUILD)/stamps/rel20.stamp
-LAYOUT_DONE = $(or $(LAYOUT_DONE_$(LEVEL)),$(STAMPS)/eco.done)
-LAYOUT_RESULTS_cfr = $(ECO_RESULTS)
-LAYOUT_RESULTS_cfr2l = $(REL20_RESULTS)
-LAYOUT_RESULTS = $(or $(LAYOUT_RESULTS_$(LEVEL)),$(FLOW_RESULTS))
-
-# The derivative's own metal ECO, the trunk stage: masks of the routed layout before and after it, and
+# The trunk ECO: masks of the routed layout before and after it, and
 # the worst paths through every net that it changed
 .PHONY: mask-diff-trunk check-touched-paths-trunk
 mask-diff-trunk:
@@ -471,18 +320,16 @@ picture: $(LAYOUT_DONE)
 	  || { tail -20 $(BUILD)/picture/$(LEVEL).log; exit 1; }
 	convert $(BUILD)/picture/$(LEVEL)_routed.png -colors 32 runs/img/$(LEVEL)_routed.png
 
-# The README's picture: the final layouts of releases 1.4, 2.0 and 3.0 side by side at one scale
+# The README's picture: the final layouts of releases 1.5, 2.1 and 3.1 side by side at one scale
 # (PICTURE_SCALE um a pixel), each labelled, reduced to 32 colours
 PICTURE_SCALE = 4.8
-RELEASE_PICTURES = cfr:$(ECO_RESULTS)/6_final.def:cfr,_release_1.4 \
-  cfr2l:$(REL20_RESULTS)/6_final.def:cfr2l,_release_2.0 \
-  cfr1k:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr1k/base/6_final.def:cfr1k,_release_3.0
+RELEASE_PICTURES = cfr:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/base/6_final.def:cfr,_release_1.5 \
+  cfr2l:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr2l/base/6_final.def:cfr2l,_release_2.1 \
+  cfr1k:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr1k/base/6_final.def:cfr1k,_release_3.1
 
 .PHONY: picture-releases
 picture-releases:
-	$(MAKE) --no-print-directory spare-eco LEVEL=cfr
-	$(MAKE) --no-print-directory rel20
-	$(MAKE) --no-print-directory eco LEVEL=cfr1k
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory eco LEVEL=$(level) && ) true
 	mkdir -p $(BUILD)/picture
 	set -e; panels=; for entry in $(RELEASE_PICTURES); do \
 	  IFS=: read -r name def label <<< "$$entry"; \
@@ -499,18 +346,18 @@ picture-releases:
 
 # Cells and area by kind at synthesis, floorplan, placement and the end
 .PHONY: area
-area: spare-eco
+area: $(LAYOUT_DONE)
 	mkdir -p $(BUILD)/area
-	python3 scripts/area_report.py --netlist $(BASE_TREE)/build/synth/cfr_top.v --floorplan $(BASE_RESULTS)/2_1_floorplan.odb.def \
-	  --placed $(BASE_RESULTS)/3_5_place_dp.odb.def --final $(ECO_RESULTS)/6_final.def --out $(BUILD)/area/area.rst
+	python3 scripts/area_report.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOORPLAN_DEF) \
+	  --placed $(PLACED_DEF) --final $(FINAL_DEF) --out $(BUILD)/area/$(LEVEL).rst
 
 # Power of the last sign-off run by kind, unit and clock gate, with the gates' and SRAMs' duties
 .PHONY: power-report
 power-report:
 	mkdir -p $(BUILD)/power
 	python3 scripts/power_report.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
-	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(ECO_RESULTS)/6_final.v \
-	  $(foreach lib,$(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib)),--liberty $(lib)) --out $(BUILD)/power/power.rst
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
+	  $(foreach lib,$(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib)),--liberty $(lib)) --out $(BUILD)/power/$(LEVEL).rst
 
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks/$(LEVEL)

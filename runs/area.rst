@@ -8,7 +8,7 @@ the cells from synthesis through the floorplan and placement to the final
 layout, says what each kind is there for, and compares the two releases.
 
 ``make area`` writes the tables for the current build with
-``scripts/area_report.py`` (into ``build/area/area.rst``). It reads the
+``scripts/area_report.py`` (into ``build/area/LEVEL.rst``). It reads the
 synthesized netlist, the DEF after the floorplan, after detailed placement and
 at the end, and the cell sizes from the LEF files, so every area here is the
 LEF outline. Each cell gets one kind from its master and its instance name,

@@ -1,4 +1,4 @@
-# Sign-off of cfr1k, the one-lane block with a single polar macro (release 3.0): every check, with the
+# Sign-off of cfr1k, the one-lane block with a single polar macro (release 3.1): every check, with the
 # main DRC deck, on its own layout
 include = "signoff/cfr1k_block.toml"
 name = "cfr1k"

@@ -5,7 +5,7 @@ name = "cfr2l-density"
 
 # The layout's folder; another one, such as a kept copy of a closed layout, by -D layout=PATH
 [vars]
-layout = "build/rel20/build/flow/results/ihp-sg13g2/cfr2l/base"
+layout = "build/flow/results/ihp-sg13g2/cfr2l/base"
 
 [decks]
 extra_rules = false

@@ -4,7 +4,7 @@ name = "cfr2l-extra"
 
 # The layout's folder; another one, such as a kept copy of a closed layout, by -D layout=PATH
 [vars]
-layout = "build/rel20/build/flow/results/ihp-sg13g2/cfr2l/base"
+layout = "build/flow/results/ihp-sg13g2/cfr2l/base"
 
 # The latch-up rules LU.c and LU.c1 run flat over the whole die and took about three hours of a core
 # on the one-lane layouts. Runs on this machine stop at eight hours, so each time-out is 5.5 times

@@ -5,7 +5,7 @@ name = "cfr-density"
 
 # The layout's folder; another one, such as a kept copy of a closed layout, by -D layout=PATH
 [vars]
-layout = "build/flow/results/ihp-sg13g2/cfr/rel14"
+layout = "build/flow/results/ihp-sg13g2/cfr/base"
 
 [decks]
 extra_rules = false

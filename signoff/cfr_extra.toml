@@ -4,7 +4,7 @@ name = "cfr-extra"
 
 # The layout's folder; another one, such as a kept copy of a closed layout, by -D layout=PATH
 [vars]
-layout = "build/flow/results/ihp-sg13g2/cfr/rel14"
+layout = "build/flow/results/ihp-sg13g2/cfr/base"
 
 # The latch-up rules LU.c and LU.c1 run flat over the whole die and had not finished after 180
 # minutes on either layout. Runs on this machine stop at eight hours, so each time-out is 5.5 times
