@@ -88,6 +88,8 @@ module tb;
   bit  check_values = 1'b0;
   int  served_then_cut = 0;
   real last_reg_rise = 0.0;
+  int  edges_since_core_up = 0;
+  int  refusal_count [4];
 
   // Clocks, with a random phase between them
   initial begin
@@ -257,6 +259,11 @@ module tb;
 
   always @(posedge reg_clk) begin
     last_reg_rise = $realtime;
+    edges_since_core_up++;
+  end
+
+  always @(posedge core_rst_n) begin
+    edges_since_core_up = 0;
   end
 
   // Requester
@@ -327,6 +334,39 @@ module tb;
       fail($sformatf("read %h gave %h, expected %h", addr, rdata, want_data));
     end else if (want == ERR && rdata != 32'd0) begin
       fail($sformatf("refused access to %h returned data %h", addr, rdata));
+    end
+  endtask
+
+  // Reads after a core reset end with reg_err until the port's copy of the core state rises, at the fourth or
+  // fifth reg_clk edge after the pin. The first read is sampled at the first or second edge after the pin and
+  // a refused access takes two edges, so two or three reads are refused, each at one of the first five edges.
+  task automatic expect_after_core_reset(input logic [5:0] addr, input logic [31:0] want_data);
+    logic [31:0] rdata;
+    int outcome;
+    int refused;
+    refused = 0;
+    forever begin
+      access(1'b0, addr, 32'd0, rdata, outcome);
+      if (outcome != ERR || refused > 3) begin
+        break;
+      end
+      refused++;
+      if (edges_since_core_up > 5) begin
+        fail($sformatf("read %h refused at edge %0d after the core reset ended", addr, edges_since_core_up));
+      end
+      if (rdata != 32'd0) begin
+        fail($sformatf("refused access to %h returned data %h", addr, rdata));
+      end
+    end
+    if (refused < 2 || refused > 3) begin
+      fail($sformatf("%0d reads of %h refused after a core reset, expected 2 or 3", refused, addr));
+    end else begin
+      refusal_count[refused]++;
+    end
+    if (outcome != OK) begin
+      fail($sformatf("read %h ended %0d after its refusals, expected %0d", addr, outcome, OK));
+    end else if (rdata != want_data) begin
+      fail($sformatf("read %h gave %h, expected %h", addr, rdata, want_data));
     end
   endtask
 
@@ -407,7 +447,7 @@ module tb;
     force u_port.reg_ack = 1'($urandom);
     force u_port.reg_err = 1'($urandom);
     force u_port.reg_rdata = $urandom;
-    force u_port.settle_count = 2'($urandom);
+    force u_port.settle_count = 3'($urandom);
     force u_port.resync = 1'($urandom);
     force u_port.hold_we = 1'($urandom);
     force u_port.hold_addr = 6'($urandom);
@@ -418,11 +458,13 @@ module tb;
     force u_port.u_reset_sync.stage2 = 1'($urandom);
     force u_port.u_core_down.stage1 = 1'($urandom);
     force u_port.u_core_down.stage2 = 1'($urandom);
+    force u_port.u_core_state_sync.stage1 = 1'($urandom);
+    force u_port.u_core_state_sync.q = 1'($urandom);
     force u_req_sync.stage1 = 1'($urandom);
     force u_req_sync.q = 1'($urandom);
     force u_core_reset.stage1 = 1'($urandom);
     force u_core_reset.stage2 = 1'($urandom);
-    force u_file.settle = 2'($urandom);
+    force u_file.settle = 5'($urandom);
     force u_file.armed = 1'($urandom);
     force u_file.execute = 1'($urandom);
     force u_file.read_wait = 3'($urandom);
@@ -450,6 +492,8 @@ module tb;
     release u_port.u_reset_sync.stage2;
     release u_port.u_core_down.stage1;
     release u_port.u_core_down.stage2;
+    release u_port.u_core_state_sync.stage1;
+    release u_port.u_core_state_sync.q;
     release u_req_sync.stage1;
     release u_req_sync.q;
     release u_core_reset.stage1;
@@ -468,13 +512,17 @@ module tb;
     release u_file.table_addr;
   endtask
 
-  // Both domains out of a random state; the first access after a core reset ends still sees it
+  // Both domains out of a random state; accesses right after a core reset are still refused
   task automatic reset_from_random(input bit core_first, input real gap);
     reset_pulse(core_first, !core_first, RESET_NS, 0.0);
     #(gap);
     reset_pulse(!core_first, core_first, RESET_NS, 0.0);
     $asserton;
-    expect_access(1'b0, ADDR_ID, 32'd0, core_first ? OK : ERR, ID_VALUE);
+    if (core_first) begin
+      expect_access(1'b0, ADDR_ID, 32'd0, OK, ID_VALUE);
+    end else begin
+      expect_after_core_reset(ADDR_ID, ID_VALUE);
+    end
     expect_access(1'b0, ADDR_ID, 32'd0, OK, ID_VALUE);
   endtask
 
@@ -560,8 +608,7 @@ module tb;
     reset_pulse(1'b0, 1'b1, RESET_NS, 0.0);
     expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h41);
     reset_pulse(1'b1, 1'b0, RESET_NS, 0.0);
-    expect_access(1'b0, ADDR_STATUS, 32'd0, ERR, 32'd0);
-    expect_access(1'b0, ADDR_STATUS, 32'd0, OK, 32'h01);
+    expect_after_core_reset(ADDR_STATUS, 32'h01);
     expect_access(1'b1, ADDR_TABLE_ADDR, 32'd0, OK, 32'd0);
   endtask
 
@@ -783,8 +830,7 @@ module tb;
 
     // A core reset clears the registers and the class table
     reset_pulse(1'b1, 1'b0, RESET_NS, 0.0);
-    expect_access(1'b0, ADDR_CLIP_PEAK, 32'd0, ERR, 32'd0);
-    expect_access(1'b0, ADDR_CLIP_PEAK, 32'd0, OK, 32'hFFFF);
+    expect_after_core_reset(ADDR_CLIP_PEAK, 32'hFFFF);
     expect_access(1'b1, ADDR_TABLE_ADDR, 32'd767, OK, 32'd0);
     expect_access(1'b0, ADDR_TABLE_DATA, 32'd0, OK, 32'd0);
     expect_access(1'b1, ADDR_TABLE_ADDR, 32'd0, OK, 32'd0);
@@ -792,7 +838,7 @@ module tb;
     check_phase_alarm();
     $display("reg_port_tb: phase alarm done at %0t", $time);
 
-    // While the core is held in reset every access ends with an error at once
+    // While the core is held in reset every access ends with an error
     core_rst_n = 1'b0;
     expect_access(1'b0, ADDR_ID, 32'd0, ERR, 32'd0);
     expect_access(1'b1, ADDR_CLIP_PEAK, 32'd0, ERR, 32'd0);
@@ -863,6 +909,8 @@ module tb;
     expect_access(1'b0, ADDR_TABLE_DATA, 32'd0, OK, entry_value(9));
     $display("reg_port_tb: %0d resets in transfers, outcomes ok %0d, err %0d, cut %0d",
              hits, outcome_count[OK], outcome_count[ERR], outcome_count[CUT]);
+    $display("reg_port_tb: reads after a core reset refused twice %0d times, three times %0d times",
+             refusal_count[2], refusal_count[3]);
     $display("reg_port_tb: %0d table writes reached the table but ended with reg_err or a cut", served_then_cut);
     $display("reg_port_tb: reg_ack %0d reg_clk edges after the edge that samples reg_req (ID read), %0d for a twiddle read",
              latency_read, latency_twiddle);
