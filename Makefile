@@ -62,6 +62,7 @@ UNIT_BENCHES = \
   tests/unit/output/files.f:tb \
   tests/unit/output/files_1k.f:tb \
   tests/unit/control/reg_port.f:tb \
+  tests/unit/control/reg_port_split.f:tb_reg_port_split \
   tests/unit/control/loader.f:tb \
   tests/unit/control/sequencer.f:tb
 
