@@ -41,6 +41,8 @@ CASES = [
     Case("none", 0, 2, 103, FLOOR_RATIO, "no iteration, final inverse transform and polar pass only"),
     Case("saturate", 255, 1, 104, FLOOR_RATIO, "ITERATIONS above ITER_MAX, saturated at the strobe"),
     Case("floor", 3, 2, 105, 0.5, "high floor that raises about a fifth of the samples"),
+    Case("abort_load", 0, 2, 106, FLOOR_RATIO, "symbols around a strobe that abandons a load pass"),
+    Case("abort_stage", 2, 2, 107, FLOOR_RATIO, "symbols around a strobe in the last forward stage"),
 ]
 
 
@@ -116,7 +118,7 @@ def summary(case, points, classes, iterations, peak, floor, level, results):
         check_envelope, check_phase = model.polar(model.ifft(x))
         assert np.array_equal(check_envelope, envelope) and np.array_equal(check_phase, phase)
     after = [envelope for envelope, _ in results]
-    line = (f"{case.name:9s} iterations {iterations:3d}  rms {level:7.1f}  peak {peak:5d}  floor {floor:5d}  "
+    line = (f"{case.name:11s} iterations {iterations:3d}  rms {level:7.1f}  peak {peak:5d}  floor {floor:5d}  "
             f"papr {np.mean([peak_to_average(e) for e in before]):5.2f} dB -> "
             f"{np.mean([peak_to_average(e) for e in after]):5.2f} dB")
     if samples:
