@@ -74,7 +74,8 @@
       "+test=framer +seed=2 +gaps=25",
       "+test=schedule",
       "+test=late",
-      "+test=alarm"
+      "+test=alarm",
+      "+test=abort"
     ]
   },
   "spec": "doc/interface.rst",

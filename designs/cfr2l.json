@@ -74,7 +74,8 @@
       "+test=framer +seed=2 +gaps=25 +cases=tests/cases/cfr2l/",
       "+test=schedule +cases=tests/cases/cfr2l/",
       "+test=late +cases=tests/cases/cfr2l/",
-      "+test=alarm +cases=tests/cases/cfr2l/"
+      "+test=alarm +cases=tests/cases/cfr2l/",
+      "+test=abort +cases=tests/cases/cfr2l/"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,14 +21,16 @@ module cfr_tb;
   localparam logic [31:0] ID_VALUE = 32'h43465231;
 
   // Vector cases
-  localparam int CASE_WORKLOAD = 0;
-  localparam int CASE_SHORT    = 1;
-  localparam int CASE_NONE     = 2;
-  localparam int CASE_SATURATE = 3;
-  localparam int CASE_FLOOR    = 4;
-  localparam int CASES         = 5;
-  localparam int CASE_POINTS   = 3 * 256;
-  localparam int CASE_SAMPLES  = 3 * 2048;
+  localparam int CASE_WORKLOAD    = 0;
+  localparam int CASE_SHORT       = 1;
+  localparam int CASE_NONE        = 2;
+  localparam int CASE_SATURATE    = 3;
+  localparam int CASE_FLOOR       = 4;
+  localparam int CASE_ABORT_LOAD  = 5;
+  localparam int CASE_ABORT_STAGE = 6;
+  localparam int CASES            = 7;
+  localparam int CASE_POINTS      = 3 * 256;
+  localparam int CASE_SAMPLES     = 3 * 2048;
 
   // Stream and schedule
   localparam longint PERIOD  = 691200;
@@ -178,11 +180,13 @@ module cfr_tb;
 
   function automatic string case_name(int case_id);
     case (case_id)
-      CASE_WORKLOAD: return "workload";
-      CASE_SHORT:    return "short";
-      CASE_NONE:     return "none";
-      CASE_SATURATE: return "saturate";
-      default:       return "floor";
+      CASE_WORKLOAD:   return "workload";
+      CASE_SHORT:      return "short";
+      CASE_NONE:       return "none";
+      CASE_SATURATE:   return "saturate";
+      CASE_FLOOR:      return "floor";
+      CASE_ABORT_LOAD: return "abort_load";
+      default:         return "abort_stage";
     endcase
   endfunction
 
@@ -902,6 +906,19 @@ module cfr_tb;
       if (frm_ready !== ready_seen) $display("READY %0d %b", cycle, frm_ready);
       ready_seen = frm_ready;
       if (mod_valid === 1'b1) $display("MOD %0d %04h %04h %b", cycle, mod_env, mod_phase, mod_first);
+    end
+  end
+
+  // frm_ready edges, by the edge that sees them
+  longint ready_falls [$];
+  longint ready_rises [$];
+  logic   ready_level = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_armed && frm_ready !== ready_level) begin
+      if (frm_ready === 1'b1) ready_rises.push_back(cycle);
+      else ready_falls.push_back(cycle);
+      ready_level = frm_ready;
     end
   end
 
@@ -2141,6 +2158,123 @@ module cfr_tb;
     if (cut_samples != 2) fail($sformatf("test: %0d samples due after a strobe, expected 2", cut_samples));
   endtask
 
+  // Strobes that abandon a symbol while its loop reads the tone store: 60 cycles into a load pass, and
+  // in the last forward stage of an iteration. The symbols framed after each abort land in both
+  // halves, and each stream is compared over its first ABORT_POSITIONS positions.
+  localparam int ABORT_POSITIONS = 240;
+  localparam int ABORT_AHEAD     = 60;
+
+  task automatic test_abort();
+    longint fast, slow, cut, at, measured, aim;
+    longint load_fall, load_rise, stage_rise;
+    logic [31:0] value;
+    int windows;
+    fast = 8000;
+    slow = 26000;
+    cut = LEAD + SPACING * ABORT_POSITIONS + 100;
+    bring_up();
+    load_tables();
+    configure(CASE_ABORT_STAGE);
+    reg_write(ADDR_ITERATIONS, case_iterations[CASE_ABORT_LOAD]);
+    reg_write(ADDR_CTRL, 1);
+    frame_sync();
+    frame_symbol(CASE_ABORT_LOAD, 0);
+    frame_symbol(CASE_ABORT_LOAD, 1);
+    wait_waiting(2, 4000);
+
+    // abort_load 0 starts from half 0 and is abandoned 60 cycles later, in its load pass;
+    // abort_load 1 starts from half 1 at the same strobe
+    at = cycle + 100;
+    strobe_at(at);
+    strobe_at(at + 60);
+    wait_until(at + 500);
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1) fail("STATUS.overrun not set by a strobe during a load pass");
+    clear_status();
+
+    // abort_load 1 streams, then abort_load 0 again from the freed half 0
+    at += 60 + fast;
+    strobe_at(at);
+    wait_until(at + 2);
+    frame_symbol(CASE_ABORT_LOAD, 0);
+    at += cut;
+    strobe_at(at);
+    wait_until(at + 500);
+    reg_write(ADDR_ITERATIONS, case_iterations[CASE_ABORT_STAGE]);
+    at += fast;
+    strobe_at(at);
+    wait_until(at + 2);
+    frame_symbol(CASE_ABORT_STAGE, 0);
+
+    // abort_stage 0 runs whole with nothing streaming, and frm_ready shows when its loop owns the
+    // tone store: the load pass, then the last forward stage of each iteration
+    at += cut;
+    strobe_at(at);
+    wait_until(at - 10);
+    ready_falls.delete();
+    ready_rises.delete();
+    measured = at;
+    wait_until(at + slow - 100);
+    windows = case_iterations[CASE_ABORT_STAGE] + 1;
+    if (ready_falls.size() != windows || ready_rises.size() != windows) begin
+      fail($sformatf("test: frm_ready fell %0d and rose %0d times during abort_stage 0, expected %0d",
+                     ready_falls.size(), ready_rises.size(), windows));
+      return;
+    end
+    for (int n = 0; n < windows; n++)
+      note($sformatf("frm_ready low from %0d to %0d cycles after the strobe", ready_falls[n] - measured,
+                     ready_rises[n] - measured));
+    load_fall = ready_falls[0] - measured;
+    load_rise = ready_rises[0] - measured;
+    stage_rise = ready_rises[1] - measured;
+
+    // abort_stage 0 streams, and abort_stage 1 starts from half 0 as it did
+    at += slow;
+    strobe_at(at);
+    wait_until(at + 2);
+    frame_symbol(CASE_ABORT_STAGE, 1);
+    at += cut;
+    strobe_at(at);
+    wait_until(at - 10);
+    ready_falls.delete();
+    ready_rises.delete();
+    wait_until(at + load_rise + 10);
+    if (ready_falls.size() != 1 || ready_rises.size() != 1 || ready_falls[0] - at != load_fall ||
+        ready_rises[0] - at != load_rise)
+      fail("test: the load pass of abort_stage 1 did not come as that of abort_stage 0");
+
+    // The strobe comes ABORT_AHEAD cycles before the end of iteration 1, while the stage reads the
+    // tones. abort_stage 0, framed again behind it, starts from half 1.
+    frame_symbol(CASE_ABORT_STAGE, 0);
+    aim = at + stage_rise - ABORT_AHEAD;
+    strobe_at(aim);
+    wait_until(aim + 500);
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1) fail("STATUS.overrun not set by a strobe in the last forward stage");
+    clear_status();
+
+    // abort_stage 0 streams, then abort_stage 1 again from the freed half 0
+    at = aim + slow;
+    strobe_at(at);
+    wait_until(at + 2);
+    frame_symbol(CASE_ABORT_STAGE, 1);
+    at += cut;
+    strobe_at(at);
+    at += slow;
+    strobe_at(at);
+    wait_until(at + cut - 50);
+
+    expect_streamed(0, CASE_ABORT_LOAD, 1);
+    expect_streamed(1, CASE_ABORT_LOAD, 0);
+    expect_streamed(2, CASE_ABORT_STAGE, 0);
+    expect_streamed(3, CASE_ABORT_STAGE, 0);
+    expect_streamed(4, CASE_ABORT_STAGE, 1);
+    if (streamed.size() != 5) fail($sformatf("%0d streams, expected 5", streamed.size()));
+    if (overruns != 2) fail($sformatf("%0d overruns, expected 2", overruns));
+    if (samples_checked != 5 * (ABORT_POSITIONS + 1))
+      fail($sformatf("test: %0d samples checked, expected %0d", samples_checked, 5 * (ABORT_POSITIONS + 1)));
+  endtask
+
   // Long periods: ITERATIONS saturated, strobes just ahead of a late sample slot while the polar
   // pass finishes, a missing strobe
   task automatic test_late();
@@ -2351,6 +2485,7 @@ module cfr_tb;
       "framer":    test_framer();
       "schedule":  test_schedule();
       "late":      test_late();
+      "abort":     test_abort();
       "alarm":     test_alarm();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
