@@ -17,7 +17,9 @@ from pathlib import Path
 
 
 def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split()) or "default"
+    # Plusargs may hold paths (+cases=tests/cases/cfr2l/), and the name is a file name in --out
+    name = ",".join(word.lstrip("+") for word in plusargs.split()) or "default"
+    return re.sub(r"[/\\]", "_", name)
 
 
 def command(template, top, file_list, plusargs):

@@ -1,7 +1,7 @@
 """The bench runner passes a run that prints BENCH PASS and its required lines, and fails an exit
 code, a missing BENCH PASS, a BENCH FAIL line, a missing required line and a simulator that cannot
-start; the level's file list swaps in the level's RTL and memory models and refuses a base list
-without RTL."""
+start; a run's name is a file name in the log folder, also where its plusargs hold a path; the
+level's file list swaps in the level's RTL and memory models and refuses a base list without RTL."""
 
 import sys
 from pathlib import Path
@@ -10,7 +10,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
 from bench_files import bench_list  # noqa: E402
-from bench_runs import command, judge  # noqa: E402
+from bench_runs import command, judge, run_name  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
 PASSED = "POLAR passes: 5 finished with 2048 writes each, 0 cut\nBENCH PASS\n"
@@ -48,3 +48,13 @@ def test_level_list():
     assert lines[-1] == "tb/extra.sv"
     with pytest.raises(ValueError):
         bench_list([line for line in base if not line.startswith("rtl/")], design)
+
+
+def test_run_name_is_a_file_name(tmp_path):
+    assert run_name("+test=late +ready_trace") == "test=late,ready_trace"
+    assert run_name("") == "default"
+    name = run_name("+test=resets +seed=3 +cases=tests/cases/cfr2l/")
+    assert name == "test=resets,seed=3,cases=tests_cases_cfr2l_"
+    log = tmp_path / f"{name}.log"
+    log.write_text("BENCH PASS\n")
+    assert log.parent == tmp_path
