@@ -105,6 +105,8 @@ module cfr_tb;
   int     reg_reset_count = 0;
   realtime core_reset_time = 0.0;
   realtime core_release_time = 0.0;
+  realtime reg_reset_time = -1.0e6;
+  realtime reg_release_time = -1.0e6;
 
   cfr_tb_protocol protocol (
     .core_clk   (core_clk),
@@ -450,8 +452,34 @@ module cfr_tb;
   // Register-port reset bookkeeping
   always @(negedge reg_rst_n) begin
     reg_reset_count++;
+    reg_reset_time = $realtime;
     model_port_lock = 1'b1;
   end
+
+  always @(posedge reg_rst_n) reg_release_time = $realtime;
+
+  // The port's copy of the core's reset state, as the handshake sees it at a reg_clk edge: 2 low for
+  // certain, 1 possibly low, 0 up. The copy falls at the second or third edge after the pin falls and
+  // rises at the fourth or fifth after the pin rises, and the handshake acts on it one edge later and
+  // at the edge where it rises. An edge in the same time step as the pin is counted either way.
+  // While the port's own reset holds it, and for two edges after that reset releases, the copy shows
+  // the core up, so no refusal is certain there.
+  localparam real EDGE_SLACK = 0.01;
+
+  function automatic realtime pin_rise_or_now(realtime fall, realtime rise);
+    return (rise >= fall) ? rise : $realtime;
+  endfunction
+
+  function automatic int core_copy_low(realtime edge_time);
+    realtime since_fall, since_rise, since_port_rise;
+    since_fall = edge_time - core_reset_time;
+    since_rise = edge_time - pin_rise_or_now(core_reset_time, core_release_time);
+    since_port_rise = edge_time - pin_rise_or_now(reg_reset_time, reg_release_time);
+    if (since_fall < 2.0 * REG_PERIOD - EDGE_SLACK || since_rise > 5.0 * REG_PERIOD + EDGE_SLACK) return 0;
+    if (since_fall > 3.0 * REG_PERIOD + EDGE_SLACK && since_rise < 4.0 * REG_PERIOD - EDGE_SLACK &&
+        (edge_time < reg_reset_time || since_port_rise > 5.0 * REG_PERIOD + EDGE_SLACK)) return 2;
+    return 1;
+  endfunction
 
   always @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) reg_settle <= 0;
@@ -1021,6 +1049,37 @@ module cfr_tb;
   // Register port requester
   // ---------------------------------------------------------------------
 
+  // Settling after a reset
+  // The port forwards from eight cycles after its copy of the core reset rises, at the fourth edge
+  // after the pin at the earliest, and after its own synchronizer releases, at the second edge after
+  // reg_rst_n. A forwarded request is answered no sooner than the quickest answer seen in a settled
+  // port, less one edge for the phase of core_clk. A register-port reset that overlaps a core reset
+  // can hide the copy's fall, so only the port's own bound is used then.
+  realtime shortest_answer = 1.0e6;
+  realtime settle_margin = 1.0e6;
+  int      refusals_in_doubt = 0;
+
+  function automatic void check_settled(int address, realtime first_edge, realtime answer_edge);
+    realtime core_rise, port_rise, forward, earliest;
+    core_rise = pin_rise_or_now(core_reset_time, core_release_time);
+    port_rise = pin_rise_or_now(reg_reset_time, reg_release_time);
+    forward = port_rise + 9.0 * REG_PERIOD;
+    if (reg_reset_time > core_rise + 5.0 * REG_PERIOD || port_rise + 5.0 * REG_PERIOD < core_reset_time) begin
+      if (answer_edge > core_reset_time + 3.0 * REG_PERIOD + EDGE_SLACK && core_rise + 11.0 * REG_PERIOD > forward)
+        forward = core_rise + 11.0 * REG_PERIOD;
+    end
+    if (first_edge > forward + 40.0 * REG_PERIOD) begin
+      if (answer_edge - first_edge < shortest_answer) shortest_answer = answer_edge - first_edge;
+      return;
+    end
+    if (shortest_answer > 1.0e5) return;
+    earliest = forward + shortest_answer - REG_PERIOD;
+    if (answer_edge - earliest < settle_margin) settle_margin = answer_edge - earliest;
+    if (answer_edge < earliest - EDGE_SLACK)
+      fail($sformatf("access to %02h answered %0.1f ns after the reset ended, before the port could settle",
+                     address, answer_edge - (forward - 9.0 * REG_PERIOD)));
+  endfunction
+
   event    request_raised;
   int      transfers = 0;
   int      release_delay = 0;
@@ -1035,7 +1094,8 @@ module cfr_tb;
     longint      steps_low, steps_high;
     int          core_resets;
     bit          core_low_at_request, pending_config;
-    realtime     started_at, seen_at;
+    realtime     started_at, seen_at, first_edge, answer_edge;
+    int          copy_low;
     int          guard;
 
     read_data = '0;
@@ -1117,11 +1177,21 @@ module cfr_tb;
     if (seen_at - started_at > longest_transfer) longest_transfer = seen_at - started_at;
     if (pending_config) config_pending--;
 
-    // A core reset that met the request before the port answered must refuse it
-    if (core_low_at_request || (core_reset_count != core_resets && core_reset_time < seen_at - 2.5 * REG_PERIOD)) begin
-      if (!error) fail($sformatf("access to %02h cut by a core reset ended without reg_err", address));
+    // Edges at which the port held the request, from the first that sampled it to the answer
+    first_edge = started_at + REG_PERIOD / 2.0;
+    answer_edge = seen_at - REG_PERIOD / 2.0;
+    copy_low = 0;
+    for (realtime held = first_edge; held < answer_edge + REG_PERIOD / 2.0; held += REG_PERIOD)
+      if (core_copy_low(held) > copy_low) copy_low = core_copy_low(held);
+
+    // A request raised in a core reset, or held while the port's copy of it is low, must be refused
+    if (core_low_at_request || copy_low == 2) begin
+      if (!error) fail($sformatf("access to %02h met a core reset and ended without reg_err", address));
       return;
     end
+
+    // A request waits until the port has settled after either reset
+    if (!error) check_settled(address, first_edge, answer_edge);
 
     // A core reset just after the answer: either outcome, but the answer must be right
     if (core_reset_count != core_resets) begin
@@ -1131,8 +1201,11 @@ module cfr_tb;
       return;
     end
 
-    // Just after a core reset the port may still refuse
-    if (error && started_at < core_release_time + RESET_NS) return;
+    // The port's copy of a core reset may still be low
+    if (error && copy_low == 1) begin
+      refusals_in_doubt++;
+      return;
+    end
 
     if (error_request == error_ack && error_request != 2 && error != error_request[0])
       fail($sformatf("%s of %02h ended %s, expected %s", write ? "write" : "read", address,
@@ -1227,6 +1300,27 @@ module cfr_tb;
     bit error, cut;
     reg_transfer(write, address, data, read_data, error, cut);
     if (!error) fail($sformatf("%s of %02h accepted, expected reg_err", write ? "write" : "read", address));
+  endtask
+
+  // Repeated while the port's copy of a core reset refuses it. perform_transfer judges each refusal
+  // against that copy, and the copy is low for at most five edges after the pin, so four tries do.
+  int after_reset_refusals [4];
+
+  task automatic reg_after_reset(bit write, int address, logic [31:0] data, output logic [31:0] read_data);
+    bit error, cut;
+    int refused;
+    for (refused = 0; refused < 4; refused++) begin
+      reg_transfer(write, address, data, read_data, error, cut);
+      if (!error && !cut) break;
+    end
+    if (refused == 4) fail($sformatf("%s of %02h refused four times after a core reset", write ? "write" : "read", address));
+    else after_reset_refusals[refused]++;
+  endtask
+
+  task automatic reg_expect_after_reset(int address, logic [31:0] value);
+    logic [31:0] data;
+    reg_after_reset(1'b0, address, '0, data);
+    if (data !== value) fail($sformatf("register %02h reads %08h, expected %08h", address, data, value));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1845,12 +1939,16 @@ module cfr_tb;
       transfer_with_reset(1'b1, ADDR_TABLE_DATA, 32'h0BAD_2000 | n, n * step, HIT_CORE, read_data, error, cut);
       if (cut) fail("a core reset dropped the request");
 
-      // Access in the first cycle after the reset ends
+      // From the first cycle after the reset ends: the write meets the port's copy of the reset, the
+      // read is repeated until the settled port serves it, and a table write then lands exactly once
       reg_transfer(1'b1, ADDR_CLIP_FLOOR, 32'h0123 + n, read_data, error, cut);
-      reg_expect(ADDR_CLIP_FLOOR, error ? 0 : 32'h0123 + n);
-      reg_expect(ADDR_TABLE_ADDR, 0);
+      reg_expect_after_reset(ADDR_CLIP_FLOOR, error ? 0 : 32'h0123 + n);
+      reg_write(ADDR_TABLE_DATA, 32'h0BAD_3000 | n);
+      reg_expect(ADDR_TABLE_ADDR, 1);
       reg_expect(ADDR_ITERATIONS, 64);
       reg_expect(ADDR_CTRL, 0);
+      reg_write(ADDR_TABLE_ADDR, 0);
+      reg_expect(ADDR_TABLE_DATA, 32'h0BAD_3000 | n);
     end
 
     // Core reset just after a read is answered: an answer without reg_err holds the value before the reset
@@ -1858,7 +1956,18 @@ module cfr_tb;
       reg_write(ADDR_CLIP_FLOOR, 32'h0A50 + n);
       transfer_with_reset(1'b0, ADDR_CLIP_FLOOR, '0, n * step, HIT_CORE, read_data, error, cut);
       reg_transfer(1'b0, ADDR_CLIP_FLOOR, '0, read_data, error, cut);
-      reg_expect(ADDR_CLIP_FLOOR, 0);
+      reg_expect_after_reset(ADDR_CLIP_FLOOR, 0);
+    end
+
+    // A read raised at each reg_clk edge from the end of a core reset until the port serves again,
+    // with the reset ending just after either edge of reg_clk
+    for (int delay = 0; delay < 20; delay++) begin
+      reg_write(ADDR_CLIP_FLOOR, 32'h0C00 + delay);
+      @(negedge reg_clk);
+      #((delay % 2) ? 13.0 : 3.0);
+      pulse_core_reset(RESET_NS);
+      repeat (delay / 2) @(negedge reg_clk);
+      reg_expect_after_reset(ADDR_CLIP_FLOOR, 0);
     end
 
     // Both resets, together and in either order
@@ -1869,7 +1978,7 @@ module cfr_tb;
         reg_write(ADDR_TABLE_DATA, 32'h0BAD_0000 | n);
         transfer_with_reset(1'b1, ADDR_TABLE_DATA, 32'h0BAD_1000 | n, n * step, kind, read_data, error, cut);
         reg_refused(1'b1, ADDR_TABLE_DATA, 32'h0BAD_FFFF);
-        reg_expect(ADDR_TABLE_ADDR, 0);
+        reg_expect_after_reset(ADDR_TABLE_ADDR, 0);
         reg_expect(ADDR_CLIP_PEAK, 32'hFFFF);
       end
     end
@@ -1901,6 +2010,11 @@ module cfr_tb;
     pulse_core_reset(RESET_NS);
     if (reset_checks != checks + 1) fail("test: the core reset after a sample was not judged");
     note($sformatf("%0d core resets judged 0.5 ns after they fell", reset_checks));
+    note($sformatf("after resets: %0d refusals in doubt, accesses refused 0 to 3 times %0d %0d %0d %0d",
+                   refusals_in_doubt, after_reset_refusals[0], after_reset_refusals[1], after_reset_refusals[2],
+                   after_reset_refusals[3]));
+    note($sformatf("answers in a settled port from %0.1f ns, answers after a reset %0.1f ns or more past the bound",
+                   shortest_answer, settle_margin));
   endtask
 
   // Framer stream: drops after reset, short and long frames, gaps and stalls, a core reset mid-burst
