@@ -854,16 +854,22 @@ tree builder balances each clock gate that synthesis adds, and each leaf of
 free registers, as if it were one register, and left a dozen such branches
 about 0.15 ns early.
 
-Routing. The polar pair is flush with the core's east edge, so every wire
-between the modulator channel and the logic below the pair passes its west
-end, through the 15 um column between the macro and the rows. That column is
-full on the two-lane die, and the layers that bind there are Metal4 and
-Metal5, which are a fifth used over the block. Global routing on ``cfr2l``
-therefore holds back 0.05 of their capacity (0.15 on the one-lane block),
-routes every net again from the start once repair and tie sharing are done,
-with rounds against congestion alone, and gives two free sites on each side
-to any cell at a gcell still over capacity. Detailed routing starts only with
-no gcell edge over the derated capacity; the flow stops otherwise.
+Routing. The polar pair stands one gcell (7.2 um) in from the core's east
+edge. Wires between the modulator channel and the logic below the pair pass
+either its west end, through the 15 um column between the macro and the rows,
+or its east side, where the die's 10 um margin alone gave 28 wires of the
+register port's corner 24 tracks. The west column is full on the two-lane
+die, and the layers that bind there are Metal4 and Metal5, which are a fifth
+used over the block. Global routing on ``cfr2l`` therefore holds back 0.05 of
+their capacity (0.15 on the one-lane blocks). During global placement the 34
+modulator output registers keep to a box by their pins, so that the logic
+behind them follows into the channel. Global routing routes every net again
+from the start once repair and tie sharing are done, with rounds against
+congestion alone, and gives two free sites on each side to any cell at a gcell
+still over capacity, or to the cells around it where it holds none (a macro's
+halo). From the third round the cells around such a gcell get four sites.
+Detailed routing starts only with no gcell edge over the derated capacity; the
+flow stops otherwise.
 
 Scan. The eight ``core_clk`` chains are balanced within one flop, at about
 930 flops each with two lanes (884 or 885 on the layout, 7,074 flops in all). The ``reg_clk``

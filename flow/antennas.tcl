@@ -47,23 +47,36 @@ proc congested_edges { args } {
 
 set report $::env(REPORTS_DIR)/congestion_final.rpt
 set block [ord::get_db_block]
-foreach round {1 2 3 4} {
+foreach round {1 2 3 4 5 6} {
   set edges [congested_edges -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $report]
   puts "Full global route, round $round: $edges gcell edges over capacity"
-  if { $edges == 0 || $round == 4 } {
+  if { $edges == 0 || $round == 6 } {
     break
   }
+  # A gcell in a macro's halo holds no cell, so there the cells of the gcells around it get the room.
+  # From the third round on, in a dense cluster (cfr's twiddle multiplexers east of the framer
+  # channel) two sites moved the overflow to the next gcell and back, so the cells around a gcell
+  # still over capacity get four sites on each side.
   set padded {}
+  set reaches [expr { $round < 3 ? {3.6 10.8} : {10.8} }]
+  set sites [expr { $round < 3 ? 2 : 4 }]
   foreach box [congestion_boxes $report] {
     lassign $box x0 y0 x1 y1
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if { [$inst isFixed] || [$master isBlock] || [$master getType] != "CORE" } {
-        continue
+    foreach reach $reaches {
+      set found 0
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if { [$inst isFixed] || [$master isBlock] || [$master getType] != "CORE" } {
+          continue
+        }
+        lassign [plan_inst_center $inst] x y
+        if { $x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach } {
+          lappend padded [$inst getName]
+          incr found
+        }
       }
-      lassign [plan_inst_center $inst] x y
-      if { $x >= $x0 - 3.6 && $x <= $x1 + 3.6 && $y >= $y0 - 3.6 && $y <= $y1 + 3.6 } {
-        lappend padded [$inst getName]
+      if { $found > 0 } {
+        break
       }
     }
   }
@@ -71,7 +84,7 @@ foreach round {1 2 3 4} {
   if { $padded == {} } {
     break
   }
-  set_placement_padding -instances [get_cells $padded] -left 2 -right 2
+  set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
   detailed_placement
 }
 

@@ -1,20 +1,20 @@
-# After global placement: scan chains, and the lane regions released
+# After global placement: scan chains, and the lane and output regions released
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # The lanes' regions have placed their logic. The placer keeps every cell that is no member out of a
 # region, so a repair buffer on a net across the lanes could only stand outside them: on cfr2l one
 # inverter drove 632 um across both lanes, at 0.93 ns of slew. Repair and legalization may use the
-# lanes' rows from here on.
+# lanes' rows from here on. The modulator output registers' box is released with them.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-  if { [string match u_clipper_lane* [$group getName]] } {
+  if { [string match u_clipper_lane* [$group getName]] || [$group getName] eq "u_output_pins" } {
     set name [$group getName]
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     if { $region != "NULL" } {
       odb::dbRegion_destroy $region
     }
-    puts "Lane region $name released after global placement"
+    puts "Region $name released after global placement"
   }
 }

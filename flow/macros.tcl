@@ -70,12 +70,35 @@ place_fixed u_twiddle2 $cx0 [snap_up_y [expr { $mid + $half_channel }]] R0
 # The single 1024x64 of cfr1k stands where the pair's lower macro stood, pins facing north at the
 # channel's south side, so the channel above it keeps the capture registers, the output stage and
 # the modulator pins, and the room of the upper macro takes logic.
+# The pair stands one gcell (7.2 um) in from the core's east edge. The channel's logic reaches the
+# register port's corner past the lower macro's east side, and the die's 10 um margin alone gave 28
+# such wires 24 tracks.
 set polar [plan_polar_macros]
 lassign [plan_master_size [plan_macro [lindex $polar 0]]] w h
-set east_x [expr { $cx0 + floor(($cx1 - $w - $cx0) / $::plan_site_x) * $::plan_site_x }]
+set east_gap [expr { [llength $polar] == 2 ? 7.2 : 0.0 }]
+set east_x [expr { $cx0 + floor(($cx1 - $east_gap - $w - $cx0) / $::plan_site_x) * $::plan_site_x }]
 place_fixed [lindex $polar 0] $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
 if { [llength $polar] == 2 } {
   place_fixed u_polar1 $east_x [snap_up_y [expr { $mid + $half_channel }]] R0
+}
+
+# Modulator output registers
+# The phase-step logic pulled some of them below the lower polar macro, and their 34 nets then ran up
+# the strip between that macro and the east edge to the pins in the channel, 2 tracks over capacity
+# on 28 gcells. During global placement they keep to a box by their pins, and the logic behind them
+# follows; the box is released afterwards (global_placed.tcl). A box over the whole channel kept every
+# other cell out of it.
+if { [llength $polar] == 2 } {
+  set box [list [expr { $cx1 - 60.0 }] [expr { $mid - 50.0 }] $cx1 [expr { $mid + 50.0 }]]
+  set region [odb::dbRegion_create $block u_output_pins]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { plan_dbu $value }]
+  set group [odb::dbGroup_create $region u_output_pins]
+  set members [plan_insts_matching "u_output.mod_*"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "  region u_output    %8.2f %8.2f %8.2f %8.2f, %d cells" {*}$box [llength $members]]
 }
 
 # Pin-edge bands
