@@ -27,10 +27,11 @@ Findings of the first review
        register-port reset alone can write a cleared word and advance the
        address.
      - serious
-     - The core's reset state reaches ``reg_clk`` through a synchronizer that
-       asserts at once, and a cut transfer ends with ``reg_err``. The core
-       serves only a request that rose after its reset ended. Holding and
-       response registers take no reset.
+     - The core's reset state is caught by a chain that asserts at once and
+       reaches the port's registers through a two-stage synchronizer on
+       ``reg_clk`` (row X1). A cut transfer ends with ``reg_err``. The core
+       serves only a request that it saw low 16 cycles after its reset ended.
+       Holding and response registers take no reset.
      - ``resets``: each reset alone during a stream of auto-incrementing
        table writes, asserted in each cycle of the handshake, at 80 ns and
        together, from a random start; every entry read back once, every
@@ -447,3 +448,53 @@ lane's latency, the strobe timing and the other two products.
      - Timing of the polar read paths at the slow corner: +0.20 ns worst
        placed slack, and +7.78 ns on the two-cycle read after routing
        (``runs/cfr1k.rst``, Run 2).
+
+Findings in the RTL
+-------------------
+
+These faults were found by reading the RTL against the interface after
+releases 1.4, 2.0 and 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The register port used the core's reset state, whose fall comes at any
+       point of a ``reg_clk`` cycle, as data in the handshake, the settle
+       counter and the holding registers' enable. With ``core_rst_n`` falling
+       just before an edge, ``reg_ack`` could take the refusal while
+       ``reg_err`` stayed 0 (a write reported done that never reached the
+       core), part of ``reg_rdata`` could be cleared under ``reg_err`` 0, and
+       ``reg_ack`` could rise with ``req_level`` and again with no request.
+     - serious
+     - The state passes a two-stage synchronizer first, and only that copy is
+       read. Its lag of two or three edges let a request forwarded in it be
+       served by a core back from a reset shorter than the minimum, so the
+       core now arms 16 cycles after its reset and the port forwards eight
+       cycles after either reset.
+     - The unit bench ``reg_port_split``: three copies of the port, the
+       checked one taking each state register from either side of the edge;
+       on the old RTL it fails both properties. The unit bench ``reg_port``
+       with resets far below the minimum.
+
+   * - X2
+     - A strobe that abandons a symbol while its loop reads the tone store (in
+       the load pass, or in the last forward stage of an iteration) frees the
+       half at the edge that registers ``cmd_abort``, while a read registered
+       at the same edge goes out one cycle later to the freed half. The read
+       does no harm, because the loop still owns the port and the flushed
+       pipeline drops its data, but the loader's assertion that a tone read
+       goes to a half in use fired on that legal input.
+     - minor
+     - The assertion holds in the abort cycle. No other assertion fired on
+       the same runs.
+     - The ``abort`` run: a strobe 60 cycles into a load pass and one 60
+       cycles before the end of a last forward stage, each followed by
+       symbols on the same halves compared sample by sample. On the old RTL
+       it fails at the loader's assertion on every product.
