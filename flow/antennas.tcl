@@ -54,12 +54,16 @@ foreach round {1 2 3 4 5 6} {
     break
   }
   # A gcell in a macro's halo holds no cell, so there the cells of the gcells around it get the room.
-  # From the third round on, in a dense cluster (cfr's twiddle multiplexers east of the framer
-  # channel) two sites moved the overflow to the next gcell and back, so the cells around a gcell
-  # still over capacity get four sites on each side.
+  # From the third round on, padding only crowded the gcells around such a corner (cfr2l went from 1
+  # edge to 3 and back), so the route is drawn again with its net order scrambled by a fixed seed.
+  if { $round >= 3 } {
+    set_global_routing_random -seed $round
+    puts "Round [expr { $round + 1 }] routes with seed $round"
+    continue
+  }
   set padded {}
-  set reaches [expr { $round < 3 ? {3.6 10.8} : {10.8} }]
-  set sites [expr { $round < 3 ? 2 : 4 }]
+  set reaches {3.6 10.8}
+  set sites 2
   foreach box [congestion_boxes $report] {
     lassign $box x0 y0 x1 y1
     foreach reach $reaches {

@@ -91,6 +91,27 @@ ifeq ($(CFR_LEVEL),cfr2l)
 export CFR_UPPER_RESERVE ?= 0.05
 endif
 
+# On the pair's dies, wires between the modulator channel and the register port's corner met too few
+# tracks in the die's margin east of the polar pair (28 for 24 on cfr), so the pair stands one gcell
+# in from the core's edge, and the modulator output registers keep to a box by their pins during
+# global placement (macros.tcl). cfr's upper layers keep the same reserve as cfr2l's.
+ifneq ($(filter cfr cfr2l,$(CFR_LEVEL)),)
+export CFR_POLAR_EAST_GAP ?= 7.2
+export CFR_OUTPUT_BOX ?= 1
+endif
+ifeq ($(CFR_LEVEL),cfr)
+export CFR_UPPER_RESERVE ?= 0.05
+endif
+
+# With the register port's new synchronizer and counters, global routing of cfr and cfr2l ended a few
+# edges over along the west side of the port's corner and at the south-west corner of u_polar0,
+# where the corner's wires leave it, and padding could not spread the cells there into the corner,
+# which the placer keeps for the port's own cells. The corner is released after global placement,
+# so that padding and repair may use its free rows.
+ifneq ($(filter cfr cfr2l,$(CFR_LEVEL)),)
+export CFR_RELEASE_PORT_CORNER ?= 1
+endif
+
 # On cfr1k the wires between the logic below the polar macro and the rest of the block pass its west
 # end, and the first global route ended one track over at its south-west corner, in the halo where
 # no cell stands. The reserve on Metal4 and Metal5 is cut as on cfr2l (macros.tcl also keeps general
@@ -103,6 +124,11 @@ endif
 # Pin constraints are not kept in the database, so they are set just before the pins are placed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFR_FLOW)/scan_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(CFR_FLOW)/pins.tcl
+# A released product keeps its release's ports, which the chip has routed to: the list in flow/pins
+# places them at the floorplan, and pins.tcl then does not run.
+ifneq ($(wildcard $(CFR_FLOW)/pins/$(CFR_LEVEL).tcl),)
+export FOOTPRINT_TCL = $(CFR_FLOW)/pins/$(CFR_LEVEL).tcl
+endif
 export POST_GLOBAL_PLACE_TCL = $(CFR_FLOW)/global_placed.tcl
 # Spare cells go in after placement repair, and ties.tcl then shares the tie cells by place, since
 # placement repair leaves many with a single pin.
@@ -117,9 +143,10 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # Every port gets a buffer, so the port budgets see one known driver and load.
 export DONT_BUFFER_PORTS = 0
-# Repair aims 10% under the slew limit: sign-off's extraction read 0.818 ns on a register's long
-# output net that the flow's estimate had just under the limit of 0.8 ns.
-export SLEW_MARGIN = 10
+# Repair aims 20% under the slew limit. Sign-off extracts the slow corner at 1.12 times the nominal
+# wire values that the flow's estimates use, and a buf_1 that repair had set to drive 661 um read
+# 0.93 ns there against the limit of 0.8 ns (cfr1k, at 10%).
+export SLEW_MARGIN = 20
 
 # Clock tree
 # CTS_ARGS replaces the flow's separate tree settings, so Liberty's fanout limit of 8 is repeated here

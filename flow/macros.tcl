@@ -70,12 +70,10 @@ place_fixed u_twiddle2 $cx0 [snap_up_y [expr { $mid + $half_channel }]] R0
 # The single 1024x64 of cfr1k stands where the pair's lower macro stood, pins facing north at the
 # channel's south side, so the channel above it keeps the capture registers, the output stage and
 # the modulator pins, and the room of the upper macro takes logic.
-# The pair stands one gcell (7.2 um) in from the core's east edge. The channel's logic reaches the
-# register port's corner past the lower macro's east side, and the die's 10 um margin alone gave 28
-# such wires 24 tracks.
+# CFR_POLAR_EAST_GAP moves the pair in from the core's east edge (config.mk).
 set polar [plan_polar_macros]
 lassign [plan_master_size [plan_macro [lindex $polar 0]]] w h
-set east_gap [expr { [llength $polar] == 2 ? 7.2 : 0.0 }]
+set east_gap [expr { [info exists ::env(CFR_POLAR_EAST_GAP)] ? $::env(CFR_POLAR_EAST_GAP) : 0.0 }]
 set east_x [expr { $cx0 + floor(($cx1 - $east_gap - $w - $cx0) / $::plan_site_x) * $::plan_site_x }]
 place_fixed [lindex $polar 0] $east_x [snap_down_y [expr { $mid - $half_channel - $h }]] MX
 if { [llength $polar] == 2 } {
@@ -83,12 +81,12 @@ if { [llength $polar] == 2 } {
 }
 
 # Modulator output registers
-# The phase-step logic pulled some of them below the lower polar macro, and their 34 nets then ran up
-# the strip between that macro and the east edge to the pins in the channel, 2 tracks over capacity
-# on 28 gcells. During global placement they keep to a box by their pins, and the logic behind them
-# follows; the box is released afterwards (global_placed.tcl). A box over the whole channel kept every
-# other cell out of it.
-if { [llength $polar] == 2 } {
+# On cfr the phase-step logic pulled some of them below the lower polar macro, and their nets then ran
+# up the strip between that macro and the east edge to the pins in the channel. With CFR_OUTPUT_BOX
+# they keep to a box by their pins during global placement, and the logic behind them follows; the
+# box is released afterwards (global_placed.tcl). A box over the whole channel kept every other cell
+# out of it.
+if { [llength $polar] == 2 && [info exists ::env(CFR_OUTPUT_BOX)] && $::env(CFR_OUTPUT_BOX) } {
   set box [list [expr { $cx1 - 60.0 }] [expr { $mid - 50.0 }] $cx1 [expr { $mid + 50.0 }]]
   set region [odb::dbRegion_create $block u_output_pins]
   $region setRegionType INCLUSIVE
@@ -163,7 +161,8 @@ puts [format "  region u_reg_port  %8.2f %8.2f %8.2f %8.2f, %d cells, %.0f um2" 
 # cfr1k's first layouts global routing ended a track over at that corner, in the halo where no cell
 # stands. A soft blockage keeps general logic out of the band between the south row's pin band and
 # the macro. The room east of the south row stays open: blocked too, it pushed the register port's
-# input logic away and left the placed design 0.87 ns short on a test_mode path into the port.
+# input logic away and left the placed design 0.87 ns short on a test_mode path into the port. On the
+# pair's dies the same band pushed so much logic away that global routing ended over 100 edges over.
 if { [llength $polar] == 1 } {
   lassign [plan_box_um [[plan_macro u_polar] getBBox]] px0 py0 px1 py1
   set south_band_y [expr { $south_pin_y + $::plan_pin_band }]
