@@ -36,7 +36,7 @@ ci:
 # Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
 # after real edits and not after a checkout that only touched dates.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk tools/layout.tcl
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) $(wildcard flow/pins/*.tcl) flow/config.mk tools/layout.tcl
 
 $(STAMPS)/synth.stamp: FORCE
 	@scripts/content_stamp.sh $@ $(RTL_FILES) $(DESIGN_FILE) constraints/cfr.sdc tools/synth.tcl
@@ -363,8 +363,8 @@ power-report:
 # Own checks beside sign-off, on the final layout
 CHECKS_DIR ?= $(BUILD)/checks/$(LEVEL)
 
-.PHONY: checks check-clock-nets check-clock-slew check-clock-spread check-derate check-reset-x check-scan-shift
-checks: check-clock-nets check-clock-slew check-clock-spread check-derate check-reset-x check-scan-shift
+.PHONY: checks check-clock-nets check-clock-slew check-clock-spread check-derate check-reset-x check-scan-shift check-pins
+checks: check-clock-nets check-clock-slew check-clock-spread check-derate check-reset-x check-scan-shift check-pins
 
 check-clock-nets:
 	python3 scripts/check_clock_nets.py --def $(FINAL_DEF) --report $(CHECKS_DIR)/clock_nets.txt
@@ -387,6 +387,37 @@ check-reset-x:
 
 check-scan-shift:
 	SIMULATE="$(SIMULATE)" python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_shift
+
+# Ports of the final layout against the level's list of release ports
+PINS_LIST = flow/pins/$(LEVEL).tcl
+
+# cfr and cfr2l keep no list: on their new netlists the ports of releases 1.4 and 2.0 left global
+# routing three to six gcell edges over capacity (doc/integration.rst).
+PINS_LEVELS = cfr1k
+
+check-pins:
+	@mkdir -p $(CHECKS_DIR)
+	@if [ -z "$(filter $(LEVEL),$(PINS_LEVELS))" ]; then \
+	  echo "pin check: not run on $(LEVEL), whose ports are placed anew"; \
+	else \
+	  test -f $(PINS_LIST) || { echo "pin check: FAIL, no list $(PINS_LIST)"; exit 1; }; \
+	  PINS_DEF=$(FINAL_DEF) PINS_OUT=$(CHECKS_DIR)/pins.tcl PINS_HEADER="$$(head -1 $(PINS_LIST))" \
+	    openroad -exit -no_init scripts/release_pins.tcl > $(CHECKS_DIR)/pins.log 2>&1 || { tail -5 $(CHECKS_DIR)/pins.log; exit 1; }; \
+	  if diff $(PINS_LIST) $(CHECKS_DIR)/pins.tcl > $(CHECKS_DIR)/pins.diff; then \
+	    echo "pin check: PASS ($$(grep -c place_pin $(PINS_LIST)) ports as listed)"; \
+	  else \
+	    head -6 $(CHECKS_DIR)/pins.diff; echo "pin check: FAIL, $$(grep -c '^>' $(CHECKS_DIR)/pins.diff) ports moved"; exit 1; \
+	  fi; \
+	fi
+
+# The list of a release's ports, from the layout of its commit (PINS_DEF, named PINS_RELEASE)
+.PHONY: release-pins
+release-pins:
+	test -n "$(PINS_DEF)" -a -n "$(PINS_RELEASE)" || { echo "give PINS_DEF and PINS_RELEASE"; exit 1; }
+	mkdir -p flow/pins
+	PINS_DEF=$(PINS_DEF) PINS_OUT=$(PINS_LIST) \
+	  PINS_HEADER="# Ports of $(LEVEL) at $(PINS_RELEASE), written by make release-pins (scripts/release_pins.tcl) from its layout" \
+	  openroad -exit -no_init scripts/release_pins.tcl
 
 # Hand-off views for chip integration
 include views.mk
