@@ -304,8 +304,9 @@ output. In scan shift, with both clocks at 40 ns, every scan port has 12 ns.
 asserted at once and released through a two-stage synchronizer in every
 domain it reaches, so the chip may drive them from any source. Each must stay
 low for at least 80 ns, alone or together, and they may be released in any
-order. A domain is ready two of its own clock edges after its release. While
-the core is in reset, a register access ends with ``reg_err`` and reaches no
+order. A domain is ready two of its own clock edges after its release. From
+two or three ``reg_clk`` edges after ``core_rst_n`` falls until four or five
+after it rises, a register access ends with ``reg_err`` and reaches no
 register ("Spikenard-CFR interface", section Resets during a transfer). The block bounds the path from
 each reset pin to its registers at 8 ns and checks no hold on it. The timing
 views show setup arcs from the synchronizers' recovery checks on both pins,
@@ -707,16 +708,33 @@ used is listed with its kind and group under the name it now has, since a
 spare flip-flop that becomes a register of the RTL takes that register's
 name.
 
-A metal-only change is made with ``make spare-eco ECO_CHANGES=LIST
-ECO_VARIANT=NAME`` on the base layout of release 1.3 (``runs/eco.rst`` gives
-the statements and the steps). It checks the list first, routes only the nets
+The metal-only flow of release 1.4 (``make spare-eco ECO_CHANGES=LIST
+ECO_VARIANT=NAME`` on the base layout of release 1.3, ``runs/eco.rst``) runs
+at commit ``9205684``. It checks the change list first, routes only the nets
 that the list touches, holds every other wire, the clock trunk among them,
-and writes the GDS of the changed layout. ``make signoff`` does this for the
-release's own list and variant (``flow/eco/release_1.4.txt``, ``rel14``) and
-signs the result off against the base with the base layers, pins and outline
-frozen. A change to the function needs the RTL changed and synthesized again,
-and the equivalence check of the changed layout then reads the new synthesis
-("Spikenard-CFR plan", Metal-only releases).
+and writes the GDS of the changed layout. Its scripts stay in ``flow/eco``.
+A later metal-only change on the spares of releases 1.5, 2.1 or 3.1 takes the
+same steps on that release's layout.
+
+Releases 1.5, 2.1 and 3.1
+-------------------------
+
+These releases mend the register port's reading of the core's reset state
+("Spikenard-CFR interface", Resets during a transfer) on every product. The
+change is in the RTL of the port and the core's register file, so each
+product is laid out again and every mask changes: a chip takes the whole GDS.
+Each keeps the outline of its previous release (1.4, 2.0 and 3.0).
+``cfr1k`` keeps the ports of 3.0 pin for pin, layer and shape (own pin check
+against ``flow/pins/cfr1k.tcl``), so the chip's routes to it stay. ``cfr`` and
+``cfr2l`` keep each port on its edge and in its band, but the order and
+position of the ports within a band follow the new placement, so the chip
+routes to them again from the new LEF. Laid out with the ports of 1.4 and 2.0
+fixed, their new netlists left global routing three to six gcell edges over
+capacity at the register port's corner and the lower polar macro's south-west
+corner, and no change of the floorplan cleared it. The views are written
+again from the new layouts, and the port timing moves with them. ``CONFIG`` reads as before
+(0x11 on ``cfr`` and ``cfr1k``, 0x12 on ``cfr2l``). Every spare is free again.
+
 
 Release 1.4
 -----------

@@ -709,6 +709,18 @@ records hashes of its own for the new layout. If it is a new layout, it is a
 new release with its own hash file, and the 2.0 check moves to a target that
 builds ``aac262b`` from its own tree.
 
+Releases 1.5, 2.1 and 3.1 are such new layouts. The register port's fix adds
+a synchronizer and counter bits in the port and the core's register file.
+Made in metal it would need a change list of its own on each of three
+layouts, so each product is laid out again from the tree. Each keeps the die of its release, which the floorplan script
+takes from ``flow/config.mk`` (``CFR_FROZEN_DIE``) in place of deriving it, so
+the utilization moves and the outline does not. ``cfr1k`` also keeps its
+ports, placed from the list of release 3.0 (``flow/pins/cfr1k.tcl``, written
+by ``make release-pins`` from the layout of ``a824104``). ``make signoff``
+now builds every level from the tree and checks each against its new hash
+file. The metal-only flow of release 1.4 and the builds of releases 1.3, 1.4
+and 2.0 from their commits run at commit ``9205684``.
+
 Two-lane derivative
 -------------------
 
@@ -854,22 +866,23 @@ tree builder balances each clock gate that synthesis adds, and each leaf of
 free registers, as if it were one register, and left a dozen such branches
 about 0.15 ns early.
 
-Routing. The polar pair stands one gcell (7.2 um) in from the core's east
-edge. Wires between the modulator channel and the logic below the pair pass
-either its west end, through the 15 um column between the macro and the rows,
-or its east side, where the die's 10 um margin alone gave 28 wires of the
-register port's corner 24 tracks. The west column is full on the two-lane
-die, and the layers that bind there are Metal4 and Metal5, which are a fifth
-used over the block. Global routing on ``cfr2l`` therefore holds back 0.05 of
-their capacity (0.15 on the one-lane blocks). During global placement the 34
-modulator output registers keep to a box by their pins, so that the logic
-behind them follows into the channel. Global routing routes every net again
-from the start once repair and tie sharing are done, with rounds against
-congestion alone, and gives two free sites on each side to any cell at a gcell
-still over capacity, or to the cells around it where it holds none (a macro's
-halo). From the third round the cells around such a gcell get four sites.
-Detailed routing starts only with no gcell edge over the derated capacity; the
-flow stops otherwise.
+Routing. Wires between the modulator channel and the logic below the polar
+pair pass either its west end, through the 15 um column between the macro and
+the rows, or its east side, through the die's 10 um margin. Both are tight,
+and the layers that bind there are Metal4 and Metal5, which are a fifth used
+over the block, so global routing holds back 0.05 of their capacity on every
+product. On ``cfr`` the pair stands one gcell (7.2 um) in from the core's east
+edge, because 28 wires met 24 tracks in the margin, and during global
+placement its 34 modulator output registers keep to a box by their pins, so
+that the logic behind them follows into the channel. On ``cfr`` and ``cfr2l``
+the register port's corner is released after global placement, so that cells
+crowded at its west side can move into its free rows. Global routing routes
+every net again from the start once repair and tie sharing are done, with
+rounds against congestion alone, and gives two free sites on each side to any
+cell at a gcell still over capacity, or to the cells around it where it holds
+none (a macro's halo). From the third round the cells around such a gcell get
+four sites. Detailed routing starts only with no gcell edge over the derated
+capacity; the flow stops otherwise.
 
 Scan. The eight ``core_clk`` chains are balanced within one flop, at about
 930 flops each with two lanes (884 or 885 on the layout, 7,074 flops in all). The ``reg_clk``
