@@ -8,7 +8,7 @@ global_route -start_incremental
 # into an SRAM's address pin read 0.90 ns at sign-off against the limit of 0.8 ns. Slew is repaired
 # once more behind it, before the ties are shared.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 source [file join [file dirname [info script]] ties.tcl]
 detailed_placement
 global_route -end_incremental

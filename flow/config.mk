@@ -103,6 +103,14 @@ ifeq ($(CFR_LEVEL),cfr)
 export CFR_UPPER_RESERVE ?= 0.05
 endif
 
+# On cfr's new layout the register file's and sequencer's registers came up to 0.21 ns ahead of the
+# median and the loader's 0.22 ns behind it (core spread 0.434 ns, lane 0.171 ns, flow's extraction),
+# so early branches get the same padding as on cfr1k. Evened out as on cfr2l as well, the tree left
+# the SRAM clocks less than 0.1 ns ahead of the registers.
+ifeq ($(CFR_LEVEL),cfr)
+export CFR_PAD_HALF ?= 0.09
+endif
+
 # With the register port's new synchronizer and counters, global routing of cfr and cfr2l ended a few
 # edges over along the west side of the port's corner and at the south-west corner of u_polar0,
 # where the corner's wires leave it, and padding could not spread the cells there into the corner,
@@ -143,10 +151,13 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # Every port gets a buffer, so the port budgets see one known driver and load.
 export DONT_BUFFER_PORTS = 0
-# Repair aims 20% under the slew limit. Sign-off extracts the slow corner at 1.12 times the nominal
-# wire values that the flow's estimates use, and a buf_1 that repair had set to drive 661 um read
-# 0.93 ns there against the limit of 0.8 ns (cfr1k, at 10%).
-export SLEW_MARGIN = 20
+# Repair aims 10% under the slew limit: sign-off's extraction read 0.818 ns on a register's long
+# output net that the flow's estimate had just under the limit of 0.8 ns. On the global routes it aims
+# 20% under (antennas.tcl), because sign-off extracts the slow corner at 1.12 times the nominal wire
+# values, and a buf_1 that repair had left to drive 661 um read 0.93 ns there (cfr1k). At 20% from
+# placement on, the extra buffers moved the clock trees and the core spread read 0.31 to 0.45 ns.
+export SLEW_MARGIN = 10
+export GRT_SLEW_MARGIN = 20
 
 # Clock tree
 # CTS_ARGS replaces the flow's separate tree settings, so Liberty's fanout limit of 8 is repeated here
