@@ -177,6 +177,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/route_setup.tcl
 # The stock repair after global routing keeps no margin; antennas.tcl repairs with one instead.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(CFR_FLOW)/routed.tcl
 
 # Finishing
 # Decap cells next to routed Metal1 break rule M1.b, so only plain fill goes in. The wide fillers
