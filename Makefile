@@ -222,14 +222,16 @@ eco: $(STAMPS)/eco.done
 # layout, the sign-off run, its hashes, the own checks, the trunk ECO's checks and the hand-off views.
 # Every step runs even where another fails, so that one run shows every miss. One level alone:
 # make signoff-LEVEL.
+# The levels run side by side, each sign-off run on a share of the cores; the layouts' thread counts
+# are fixed, so their results do not depend on that.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ALL_CORES ?= 12
+SIGNOFF_LEVEL_CORES ?= 5
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
-	@status=0; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level LEVEL=$$level || status=1; \
-	done; exit $$status
+	@$(MAKE) --no-print-directory -k -j $(words $(LEVELS)) $(addprefix signoff-,$(LEVELS)) \
+	  SIGNOFF_ALL_CORES=$(SIGNOFF_LEVEL_CORES)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(MAKE) --no-print-directory eco synth LEVEL=$*
