@@ -223,7 +223,8 @@ eco: $(STAMPS)/eco.done
 # Every step runs even where another fails, so that one run shows every miss. One level alone:
 # make signoff-LEVEL.
 # The levels run side by side, each sign-off run on a share of the cores; the layouts' thread counts
-# are fixed, so their results do not depend on that.
+# are fixed, so their results do not depend on that. Each level's own steps run one at a time (-j 1),
+# because the layout flow writes some files as side effects that a parallel make would want first.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ALL_CORES ?= 12
 SIGNOFF_LEVEL_CORES ?= 5
@@ -234,13 +235,13 @@ signoff:
 	  SIGNOFF_ALL_CORES=$(SIGNOFF_LEVEL_CORES)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(MAKE) --no-print-directory eco synth LEVEL=$*
+	$(MAKE) -j 1 --no-print-directory eco synth LEVEL=$*
 	signoff run signoff/$*.toml -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || true
 	@status=0; \
-	$(MAKE) --no-print-directory release-hashes LEVEL=$* || { status=1; echo "$*: the layout is not its release's"; }; \
-	$(MAKE) --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=$* \
+	$(MAKE) -j 1 --no-print-directory release-hashes LEVEL=$* || { status=1; echo "$*: the layout is not its release's"; }; \
+	$(MAKE) -j 1 --no-print-directory -k checks mask-diff-trunk check-touched-paths-trunk LEVEL=$* \
 	  || { status=1; echo "$*: an own check failed"; }; \
-	$(MAKE) --no-print-directory views LEVEL=$* VIEWS_LAYOUT=$(BUILD)/stamps/$*/eco.done || status=1; \
+	$(MAKE) -j 1 --no-print-directory views LEVEL=$* VIEWS_LAYOUT=$(BUILD)/stamps/$*/eco.done || status=1; \
 	grep -q '"verdict": "PASS"' $(BUILD)/signoff/$*/report.json || { status=1; echo "$* not signed off: see $(BUILD)/signoff/$*/report.json"; }; \
 	exit $$status
 
@@ -394,7 +395,7 @@ check-scan-shift:
 PINS_LIST = flow/pins/$(LEVEL).tcl
 
 # cfr and cfr2l keep no list: on their new netlists the ports of releases 1.4 and 2.0 left global
-# routing three to six gcell edges over capacity (doc/integration.rst).
+# routing one to 20 gcell edges over capacity (doc/integration.rst).
 PINS_LEVELS = cfr1k
 
 check-pins:
