@@ -729,7 +729,7 @@ against ``flow/pins/cfr1k.tcl``), so the chip's routes to it stay. ``cfr`` and
 ``cfr2l`` keep each port on its edge and in its band, but the order and
 position of the ports within a band follow the new placement, so the chip
 routes to them again from the new LEF. Laid out with the ports of 1.4 and 2.0
-fixed, their new netlists left global routing three to six gcell edges over
+fixed, their new netlists left global routing one to 20 gcell edges over
 capacity at the register port's corner and the lower polar macro's south-west
 corner, and no change of the floorplan cleared it. The views are written
 again from the new layouts, and the port timing moves with them. ``CONFIG`` reads as before

@@ -58,3 +58,6 @@ signoff run 16 (before and after the first shared RTL edit for cfr1k; working bu
 signoff run 17 (release 3.0; three levels from a fresh clone),cfr,a824104,release 1.4 from the base and change list (SIGNOFF PASS; frozen 0 changes; ECO DEF MD5 as run 10; DEF and GDS checked by make against release_1.4.sha256; hand-off 1.4.2 views within tolerance of flat timing),+0.515,0,+0.064,as the base (no global routing in the ECO),0 (router); 0 (DRC main deck),1950384,runs/signoff.rst
 signoff run 17 (release 3.0; three levels from a fresh clone),cfr2l,a824104,release 2.0 built from aac262b (SIGNOFF PASS 30 checks; DEF and GDS checked by make against release_2.0.sha256; hand-off 2.0.2 views within tolerance of flat timing),+0.576,0,+0.044,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2150318,runs/signoff.rst
 signoff run 17 (release 3.0; three levels from a fresh clone),cfr1k,a824104,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_3.0.sha256; own lane clock spread 0.1515 ns over 0.15 (open); views within tolerance of flat timing,+0.527,0,+0.069,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1904658,runs/signoff.rst
+signoff run 18 (releases 1.5 2.1 3.1; working build),cfr,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); own lane clock spread 0.159 ns over 0.15 (open); views within tolerance of flat timing,+0.478,0,+0.057,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1951830,runs/signoff.rst
+signoff run 18 (releases 1.5 2.1 3.1; working build),cfr2l,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); own core clock spread 0.330 ns over 0.28 (open); views within tolerance of flat timing,+0.522,0,+0.017,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2144053,runs/signoff.rst
+signoff run 18 (releases 1.5 2.1 3.1; working build),cfr1k,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); every own check passes (lane spread 0.095 ns); ports as release 3.0; views within tolerance of flat timing,+0.337,0,+0.060,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903470,runs/signoff.rst
