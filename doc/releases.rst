@@ -1,13 +1,14 @@
 Spikenard-CFR release notes
 ===========================
 
-``cfr_top`` has had five releases of the one-lane product ``cfr``, from 1.0 to
-1.4, one of the two-lane derivative ``cfr2l``, release 2.0, whose views were
-reissued as hand-off 1.4.1 and 2.0.1 and then 1.4.2 and 2.0.2, and one of the
-single polar macro derivative ``cfr1k``, release 3.0. Releases 1.1
-and 1.2 recovered area and power with the same function, 1.3 added spare
-cells and became the tape-out base, and 1.4 changed the function in metal
-alone on that base. Each release up to 2.0 was signed off by a run from a
+``cfr_top`` has had six releases of the one-lane product ``cfr``, from 1.0 to
+1.5, two of the two-lane derivative ``cfr2l``, releases 2.0 and 2.1, whose
+views were reissued as hand-off 1.4.1 and 2.0.1 and then 1.4.2 and 2.0.2,
+and two of the single polar macro derivative ``cfr1k``, releases 3.0 and
+3.1. Releases 1.1 and 1.2 recovered area and power with the same function,
+1.3 added spare cells and became the tape-out base, 1.4 changed the function
+in metal alone on that base, and 1.5, 2.1 and 3.1 mend the register port on
+new layouts. Each release up to 2.0 was signed off by a run from a
 fresh clone, which its notes name with the figures it gave
 (``runs/signoff.rst``). Release 3.0 has SIGNOFF PASS from such a run but is
 not signed off, because one own check misses. The
@@ -51,6 +52,91 @@ two-cycle capture assertion while the reset was still unknown. The rule of the
 plan gives it a die of 2176.80 x 1674.54 um (3,645,139 um2) with a core of
 2156.64 x 1651.86 um, 52.00% over the core less the keep-out, which is the
 die goal of its limits (3,646,000 um2).
+
+RTL changes after the freezes
+-----------------------------
+
+One change reaches the frozen RTL of all three products, from a fault found
+by reading the register port against the interface ("Spikenard-CFR design
+review", finding X1): the port read the core's reset state as data in
+several registers at once. The state now passes a two-stage synchronizer on
+``reg_clk`` (``u_reg_port.u_core_state_sync``), the core arms 16 cycles after
+its reset, and the port forwards eight cycles after either reset. The
+loader's tone-read assertion now holds in the cycle of an abort (finding
+X2), which changes no logic.
+
+Releases 1.5, 2.1 and 3.1
+-------------------------
+
+Releases 1.5 (``cfr``), 2.1 (``cfr2l``) and 3.1 (``cfr1k``) carry that change.
+Each is laid out again from the tree on the die of its previous release
+(``doc/plan.rst``, Metal-only releases), so every mask changes. ``cfr1k``
+keeps the ports of 3.0 pin for pin. On ``cfr`` and ``cfr2l`` each port keeps
+its edge and band, and their order within a band follows the new placement,
+because with the ports of 1.4 and 2.0 fixed global routing ended one to 20
+gcell edges over capacity. ``make signoff`` now builds all three from the
+tree and checks each against its hash file (``flow/eco/release_1.5.sha256``,
+``release_2.1.sha256`` and ``release_3.1.sha256``).
+
+The layouts were closed in these steps (``runs/signoff.rst``, run 18):
+
+* Global routing of the new netlists ended one to 29 gcell edges over the
+  derated capacity. On ``cfr`` and ``cfr2l`` the polar pair now stands one
+  gcell in from the core's east edge, the modulator output registers keep to
+  a box by their pins during global placement, and the register port's corner
+  is released after it. Gcells in a macro's halo give room to the cells
+  around them, and from the third round the route is drawn again with a
+  scrambled net order. All three then ended with no edge over.
+* Slew is repaired 20% under the limit on the global routes and once more on
+  the extracted routes after detailed routing. A buf_1 on 661 um of wire had
+  read 0.93 ns at sign-off against 0.8 ns on ``cfr1k``. A 20% margin from
+  placement on instead moved the clock trees and left the core spread at
+  0.31 to 0.45 ns.
+* ``cfr`` pads its early clock branches as ``cfr1k`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 18)
+     - ``cfr`` 1.5
+     - ``cfr2l`` 2.1
+     - ``cfr1k`` 3.1
+   * - setup slack, slow corner with aging
+     - +0.478 ns (1.4: +0.515)
+     - +0.522 ns (2.0: +0.576)
+     - +0.337 ns (3.0: +0.527)
+   * - hold slack, fast corner
+     - +0.057 ns (1.4: +0.064)
+     - +0.017 ns (2.0: +0.044)
+     - +0.060 ns (3.0: +0.069)
+   * - clock spread, core and lane (own check)
+     - 0.275 ns, 0.159 ns (open)
+     - 0.330 ns (open), 0.098 and 0.099 ns (2.0: 0.233 ns, 0.040 and 0.056 ns)
+     - 0.255 ns, 0.095 ns (3.0: 0.247 ns, 0.1515 ns)
+   * - workload power
+     - 56.18 mW (1.4: 55.73 mW)
+     - 54.64 mW (2.0: 54.87 mW)
+     - 55.73 mW (3.0: 55.64 mW)
+   * - placed cells
+     - 43,050
+     - 53,178
+     - 42,624
+
+The views of all three were written again from the new layouts and passed the
+comparison with flat timing, and the three probes failed it on each level.
+
+The release run (``runs/signoff.rst``, run 19) started from a fresh clone of
+``fe08e6f`` with an empty ``build/``. ``make signoff`` gave SIGNOFF PASS on all
+three levels with the record compared, each level's DEF and GDS matched its
+hash file, and every figure but the simulation's run time equals run 18's.
+The views of all three passed. The three releases have SIGNOFF PASS but are
+not signed off, because an own check misses on each, and the make ended with
+an error. The clock spread check reads 0.159 ns within ``cfr``'s lane against
+0.15 ns and 0.330 ns over ``cfr2l``'s core registers against 0.28 ns. On
+``cfr1k`` the clock trunk check finds one Metal5 trunk piece 0.417 um from a
+supply fill shape of the router, against the trunk's double spacing of
+0.420 um; every other own check of ``cfr1k`` passes, its lane spread at
+0.095 ns among them.
 
 Release 3.0
 -----------

@@ -60,4 +60,7 @@ signoff run 17 (release 3.0; three levels from a fresh clone),cfr2l,a824104,rele
 signoff run 17 (release 3.0; three levels from a fresh clone),cfr1k,a824104,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_3.0.sha256; own lane clock spread 0.1515 ns over 0.15 (open); views within tolerance of flat timing,+0.527,0,+0.069,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1904658,runs/signoff.rst
 signoff run 18 (releases 1.5 2.1 3.1; working build),cfr,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); own lane clock spread 0.159 ns over 0.15 (open); views within tolerance of flat timing,+0.478,0,+0.057,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1951830,runs/signoff.rst
 signoff run 18 (releases 1.5 2.1 3.1; working build),cfr2l,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); own core clock spread 0.330 ns over 0.28 (open); views within tolerance of flat timing,+0.522,0,+0.017,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2144053,runs/signoff.rst
-signoff run 18 (releases 1.5 2.1 3.1; working build),cfr1k,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); every own check passes (lane spread 0.095 ns); ports as release 3.0; views within tolerance of flat timing,+0.337,0,+0.060,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903470,runs/signoff.rst
+signoff run 18 (releases 1.5 2.1 3.1; working build),cfr1k,f0d1286 to 8fe4eb8,GDS and whole sign-off PASS (29 checks; --record); own checks pass where run (lane spread 0.095 ns); the clock trunk check not run on the last layout (3 nm short; run 19); ports as release 3.0; views within tolerance of flat timing,+0.337,0,+0.060,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903470,runs/signoff.rst
+signoff run 19 (release run of 1.5 2.1 3.1; three levels from a fresh clone),cfr,fe08e6f,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_1.5.sha256; own lane clock spread 0.159 ns over 0.15 (open); views within tolerance of flat timing,+0.478,0,+0.057,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1951830,runs/signoff.rst
+signoff run 19 (release run of 1.5 2.1 3.1; three levels from a fresh clone),cfr2l,fe08e6f,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_2.1.sha256; own core clock spread 0.330 ns over 0.28 (open); views within tolerance of flat timing,+0.522,0,+0.017,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2144053,runs/signoff.rst
+signoff run 19 (release run of 1.5 2.1 3.1; three levels from a fresh clone),cfr1k,fe08e6f,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_3.1.sha256; own clock trunk check one Metal5 piece 0.417 um from supply fill against 0.420 (open); ports as listed; views within tolerance of flat timing,+0.337,0,+0.060,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903470,runs/signoff.rst
