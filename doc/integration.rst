@@ -767,7 +767,7 @@ Software sees two additions ("Spikenard-CFR interface", Registers):
 Software can tell the two releases apart by ``CONFIG``, which reads 0x01 on
 1.3 and 0x11 on 1.4. A write of 1 to ``STATUS[6]`` is ignored on 1.3.
 
-Only metal and via masks change. ``make mask-diff`` compares the GDS of the
+Only metal and via masks change. ``make mask-diff`` (at ``9205684``) compares the GDS of the
 1.4 layout with that of 1.3 layer by layer: of 35 layers, Metal2, Metal3,
 Metal4, Metal5 and Via1 to Via4 differ (runs 10 and 13), and no front-end
 layer, contact or TopMetal layer does. The
