@@ -36,3 +36,10 @@ proc layout_route_check { report } {
 proc layout_wiring_faults {} {
   return [check_wiring]
 }
+
+# Limits repaired on the extracted routes, one round, hold and setup as they are; nets over
+# (100 - slew_margin)% of the slew limit are repaired and routed again
+proc layout_repair_routes { slew_margin } {
+  repair_routed_timing -rounds 1 -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -slew_margin $slew_margin]
+}
