@@ -3,5 +3,5 @@
 # leave over 90% of the slew limit is repaired and routed again. On cfr1k a buf_1 that the earlier
 # repairs had left to drive 661 um read 0.825 ns here and 0.93 ns at sign-off, against 0.8 ns. Hold
 # and setup are left as they are.
-repair_routed_timing -rounds 1 -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -slew_margin 10]
+source [file join $::env(CFR_ROOT) tools layout.tcl]
+layout_repair_routes 10
