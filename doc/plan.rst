@@ -871,12 +871,16 @@ pair pass either its west end, through the 15 um column between the macro and
 the rows, or its east side, through the die's 10 um margin. Both are tight,
 and the layers that bind there are Metal4 and Metal5, which are a fifth used
 over the block, so global routing holds back 0.05 of their capacity on every
-product. On ``cfr`` the pair stands one gcell (7.2 um) in from the core's east
-edge, because 28 wires met 24 tracks in the margin, and during global
-placement its 34 modulator output registers keep to a box by their pins, so
-that the logic behind them follows into the channel. On ``cfr`` and ``cfr2l``
-the register port's corner is released after global placement, so that cells
-crowded at its west side can move into its free rows. Global routing routes
+product. On ``cfr`` and ``cfr2l`` the pair stands one gcell (7.2 um) in from
+the core's east edge, because 28 wires met 24 tracks in the margin on
+``cfr``, and during global placement the 34 modulator output registers keep
+to a box by their pins, so that the logic behind them follows into the
+channel. On both the register port's corner is released after global
+placement, so that cells crowded at its west side can move into its free
+rows. Slew is repaired 10% under the limit up to global routing, 20% under it
+on the global routes and once more on the extracted routes after detailed
+routing, because sign-off extracts the slow corner at 1.12 times the nominal
+wire values. Global routing routes
 every net again from the start once repair and tie sharing are done, with
 rounds against congestion alone, and gives two free sites on each side to any
 cell at a gcell still over capacity, or to the cells around it where it holds
