@@ -307,7 +307,11 @@ low for at least 80 ns, alone or together, and they may be released in any
 order. A domain is ready two of its own clock edges after its release. From
 two or three ``reg_clk`` edges after ``core_rst_n`` falls until four or five
 after it rises, a register access ends with ``reg_err`` and reaches no
-register ("Spikenard-CFR interface", section Resets during a transfer). The block bounds the path from
+register, except while ``reg_rst_n`` holds and until the fourth ``reg_clk``
+edge after it rises: the port's copy of the core's reset state then shows the
+core up, a request waits for the port to settle, and after both resets
+together it may be served with no refusal ("Spikenard-CFR interface", section
+Resets during a transfer). The block bounds the path from
 each reset pin to its registers at 8 ns and checks no hold on it. The timing
 views show setup arcs from the synchronizers' recovery checks on both pins,
 and the chip should time the pins with the same 8 ns bound rather than as

@@ -450,7 +450,11 @@ Neither reset alone repeats or loses a register access.
   after the pin falls, or at the third where the first stage takes the fall
   late, and rises at the fourth edge after the pin rises, or the fifth. From
   the edge after the copy falls until it rises, a pending or new request ends
-  with ``reg_err`` and reaches no register.
+  with ``reg_err`` and reaches no register. While the register port's own
+  reset holds, and until the fourth ``reg_clk`` edge after ``reg_rst_n``
+  rises, the copy shows the core up, whatever ``core_rst_n`` does; a request
+  then waits for the port to settle, and after both resets together it may be
+  served with no refusal.
 * A transfer whose answer the port takes before its copy falls ends with the
   core's whole answer: read data and the error flag cross the clock boundary
   from response registers in the core that take no reset and change only when
