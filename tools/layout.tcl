@@ -43,3 +43,15 @@ proc layout_repair_routes { slew_margin } {
   repair_routed_timing -rounds 1 -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -design_args [list -slew_margin $slew_margin]
 }
+
+# Edits of a routed design: the session opens before the edits, and the edited cells are then placed,
+# their nets routed globally and in detail, and the session closed
+proc layout_edit_open {} {
+  follow_edits
+}
+
+proc layout_edit_route {} {
+  set result [follow_edits -detailed]
+  global_route -end_incremental
+  puts "Edits placed and routed: $result"
+}
