@@ -5,3 +5,7 @@
 # and setup are left as they are.
 source [file join $::env(CFR_ROOT) tools layout.tcl]
 layout_repair_routes 10
+
+# The routed clock tree evened out on sign-off's parasitics (clock_balance.tcl)
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance $::env(CFR_SPREAD_CORE_AIM) $::env(CFR_SPREAD_LANE_AIM) $::env(CFR_BALANCE_ROUNDS)
