@@ -1,4 +1,4 @@
-# Clock spread on the routed layout, judged on sign-off's parasitics
+# Clock spread and slew on the routed layout, judged on sign-off's parasitics
 #
 # The tree is built and padded on placement estimates (cts.tcl), and the routed wires move its
 # branches by up to 0.08 ns against each other. Judged on the flow's own extraction, release 2.1's
@@ -8,7 +8,9 @@
 # judges the final layout: OpenRCX with the kit's rules (rcx_spef.tcl), the slow corner's wires at
 # the sign-off factor, late arrivals with the constraints' derates. Each round then moves the
 # branches outside a window of the aimed spread: an early one gets a buffer ahead of it, a late one
-# loses a padding buffer above it, and the edits are placed and routed. The rounds end once the spreads are within the aims, or after the last round.
+# loses a padding buffer above it. On the same parasitics, a signal net with a pin over 90% of the
+# slew limit gets a buffer at its driver (balance_slew). The edits are placed and routed, and the
+# rounds end once the spreads are within the aims with no such pin, or after the last round.
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_pad.tcl]
@@ -65,8 +67,20 @@ proc balance_judge { dir } {
   if { [llength $registers] == 0 } {
     error "Clock balance: no register in $dir/slow_func.tsv"
   }
+  # Pins over 90% of the slew limit on the same parasitics
+  set env [list SLEW_NETLIST=$dir/layout.v SLEW_SPEF=$dir/slow.spef SLEW_SHARE=0.9 SLEW_OUT=$dir/slew_pins.txt]
+  if { [catch { exec env {*}$env sta -no_init -no_splash -exit [file join $::balance_flow slew_pins.tcl] \
+                  > $dir/slew.log 2>@1 } message] || ![file exists $dir/slew_pins.txt] } {
+    error "Clock balance: the slew pins were not listed ($message), see $dir/slew.log"
+  }
+  set pins {}
+  set channel [open $dir/slew_pins.txt]
+  while { [gets $channel line] >= 0 } {
+    lappend pins [lindex [split $line "\t"] 0]
+  }
+  close $channel
   file delete $dir/slow.spef $dir/layout.def
-  return $registers
+  return [list $registers $pins]
 }
 
 proc balance_find_inst { name } {
@@ -192,6 +206,22 @@ proc balance_spreads { groups } {
   return $result
 }
 
+# The spans below and above the window that the group's spans ask for, marked in the caller's
+# early and late dicts
+proc balance_sort { name spans width late_cost early_var late_var } {
+  upvar 1 $early_var early $late_var late
+  lassign [balance_window $spans $width $late_cost] low high
+  puts [format "Clock balance: %s window %.4f to %.4f ns" $name $low $high]
+  foreach span $spans {
+    lassign $span key min max
+    if { $min < $low } {
+      dict set early $key 1
+    } elseif { $max > $high } {
+      dict set late $key 1
+    }
+  }
+}
+
 # One round of edits; returns the number of branches changed
 proc balance_round { groups core_aim lane_aim } {
   set block [ord::get_db_block]
@@ -208,16 +238,7 @@ proc balance_round { groups core_aim lane_aim } {
   dict for {key group} $groups {
     lappend spans [list $key [dict get $group min] [dict get $group max]]
   }
-  lassign [balance_window $spans $core_aim $late_cost] low high
-  puts [format "Clock balance: core window %.4f to %.4f ns" $low $high]
-  foreach span $spans {
-    lassign $span key min max
-    if { $min < $low } {
-      dict set early $key 1
-    } elseif { $max > $high } {
-      dict set late $key 1
-    }
-  }
+  balance_sort core $spans $core_aim $late_cost early late
   set lanes [dict create]
   dict for {key group} $groups {
     dict for {lane span} [dict get $group lanes] {
@@ -225,16 +246,7 @@ proc balance_round { groups core_aim lane_aim } {
     }
   }
   dict for {lane spans} $lanes {
-    lassign [balance_window $spans $lane_aim $late_cost] low high
-    puts [format "Clock balance: lane %s window %.4f to %.4f ns" $lane $low $high]
-    foreach span $spans {
-      lassign $span key min max
-      if { $min < $low } {
-        dict set early $key 1
-      } elseif { $max > $high } {
-        dict set late $key 1
-      }
-    }
+    balance_sort "lane $lane" $spans $lane_aim $late_cost early late
   }
 
   set changed 0
@@ -291,14 +303,51 @@ proc balance_round { groups core_aim lane_aim } {
   return $changed
 }
 
-# Rounds until the spreads are within the aims
+# Signal nets near the slew limit on sign-off's parasitics get a buffer at their driver
+# The router's own extraction reads long nets lower than sign-off: on cfr1k a delay cell that hold
+# repair had left to drive 683 um read 0.735 ns there, under the routed repair's trigger, and
+# 0.826 ns at sign-off against 0.8 ns. Returns the number of nets buffered.
+proc balance_slew { pins } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin $pins {
+    if { ![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name] } {
+      puts "Clock balance: slew near the limit at port $pin, left to the port's buffer"
+      continue
+    }
+    set net [[[balance_find_inst $inst_name] findITerm $pin_name] getNet]
+    dict set nets [$net getName] $net
+  }
+  set buffered 0
+  dict for {name net} $nets {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { [$net getSigType] == "CLOCK" || $driver == "NULL" || [clock_tree_cell $driver] && [string match clk* [$driver getName]] } {
+      puts "Clock balance: slew near the limit on $name, a clock or undriven net, left as it is"
+      continue
+    }
+    lassign [plan_inst_center $driver] x y
+    insert_buffer -net $name -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name slew_buffer \
+      -net_name slew_net
+    puts "  $name: slew near the limit, buffer at its driver [$driver getName]"
+    incr buffered
+  }
+  return $buffered
+}
+
+# Rounds until the spreads are within the aims and no signal pin is over 90% of the slew limit
 proc clock_balance { core_aim lane_aim rounds } {
   set dir $::env(REPORTS_DIR)/clock_balance
   file delete -force $dir
   for { set round 1 } { 1 } { incr round } {
-    set groups [balance_groups [balance_judge $dir/round_$round]]
+    lassign [balance_judge $dir/round_$round] registers slew_pins
+    set groups [balance_groups $registers]
     set spreads [balance_spreads $groups]
-    set within 1
+    set within [expr { [llength $slew_pins] == 0 }]
     set line "Clock balance round $round, sign-off's parasitics:"
     foreach {name spread} $spreads {
       append line [format " %s %.4f ns" $name $spread]
@@ -306,12 +355,12 @@ proc clock_balance { core_aim lane_aim rounds } {
         set within 0
       }
     }
-    puts "$line (aims $core_aim and $lane_aim ns)"
+    puts "$line (aims $core_aim and $lane_aim ns), [llength $slew_pins] pins over 90% of the slew limit"
     if { $within || $round > $rounds } {
       break
     }
     layout_edit_open
-    set changed [balance_round $groups $core_aim $lane_aim]
+    set changed [expr { [balance_round $groups $core_aim $lane_aim] + [balance_slew $slew_pins] }]
     if { $changed == 0 } {
       global_route -end_incremental
       puts "Clock balance: nothing left to change"

@@ -178,9 +178,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/route_setup.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CFR_FLOW)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(CFR_FLOW)/routed.tcl
-# The routed clock tree is evened out on sign-off's parasitics (clock_balance.tcl): sign-off reads the
-# slow corner's wire capacitance at 1.12 times the extracted value, and the aims keep 0.025 ns and
-# 0.015 ns under the plan's 0.28 ns and 0.15 ns for the steps after it (fill, the trunk ECO).
+# The routed clock tree is evened out, and slew mended, on sign-off's parasitics (clock_balance.tcl):
+# sign-off reads the slow corner's wire capacitance at 1.12 times the extracted value, and the aims
+# keep 0.025 ns and 0.015 ns under the plan's 0.28 ns and 0.15 ns for the steps after it (fill, the
+# trunk ECO).
 export CFR_SLOW_WIRE_SCALE = 1.12
 export CFR_SPREAD_CORE_AIM ?= 0.255
 export CFR_SPREAD_LANE_AIM ?= 0.135
