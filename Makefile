@@ -36,7 +36,9 @@ ci:
 # Content stamps: a stamp's date moves only when the content of its inputs changes, so stages redo
 # after real edits and not after a checkout that only touched dates.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) $(wildcard flow/pins/*.tcl) flow/config.mk tools/layout.tcl
+# The routed clock balance judges the tree with the own clock spread check (flow/clock_balance.tcl).
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) $(wildcard flow/pins/*.tcl) flow/config.mk tools/layout.tcl \
+  scripts/check_clock_spread.tcl
 
 $(STAMPS)/synth.stamp: FORCE
 	@scripts/content_stamp.sh $@ $(RTL_FILES) $(DESIGN_FILE) constraints/cfr.sdc tools/synth.tcl
@@ -248,9 +250,9 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # The level's final DEF and GDS against the SHA-256 recorded at its release. Every GDS is written with
 # fixed dates, so the same commit rebuilds every file byte for byte. A later release of a level
 # records its own hashes and does not edit these.
-RELEASE_HASHES_cfr = flow/eco/release_1.5.sha256
-RELEASE_HASHES_cfr2l = flow/eco/release_2.1.sha256
-RELEASE_HASHES_cfr1k = flow/eco/release_3.1.sha256
+RELEASE_HASHES_cfr = flow/eco/release_1.6.sha256
+RELEASE_HASHES_cfr2l = flow/eco/release_2.2.sha256
+RELEASE_HASHES_cfr1k = flow/eco/release_3.2.sha256
 RELEASE_HASHES ?= $(RELEASE_HASHES_$(LEVEL))
 
 .PHONY: release-hashes
