@@ -326,12 +326,12 @@ picture: $(LAYOUT_DONE)
 	  || { tail -20 $(BUILD)/picture/$(LEVEL).log; exit 1; }
 	convert $(BUILD)/picture/$(LEVEL)_routed.png -colors 32 runs/img/$(LEVEL)_routed.png
 
-# The README's picture: the final layouts of releases 1.5, 2.1 and 3.1 side by side at one scale
+# The README's picture: the final layouts of releases 1.6, 2.2 and 3.2 side by side at one scale
 # (PICTURE_SCALE um a pixel), each labelled, reduced to 32 colours
 PICTURE_SCALE = 4.8
-RELEASE_PICTURES = cfr:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/base/6_final.def:cfr,_release_1.5 \
-  cfr2l:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr2l/base/6_final.def:cfr2l,_release_2.1 \
-  cfr1k:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr1k/base/6_final.def:cfr1k,_release_3.1
+RELEASE_PICTURES = cfr:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr/base/6_final.def:cfr,_release_1.6 \
+  cfr2l:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr2l/base/6_final.def:cfr2l,_release_2.2 \
+  cfr1k:$(CURDIR)/$(BUILD)/flow/results/ihp-sg13g2/cfr1k/base/6_final.def:cfr1k,_release_3.2
 
 .PHONY: picture-releases
 picture-releases:
