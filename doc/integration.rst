@@ -717,8 +717,22 @@ ECO_VARIANT=NAME`` on the base layout of release 1.3, ``runs/eco.rst``) runs
 at commit ``9205684``. It checks the change list first, routes only the nets
 that the list touches, holds every other wire, the clock trunk among them,
 and writes the GDS of the changed layout. Its scripts stay in ``flow/eco``.
-A later metal-only change on the spares of releases 1.5, 2.1 or 3.1 takes the
+A later metal-only change on the spares of releases 1.6, 2.2 or 3.2 takes the
 same steps on that release's layout.
+
+Releases 1.6, 2.2 and 3.2
+-------------------------
+
+These releases keep the netlists, outlines and ports of 1.5, 2.1 and 3.1 and
+route each product again, with the clock tree evened out and slew mended on
+sign-off's parasitics after routing and a keep-out that holds the clock trunk
+twice the spacing from the supply grid's patches and vias. Buffers join the
+clock tree and a few long signal nets and every net is routed anew, so every
+mask changes and the chip takes the whole GDS. The ports of all three are those of
+1.5, 2.1 and 3.1, pin for pin: ``cfr1k``'s by the own pin check against
+``flow/pins/cfr1k.tcl``, and those of ``cfr`` and ``cfr2l`` compared with the
+lists written from the layouts of 1.5 and 2.1. The views are written again,
+and the port timing moves with them. ``CONFIG`` reads as before.
 
 Releases 1.5, 2.1 and 3.1
 -------------------------

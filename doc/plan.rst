@@ -718,7 +718,10 @@ the utilization moves and the outline does not. ``cfr1k`` also keeps its
 ports, placed from the list of release 3.0 (``flow/pins/cfr1k.tcl``, written
 by ``make release-pins`` from the layout of ``a824104``). ``make signoff``
 now builds every level from the tree and checks each against its new hash
-file. The metal-only flow of release 1.4 and the builds of releases 1.3, 1.4
+file. Releases 1.6, 2.2 and 3.2 are new layouts of the same netlists, with
+the routed clock tree evened out and the supply keep-out (Two-lane
+derivative, Clock tree and Routing); their dies and ports are those of 1.5,
+2.1 and 3.1. The metal-only flow of release 1.4 and the builds of releases 1.3, 1.4
 and 2.0 from their commits run at commit ``9205684``.
 
 Two-lane derivative
@@ -866,6 +869,17 @@ tree builder balances each clock gate that synthesis adds, and each leaf of
 free registers, as if it were one register, and left a dozen such branches
 about 0.15 ns early.
 
+These steps judge the tree on placement estimates, and the routed wires move
+its branches by up to 0.08 ns against each other. So once the design is
+routed, the flow judges the tree as the clock spread check judges the final
+layout, on sign-off's parasitics (OpenRCX with the kit's rules, the slow
+corner's wire capacitance at 1.12 times), and evens it out in up to three
+rounds, each placed and routed as an edit: a branch below a window of 0.255
+ns over the core registers, or of 0.135 ns within a lane, gets a buffer ahead
+of it, and a branch above the window loses a padding buffer above it where it
+has one. The 0.025 and 0.015 ns under the bounds are for the steps after it
+(fill, the trunk ECO).
+
 Routing. Wires between the modulator channel and the logic below the polar
 pair pass either its west end, through the 15 um column between the macro and
 the rows, or its east side, through the die's 10 um margin. Both are tight,
@@ -880,7 +894,10 @@ placement, so that cells crowded at its west side can move into its free
 rows. Slew is repaired 10% under the limit up to global routing, 20% under it
 on the global routes and once more on the extracted routes after detailed
 routing, because sign-off extracts the slow corner at 1.12 times the nominal
-wire values. Global routing routes
+wire values. The router keeps the clock trunk's double spacing from a supply
+shape beside it but only the layer's spacing at a corner, so each fill patch
+and via pad of the supply grid on Metal4 and Metal5 gets an obstruction that
+reaches one spacing beyond it. Global routing routes
 every net again from the start once repair and tie sharing are done, with
 rounds against congestion alone, and gives two free sites on each side to any
 cell at a gcell still over capacity, or to the cells around it where it holds
