@@ -642,3 +642,86 @@ other products, since the block holds no fill. Every global minimum and the
    * - TopMetal1
      - 5.63%
      - 25%
+
+Releases 1.6, 2.2 and 3.2
+-------------------------
+
+All three decks ran on the final layouts of run 20 (commit ``9dc1c16``, whose
+DEF and GDS are those of ``flow/eco/release_1.6.sha256``,
+``release_2.2.sha256`` and ``release_3.2.sha256``), beside its sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - ``cfr`` 1.6
+     - ``cfr2l`` 2.2
+     - ``cfr1k`` 3.2
+   * - extra rules (``make drc-extra``, ``-j 3``)
+     - ``PASS drc 3 of 3 items passed``, 2,056 s
+     - ``PASS drc 3 of 3 items passed``, 2,397 s
+     - ``PASS drc 3 of 3 items passed``, 1,733 s
+   * - antenna deck as shipped, stricter copy (``make drc-antenna``)
+     - 31 rules, 0 markers; 31 rules, 0 markers
+     - 31 rules, 0 markers; 31 rules, 0 markers
+     - 31 rules, 0 markers; 31 rules, 0 markers
+   * - density rules (``make drc-density``, ``-j 3``)
+     - ``OPEN drc 3 of 16 items passed``, 983 s
+     - ``OPEN drc 3 of 16 items passed``, 1,016 s
+     - ``OPEN drc 3 of 16 items passed``, 1,035 s
+
+``cfr1k``'s first extra-rule run was stopped by hand when memory ran short
+beside the other runs, and ran again from the start.
+
+The density rules fail as on every earlier layout, since the block holds no
+fill: every global minimum and the 800 um windows of Metal1 to Metal5, with
+no maximum broken. The global densities over the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``cfr`` 1.6
+     - ``cfr2l`` 2.2
+     - ``cfr1k`` 3.2
+     - minimum
+   * - Activ
+     - 32.15%
+     - 32.43%
+     - 32.15%
+     - 35%
+   * - Metal1
+     - 25.26%
+     - 25.42%
+     - 25.17%
+     - 35%
+   * - Metal2
+     - 15.81%
+     - 15.14%
+     - 15.83%
+     - 35%
+   * - Metal3
+     - 18.65%
+     - 18.10%
+     - 18.66%
+     - 35%
+   * - Metal4
+     - 19.36%
+     - 18.13%
+     - 19.50%
+     - 35%
+   * - Metal5
+     - 10.69%
+     - 11.94%
+     - 10.84%
+     - 35%
+   * - TopMetal1
+     - 5.66%
+     - 5.69%
+     - 5.63%
+     - 25%
+   * - TopMetal2 (the chip's)
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 25%
