@@ -1,17 +1,19 @@
 Spikenard-CFR release notes
 ===========================
 
-``cfr_top`` has had six releases of the one-lane product ``cfr``, from 1.0 to
-1.5, two of the two-lane derivative ``cfr2l``, releases 2.0 and 2.1, whose
-views were reissued as hand-off 1.4.1 and 2.0.1 and then 1.4.2 and 2.0.2,
-and two of the single polar macro derivative ``cfr1k``, releases 3.0 and
-3.1. Releases 1.1 and 1.2 recovered area and power with the same function,
-1.3 added spare cells and became the tape-out base, 1.4 changed the function
-in metal alone on that base, and 1.5, 2.1 and 3.1 mend the register port on
-new layouts. Each release up to 2.0 was signed off by a run from a
-fresh clone, which its notes name with the figures it gave
-(``runs/signoff.rst``). Release 3.0 has SIGNOFF PASS from such a run but is
-not signed off, because one own check misses. The
+``cfr_top`` has had seven releases of the one-lane product ``cfr``, from 1.0 to
+1.6, three of the two-lane derivative ``cfr2l``, releases 2.0 to 2.2, whose
+first views were reissued as hand-off 2.0.1 and 2.0.2 (and those of 1.4 as
+1.4.1 and 1.4.2), and three of the single polar macro derivative ``cfr1k``,
+releases 3.0 to 3.2. Releases 1.1 and 1.2 recovered area and power with the
+same function, 1.3 added spare cells and became the tape-out base, 1.4
+changed the function in metal alone on that base, 1.5, 2.1 and 3.1 mend the
+register port on new layouts, and 1.6, 2.2 and 3.2 lay those netlists out
+again with the routed clock tree and slew judged on sign-off's parasitics.
+Each release up to 2.0, and 1.6, 2.2 and 3.2, was signed off by a run from
+a fresh clone, which its notes name with the figures it gave
+(``runs/signoff.rst``). Releases 3.0, 1.5, 2.1 and 3.1 have SIGNOFF PASS from
+such a run but are not signed off, because an own check misses on each. The
 notes are newest first, after the RTL freeze that they build on.
 
 RTL freeze
@@ -64,6 +66,73 @@ several registers at once. The state now passes a two-stage synchronizer on
 its reset, and the port forwards eight cycles after either reset. The
 loader's tone-read assertion now holds in the cycle of an abort (finding
 X2), which changes no logic.
+
+Releases 1.6, 2.2 and 3.2
+-------------------------
+
+Releases 1.6 (``cfr``), 2.2 (``cfr2l``) and 3.2 (``cfr1k``) keep the netlists,
+dies and ports of 1.5, 2.1 and 3.1 and lay each product out again. Each was
+signed off with every own check passing. The flow now:
+
+* judges the routed clock tree on sign-off's parasitics (OpenRCX with the
+  kit's rules, the slow corner's wire capacitance at 1.12 times) and evens it
+  out in rounds, each placed and routed as an edit: a branch below a window
+  of 0.255 ns over the core registers, or 0.135 ns within a lane, gets a
+  buffer ahead of it, and a late branch loses a padding buffer above it;
+* on the same parasitics, gives a buffer at its driver to every signal net
+  with a pin over 90% of the slew limit;
+* keeps each metal shape one spacing further from the supply grid's fill
+  patches and via pads on Metal4 and Metal5, so that the clock trunk keeps
+  its double spacing at their corners.
+
+``make signoff`` checks each layout against ``flow/eco/release_1.6.sha256``,
+``release_2.2.sha256`` and ``release_3.2.sha256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 20)
+     - ``cfr`` 1.6
+     - ``cfr2l`` 2.2
+     - ``cfr1k`` 3.2
+   * - setup slack, slow corner with aging
+     - +0.429 ns (1.5: +0.478)
+     - +0.502 ns (2.1: +0.522)
+     - +0.355 ns (3.1: +0.337)
+   * - hold slack, fast corner
+     - +0.072 ns (1.5: +0.057)
+     - +0.020 ns (2.1: +0.017)
+     - +0.066 ns (3.1: +0.060)
+   * - clock spread, core and lane (own check)
+     - 0.254 ns, 0.126 ns (1.5: 0.275 ns, 0.159 ns)
+     - 0.255 ns, 0.100 and 0.095 ns (2.1: 0.330 ns, 0.098 and 0.099 ns)
+     - 0.231 ns, 0.096 ns (3.1: 0.255 ns, 0.095 ns)
+   * - clock trunk pieces below double spacing (own check)
+     - 0
+     - 0
+     - 0 (3.1: 1)
+   * - workload power
+     - 56.27 mW (1.5: 56.18 mW)
+     - 54.71 mW (2.1: 54.64 mW)
+     - 55.72 mW (3.1: 55.73 mW)
+   * - placed cells
+     - 43,571
+     - 53,767
+     - 42,610
+
+The balance put buffers ahead of three branches on ``cfr`` and 14 on
+``cfr2l``, and none on ``cfr1k``, whose spreads were within the aims; it
+buffered one signal net on ``cfr``, one on ``cfr2l`` and four on ``cfr1k``.
+The kit's extra-rule and antenna decks ran clean on all three layouts, and
+its density rules fail as on every release, since the block holds no fill
+(``runs/drc_extra.rst``). The views were written again and passed the
+comparison with flat timing, and the probes failed it.
+
+The release run (``runs/signoff.rst``, run 21) started from a fresh clone of
+``0eab2a2`` with an empty ``build/``. ``make signoff`` ended with exit 0: SIGNOFF
+PASS on all three levels with the record compared with run 20, each level's
+DEF and GDS matching its hash file, every own check passing and the views of
+all three passing. Releases 1.6, 2.2 and 3.2 are signed off.
 
 Releases 1.5, 2.1 and 3.1
 -------------------------

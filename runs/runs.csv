@@ -67,3 +67,6 @@ signoff run 19 (release run of 1.5 2.1 3.1; three levels from a fresh clone),cfr
 signoff run 20 (releases 1.6 2.2 3.2; working build),cfr,cba7f14 to 9dc1c16,GDS and whole sign-off PASS (29 checks; --record); every own check passes (clock spread 0.254 and 0.126 ns); DEF and GDS match release_1.6.sha256; views within tolerance of flat timing; extra rules and antenna decks clean,+0.429,0,+0.072,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1956455,runs/signoff.rst
 signoff run 20 (releases 1.6 2.2 3.2; working build),cfr2l,cba7f14 to 9dc1c16,GDS and whole sign-off PASS (29 checks; --record; run again alone after the kernel ended the first for memory); every own check passes (clock spread 0.255 ns core); DEF and GDS match release_2.2.sha256; views within tolerance of flat timing; extra rules and antenna decks clean,+0.502,0,+0.020,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2147845,runs/signoff.rst
 signoff run 20 (releases 1.6 2.2 3.2; working build),cfr1k,cba7f14 to 9dc1c16,GDS and whole sign-off PASS (29 checks; --record); first layout failed electrical (slew 0.826 ns); every own check passes (trunk 0 pieces below double spacing); DEF and GDS match release_3.2.sha256; ports as listed; views within tolerance of flat timing; extra rules and antenna decks clean,+0.355,0,+0.066,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903152,runs/signoff.rst
+signoff run 21 (release run of 1.6 2.2 3.2; three levels from a fresh clone),cfr,0eab2a2,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_1.6.sha256; every own check passes; views within tolerance of flat timing; make signoff exit 0,+0.429,0,+0.072,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1956455,runs/signoff.rst
+signoff run 21 (release run of 1.6 2.2 3.2; three levels from a fresh clone),cfr2l,0eab2a2,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_2.2.sha256; every own check passes; views within tolerance of flat timing; make signoff exit 0,+0.502,0,+0.020,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2147845,runs/signoff.rst
+signoff run 21 (release run of 1.6 2.2 3.2; three levels from a fresh clone),cfr1k,0eab2a2,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_3.2.sha256; every own check passes; ports as listed; views within tolerance of flat timing; make signoff exit 0,+0.355,0,+0.066,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903152,runs/signoff.rst
