@@ -27,7 +27,8 @@ if {$mode eq "shift"} {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 
-set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set core_setup_uncertainty 0.25
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
 
@@ -39,8 +40,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The memories' fast view is characterized at -55 C and the cells' at -40 C, and an SRAM's hold
 # requirement grows with temperature. Their clock pins get 0.06 ns more hold uncertainty, which
 # covers the 15 degrees by the bound derived in the plan.
+# Uncertainty given at a pin takes the place of its clock's on both sides, so a pin given hold alone
+# would be timed with no setup uncertainty. Every SRAM is on core_clk, and its clock pins keep that
+# clock's setup uncertainty.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
     -filter "name =~ *_CLK"]
+set_clock_uncertainty -setup $core_setup_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold 0.11 $sram_clock_pins
 
 # Polar read of the 1024x64 store

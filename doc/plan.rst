@@ -454,7 +454,9 @@ typical one (80 degrees) to temperature and taking 15/80 of it. Over every
 hold table entry of the three macros the largest share is 0.056 ns (``A_ADDR``
 of the 512 x 32 single-port macro at a clock slew of 0.38 ns). The constraints
 therefore set the hold uncertainty at every SRAM clock pin to 0.11 ns, 0.06 ns
-above the rest of the clock.
+above the rest of the clock. Uncertainty given at a pin takes the place of its
+clock's on both sides, so the same pins are given the core clock's 0.25 ns of
+setup uncertainty as well; with hold alone they would be timed with none.
 
 Clock gating
 ------------
