@@ -36,3 +36,11 @@ def test_bad_view_fails():
     assert "scan_en is not held at 0" in failure[0]
     assert "port 'data_out' not found" in result.stdout
     assert "pin 'u_flop/CLK' not found" in result.stdout
+
+
+def test_hold_alone_fails():
+    result = run("hold_alone_func")
+    assert result.returncode == 1
+    failure = [line for line in result.stdout.splitlines() if line.startswith("SDC CHECK FAILED")]
+    assert failure, result.stdout
+    assert failure[0] == "SDC CHECK FAILED (func): clock uncertainty on one side only: flop/CLK (hold alone)"

@@ -70,6 +70,53 @@ foreach command {set_input_delay set_output_delay} {
   }
 }
 
+# Clock uncertainty on both sides of every clock and pin that has any
+# Uncertainty given at a pin takes the place of its clock's on both sides, so an object given one
+# side alone is timed with none on the other.
+set sides {}
+foreach line [regexp -all -inline -line {^set_clock_uncertainty\M.*$} $text] {
+  if { [regexp -- {-(from|to|rise_from|fall_from|rise_to|fall_to)\M} $line] } {
+    # Between two clocks: the pair is the line without its side and value
+    regsub -all -- {\s-(setup|hold)\M|\s-?[0-9.]+(e-?[0-9]+)?(\s|$)} $line " " pair
+    set objects [list "pair [string trim $pair]"]
+  } else {
+    set objects {}
+    foreach {all kind names} [regexp -all -inline {\[get_(clocks|pins|ports)\s+([^\]]*)\]} $line] {
+      foreach name [string map {\{ "" \} ""} $names] {
+        lappend objects "$kind $name"
+      }
+    }
+  }
+  if { ![llength $objects] } {
+    lappend failures "set_clock_uncertainty names no clock, pin or port: $line"
+    continue
+  }
+  set given {}
+  foreach side {setup hold} {
+    if { [regexp -- "-$side\\M" $line] } {
+      lappend given $side
+    }
+  }
+  if { ![llength $given] } {
+    set given {setup hold}
+  }
+  foreach object $objects {
+    foreach side $given {
+      dict lappend sides $object $side
+    }
+  }
+}
+set alone {}
+dict for {object given} $sides {
+  if { [lsearch $given setup] < 0 || [lsearch $given hold] < 0 } {
+    lappend alone "[join [lrange $object 1 end]] ([lindex $given 0] alone)"
+  }
+}
+puts "$mode: clock uncertainty on [dict size $sides] objects, [llength $alone] with one side only"
+if { [llength $alone] } {
+  lappend failures "clock uncertainty on one side only: [join [lrange $alone 0 4] {, }][expr { [llength $alone] > 5 ? " and [expr { [llength $alone] - 5 }] more" : "" }]"
+}
+
 if { [llength $failures] } {
   puts "SDC CHECK FAILED ($mode): [join $failures {; }]"
   exit 1
