@@ -43,4 +43,5 @@ def test_hold_alone_fails():
     assert result.returncode == 1
     failure = [line for line in result.stdout.splitlines() if line.startswith("SDC CHECK FAILED")]
     assert failure, result.stdout
-    assert failure[0] == "SDC CHECK FAILED (func): clock uncertainty on one side only: flop/CLK (hold alone)"
+    assert failure[0] == ("SDC CHECK FAILED (func): clock uncertainty on one side only: reg_clk (setup alone), "
+                          "flop/CLK (hold alone)")

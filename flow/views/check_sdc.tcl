@@ -86,6 +86,12 @@ foreach line [regexp -all -inline -line {^set_clock_uncertainty\M.*$} $text] {
         lappend objects "$kind $name"
       }
     }
+    # A clock is written by its bare name after the value.
+    if { ![llength $objects] && [regexp {\s-?[0-9.]+(e-?[0-9]+)?\s+([^\[\]\-][^\[\]]*)$} $line all exponent names] } {
+      foreach name [string map {\{ "" \} ""} $names] {
+        lappend objects "clocks $name"
+      }
+    }
   }
   if { ![llength $objects] } {
     lappend failures "set_clock_uncertainty names no clock, pin or port: $line"

@@ -1,10 +1,10 @@
 # Functional constraints of the stand-in, as the views write them
 create_clock -name core_clk -period 8.3980 [get_ports {core_clk}]
 create_clock -name reg_clk -period 20.0000 [get_ports {reg_clk}]
-set_clock_uncertainty -setup 0.2500 [get_clocks {core_clk}]
-set_clock_uncertainty -hold 0.0500 [get_clocks {core_clk}]
-set_clock_uncertainty -setup 0.6000 [get_clocks {reg_clk}]
-set_clock_uncertainty -hold 0.0500 [get_clocks {reg_clk}]
+set_clock_uncertainty -setup 0.2500 core_clk
+set_clock_uncertainty -hold 0.0500 core_clk
+set_clock_uncertainty -setup 0.6000 reg_clk
+set_clock_uncertainty -hold 0.0500 reg_clk
 set_clock_uncertainty -setup 0.2500 [get_pins {flop/CLK}]
 set_clock_uncertainty -hold 0.1100 [get_pins {flop/CLK}]
 set_input_delay 3.8000 -clock [get_clocks {core_clk}] -max [get_ports {din}]
