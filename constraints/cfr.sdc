@@ -29,23 +29,32 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 
 set core_setup_uncertainty 0.25
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
-set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
+set reg_setup_uncertainty 0.6
+set_clock_uncertainty -setup $reg_setup_uncertainty [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# SRAM hold
+# SRAM clock pins
 # The memories' fast view is characterized at -55 C and the cells' at -40 C, and an SRAM's hold
 # requirement grows with temperature. Their clock pins get 0.06 ns more hold uncertainty, which
 # covers the 15 degrees by the bound derived in the plan.
-# Uncertainty given at a pin takes the place of its clock's on both sides, so a pin given hold alone
-# would be timed with no setup uncertainty. Every SRAM is on core_clk, and its clock pins keep that
-# clock's setup uncertainty.
+# Uncertainty given at a pin takes the place of its clock's on both sides, so the pins get setup
+# uncertainty too: with hold alone they would be timed with none. Every SRAM is on core_clk, whose
+# 0.25 ns synthesis and the layout flow take. Where a mode is named (sign-off, the views) the pins
+# get 0.6 ns, the larger of the two clocks' values, because the sign-off's uncertainty check judges
+# a pin's setup uncertainty against the bound of every clock, reg_clk's among them. The SRAM inputs
+# have over 4 ns of setup slack, so the larger margin has nothing to act on; given to synthesis and
+# the layout flow as well, it changed their netlists and layouts for no timing reason.
+set sram_setup_uncertainty [expr {max($core_setup_uncertainty, $reg_setup_uncertainty)}]
+if {$mode eq "layout" || ([info exists ::sdc_stage] && $::sdc_stage eq "synthesis")} {
+    set sram_setup_uncertainty $core_setup_uncertainty
+}
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
     -filter "name =~ *_CLK"]
-set_clock_uncertainty -setup $core_setup_uncertainty $sram_clock_pins
+set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold 0.11 $sram_clock_pins
 
 # Polar read of the 1024x64 store

@@ -465,9 +465,11 @@ The SRAMs' fast view is characterized at -55 C, the cells' at -40 C, and an
 SRAM's hold requirement grows with temperature. The block's constraints give
 every SRAM clock pin 0.06 ns more hold uncertainty to cover the difference
 (derived in "Spikenard-CFR plan", section Clocks), so the fast view's hold
-inside the block already holds at -40 C. Those pins carry the core clock's
-0.25 ns setup uncertainty too, given at the pin, since a pin's uncertainty
-takes the place of its clock's on both sides; the constraint views list both
+inside the block already holds at -40 C. Those pins carry 0.6 ns of setup
+uncertainty in the constraint views and in the block's sign-off, given at the
+pin, since a pin's uncertainty takes the place of its clock's on both sides:
+the larger of the two clocks' values, although only ``core_clk`` reaches them
+("Spikenard-CFR plan", section Clocks). The constraint views list both sides
 for every SRAM clock pin.
 
 Views against flat timing

@@ -455,8 +455,15 @@ hold table entry of the three macros the largest share is 0.056 ns (``A_ADDR``
 of the 512 x 32 single-port macro at a clock slew of 0.38 ns). The constraints
 therefore set the hold uncertainty at every SRAM clock pin to 0.11 ns, 0.06 ns
 above the rest of the clock. Uncertainty given at a pin takes the place of its
-clock's on both sides, so the same pins are given the core clock's 0.25 ns of
-setup uncertainty as well; with hold alone they would be timed with none.
+clock's on both sides, so the same pins are given setup uncertainty as well;
+with hold alone they would be timed with none. Synthesis and the layout flow
+give them the core clock's 0.25 ns, since only ``core_clk`` reaches them.
+Sign-off and the views give them 0.6 ns, the larger of the two clocks' setup
+uncertainties, because sign-off's uncertainty check judges a pin's setup
+uncertainty against the bound of every clock. The worst setup slack at an SRAM
+input is +4.2 ns with 0.6 ns (run 23), so the larger margin has nothing to act
+on; given to synthesis and the layout flow, it changed the netlists and the
+layouts for no timing reason.
 
 Clock gating
 ------------
