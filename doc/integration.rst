@@ -725,6 +725,18 @@ and writes the GDS of the changed layout. Its scripts stay in ``flow/eco``.
 A later metal-only change on the spares of releases 1.6, 2.2 or 3.2 takes the
 same steps on that release's layout.
 
+Hand-off 1.6.1, 2.2.1 and 3.2.1
+-------------------------------
+
+These keep the layouts of releases 1.6, 2.2 and 3.2: their DEF and GDS match
+the releases' hash files byte for byte. The constraint views
+``cfr_top_func.sdc`` and ``cfr_top_shift.sdc`` now give every SRAM clock pin
+0.6 ns of setup uncertainty beside its 0.11 ns of hold uncertainty (Views,
+Variation and the chip's derate, above). A chip constraint file that sets uncertainty on those pins itself must give
+both sides, or the side left out is timed with none. The netlist, LEF, SPEF
+and Liberty views are byte for byte those of 1.6, 2.2 and 3.2, written again
+from the same layouts.
+
 Releases 1.6, 2.2 and 3.2
 -------------------------
 

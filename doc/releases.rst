@@ -5,8 +5,9 @@ Spikenard-CFR release notes
 1.6, three of the two-lane derivative ``cfr2l``, releases 2.0 to 2.2, whose
 first views were reissued as hand-off 2.0.1 and 2.0.2 (and those of 1.4 as
 1.4.1 and 1.4.2), and three of the single polar macro derivative ``cfr1k``,
-releases 3.0 to 3.2. Releases 1.1 and 1.2 recovered area and power with the
-same function, 1.3 added spare cells and became the tape-out base, 1.4
+releases 3.0 to 3.2. The constraints of 1.6, 2.2 and 3.2 were reissued as
+hand-off 1.6.1, 2.2.1 and 3.2.1 on the same layouts. Releases 1.1 and 1.2
+recovered area and power with the same function, 1.3 added spare cells and became the tape-out base, 1.4
 changed the function in metal alone on that base, 1.5, 2.1 and 3.1 mend the
 register port on new layouts, and 1.6, 2.2 and 3.2 lay those netlists out
 again with the routed clock tree and slew judged on sign-off's parasitics.
@@ -66,6 +67,57 @@ several registers at once. The state now passes a two-stage synchronizer on
 its reset, and the port forwards eight cycles after either reset. The
 loader's tone-read assertion now holds in the cycle of an abort (finding
 X2), which changes no logic.
+
+Hand-off 1.6.1, 2.2.1 and 3.2.1
+-------------------------------
+
+Hand-off 1.6.1 of ``cfr``, 2.2.1 of ``cfr2l`` and 3.2.1 of ``cfr1k`` keep the
+netlists and layouts of releases 1.6, 2.2 and 3.2: a rebuild gives their DEF
+and GDS byte for byte, and ``make signoff`` checks them against the same hash
+files. The constraints change at the SRAM clock pins alone:
+
+* In 1.6, 2.2 and 3.2 each SRAM clock pin had 0.11 ns of hold uncertainty and
+  no setup uncertainty. A pin's uncertainty takes the place of its clock's on
+  both sides, so every setup check at an SRAM input was timed with none.
+* Each SRAM clock pin now has setup uncertainty beside its hold uncertainty:
+  0.6 ns, the larger of the two clocks' values, in sign-off and in the
+  constraint views, because sign-off's uncertainty check judges a pin's setup
+  uncertainty against the bound of every clock; the core clock's 0.25 ns in
+  synthesis and the layout flow, with which they build the released netlists
+  and layouts ("Spikenard-CFR plan", section Clocks).
+* The constraints view check now fails a view in which any clock, pin or port
+  has uncertainty on one side only.
+
+The constraint views ``cfr_top_func.sdc`` and ``cfr_top_shift.sdc`` change,
+each by one added setup line for every SRAM clock pin (28 on ``cfr`` and
+``cfr2l``, 26 on ``cfr1k``). The other views were compared with those written
+again from commit ``259fc05`` on the same layouts: the netlist, LEF, SPEF and
+all six Liberty views of each level are byte for byte the same (the GDS view
+was not compared).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 23)
+     - ``cfr`` 1.6.1
+     - ``cfr2l`` 2.2.1
+     - ``cfr1k`` 3.2.1
+   * - worst setup slack at an SRAM input, slow corner with aging
+     - +4.215 ns (``u_bank2.u_macro/A_MEN``)
+     - +4.430 ns (``u_twiddle0.u_macro/A_MEN``)
+     - +4.670 ns (``u_bank1.u_macro/B_MEN``)
+   * - setup and hold slack of the whole block, workload power
+     - as release 1.6
+     - as release 2.2
+     - as release 3.2
+
+The release run (``runs/signoff.rst``, run 23) started from a fresh clone of
+``ff288e5`` with an empty ``build/``. ``make signoff`` ended with exit 0:
+SIGNOFF PASS on all three levels, every recorded figure equal to run 20's,
+each level's DEF and GDS matching its hash file, every own check passing and
+the views of all three passing. Hand-off 1.6.1, 2.2.1 and 3.2.1 are signed
+off. Run 22, on the same layouts with 0.25 ns at the SRAM clock pins, failed
+sign-off's sdc check on all three levels.
 
 Releases 1.6, 2.2 and 3.2
 -------------------------

@@ -70,3 +70,9 @@ signoff run 20 (releases 1.6 2.2 3.2; working build),cfr1k,cba7f14 to 9dc1c16,GD
 signoff run 21 (release run of 1.6 2.2 3.2; three levels from a fresh clone),cfr,0eab2a2,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_1.6.sha256; every own check passes; views within tolerance of flat timing; make signoff exit 0,+0.429,0,+0.072,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1956455,runs/signoff.rst
 signoff run 21 (release run of 1.6 2.2 3.2; three levels from a fresh clone),cfr2l,0eab2a2,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_2.2.sha256; every own check passes; views within tolerance of flat timing; make signoff exit 0,+0.502,0,+0.020,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2147845,runs/signoff.rst
 signoff run 21 (release run of 1.6 2.2 3.2; three levels from a fresh clone),cfr1k,0eab2a2,GDS and whole sign-off PASS (30 checks; record compared); DEF and GDS checked by make against release_3.2.sha256; every own check passes; ports as listed; views within tolerance of flat timing; make signoff exit 0,+0.355,0,+0.066,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903152,runs/signoff.rst
+signoff run 22 (SRAM clock pins at 0.25 ns setup uncertainty; three levels from a fresh clone),cfr,4f386db,GDS and whole sign-off FAIL (28 passed; sdc failed: reg_clk setup 0.25 ns at the SRAM clock pins against 0.6); DEF and GDS checked by make against release_1.6.sha256; own checks pass; views stopped at the constraints view check; make signoff exit 2,+0.429,0,+0.072,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1956455,runs/signoff.rst
+signoff run 22 (SRAM clock pins at 0.25 ns setup uncertainty; three levels from a fresh clone),cfr2l,4f386db,GDS and whole sign-off FAIL (28 passed; sdc failed: reg_clk setup 0.25 ns at the SRAM clock pins against 0.6); DEF and GDS checked by make against release_2.2.sha256; own checks pass; views stopped at the constraints view check; make signoff exit 2,+0.502,0,+0.020,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2147845,runs/signoff.rst
+signoff run 22 (SRAM clock pins at 0.25 ns setup uncertainty; three levels from a fresh clone),cfr1k,4f386db,GDS and whole sign-off FAIL (28 passed; sdc failed: reg_clk setup 0.25 ns at the SRAM clock pins against 0.6); DEF and GDS checked by make against release_3.2.sha256; own checks pass; views stopped at the constraints view check; make signoff exit 2,+0.355,0,+0.066,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903152,runs/signoff.rst
+signoff run 23 (hand-off 1.6.1 2.2.1 3.2.1; three levels from a fresh clone),cfr,ff288e5,GDS and whole sign-off PASS (29 checks; record written and equal to run 20); DEF and GDS checked by make against release_1.6.sha256; every own check passes; views within tolerance of flat timing; make signoff exit 0,+0.429,0,+0.072,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1956455,runs/signoff.rst
+signoff run 23 (hand-off 1.6.1 2.2.1 3.2.1; three levels from a fresh clone),cfr2l,ff288e5,GDS and whole sign-off PASS (29 checks; record written and equal to run 20); DEF and GDS checked by make against release_2.2.sha256; every own check passes; views within tolerance of flat timing; make signoff exit 0,+0.502,0,+0.020,0 (global route before detailed routing),0 (router); 0 (DRC main deck),2147845,runs/signoff.rst
+signoff run 23 (hand-off 1.6.1 2.2.1 3.2.1; three levels from a fresh clone),cfr1k,ff288e5,GDS and whole sign-off PASS (29 checks; record written and equal to run 20); DEF and GDS checked by make against release_3.2.sha256; every own check passes; ports as listed; views within tolerance of flat timing; make signoff exit 0,+0.355,0,+0.066,0 (global route before detailed routing),0 (router); 0 (DRC main deck),1903152,runs/signoff.rst
